@@ -1,0 +1,346 @@
+==========================
+Feodosia-RQT specification
+==========================
+
+1 Overview
+==========
+
+Feodosia-RQT is the intra residual-quadtree search engine of one encoder core of the video transcoder. For
+each 16x16 luma CU it takes up to three candidate intra modes from mode decision, evaluates every transform
+tree of depth 0 to 2 (16x16, 8x8 and 4x4 TUs) for each mode, and returns the cheapest tree and mode with its
+quantized levels and its reconstruction. Prediction, inverse transform and reconstruction are bit-exact to
+HEVC Main 8-bit decoding.
+
+The block is one flat level, ``rqt``, closed on ASAP7 at 1.06 GHz (943 ps) at SS, 0.63 V, 100 C with 5% OCV,
+with hold also closed at FF. It holds about 52,000 placed cells and ten SRAM macros. Its ports, registers and
+ring protocol are specified in the Feodosia-RQT interface specification.
+
+2 Targets
+=========
+
+The block is signed off against the targets below.
+
+============================================ ==================================================
+Target                                       Value
+============================================ ==================================================
+Core clock ``clk``                           943 ps, setup uncertainty 28 ps, hold 8 ps
+Ring clock ``ring_clk``                      10 ns, asynchronous to ``clk``
+Input delay, data ports                      377 ps
+Output delay, data ports                     425 ps
+Ring ports                                   5,000 ps, half the ring period
+Shift mode                                   both clocks at 10 ns, ports at 5,000 ps
+Crossings                                    943 ps at most, ``set_max_delay -ignore_clock_latency``
+CU interval, three candidates                1,024 cycles at most
+Scan                                         16 chains, 15 on ``clk`` and 1 on ``ring_clk``
+Flops behind clock gates                     92% at least
+SLVT cells                                   35% at most
+Static IR drop                               3% of each rail
+Idle and partial-load standard-cell power    15% and 45% of full load at most
+Signal routing                               M1 to M7; M8 and M9 for power
+============================================ ==================================================
+
+3 Function
+==========
+
+This section defines every result bit for bit. The Python reference model (``model/``) implements it and is
+the golden reference of the testbench.
+
+3.1 Candidates and trees
+------------------------
+
+Each CU is evaluated for each enabled candidate ``c`` (interface specification, section 2.1) with its mode
+``M(c)``. For each candidate two trees are built:
+
+- the root tree, one 16x16 TU;
+- the split tree, four 8x8 quadrants in z-order, each of which holds either one 8x8 TU or four 4x4 TUs.
+
+All TUs of a candidate use that candidate's mode. A TU is predicted from the reconstruction of the CU's
+neighbours and of the TUs of the same tree that precede it in z-order (section 3.2).
+
+The split tree is built quadrant by quadrant. In quadrant ``q`` the 8x8 TU and the four 4x4 TUs are both
+evaluated, each predicted from the kept reconstruction of quadrants 0 to ``q - 1``, the 4x4 TUs also from the
+4x4 TUs before them in the quadrant. The quadrant keeps its 8x8 TU if ``cost(8x8) <= cost(4x4 a) + cost(4x4 b)
++ cost(4x4 c) + cost(4x4 d)``, else its 4x4 TUs. With depth 2 disabled the quadrant keeps its 8x8 TU without
+evaluating 4x4 TUs. With depth 1 disabled no split tree is built.
+
+The cost of the split tree is the sum of the kept costs of its quadrants. The winner is the tree of smallest
+cost over all candidates and both trees. Among equal costs the root tree wins over a split tree, and then the
+lower candidate index wins.
+
+3.2 Reference samples
+---------------------
+
+Prediction follows HEVC (ITU-T H.265, subclause 8.4.4.2) for luma with 8-bit samples, with
+``constrained_intra_pred_flag``, ``strong_intra_smoothing_enabled_flag`` and every range extension tool off.
+
+A TU of size ``N`` at ``(x0, y0)`` in the CU uses ``p[-1][-1]``, ``p[x][-1]`` for ``x = 0 .. 2N - 1`` and
+``p[-1][y]`` for ``y = 0 .. 2N - 1``. Availability is decided in units of four samples:
+
+- A unit inside the CU is available if its 4x4 block precedes the TU's first 4x4 block in z-scan order within
+  the CU.
+- A unit outside the CU belongs to one of the five neighbouring CUs: left, above, above left, above right and
+  below left. Their availability follows from the descriptor (``cx``, ``cy``, the four edge flags):
+
+  ============= ===================================================================================
+  Neighbour     Available when
+  ============= ===================================================================================
+  left          ``left`` is 0
+  above         ``top`` is 0
+  above left    ``left`` and ``top`` are 0
+  above right   ``top`` and ``right`` are 0, and ``cy`` is 0, or ``cx < 3`` and the CU
+                ``(cx + 1, cy - 1)`` precedes this CU in the CTU's z-order
+  below left    ``left`` and ``bottom`` are 0, and ``cx`` is 0 and ``cy < 3``, or ``cx > 0``, ``cy < 3`` and
+                the CU ``(cx - 1, cy + 1)`` precedes this CU in the CTU's z-order
+  ============= ===================================================================================
+
+- A unit right of the CU below its top row, or below the CU right of its left column, is unavailable.
+
+Unavailable samples are substituted as in subclause 8.4.4.2.2, and the [1 2 1] filter of subclause 8.4.4.2.3
+applies when ``N`` is 8 or 16, the mode is not DC, and ``min(|mode - 26|, |mode - 10|)`` exceeds 7 (``N`` = 8) or
+1 (``N`` = 16). Planar (mode 0) is filtered at both sizes. The 4x4 TUs are never filtered.
+
+Samples inside the CU are those of the reconstruction that the tree being built holds at that point. Samples
+outside the CU are the final reconstruction of the neighbouring CUs, as chosen by their own decisions.
+
+3.3 Prediction
+--------------
+
+Planar, DC and angular prediction follow subclauses 8.4.4.2.4 to 8.4.4.2.6, including the DC edge filter and
+the mode 10 and mode 26 boundary filters, which apply at every size here (``N`` < 32, luma,
+``disableIntraBoundaryFilter`` 0).
+
+3.4 Forward transform and quantization
+--------------------------------------
+
+The residual is ``r[y][x] = orig[y][x] - pred[y][x]``. The forward transform uses the HEVC integer matrices
+(``A``), the 4x4 DST matrix for 4x4 TUs and the DCT matrices for 8x8 and 16x16 TUs:
+
+- rows first: ``e[y][u] = (sum over x of A[u][x] r[y][x] + 2^(s1 - 1)) >> s1`` with ``s1 = log2(N) - 1``;
+- then columns: ``c[v][u] = (sum over y of A[v][y] e[y][u] + 2^(s2 - 1)) >> s2`` with ``s2 = log2(N) + 6``.
+
+All intermediate values fit 16 bits in two's complement for 8-bit residuals, and no clipping is applied.
+
+A level is ``l = sign(c) x min(32767, (|c| x Q[qp mod 6] + f) >> b)`` with ``Q = {26214, 23302, 20560, 18396,
+16384, 14564}``, ``b = 21 + floor(qp / 6) - log2(N)`` and ``f = 171 x 2^(b - 9)``, so the rounding offset is
+171/512.
+
+3.5 Rate, distortion and cost
+-----------------------------
+
+The rate of a TU in Q4 bits is ``R = sum over its N x N levels of RATE[min(|l|, 63)]``, with ``RATE`` the
+64-entry table of 12-bit entries in the configuration registers. The rate table is read live (interface
+specification, section 3.1).
+
+The distortion of a TU is ``D = sum of (orig - rec)^2`` over its samples, with ``rec`` its reconstruction.
+
+The cost of a TU is ``D + ((lambda x R + 2048) >> 12)`` with lambda the 24-bit Q8 value sampled at the start
+of the CU. Costs of trees are sums of TU costs. All sums are exact; the largest tree cost is below 2^38.
+
+3.6 Dequantization, inverse transform and reconstruction
+---------------------------------------------------------
+
+Dequantization follows subclause 8.6.3 with flat scaling (``m`` = 16): ``d = Clip3(-32768, 32767,
+((l x 16 x S[qp mod 6] << floor(qp / 6)) + 2^(k - 1)) >> k)`` with ``S = {40, 45, 51, 57, 64, 72}`` and
+``k = log2(N) + 3``.
+
+The inverse transform follows subclause 8.6.4.2: columns first, ``g = Clip3(-32768, 32767, (sum + 64) >> 7)``,
+then rows, ``res = (sum + 2048) >> 12``. Reconstruction is ``rec = Clip3(0, 255, pred + res)``.
+
+3.7 Outputs
+-----------
+
+The levels and the reconstruction of the winning tree leave as the interface specification, sections 2.4 and
+2.5, states. After the decision the bottom row of the winner's reconstruction becomes the line-buffer word of
+the CU's column, and its right column becomes the CTU column buffer entry of its row (section 5.3).
+
+4 Micro-architecture
+====================
+
+4.1 Units
+---------
+
+The datapath moves four samples or four coefficients a cycle (``LANES`` = 4). A beat is one such group with
+its tag. The units are listed below, with the module that implements each.
+
+====================== ================= ============================================================
+Unit                   Module            Function
+====================== ================= ============================================================
+Input stage            ``rqt_input``     Descriptor queue, original double buffer fill, CTU column
+Neighbour store        ``nbr_store``     Line buffer, CTU column buffer, corners, edge registers of
+                                         each candidate, gathering and availability of references
+Reference builders     ``ref_build``     Substitution and [1 2 1] filter; one for 4x4 TUs, one for
+                                         8x8 and 16x16 TUs
+Predictors             ``intra_pred``    Planar, DC, angular; one for 4x4 TUs, one for 8x8 and 16x16
+Forward transform      ``fwd_xform``     4x4 DST path with register transposes; 8x8 and 16x16 DCT
+                                         path through ``u_fwd_tp``
+Quantizer              ``quant_rate``    Levels and rate, shared by both paths
+Dequantizer            ``dequant``       Scaling and clipping, shared by both paths
+Inverse transform      ``inv_xform``     4x4 DST path with register transposes; 8x8 and 16x16 path
+                                         through ``u_inv_tp``
+Reconstruction         ``recon_ssd``     Prediction plus residual, clip, SSD, shared by both paths
+Cost and decisions     ``cost_merge``    TU costs, quadrant, tree and CU decisions, tie rules
+Sequencer              ``zorder_seq``    TU issue, slot pools, interlocks
+Output drain           ``out_drain``     Result, levels and reconstruction of the winner
+Ring node              ``ring_node``     Ring protocol in the ``ring_clk`` domain
+Configuration          ``cfg_regs``      Core registers, lambda, rate table
+====================== ================= ============================================================
+
+The wrappers ``mem_line``, ``mem_regfile`` and ``mem_level`` hold the macros, ``clock_gate`` holds the
+``ICGx1_ASAP7_75t_R`` cell, ``synchronizer`` holds the two-flop synchronizers, and ``async_fifo`` and
+``reset_bridge`` carry the crossing.
+
+4.2 Two paths
+-------------
+
+The 4x4 TUs run on the leaf path, which has its own reference builder, predictor and DST stages and never
+stalls. The 8x8 and 16x16 TUs run on the block path, which has its own reference builder, predictor and DCT
+stages, and is flow-controlled by valid/ready from its predictor to its reconstruction. The two paths share the
+quantizer, the dequantizer and the reconstruction stage. At each of the two merge points (quantizer input and
+reconstruction input) a leaf beat always wins, and a block beat waits.
+
+The leaf loop runs from a 4x4 TU's first predicted beat to its last reconstructed row reaching the edge
+registers, and on through the next TU's gather, reference build and first predicted beat. It is at most 26
+cycles, held by an RTL assertion. The budget of each stage is given in the table below, in cycles from the
+first beat entering the stage to the first beat leaving it.
+
+======================================= ======
+Stage                                   Cycles
+======================================= ======
+Residual                                1
+Forward DST, rows then columns          6
+Quantizer                               2
+Dequantizer                             2
+Inverse DST, columns then rows          6
+Reconstruction                          1
+Last row (three beats after the first)  3
+Edge write, gather, reference, predict  5
+Total                                   26
+======================================= ======
+
+4.3 Beats and tags
+------------------
+
+Prediction, residual and reconstruction beats run in raster order within a TU. Beat ``b`` of an N x N TU holds
+row ``y = b / (N / 4)`` and columns ``4k`` to ``4k + 3`` with ``k = b mod (N / 4)``; lane ``i`` is column
+``4k + i``.
+
+Coefficient beats (forward transform output, levels, dequantized values) of a 4x4 TU run by rows ``v`` = 0 to 3.
+Those of 8x8 and 16x16 TUs run in column-group order: for ``k`` = 0 to ``N/4 - 1``, rows ``v`` = 0 to ``N - 1``.
+Beat ``(v, k)`` holds coefficients ``(v, 4k)`` to ``(v, 4k + 3)``. The inverse transform takes its input in
+that order, so the column pass of the inverse needs no transpose memory.
+
+Every beat carries a tag: the TU handle (4 bits, issued by the sequencer), its row and column group, and first
+and last flags. The sequencer's TU table maps a handle to the candidate, size, quadrant, 4x4 index and slots.
+
+4.4 Arithmetic widths
+---------------------
+
+The widths below hold every value without overflow for 8-bit video.
+
+============================= =======================
+Value                         Width (two's complement)
+============================= =======================
+Residual                      9 bits
+Forward intermediate, coef    16 bits
+Level                         16 bits
+Dequantized coefficient       16 bits
+Inverse intermediate          16 bits
+Inverse output residual       16 bits
+TU SSD                        24 bits, unsigned
+TU rate                       20 bits, unsigned
+TU cost                       34 bits, unsigned
+Tree cost                     38 bits, unsigned
+============================= =======================
+
+5 Memories and slots
+====================
+
+5.1 Macros
+----------
+
+The ten macros and their use are given in the table below. Every port moves one 64-bit word a cycle, except the
+line buffer's 128-bit word. Reads return data in the cycle after the read.
+
+================= ================= ============ ======== =====================================================
+Instance          Macro             Words x bits Ports    Contents
+================= ================= ============ ======== =====================================================
+``u_line_buf``    fakeram_256x128   256 x 128    1 RW     Bottom row of the latest CU of each 16-sample column
+``u_orig_buf``    fakeregfile_64x64 64 x 64      1 R 1 W  Original samples of two CUs, a half row a word
+``u_fwd_tp``      fakeregfile_64x64 64 x 64      1 R 1 W  Forward row-pass output of 8x8 and 16x16 TUs
+``u_inv_tp``      fakeregfile_64x64 64 x 64      1 R 1 W  Inverse column-pass output of 8x8 and 16x16 TUs
+``u_rec_mem0..2`` fakeregfile_64x64 64 x 64      1 R 1 W  Reconstruction pool, 24 slots
+``u_lvl_mem0..2`` fakeram7_128x64   128 x 64     1 RW     Level pool, 24 slots
+================= ================= ============ ======== =====================================================
+
+Original buffer word ``32 h + 2 y + x / 8`` holds row ``y``, samples ``x`` to ``x + 7`` of CU buffer ``h``.
+
+5.2 Slots
+---------
+
+Slot ``s`` (0 to 23) is words ``8 (s mod 8)`` to ``8 (s mod 8) + 7`` of reconstruction memory ``s / 8`` and
+words ``16 (s mod 8)`` to ``16 (s mod 8) + 15`` of level memory ``s / 8``. A slot holds one 8x8 quadrant. A 16x16
+TU takes four slots, one a quadrant, an 8x8 TU one, and the four 4x4 TUs of a quadrant one.
+
+In a slot of an 8x8 quadrant of an 8x8 or 16x16 TU, reconstruction word ``r`` holds row ``r`` of the quadrant
+(sample ``x`` in bits ``8x + 7 : 8x``), and level word ``2v + k`` holds levels ``(v, 4k)`` to ``(v, 4k + 3)`` of
+the quadrant's part of the TU. A 16x16 TU's levels ``(v, u)`` lie in the slot of quadrant ``2 (v / 8) + u / 8``.
+In a slot of four 4x4 TUs, reconstruction word ``2i + j`` holds rows ``2j`` (bits 31:0) and ``2j + 1`` (bits
+63:32) of 4x4 TU ``i``, and level word ``4i + v`` holds row ``v`` of its levels.
+
+Before reconstruction a block-path TU's slots hold its prediction, in the same layout. The block path's
+reconstruction stage reads the prediction back, adds the residual and writes the reconstruction over it. The
+leaf path carries its prediction and original samples in registers.
+
+The pool never needs more than 22 slots. A slot is freed when its tree loses, or when the drain has read it.
+
+5.3 Neighbours
+--------------
+
+The line buffer gives the above and above-right rows of a CU, one word each. The CTU column buffer, 64
+samples in flops, gives the left and below-left columns. Four corner registers, one per CU row of the CTU, give
+the above-left sample. Each is captured as sample 15 of the line-buffer word that a CU reads as its above row,
+into the register of its own row, before the CU overwrites that word.
+
+Within the CU each candidate keeps edge registers: row 7 and column 7 of its kept quadrants 0 to 2 and the
+whole row 15 and column 15 of its split tree, the bottom row and right column of its 16x16 TU, rows 3 and 7
+and columns 3 and 7 of the 4x4 TUs of the current quadrant, and the bottom row and right column of the
+current 8x8 TU. The leaf loop reads no memory.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The two clocks are listed below.
+
+=============== =========== ============== =============== ====================================
+Clock           Port        Period, func   Period, shift   Domain
+=============== =========== ============== =============== ====================================
+``clk``         ``clk``     943 ps         10 ns           Datapath, memories, configuration
+``ring_clk``    ``ring_clk`` 10 ns         10 ns           Ring node
+=============== =========== ============== =============== ====================================
+
+6.2 Resets
+----------
+
+Each reset is synchronized in its own domain by two flops and used synchronously. The crossing FIFOs are
+cleared by a reset of either domain through the four-phase handshake of the interface specification, section
+5.3.
+
+6.3 Clock gating
+----------------
+
+Unit gates stop whole units when no CU is pending, and register-group gates follow each pipeline stage's valid.
+Every gate is ``clock_gate`` with its test enable on ``scan_en``, its enable taken from a register one cycle
+ahead, and forced on while its domain's synchronized reset is asserted. The memories' clocks are gated by
+access. The configuration registers and the FIFO read side are gated on the FIFO holding an entry. Register
+``GATE`` forces the unit gates on.
+
+6.4 Modes and scan
+------------------
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. The flow
+replaces every flop by an SDFH scan flop after the floorplan and stitches 16 chains by location after the
+first global placement: chains 0 to 14 hold the ``clk`` flops, balanced within 1%, and chain 15 the
+``ring_clk`` flops. No chain ends on a synchronizer's first stage.
