@@ -1,0 +1,95 @@
+======================================
+Feodosia-RQT design review of the plan
+======================================
+
+1 Findings
+==========
+
+The architecture plan was reviewed before any design work against ordinary operation, limits, errors and mode
+changes, and the budgets. Each finding was worked through a concrete case. The table below gives each failing
+case, its severity, the fix now in the specification, and the test or run that covers it. Section 2 gives the
+result of each test or run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Three 16x16 candidates are live at once (cost known about 200 cycles after the first sample), which is
+       192 level words for a 128-word memory, so the result can name one mode while the levels carry another.
+     - High
+     - Reconstruction and level memories form two pools of 24 quadrant slots with one slot map; the drain reads
+       the winner through the map (specification, section 5.2).
+     - Bench run ``test=edges`` with a CU whose candidate 1 root wins, checked bit for bit; RTL assertion in the
+       sequencer that no slot of a live candidate or of the draining CU is written.
+   * - R2
+     - With the phases in sequence a three-candidate CU takes 900 to 1,028 cycles, against 1,024.
+     - High
+     - 4x4 TUs get their own path with register transposes, so quadrant 0 overlaps the root tail; the schedule
+       model checks the budget before the RTL.
+     - Schedule model figure, then ``FIGURE cu_cycles`` of bench run ``test=workload`` against the locked
+       1,024.
+   * - R3
+     - With fixed addresses the column pass of one 16x16 TU reads a word that the next TU's row pass has
+       already overwritten.
+     - Medium
+     - Each 8x8 or 16x16 TU writes a transpose memory in the order in which the previous TU reads it.
+     - Assertion in both transforms that no unread word is overwritten, run on ``test=workload``; a CU whose
+       first root TU wins in ``test=edges``.
+   * - R4
+     - Gate enables from registers that start at 0 keep gated flops from taking their synchronous reset.
+     - High
+     - Every gate enable is forced on while its domain's synchronized reset is asserted; configuration
+       registers and the FIFO read side are gated on the FIFO holding an entry.
+     - Gate-level simulation from random starts (sign-off check ``gatesim``), the four-state reset check, and
+       ``test=idle``, which writes and reads back all 64 rate entries.
+   * - R5
+     - A reset of one domain leaves the crossing half cleared: a read just before ``rst_n`` falls is lost, a
+       write just after it rises is dropped, a short pulse replays stale writes.
+     - High
+     - A reset of either domain clears both FIFO sides through a four-phase handshake; every read gets exactly
+       one response (interface specification, section 5.3).
+     - Bench run ``test=ring_window`` and the crossing unit test.
+   * - R6
+     - Lambda at QP 51 needs 21 bits, and a lambda written as two packets can be sampled half updated.
+     - Medium
+     - Lambda is 24 bits in two registers; the high-half write commits both.
+     - ``test=edges`` at QP 51 with full lambda; ``test=ring_traffic`` rewrites lambda across CU starts.
+   * - R7
+     - After a core reset in mid-row the CTU column restarts at 0 and the next CU reads wrong neighbours.
+     - Medium
+     - The source resumes at a picture start; a first descriptor that is not a picture start sets a sticky
+       status bit.
+     - ``test=core_reset``, both cases.
+   * - R8
+     - A logic-free south band of 20 um leaves the rest of the core at 66 to 76% after scan and repair.
+     - Medium
+     - The band excludes macros only; logic may be placed there.
+     - Placed density by region after the first global placement of the scan netlist (floorplan check).
+   * - R9
+     - Sign-off adds the stated memory power to the Liberty power, up to 2.9 mW a clock pin, so ungated memories
+       draw about 47 mW before the stated figures.
+     - Medium
+     - Memory clocks are gated by access; the grid over each memory is sized for the sum.
+     - ``signoff run --only power,ir`` on the first routed database.
+   * - R10
+     - A partial load fed back to back is busy about half its cycles, so its power is 46 to 65% of full load.
+     - Medium
+     - The partial run takes CUs at the workload run's CU rate.
+     - The three standard-cell power figures from ``test=workload``, ``test=partial`` and ``test=idle``.
+   * - R11
+     - With ``scan_en`` held at 1 the timer passes no edge through the clock gates, so shift hold is not
+       repaired in the flow.
+     - Medium
+     - The flow's SDC leaves ``scan_en`` free; only the sign-off SDC of ``shift`` holds it.
+     - Hold of ``shift`` at the fast corner in ``signoff run --only slack`` on the first routed database.
+   * - R12
+     - At 8 lanes each transform pass needs two transpose memories, four in all where the memory set has two.
+     - Medium
+     - The lane count stays at 4; if the cell count is off the plan, the planned size is corrected.
+     - Cell count of the first synthesis against the planned 52,000.
