@@ -1,0 +1,28 @@
+// ==============================================================================
+// fakeram_256x128.v : simulation model, 256 x 128 single-port RAM
+// ==============================================================================
+
+module fakeram_256x128 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [127:0] wd_in,
+  output reg  [127:0] rd_out
+);
+
+  reg [127:0] memory [0:255];
+
+  // Read or write, output held between reads
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,35 @@
+// ==============================================================================
+// mem_line.sv : line buffer macro, 256 x 128, one port
+// ==============================================================================
+
+module mem_line (
+  input  logic         clk,
+  input  logic         test_enable,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  logic memory_clk;
+
+  // Access gate
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (memory_clk)
+  );
+
+  // Macro
+  fakeram_256x128 u_ram (
+    .clk     (memory_clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
