@@ -29,7 +29,6 @@ module cost_merge (
 
   output logic              quad_valid,
   output logic [1:0]        quad_candidate,
-  output logic [1:0]        quad_index,
   output logic              quad_split,
 
   output logic              root_valid,
@@ -125,8 +124,21 @@ module cost_merge (
   logic [3:0]  cost_handle;
   logic [33:0] cost;
 
+  // Lambda is taken one cycle after the CU start, so a LAMBDA_HI write in the
+  // cycle of the start, which lands at its end, is seen by that CU.
+  logic lambda_sample;
+
   always_ff @(posedge unit_clk) begin
-    if (cu_start) begin
+    if (core_rst) begin
+      lambda_sample <= 1'b0;
+    end
+    else begin
+      lambda_sample <= cu_start;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (lambda_sample) begin
       lambda_cu <= lambda;
     end
   end
@@ -274,7 +286,6 @@ module cost_merge (
 
   assign quad_valid     = kept_valid;
   assign quad_candidate = kept_candidate;
-  assign quad_index     = decided[kept_candidate][1:0];
   assign quad_split     = kept_split;
 
   // ============================================================================

@@ -3,7 +3,8 @@
 // ==============================================================================
 
 module zorder_seq #(
-  parameter int LEAF_LOOP_LIMIT = 26
+  parameter int LEAF_LOOP_LIMIT = 26,
+  parameter int LEAF_LEAD       = 5
 ) (
   input  logic              clk,
   input  logic              core_rst,
@@ -18,6 +19,7 @@ module zorder_seq #(
   input  logic              front_ready,
   output logic              cu_start,
   output logic              cu_active,
+  output logic              busy,
   output logic [5:0]        qp,
   output logic [2:0]        enabled,
   output logic [2:0][5:0]   modes,
@@ -66,7 +68,6 @@ module zorder_seq #(
   // Unit gate
   // ============================================================================
 
-  logic busy;
   logic drain_held;
   logic seq_clk;
   logic gate_enable;
@@ -205,13 +206,17 @@ module zorder_seq #(
   logic [1:0] leaf_last;
   logic [2:0] leaf_eligible;
   logic [2:0] leaf_ready;
+  logic [2:0] leaf_waiting;
   logic       leaf_take;
   logic [1:0] leaf_pick;
   logic       leaf_slot_take;
 
+  // The next leaf issues in the cycle its predecessor's edges are reported,
+  // which the leaf loop budget counts on.
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      leaf_eligible[c] = cu_active & depth2 & enabled[c] & (decided[c] < 3'd4) & (leaf_next[c] < 3'd4) & ~leaf_wait[c];
+      leaf_waiting[c]  = leaf_wait[c] & ~(leaf_done & (leaf_done_candidate == 2'(c)));
+      leaf_eligible[c] = cu_active & depth2 & enabled[c] & (decided[c] < 3'd4) & (leaf_next[c] < 3'd4) & ~leaf_waiting[c];
       leaf_ready[c]    = leaf_eligible[c] & ((leaf_next[c] != 3'd0) | slot_any);
     end
   end
@@ -367,19 +372,19 @@ module zorder_seq #(
       leaf_last    <= 2'd2;
     end
     else begin
-      // Leaf issue spacing
+      // Leaf issue spacing; an issue overrides the done of the same cycle
+      if (leaf_done) begin
+        leaf_wait[leaf_done_candidate] <= 1'b0;
+      end
+
       if (leaf_take) begin
-        leaf_gap                  <= 2'd3;
-        leaf_last                 <= leaf_pick;
-        leaf_next[leaf_pick]      <= leaf_next[leaf_pick] + 3'd1;
-        leaf_wait[leaf_pick]      <= 1'b1;
+        leaf_gap             <= 2'd3;
+        leaf_last            <= leaf_pick;
+        leaf_next[leaf_pick] <= leaf_next[leaf_pick] + 3'd1;
+        leaf_wait[leaf_pick] <= 1'b1;
       end
       else if (leaf_gap != 2'd0) begin
         leaf_gap <= leaf_gap - 2'd1;
-      end
-
-      if (leaf_done) begin
-        leaf_wait[leaf_done_candidate] <= 1'b0;
       end
 
       // Block issue
@@ -585,7 +590,8 @@ module zorder_seq #(
   end
 
   // Leaf loop: from a 4x4 TU's first predicted beat to the next 4x4 TU of the
-  // same candidate being able to issue
+  // same candidate being able to issue, plus that TU's lead from issue to its
+  // first predicted beat
   logic [2:0][5:0] loop_count;
   logic [2:0]      loop_run;
 
@@ -599,7 +605,7 @@ module zorder_seq #(
           loop_run[c]   <= 1'b1;
           loop_count[c] <= 6'd1;
         end
-        else if (loop_run[c] && !leaf_wait[c]) begin
+        else if (loop_run[c] && !leaf_waiting[c]) begin
           loop_run[c] <= 1'b0;
         end
         else if (loop_run[c]) begin
@@ -612,7 +618,7 @@ module zorder_seq #(
   for (genvar c = 0; c < 3; c++) begin : g_loop_check
     leaf_loop_bound : assert property (
       @(posedge clk) disable iff (core_rst)
-      loop_run[c] |-> (loop_count[c] <= 6'(LEAF_LOOP_LIMIT))
+      (loop_run[c] && leaf_waiting[c]) |-> (loop_count[c] + 6'(LEAF_LEAD) < 6'(LEAF_LOOP_LIMIT))
     ) else $error("zorder_seq: leaf loop of candidate %0d exceeds %0d cycles", c, LEAF_LOOP_LIMIT);
   end
 
