@@ -1,0 +1,1116 @@
+// ==============================================================================
+// rqt_tb.sv : self-checking top-level testbench of rqt
+// ==============================================================================
+//
+// Run (+test=)     Vectors    Design review finding covered
+// workload         workload   R2 FIGURE cu_cycles against 1,024; R3 back-to-back TUs
+// partial          partial    R10 one candidate, depth 2 off, CUs at the workload rate
+// idle             idle       R4 all 64 RATE entries written and read back, quiet interval
+// stalls +seed=N   stalls     random stalls on all five valid/ready ports
+// edges            edges      R1 candidate 1 root wins, R3 first root wins, R6 QP 51 full lambda
+// core_reset       resets     R7 resume at a picture start and mid-row with the STATUS flag
+// ring_reset       stalls     ring reset alone in traffic, first ring access after it
+// ring_window      none       R5 reads before rst_n falls, writes after it rises, 8-cycle pulse
+// ring_traffic     workload   R6 lambda rewritten across CU starts, ring accesses in traffic
+
+module rqt_tb;
+
+  // ============================================================================
+  // Limits
+  // ============================================================================
+
+  localparam int MAX_OPS      = 4096;
+  localparam int MAX_CUS      = 512;
+  localparam int STUCK_CYCLES = 60000;
+
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real RING_PHASE_NS  = 3.217;
+
+  localparam logic [7:0] CTRL      = 8'h00;
+  localparam logic [7:0] GATE      = 8'h01;
+  localparam logic [7:0] LAMBDA_LO = 8'h02;
+  localparam logic [7:0] LAMBDA_HI = 8'h03;
+  localparam logic [7:0] STATUS    = 8'h04;
+  localparam logic [7:0] CU_COUNT  = 8'h05;
+  localparam logic [7:0] RATE      = 8'h40;
+
+  localparam logic [3:0] OP_CU         = 4'h1;
+  localparam logic [3:0] OP_WRITE      = 4'h2;
+  localparam logic [3:0] OP_READ       = 4'h3;
+  localparam logic [3:0] OP_SYNC       = 4'h4;
+  localparam logic [3:0] OP_CORE_RESET = 4'h5;
+  localparam logic [3:0] OP_RING_RESET = 4'h6;
+  localparam logic [3:0] OP_WAIT       = 4'h7;
+  localparam logic [3:0] OP_END        = 4'hF;
+
+  // ============================================================================
+  // Clocks, resets, ports
+  // ============================================================================
+
+  logic        clk;
+  logic        ring_clk;
+  logic        rst_n;
+  logic        ring_rst_n;
+
+  logic        desc_valid;
+  logic        desc_ready;
+  logic [31:0] desc_data;
+  logic        orig_valid;
+  logic        orig_ready;
+  logic [63:0] orig_data;
+  logic        res_valid;
+  logic        res_ready;
+  logic [15:0] res_data;
+  logic        lvl_valid;
+  logic        lvl_ready;
+  logic [63:0] lvl_data;
+  logic        rec_valid;
+  logic        rec_ready;
+  logic [31:0] rec_data;
+  logic        ring_in_valid;
+  logic [31:0] ring_in_data;
+  logic        ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  real period_ns;
+  real clk_high_ns;
+  real clk_low_ns;
+
+  initial begin
+    clk        = 1'b0;
+    ring_clk   = 1'b0;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = 16'h0000;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.943;
+    end
+    clk_high_ns = $itor($rtoi(period_ns * 1000.0 + 0.5) / 2) / 1000.0;
+    clk_low_ns  = period_ns - clk_high_ns;
+    forever begin
+      #(clk_low_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts at an odd phase so that its edges walk across clk
+  initial begin
+    #(RING_PHASE_NS);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD_NS / 2.0);
+    end
+  end
+
+  // ============================================================================
+  // Design and bench units
+  // ============================================================================
+
+  rqt dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
+    .orig_valid     (orig_valid),
+    .orig_ready     (orig_ready),
+    .orig_data      (orig_data),
+    .res_valid      (res_valid),
+    .res_ready      (res_ready),
+    .res_data       (res_data),
+    .lvl_valid      (lvl_valid),
+    .lvl_ready      (lvl_ready),
+    .lvl_data       (lvl_data),
+    .rec_valid      (rec_valid),
+    .rec_ready      (rec_ready),
+    .rec_data       (rec_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  stream_source #(.WIDTH(32), .NAME("desc")) u_desc (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .valid (desc_valid),
+    .ready (desc_ready),
+    .data  (desc_data)
+  );
+
+  stream_source #(.WIDTH(64), .NAME("orig")) u_orig (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .valid (orig_valid),
+    .ready (orig_ready),
+    .data  (orig_data)
+  );
+
+  stream_sink #(.WIDTH(16), .NAME("res")) u_res (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .valid (res_valid),
+    .ready (res_ready),
+    .data  (res_data)
+  );
+
+  stream_sink #(.WIDTH(64), .NAME("lvl")) u_lvl (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .valid (lvl_valid),
+    .ready (lvl_ready),
+    .data  (lvl_data)
+  );
+
+  stream_sink #(.WIDTH(32), .NAME("rec")) u_rec (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .valid (rec_valid),
+    .ready (rec_ready),
+    .data  (rec_data)
+  );
+
+  ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .rst_n          (rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // ============================================================================
+  // Vectors
+  // ============================================================================
+
+  logic [31:0] size_words [2];
+  logic [31:0] op_words   [MAX_OPS];
+  logic [31:0] desc_words [MAX_CUS];
+  logic [63:0] orig_words [MAX_CUS * 32];
+  logic [15:0] res_words  [MAX_CUS];
+  logic [63:0] lvl_words  [MAX_CUS * 64];
+  logic [31:0] rec_words  [MAX_CUS * 64];
+
+  string test_name;
+  string vector_set;
+  int    op_count;
+  int    cu_count;
+  int    seed;
+  int    pace_override;
+
+  function automatic bit load_vectors(input string name);
+    string prefix;
+    prefix = {"tests/cases/", name};
+    size_words[0] = 32'hFFFF_FFFF;
+    size_words[1] = 32'hFFFF_FFFF;
+    $readmemh({prefix, "_size.hex"}, size_words);
+    op_count = size_words[0];
+    cu_count = size_words[1];
+    if (op_count <= 0 || op_count > MAX_OPS || cu_count < 0 || cu_count > MAX_CUS) begin
+      $display("ERROR vectors: %s_size.hex missing or out of range (%0d operations, %0d CUs)", prefix,
+               op_count, cu_count);
+      return 1'b0;
+    end
+    $readmemh({prefix, "_ops.hex"}, op_words, 0, op_count - 1);
+    if (cu_count > 0) begin
+      $readmemh({prefix, "_desc.hex"}, desc_words, 0, cu_count - 1);
+      $readmemh({prefix, "_orig.hex"}, orig_words, 0, cu_count * 32 - 1);
+      $readmemh({prefix, "_res.hex"},  res_words,  0, cu_count - 1);
+      $readmemh({prefix, "_lvl.hex"},  lvl_words,  0, cu_count * 64 - 1);
+      $readmemh({prefix, "_rec.hex"},  rec_words,  0, cu_count * 64 - 1);
+    end
+    if (op_words[op_count - 1][31:28] != OP_END) begin
+      $display("ERROR vectors: %s_ops.hex does not end with END", prefix);
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // ============================================================================
+  // Bookkeeping
+  // ============================================================================
+
+  int unsigned errors;
+  int unsigned cycle;
+  int unsigned launches;
+  int unsigned results_at_reset;
+  int unsigned levels_at_reset;
+  int unsigned recons_at_reset;
+  int unsigned descs_at_reset;
+  int unsigned core_resets;
+  int unsigned ring_resets;
+  int unsigned first_result_cycle;
+  int unsigned window_start_cycle;
+  real         window_start_ns;
+  real         window_end_ns;
+  bit          chatter_enable;
+  bit          chatter_busy;
+  bit          lambda_stress;
+  bit          chatter_wanted;
+  bit          ring_reset_busy;
+  bit          op_ring_busy;
+  real         last_rise_ns;
+  int unsigned last_rise_ring_edge;
+  int unsigned ready_latency_max;
+  int          launch_cu [$];
+  bit          launch_has_alternate [$];
+
+  initial begin
+    errors              = 0;
+    cycle               = 0;
+    launches            = 0;
+    results_at_reset    = 0;
+    levels_at_reset     = 0;
+    recons_at_reset     = 0;
+    descs_at_reset      = 0;
+    core_resets         = 0;
+    ring_resets         = 0;
+    first_result_cycle  = 0;
+    window_start_cycle  = 0;
+    window_start_ns     = 0.0;
+    window_end_ns       = 0.0;
+    chatter_enable      = 1'b0;
+    chatter_busy        = 1'b0;
+    lambda_stress       = 1'b0;
+    chatter_wanted      = 1'b0;
+    ring_reset_busy     = 1'b0;
+    op_ring_busy        = 1'b0;
+    last_rise_ns        = 0.0;
+    last_rise_ring_edge = 0;
+    ready_latency_max   = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+  end
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("[%0t] ERROR %s", $time, message);
+  endfunction
+
+  function automatic int unsigned results_since_reset();
+    return u_res.transfers - results_at_reset;
+  endfunction
+
+  function automatic int unsigned descs_since_reset();
+    return u_desc.transfers - descs_at_reset;
+  endfunction
+
+  function automatic bit outputs_pending();
+    return (u_res.pending() != 0) || (u_lvl.pending() != 0) || (u_rec.pending() != 0) ||
+           (u_desc.pending() != 0) || (u_orig.pending() != 0);
+  endfunction
+
+  function automatic logic [15:0] field_mask(input logic [7:0] address);
+    case (address)
+      CTRL      : return 16'h001F;
+      GATE      : return 16'h00FF;
+      LAMBDA_HI : return 16'h00FF;
+      STATUS    : return 16'h0003;
+      default   : return 16'hFFFF;
+    endcase
+  endfunction
+
+  // ============================================================================
+  // CU hand-over
+  // ============================================================================
+
+  function automatic void hand_cu(input int index, input int pace);
+    int launch;
+    launch = launches;
+    launches++;
+    launch_cu.push_back(index);
+    launch_has_alternate.push_back(1'b0);
+    u_desc.push_paced(desc_words[index], pace);
+    for (int b = 0; b < 32; b++) begin
+      u_orig.push(orig_words[32 * index + b]);
+    end
+    u_res.push(res_words[index], 16'h0, 1'b0, 1'b1, launch, index, 0);
+    for (int b = 0; b < 64; b++) begin
+      u_lvl.push(lvl_words[64 * index + b], 64'h0, 1'b0, 1'b1, launch, index, b);
+      u_rec.push(rec_words[64 * index + b], 32'h0, 1'b0, 1'b1, launch, index, b);
+    end
+  endfunction
+
+  // Waits until every CU handed over has left completely
+  task automatic sync_outputs(input string where);
+    int unsigned last_progress;
+    int unsigned last_total;
+    last_progress = cycle;
+    last_total    = u_res.transfers + u_lvl.transfers + u_rec.transfers;
+    while (outputs_pending()) begin
+      @(posedge clk);
+      if (u_res.transfers + u_lvl.transfers + u_rec.transfers != last_total) begin
+        last_total    = u_res.transfers + u_lvl.transfers + u_rec.transfers;
+        last_progress = cycle;
+      end
+      if (cycle - last_progress > STUCK_CYCLES) begin
+        fail($sformatf("watchdog: no output for %0d cycles at %s; still expected %0d results, %0d level and %0d reconstruction transfers, %0d descriptors and %0d original transfers unsent",
+                       STUCK_CYCLES, where, u_res.pending(), u_lvl.pending(), u_rec.pending(),
+                       u_desc.pending(), u_orig.pending()));
+        finish_run();
+      end
+    end
+    repeat (4) @(posedge clk);
+    check_beat_counts(where);
+  endtask
+
+  function automatic void check_beat_counts(input string where);
+    int unsigned results;
+    int unsigned levels;
+    int unsigned recons;
+    results = u_res.transfers - results_at_reset;
+    levels  = u_lvl.transfers - levels_at_reset;
+    recons  = u_rec.transfers - recons_at_reset;
+    if (levels != 64 * results || recons != 64 * results) begin
+      fail($sformatf("%s: %0d results with %0d level and %0d reconstruction transfers, not 64 each",
+                     where, results, levels, recons));
+    end
+  endfunction
+
+  // ============================================================================
+  // Ring operations
+  // ============================================================================
+
+  // Reads and writes of the vectors wait until the core reset window is over
+  task automatic wait_ring_window();
+    while (!rst_n || u_ring.current_edge() < last_rise_ring_edge + 10) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic ring_read_checked(input logic [7:0] address, input bit expect_error,
+                                   input logic [15:0] expect_data, input string where);
+    int          id;
+    bit          lost;
+    bit          error;
+    logic [15:0] data;
+    id = u_ring.read_register(address);
+    u_ring.wait_read(id, lost, error, data);
+    if (lost) begin
+      fail($sformatf("%s: read of %02h got no response", where, address));
+    end
+    else if (error != expect_error) begin
+      fail($sformatf("%s: read of %02h gave %s, expected %s", where, address,
+                     error ? "an error" : "data", expect_error ? "an error" : "data"));
+    end
+    else if (!error && ((data ^ expect_data) & field_mask(address)) != 0) begin
+      fail($sformatf("%s: read of %02h returned %h, expected %h", where, address, data, expect_data));
+    end
+  endtask
+
+  // ============================================================================
+  // Resets
+  // ============================================================================
+
+  // rst_n falls and rises a fraction of a period after a clk edge, as an
+  // asynchronous source would drive it
+  task automatic core_reset_pulse(input int low_cycles);
+    @(posedge clk);
+    #(0.31 * period_ns);
+    rst_n = 1'b0;
+    core_resets++;
+    repeat (5) @(posedge clk);
+
+    // sources and sinks drop the partial CUs once the reset has acted
+    u_desc.discard();
+    u_orig.discard();
+    u_res.discard();
+    u_lvl.discard();
+    u_rec.discard();
+    results_at_reset = u_res.transfers;
+    levels_at_reset  = u_lvl.transfers;
+    recons_at_reset  = u_rec.transfers;
+    descs_at_reset   = u_desc.transfers;
+    if (low_cycles > 5) begin
+      repeat (low_cycles - 5) @(posedge clk);
+    end
+    #(0.37 * period_ns);
+    rst_n               = 1'b1;
+    last_rise_ns        = $realtime;
+    last_rise_ring_edge = u_ring.current_edge();
+  endtask
+
+  task automatic ring_reset_pulse(input int low_cycles);
+    @(posedge ring_clk);
+    #(0.43 * RING_PERIOD_NS);
+    ring_rst_n = 1'b0;
+    ring_resets++;
+    repeat (low_cycles) @(posedge ring_clk);
+    #(0.61 * RING_PERIOD_NS);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // First ring accesses after a ring reset: reads driven at the first four
+  // ring edges after the rise. From the third edge on they must be served,
+  // and once one is served every later one must be.
+  task automatic reads_after_ring_reset();
+    int          ids [4];
+    bit          lost [4];
+    bit          error;
+    logic [15:0] data;
+    ids[0] = u_ring.read_register(CTRL);
+    ids[1] = u_ring.read_register(LAMBDA_LO);
+    ids[2] = u_ring.read_register(RATE + 8'd5);
+    ids[3] = u_ring.read_register(GATE);
+    for (int i = 0; i < 4; i++) begin
+      u_ring.wait_read(ids[i], lost[i], error, data);
+      if (!lost[i] && error) begin
+        fail($sformatf("ring reset: read %0d after the rise got an error response", i));
+      end
+    end
+    if (lost[2] || lost[3]) begin
+      fail("ring reset: a read in the third or fourth ring cycle after the rise got no response");
+    end
+    for (int i = 1; i < 4; i++) begin
+      if (!lost[i - 1] && lost[i]) begin
+        fail($sformatf("ring reset: read %0d served but read %0d after it lost", i - 1, i));
+      end
+    end
+  endtask
+
+  // ============================================================================
+  // Operations
+  // ============================================================================
+
+  task automatic run_operations();
+    logic [31:0] op;
+    int          index;
+    int          pace;
+    for (int n = 0; n < op_count; n++) begin
+      op = op_words[n];
+      case (op[31:28])
+
+        OP_CU: begin
+          index = op[15:0];
+          pace  = op[27:16];
+          if (index >= cu_count) begin
+            fail($sformatf("operation %0d names CU %0d of %0d", n, index, cu_count));
+            finish_run();
+          end
+          if (pace != 0 && pace_override != 0) begin
+            pace = pace_override;
+          end
+          hand_cu(index, pace);
+          chatter_enable = chatter_wanted;
+        end
+
+        OP_WRITE: begin
+          quiet_ring();
+          wait_ring_window();
+          u_ring.write_register(op[23:16], op[15:0]);
+        end
+
+        OP_READ: begin
+          quiet_ring();
+          wait_ring_window();
+          ring_read_checked(op[23:16], op[24], op[15:0], $sformatf("operation %0d", n));
+        end
+
+        OP_SYNC: begin
+          sync_outputs($sformatf("SYNC operation %0d", n));
+        end
+
+        OP_CORE_RESET: begin
+          wait_results(op[15:0], n);
+          quiet_ring();
+          core_reset_pulse(op[23:16]);
+        end
+
+        OP_RING_RESET: begin
+          quiet_ring();
+          ring_reset_busy = 1'b1;
+          ring_reset_pulse(op[23:16]);
+          reads_after_ring_reset();
+          ring_reset_busy = 1'b0;
+        end
+
+        OP_WAIT: begin
+          window_start_ns = $realtime;
+          repeat (op[23:0]) @(posedge clk);
+          window_end_ns = $realtime;
+        end
+
+        OP_END: begin
+          chatter_enable = 1'b0;
+          wait (!chatter_busy);
+          sync_outputs("END");
+          return;
+        end
+
+        default: begin
+          fail($sformatf("operation %0d has unknown code %h", n, op[31:28]));
+        end
+      endcase
+    end
+  endtask
+
+  task automatic wait_results(input int unsigned count, input int n);
+    int unsigned last_progress;
+    int unsigned last_total;
+    last_progress = cycle;
+    last_total    = 0;
+    while (results_since_reset() < count) begin
+      @(posedge clk);
+      if (u_res.transfers + u_lvl.transfers + u_rec.transfers != last_total) begin
+        last_total    = u_res.transfers + u_lvl.transfers + u_rec.transfers;
+        last_progress = cycle;
+      end
+      if (cycle - last_progress > STUCK_CYCLES) begin
+        fail($sformatf("watchdog: operation %0d waits for %0d results, has %0d", n, count,
+                       results_since_reset()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Stops the background ring traffic until the next CU operation
+  task automatic quiet_ring();
+    chatter_enable = 1'b0;
+    wait (!chatter_busy && !ring_reset_busy);
+    u_ring.drain();
+  endtask
+
+  // ============================================================================
+  // Background ring traffic
+  // ============================================================================
+
+  logic [31:0] chatter_random;
+
+  function automatic logic [31:0] chatter_next();
+    logic [31:0] x;
+    x = chatter_random;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    chatter_random = x;
+    return x;
+  endfunction
+
+  // STATUS bit 1 must be 1 if a CU was accepted and not yet answered over the
+  // whole read, and 0 if nothing was in the engine over the whole read
+  task automatic check_status_read();
+    int          id;
+    bit          lost;
+    bit          error;
+    logic [15:0] data;
+    int unsigned descs_before;
+    int unsigned results_before;
+    bit          idle_before;
+    descs_before   = descs_since_reset();
+    results_before = results_since_reset();
+    idle_before    = !outputs_pending();
+    id = u_ring.read_register(STATUS);
+    u_ring.wait_read(id, lost, error, data);
+    if (lost || error) begin
+      return;
+    end
+    if (results_since_reset() < descs_before && !data[1]) begin
+      fail($sformatf("STATUS %h: bit 1 clear with CU %0d accepted and its result not sent", data,
+                     results_since_reset()));
+    end
+    if (idle_before && !outputs_pending() && descs_since_reset() == descs_before && data[1]) begin
+      fail($sformatf("STATUS %h: bit 1 set with no CU in the engine", data));
+    end
+  endtask
+
+  // CU_COUNT lies between the results sent before and after the read
+  task automatic check_count_read();
+    int          id;
+    bit          lost;
+    bit          error;
+    logic [15:0] data;
+    int unsigned count_before;
+    count_before = results_since_reset();
+    id = u_ring.read_register(CU_COUNT);
+    u_ring.wait_read(id, lost, error, data);
+    if (lost || error) begin
+      return;
+    end
+    if (data < count_before[15:0] || data > results_since_reset()) begin
+      fail($sformatf("CU_COUNT read %0d, results sent %0d before the read and %0d after", data, count_before,
+                     results_since_reset()));
+    end
+  endtask
+
+  // A garbage low half is staged and then replaced before the high half
+  // commits, around CU starts; no CU may see a half-written lambda.
+  task automatic lambda_rewrite();
+    logic [15:0] low;
+    logic [15:0] high;
+    if (!u_ring.shadow_is_known(LAMBDA_LO) || !u_ring.shadow_is_known(LAMBDA_HI)) begin
+      return;
+    end
+    low  = u_ring.shadow_of(LAMBDA_LO);
+    high = u_ring.shadow_of(LAMBDA_HI);
+    u_ring.write_register(LAMBDA_LO, low ^ 16'h5A5A);
+    u_ring.empty_slots(chatter_next() % 24);
+    u_ring.write_register(LAMBDA_LO, low);
+    if (chatter_next() % 2 == 0) begin
+      u_ring.empty_slots(chatter_next() % 6);
+    end
+    u_ring.write_register(LAMBDA_HI, high);
+  endtask
+
+  function automatic void chatter_packet();
+    logic [31:0] r;
+    logic [5:0]  node;
+    r    = chatter_next();
+    node = 6'd1 + 6'(r[5:0] % 63);
+    case (r[10:8])
+      3'd0    : u_ring.pass_packet({r[11], 1'b0, node, 8'(chatter_next()), 16'(chatter_next())});
+      3'd1    : u_ring.pass_packet({r[11], 1'b1, 6'(r[17:12]), 8'hC0 | 8'(r[21:18]), 16'(chatter_next())});
+      3'd2    : void'(u_ring.read_register(8'(RATE + r[21:16])));
+      3'd3    : void'(u_ring.read_register(8'(r[17:16])));
+      3'd4    : u_ring.write_register(GATE, 16'(chatter_next()));
+      3'd5    : void'(u_ring.read_register(8'h06 + 8'(r[20:16])));
+      3'd6    : u_ring.write_register(CU_COUNT, 16'(chatter_next()));
+      default : u_ring.empty_slots(1 + r[14:12]);
+    endcase
+  endfunction
+
+  initial begin
+    chatter_random = 32'h2545_F491;
+    forever begin
+      @(posedge ring_clk);
+      if (chatter_enable && !ring_reset_busy) begin
+        chatter_busy = 1'b1;
+        while (chatter_enable && !ring_reset_busy) begin
+          case (chatter_next() % 16)
+            0       : check_status_read();
+            1       : check_count_read();
+            2       : if (lambda_stress) lambda_rewrite();
+            default : chatter_packet();
+          endcase
+          while (u_ring.queued() > 2) begin
+            @(posedge ring_clk);
+          end
+          @(posedge ring_clk);
+        end
+        u_ring.drain();
+        chatter_busy = 1'b0;
+      end
+    end
+  end
+
+  // Ring resets injected in traffic at given result counts
+  task automatic inject_ring_resets();
+    int unsigned points [3];
+    points[0] = 3;
+    points[1] = 9;
+    points[2] = 16;
+    for (int i = 0; i < 3; i++) begin
+      while (results_since_reset() < points[i]) begin
+        @(posedge clk);
+        if (!chatter_enable && !outputs_pending()) begin
+          return;
+        end
+      end
+      ring_reset_busy = 1'b1;
+      wait (!chatter_busy || !chatter_enable);
+      while (u_ring.queued() != 0) begin
+        @(posedge ring_clk);
+      end
+      ring_reset_pulse(2 + 3 * i);
+      reads_after_ring_reset();
+      ring_reset_busy = 1'b0;
+    end
+  endtask
+
+  // ============================================================================
+  // Ring window (R5)
+  // ============================================================================
+
+  // Known values in registers that a core reset keeps (RATE, lambda) and in
+  // registers that it clears (CTRL, GATE)
+  task automatic window_setup();
+    u_ring.write_register(LAMBDA_LO, 16'h2345);
+    u_ring.write_register(LAMBDA_HI, 16'h0001);
+    for (int n = 0; n < 8; n++) begin
+      u_ring.write_register(RATE + 8'(n), 16'(16 * n + 3));
+    end
+    u_ring.write_register(CTRL, 16'h000B);
+    u_ring.write_register(GATE, 16'h005A);
+    ring_read_checked(GATE, 1'b0, 16'h005A, "window setup");
+    ring_read_checked(CTRL, 1'b0, 16'h000B, "window setup");
+  endtask
+
+  // Reads driven two, one and zero ring cycles before rst_n falls; writes
+  // driven in the first three ring cycles after it rises; then the register
+  // contents. Applied writes must be a suffix in time of the writes sent.
+  task automatic window_case(input int step, input real fall_phase, input int low_cycles,
+                             input bit stale_writes);
+    int          before_ids [3];
+    int          probe_ids  [12];
+    bit          lost;
+    bit          error;
+    logic [15:0] data;
+    logic [7:0]  write_address [3];
+    logic [15:0] old_value     [3];
+    logic [15:0] new_value     [3];
+    bit          applied       [3];
+    int unsigned fall_edge;
+
+    // register targets of the writes after the rise: two kept, one cleared
+    write_address[0] = RATE + 8'(2 + step % 4);
+    write_address[1] = LAMBDA_LO;
+    write_address[2] = CTRL;
+    old_value[0] = u_ring.shadow_of(write_address[0]);
+    old_value[1] = u_ring.shadow_of(LAMBDA_LO);
+    old_value[2] = 16'h001F;
+    new_value[0] = 16'h0800 | 16'(step);
+    new_value[1] = 16'hC000 | 16'(step);
+    new_value[2] = 16'h0001 + 16'(step % 8) * 2;
+
+    // reads before the fall, and stale writes to cleared registers
+    u_ring.drain();
+    @(posedge ring_clk);
+    #(1.0);
+    if (stale_writes) begin
+      u_ring.write_register(GATE, 16'h00C3);
+      u_ring.write_register(CTRL, 16'h0006);
+    end
+    before_ids[0] = u_ring.read_register(RATE + 8'd1);
+    before_ids[1] = u_ring.read_register(LAMBDA_HI);
+    before_ids[2] = u_ring.read_register(CTRL);
+    while (u_ring.queued() != 0) begin
+      @(posedge ring_clk);
+    end
+    fall_edge = u_ring.current_edge();
+    #(fall_phase);
+    rst_n = 1'b0;
+    core_resets++;
+
+    // rst_n low, then risen a fraction of a clk period after an edge
+    repeat (low_cycles) @(posedge clk);
+    #(0.37 * period_ns);
+    rst_n               = 1'b1;
+    last_rise_ns        = $realtime;
+    last_rise_ring_edge = u_ring.current_edge();
+
+    // writes in the first three ring cycles after the rise, then probe reads
+    for (int i = 0; i < 3; i++) begin
+      u_ring.write_register(write_address[i], new_value[i]);
+    end
+    for (int i = 0; i < 12; i++) begin
+      probe_ids[i] = u_ring.read_register(RATE + 8'd0);
+    end
+
+    // one response for each read
+    for (int i = 0; i < 3; i++) begin
+      u_ring.wait_read(before_ids[i], lost, error, data);
+      if (lost) begin
+        fail($sformatf("window case %0d: read %0d ring cycles before rst_n fell got no response", step,
+                       2 - i));
+      end
+    end
+    for (int i = 0; i < 12; i++) begin
+      u_ring.wait_read(probe_ids[i], lost, error, data);
+      if (lost) begin
+        fail($sformatf("window case %0d: read in ring cycle %0d after the rise got no response", step,
+                       4 + i));
+      end
+    end
+    u_ring.drain();
+
+    // contents after the window
+    for (int i = 0; i < 3; i++) begin
+      int          id;
+      id = u_ring.read_register(write_address[i]);
+      u_ring.wait_read(id, lost, error, data);
+      if (lost || error) begin
+        fail($sformatf("window case %0d: read-back of %02h failed", step, write_address[i]));
+        applied[i] = 1'b0;
+      end
+      else if (((data ^ new_value[i]) & field_mask(write_address[i]) & 16'h0FFF) == 0 &&
+               ((data ^ new_value[i]) & field_mask(write_address[i])) == 0) begin
+        applied[i] = 1'b1;
+      end
+      else if (((data ^ old_value[i]) & field_mask(write_address[i])) == 0) begin
+        applied[i] = 1'b0;
+      end
+      else begin
+        fail($sformatf("window case %0d: %02h reads %h, neither the value before (%h) nor the write (%h)",
+                       step, write_address[i], data, old_value[i], new_value[i]));
+        applied[i] = 1'b0;
+      end
+      u_ring.set_shadow(write_address[i], data);
+    end
+    for (int i = 1; i < 3; i++) begin
+      if (applied[i - 1] && !applied[i]) begin
+        fail($sformatf("window case %0d: write in ring cycle %0d after the rise applied, the one after it dropped",
+                       step, i));
+      end
+    end
+    $display("[%0t] window case %0d: fall %.2f ns after ring edge %0d, rst_n low %0d cycles, writes applied %0d%0d%0d",
+             $time, step, fall_phase, fall_edge, low_cycles, applied[0], applied[1], applied[2]);
+
+    // cleared registers, with no stale write replayed
+    ring_read_checked(GATE, 1'b0, 16'h0000, $sformatf("window case %0d GATE", step));
+    ring_read_checked(STATUS, 1'b0, 16'h0000, $sformatf("window case %0d STATUS", step));
+    ring_read_checked(CU_COUNT, 1'b0, 16'h0000, $sformatf("window case %0d CU_COUNT", step));
+
+    // back to the known state
+    u_ring.write_register(CTRL, 16'h000B);
+    u_ring.write_register(GATE, 16'h005A);
+    u_ring.write_register(write_address[0], old_value[0]);
+    u_ring.write_register(LAMBDA_LO, old_value[1]);
+    ring_read_checked(CTRL, 1'b0, 16'h000B, $sformatf("window case %0d restore", step));
+  endtask
+
+  task automatic run_ring_window();
+    window_setup();
+    window_case(0, 0.9, 40, 1'b0);
+    window_case(1, 4.3, 40, 1'b1);
+    window_case(2, 8.7, 120, 1'b1);
+    window_case(3, 2.1, 13, 1'b0);
+
+    // eight-cycle pulses, inside one ring cycle and across a ring edge
+    window_case(4, 0.5, 8, 1'b1);
+    window_case(5, 6.2, 8, 1'b1);
+    window_case(6, 9.6, 8, 1'b1);
+  endtask
+
+  // ============================================================================
+  // Coverage of the findings in the vectors
+  // ============================================================================
+
+  // The runs that cover R1, R3 and R6 must hold the CUs that show them
+  function automatic void check_vector_coverage();
+    bit        candidate1_root;
+    bit        candidate0_root;
+    bit        qp0;
+    bit        qp51;
+    bit [34:0] modes;
+    candidate1_root = 1'b0;
+    candidate0_root = 1'b0;
+    qp0             = 1'b0;
+    qp51            = 1'b0;
+    modes           = '0;
+    for (int i = 0; i < cu_count; i++) begin
+      if (res_words[i][8] == 1'b0 && res_words[i][7:6] == 2'd1) candidate1_root = 1'b1;
+      if (res_words[i][8] == 1'b0 && res_words[i][7:6] == 2'd0) candidate0_root = 1'b1;
+      if (desc_words[i][23:18] == 6'd0) qp0 = 1'b1;
+      if (desc_words[i][23:18] >= 6'd51) qp51 = 1'b1;
+      for (int c = 0; c < 3; c++) begin
+        if (desc_words[i][6 * c +: 6] <= 6'd34) modes[desc_words[i][6 * c +: 6]] = 1'b1;
+      end
+    end
+    if (test_name == "edges") begin
+      if (!candidate1_root) fail("vectors: no CU in which the root of candidate 1 wins (R1)");
+      if (!candidate0_root) fail("vectors: no CU in which the first root wins (R3)");
+      if (!qp0 || !qp51)    fail("vectors: QP 0 or QP 51 missing (R6)");
+      if (modes != '1)      fail($sformatf("vectors: candidate modes cover %b, not all 35", modes));
+    end
+  endfunction
+
+  // ============================================================================
+  // Run
+  // ============================================================================
+
+  real global_limit_ns;
+
+  initial begin : main
+    bit loaded;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("pace=%d", pace_override)) begin
+      pace_override = 0;
+    end
+
+    case (test_name)
+      "workload"     : vector_set = "workload";
+      "partial"      : vector_set = "partial";
+      "idle"         : vector_set = "idle";
+      "stalls"       : vector_set = "stalls";
+      "edges"        : vector_set = "edges";
+      "core_reset"   : vector_set = "resets";
+      "ring_reset"   : vector_set = "stalls";
+      "ring_traffic" : vector_set = "workload";
+      "ring_window"  : vector_set = "";
+      default: begin
+        $display("ERROR unknown test %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+    $display("run test=%s seed=%0d vectors=%s clk %.3f ns ring_clk %.1f ns", test_name, seed,
+             vector_set == "" ? "none" : vector_set, period_ns, RING_PERIOD_NS);
+
+    loaded = 1'b1;
+    if (vector_set != "") begin
+      loaded = load_vectors(vector_set);
+      $display("vectors %s: %0d operations, %0d CUs", vector_set, op_count, cu_count);
+    end
+    if (!loaded) begin
+      errors++;
+      finish_run();
+    end
+    check_vector_coverage();
+
+    // ports stall only in the runs that ask for it
+    case (test_name)
+      "stalls": begin
+        case (seed % 3)
+          1: begin
+            u_desc.set_gaps(30, 4, 200, seed * 11 + 1);
+            u_orig.set_gaps(30, 4, 200, seed * 13 + 2);
+            u_res.set_stalls(40, 3, 400, seed * 17 + 3);
+            u_lvl.set_stalls(30, 4, 300, seed * 19 + 4);
+            u_rec.set_stalls(30, 4, 300, seed * 23 + 5);
+          end
+          2: begin
+            u_desc.set_gaps(60, 8, 900, seed * 11 + 1);
+            u_orig.set_gaps(10, 2, 60, seed * 13 + 2);
+            u_res.set_stalls(5, 2, 3000, seed * 17 + 3);
+            u_lvl.set_stalls(70, 0, 1, seed * 19 + 4);
+            u_rec.set_stalls(5, 1, 2500, seed * 23 + 5);
+          end
+          default: begin
+            u_desc.set_gaps(5, 1, 50, seed * 11 + 1);
+            u_orig.set_gaps(50, 6, 400, seed * 13 + 2);
+            u_res.set_stalls(80, 0, 1, seed * 17 + 3);
+            u_lvl.set_stalls(10, 1, 5000, seed * 19 + 4);
+            u_rec.set_stalls(90, 0, 1, seed * 23 + 5);
+          end
+        endcase
+      end
+      "ring_reset": begin
+        u_res.set_stalls(20, 2, 100, seed * 17 + 3);
+        u_lvl.set_stalls(20, 2, 100, seed * 19 + 4);
+        u_rec.set_stalls(20, 2, 100, seed * 23 + 5);
+      end
+      default: begin
+      end
+    endcase
+    u_desc.enable = 1'b1;
+    u_orig.enable = 1'b1;
+    lambda_stress  = (test_name == "ring_traffic");
+    chatter_wanted = (test_name == "ring_traffic" || test_name == "ring_reset");
+
+    // both resets from time 0, released at odd phases
+    global_limit_ns = 200_000.0 + 6_000.0 * cu_count;
+    repeat (6) @(posedge ring_clk);
+    #(2.9);
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    #(0.41 * period_ns);
+    rst_n               = 1'b1;
+    last_rise_ns        = $realtime;
+    last_rise_ring_edge = u_ring.current_edge();
+
+    // timing of results
+    if (test_name == "workload" || test_name == "partial") begin
+      u_res.start_timing();
+    end
+
+    case (test_name)
+      "ring_window": begin
+        run_ring_window();
+      end
+      "ring_reset": begin
+        fork
+          run_operations();
+          inject_ring_resets();
+        join
+      end
+      default: begin
+        run_operations();
+      end
+    endcase
+
+    finish_run();
+  end
+
+  // ============================================================================
+  // Watchdog
+  // ============================================================================
+
+  initial begin
+    #(1.0);
+    wait (global_limit_ns > 0.0);
+    #(global_limit_ns);
+    fail($sformatf("watchdog: run still going after %.0f ns", global_limit_ns));
+    finish_run();
+  end
+
+  // ============================================================================
+  // End of run
+  // ============================================================================
+
+  task automatic finish_run();
+    int unsigned total_errors;
+
+    // results of every launched CU agree on one value set across streams
+    for (int launch = 0; launch < launch_cu.size(); launch++) begin
+      if (launch_has_alternate[launch] &&
+          (u_res.matched(launch) & u_lvl.matched(launch) & u_rec.matched(launch)) == 2'b00) begin
+        fail($sformatf("CU %0d: result, levels and reconstruction match different lambda values",
+                       launch_cu[launch]));
+      end
+    end
+    u_ring.final_check();
+
+    // figures
+    $display("results %0d, level transfers %0d, reconstruction transfers %0d, CUs handed over %0d",
+             u_res.transfers, u_lvl.transfers, u_rec.transfers, launches);
+    $display("ring: %0d reads, %0d writes, %0d responses (%0d errors), %0d packets passed, latency %0d to %0d ring cycles",
+             u_ring.read_total, u_ring.write_total, u_ring.response_total, u_ring.error_response_total,
+             u_ring.passed_total, u_ring.latency_min, u_ring.latency_max);
+    $display("resets: %0d core, %0d ring; first desc_ready %0d cycles after rst_n rose", core_resets,
+             ring_resets, u_desc.ready_latency);
+    if (u_res.timed_count > 1) begin
+      window_start_ns = u_res.first_timed_ns;
+      window_end_ns   = u_res.last_timed_ns;
+    end
+    if (window_end_ns > window_start_ns) begin
+      $display("FIGURE window_start_ns %0d", $rtoi(window_start_ns));
+      $display("FIGURE window_end_ns %0d", $rtoi(window_end_ns));
+    end
+    if (u_res.gap_count != 0) begin
+      $display("result interval: largest %0d cycles, mean %.1f over %0d intervals; first result %0d cycles after reset",
+               u_res.largest_gap, $itor(u_res.gap_sum) / $itor(u_res.gap_count), u_res.gap_count,
+               u_res.first_transfer_cycle);
+      if (test_name == "workload") begin
+        $display("FIGURE cu_cycles %0d", u_res.largest_gap);
+      end
+      else begin
+        $display("FIGURE %s_cu_cycles %0d", test_name, u_res.largest_gap);
+      end
+    end
+
+    total_errors = errors + u_ring.errors + u_desc.errors + u_orig.errors + u_res.errors + u_lvl.errors +
+                   u_rec.errors;
+    $display("errors: bench %0d, ring %0d, desc %0d, orig %0d, res %0d (%0d mismatches), lvl %0d (%0d), rec %0d (%0d)",
+             errors, u_ring.errors, u_desc.errors, u_orig.errors, u_res.errors, u_res.mismatches,
+             u_lvl.errors, u_lvl.mismatches, u_rec.errors, u_rec.mismatches);
+    if (total_errors == 0 && (test_name == "ring_window" || u_res.transfers != 0 || cu_count == 0)) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+endmodule
