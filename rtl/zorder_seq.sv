@@ -345,9 +345,11 @@ module zorder_seq #(
   // Candidate state
   // ============================================================================
 
-  logic block_issued;
+  logic       block_issued;
+  logic [2:0] root_issued;
 
   assign block_issued = block_valid & block_ready;
+  assign root_issued  = (block_issued & target_root) ? (3'b001 << target_candidate) : 3'b000;
 
   always_ff @(posedge seq_clk) begin
     if (core_rst) begin
@@ -388,13 +390,9 @@ module zorder_seq #(
       end
 
       // Block issue
-      if (block_issued) begin
-        if (target_root) begin
-          root_pending[target_candidate] <= 1'b0;
-        end
-        else begin
-          issued8[target_candidate] <= 1'b1;
-        end
+      root_pending <= root_pending & ~root_issued;
+      if (block_issued && !target_root) begin
+        issued8[target_candidate] <= 1'b1;
       end
 
       // Quadrant decision
