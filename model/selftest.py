@@ -408,6 +408,26 @@ def test_engine():
 
 
 # ------------------------------------------------------------------------------
+# Schedule model
+# ------------------------------------------------------------------------------
+
+def test_schedule():
+    import schedule
+    full = schedule.Schedule(candidates=3)
+    cycles = full.run()
+    check(cycles <= schedule.BOUND, "three-candidate CU within %d cycles (%d)" % (schedule.BOUND, cycles))
+    check(min(full.leaf_loops) >= schedule.LEAF_LOOP, "no leaf starts inside its sibling's loop")
+    check(full.busy["block quant"] == 3 * 64 + 12 * 16 and full.busy["leaf quant"] == 3 * 16 * 4,
+          "every beat passes the quantizer once")
+    for tu in full.block_tus:
+        writes = sorted(tu.forward_write.values())
+        check(len(writes) == tu.beats and len(tu.forward_reads) == tu.beats
+              and max(writes) < max(tu.forward_reads), "%s: transpose written before read" % tu.name)
+    partial = schedule.Schedule(candidates=1, depth2=False)
+    check(partial.run() < cycles, "partial-load CU shorter than a full one")
+
+
+# ------------------------------------------------------------------------------
 # Vectors up to date
 # ------------------------------------------------------------------------------
 
@@ -436,6 +456,7 @@ def main():
     test_prediction()
     test_availability()
     test_engine()
+    test_schedule()
     check_vectors(args.vectors, args.corrupt)
     if not args.quick and os.path.abspath(args.vectors) == os.path.abspath(CASES):
         test_generator()

@@ -117,7 +117,7 @@ OP_WAIT = 0x7
 OP_END = 0xF
 
 # workload CU interval from the schedule model (model/schedule.py)
-PARTIAL_PACE = 870
+PARTIAL_PACE = 769
 
 IDLE_CYCLES = 20000
 
@@ -448,23 +448,34 @@ def build_stalls():
 # edges
 # ------------------------------------------------------------------------------
 
+def fresh_engine(lambda_q8, ctrl):
+    engine = rqt.RqtEngine()
+    engine.write(rqt.REG_LAMBDA_LO, lambda_q8 & 0xFFFF)
+    engine.write(rqt.REG_LAMBDA_HI, lambda_q8 >> 16)
+    for n, value in enumerate(RATE_TABLE):
+        engine.write(rqt.REG_RATE + n, value)
+    engine.write(rqt.REG_CTRL, ctrl)
+    return engine
+
+
+def last_record(found, lambda_q8, ctrl):
+    """Record of the last CU of a small picture, on a fresh engine."""
+    picture, modes, qp = found
+    engine = fresh_engine(lambda_q8, ctrl)
+    record = None
+    for i, cu in enumerate(picture_cus(*picture.shape[::-1])):
+        descriptor = rqt.make_descriptor(modes[i], qp, cu["zindex"], cu["left"], cu["top"],
+                                         cu["right"], cu["bottom"])
+        record = engine.process_cu(descriptor, picture[cu["y"]:cu["y"] + 16, cu["x"]:cu["x"] + 16])
+    return record
+
+
 def search_cu(predicate, lambda_q8, ctrl, make, tries=400):
     """Seed of the first small picture whose last CU meets the predicate."""
     for seed in range(tries):
-        picture, modes, qp = make(seed)
-        engine = rqt.RqtEngine()
-        engine.write(rqt.REG_LAMBDA_LO, lambda_q8 & 0xFFFF)
-        engine.write(rqt.REG_LAMBDA_HI, lambda_q8 >> 16)
-        for n, value in enumerate(RATE_TABLE):
-            engine.write(rqt.REG_RATE + n, value)
-        engine.write(rqt.REG_CTRL, ctrl)
-        record = None
-        for i, cu in enumerate(picture_cus(*picture.shape[::-1])):
-            descriptor = rqt.make_descriptor(modes[i], qp, cu["zindex"], cu["left"], cu["top"],
-                                             cu["right"], cu["bottom"])
-            record = engine.process_cu(descriptor, picture[cu["y"]:cu["y"] + 16, cu["x"]:cu["x"] + 16])
-        if predicate(record):
-            return picture, modes, qp
+        found = make(seed)
+        if predicate(last_record(found, lambda_q8, ctrl)):
+            return found
     raise RuntimeError("no seed meets the predicate")
 
 
@@ -580,8 +591,7 @@ def build_edges(seen):
     run.set_registers(rate_table=RATE_TABLE)
 
     # chosen 8x8 and 4x4 TUs of every mode not yet seen in any run
-    for size, ctrl in ((8, 0x05), (4, 0x07)):
-        cover_modes(run, size, ctrl, seen)
+    cover_modes(run, seen)
 
     run.sync()
     run.read(rqt.REG_CU_COUNT)
@@ -589,17 +599,37 @@ def build_edges(seen):
     return run
 
 
-def cover_modes(run, size, ctrl, seen, rounds=12):
-    """Pictures of one-candidate CUs, each with a mode not yet chosen at this size."""
+def cover_modes(run, seen, tries=300):
+    """One-CU pictures, each choosing a mode at a TU size not yet seen."""
     seen |= coverage([run])
-    run.set_registers(ctrl=ctrl, lambda_q8=hevc.lambda_from_qp(12))
-    for attempt in range(rounds):
-        missing = [mode for mode in range(35) if (mode, size) not in seen]
-        if not missing:
-            return
-        picture = make_picture(32, 32, 9000 + 10 * size + attempt, noise=14.0, edge_count=4)
-        run.picture(picture, lambda i, cu: [missing[i % len(missing)], 63, 63], lambda i, cu: 16)
-        seen |= coverage([run])
+    lambda_q8 = hevc.lambda_from_qp(12)
+    run.set_registers(ctrl=rqt.CTRL_RESET, lambda_q8=lambda_q8)
+    for mode in range(35):
+        wanted = {size for size in (8, 4) if (mode, size) not in seen}
+        while wanted:
+            best = None
+            for seed in range(tries):
+                found = single_maker(mode)(seed)
+                r = winner(last_record(found, lambda_q8, rqt.CTRL_RESET))
+                sizes = {size for _, _, size in rqt.tu_list(r["split"], r["quad_split"])} & wanted
+                if sizes and (best is None or len(sizes) > len(best[1])):
+                    best = (found, sizes)
+                if best and best[1] == wanted:
+                    break
+            if best is None:
+                raise RuntimeError("mode %d never chosen at sizes %s" % (mode, sorted(wanted)))
+            put_pair(run, best[0])
+            wanted -= best[1]
+            seen |= {(mode, size) for size in best[1]}
+
+
+def single_maker(mode):
+    def make(seed):
+        rng = np.random.default_rng(7000 + 100 * mode + seed)
+        picture = make_picture(16, 16, 8000 + 100 * mode + seed, noise=float(rng.uniform(4, 16)),
+                               edge_count=int(rng.integers(1, 5)))
+        return picture, [[mode, 63, 63]], int(rng.integers(12, 30))
+    return make
 
 
 # ------------------------------------------------------------------------------
