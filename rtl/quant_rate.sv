@@ -158,8 +158,8 @@ module quant_rate (
   logic [27:0] round_positive;
   logic [27:0] round_negative;
 
-  assign round_positive = 28'd171 << (step_shift + 4'd8);
-  assign round_negative = (28'd341 << (step_shift + 4'd8)) - 28'd1;
+  assign round_positive = 28'd171 << ({1'b0, step_shift} + 5'd8);
+  assign round_negative = (28'd341 << ({1'b0, step_shift} + 5'd8)) - 28'd1;
 
   logic signed [15:0] operand_coef [LANES];
   logic [14:0]        operand_scale;
