@@ -479,19 +479,17 @@ def search_cu(predicate, lambda_q8, ctrl, make, tries=400):
     raise RuntimeError("no seed meets the predicate")
 
 
-def pair_maker(modes_fixed=None, qp=30, noise=6.0):
+def pair_maker(qp=30, noise=6.0):
+    """32x16 pictures with three random modes a CU."""
     def make(seed):
         rng = np.random.default_rng(1000 + seed)
         picture = make_picture(32, 16, 5000 + seed, noise=noise, edge_count=int(rng.integers(1, 4)))
-        if modes_fixed is not None:
-            modes = modes_fixed
-        else:
-            modes = [[int(m) for m in rng.choice(35, 3, replace=False)] for _ in range(2)]
+        modes = [[int(m) for m in rng.choice(35, 3, replace=False)] for _ in range(2)]
         return picture, modes, qp
     return make
 
 
-def put_pair(run, found):
+def add_found(run, found):
     picture, modes, qp = found
     run.picture(picture, lambda i, cu: modes[i], lambda i, cu: qp)
 
@@ -527,28 +525,28 @@ def build_edges(seen):
         r = winner(record)
         return (r["split"] == 1 and record["outcomes"][0]["split"]["quadrants"][0]["tie"]
                 and r["quad_split"] != 0)
-    put_pair(run, search_cu(quad_tie, lambda_tie, rqt.CTRL_RESET, quad_tie_maker))
+    add_found(run, search_cu(quad_tie, lambda_tie, rqt.CTRL_RESET, quad_tie_maker))
     assert quad_tie(run.records[-1])
 
     # candidate 1's 16x16 TU wins
     def root_of(candidate):
         return lambda record: winner(record)["candidate"] == candidate and winner(record)["split"] == 0 \
             and len(record["candidates"]) == 3
-    put_pair(run, search_cu(root_of(1), lambda_30, rqt.CTRL_RESET, pair_maker()))
+    add_found(run, search_cu(root_of(1), lambda_30, rqt.CTRL_RESET, pair_maker()))
     assert root_of(1)(run.records[-1])
 
     # the first root TU (candidate 0) wins over a close second
     def first_root(record):
         trees = record["trees"]
         return root_of(0)(record) and trees[1][0] - trees[0][0] < 200
-    put_pair(run, search_cu(first_root, lambda_30, rqt.CTRL_RESET, pair_maker()))
+    add_found(run, search_cu(first_root, lambda_30, rqt.CTRL_RESET, pair_maker()))
     assert first_root(run.records[-1])
 
     # candidate 2 wins with a split tree of mixed quadrants
     def split_of_two(record):
         r = winner(record)
         return r["candidate"] == 2 and r["split"] == 1 and r["quad_split"] not in (0, 15)
-    put_pair(run, search_cu(split_of_two, lambda_30, rqt.CTRL_RESET, pair_maker(noise=10.0)))
+    add_found(run, search_cu(split_of_two, lambda_30, rqt.CTRL_RESET, pair_maker(noise=10.0)))
     assert split_of_two(run.records[-1])
 
     # every mode at 16x16: one candidate, no split tree; 96x96 has partial CTUs
@@ -618,7 +616,7 @@ def cover_modes(run, seen, tries=300):
                     break
             if best is None:
                 raise RuntimeError("mode %d never chosen at sizes %s" % (mode, sorted(wanted)))
-            put_pair(run, best[0])
+            add_found(run, best[0])
             wanted -= best[1]
             seen |= {(mode, size) for size in best[1]}
 
