@@ -25,7 +25,7 @@ else
 fi
 
 # One bench a unit
-for pair in quant_rate:quant_rate_tb dequant:dequant_tb recon_ssd:recon_ssd_tb; do
+for pair in quant_rate:quant_rate_tb dequant:dequant_tb recon_ssd:recon_ssd_tb beat_merge:beat_merge_tb; do
   unit=${pair%%:*}
   top=${pair##*:}
   work=$out/$unit
