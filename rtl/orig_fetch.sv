@@ -15,6 +15,7 @@ module orig_fetch #(
   input  logic [15:0][12:0] tu_info,
 
   input  logic              leaf_issue,
+  input  logic [1:0]        leaf_candidate,
   input  logic [1:0]        leaf_quadrant,
   input  logic [1:0]        leaf_index,
   output logic [31:0]       leaf_orig,
@@ -54,24 +55,34 @@ module orig_fetch #(
 
   // The leaf path never stalls, so its four row reads are timed to land in the
   // cycles of its four predicted beats, a fixed LEAF_LEAD after the issue.
+  // A word holds the rows of 4x4 TUs 0 and 1 (or 2 and 3) of a quadrant, so
+  // the even TU keeps the upper halves for the odd TU of its candidate, which
+  // then reads nothing.
   logic [LEAF_LEAD-2:0]      lead_valid;
-  logic [LEAF_LEAD-2:0][3:0] lead_position;
+  logic [LEAF_LEAD-2:0][5:0] lead_position;
   logic [1:0]                burst_rows;
-  logic [3:0]                burst_position;
+  logic [5:0]                burst_position;
   logic [1:0]                burst_row;
+  logic                      leaf_row;
   logic                      leaf_read;
-  logic [3:0]                read_position;
+  logic [5:0]                read_position;
   logic [1:0]                read_row;
-  logic                      leaf_half;
+  logic                      row_valid;
+  logic                      row_odd;
+  logic [1:0]                row_candidate;
+  logic [1:0]                row_index;
+  logic                      upper_clk;
+  logic [2:0][3:0][31:0]     upper_rows;
 
   always_ff @(posedge fetch_clk) begin
     if (core_rst) begin
       lead_valid <= '0;
       burst_rows <= 2'd0;
+      row_valid  <= 1'b0;
     end
     else begin
       lead_valid[0]    <= leaf_issue;
-      lead_position[0] <= {leaf_quadrant, leaf_index};
+      lead_position[0] <= {leaf_candidate, leaf_quadrant, leaf_index};
       for (int s = 1; s < LEAF_LEAD - 1; s++) begin
         lead_valid[s]    <= lead_valid[s-1];
         lead_position[s] <= lead_position[s-1];
@@ -85,21 +96,38 @@ module orig_fetch #(
         burst_rows <= burst_rows - 2'd1;
         burst_row  <= burst_row + 2'd1;
       end
+      row_valid <= leaf_row;
     end
   end
 
-  assign leaf_read     = lead_valid[LEAF_LEAD-2] | (burst_rows != 2'd0);
+  assign leaf_row      = lead_valid[LEAF_LEAD-2] | (burst_rows != 2'd0);
   assign read_position = lead_valid[LEAF_LEAD-2] ? lead_position[LEAF_LEAD-2] : burst_position;
   assign read_row      = lead_valid[LEAF_LEAD-2] ? 2'd0 : burst_row;
+  assign leaf_read     = leaf_row & ~read_position[0];
 
-  // Columns 0 to 3 or 4 to 7 of the half row
   always_ff @(posedge fetch_clk) begin
-    if (leaf_read) begin
-      leaf_half <= read_position[0];
+    if (leaf_row) begin
+      row_odd       <= read_position[0];
+      row_candidate <= read_position[5:4];
+      row_index     <= read_row;
     end
   end
 
-  assign leaf_orig = leaf_half ? read_data[63:32] : read_data[31:0];
+  // Upper halves kept for the odd TU
+  clock_gate u_upper_gate (
+    .clk         (clk),
+    .enable      ((row_valid & ~row_odd) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clk)
+  );
+
+  always_ff @(posedge upper_clk) begin
+    if (row_valid && !row_odd) begin
+      upper_rows[row_candidate][row_index] <= read_data[63:32];
+    end
+  end
+
+  assign leaf_orig = row_odd ? upper_rows[row_candidate][row_index] : read_data[31:0];
 
   // ============================================================================
   // Block word streams
