@@ -497,7 +497,12 @@ module rqt (
   logic [31:0] leaf_pred_data;
   logic [13:0] leaf_pred_side;
 
-  // The leaf path never stalls, so its handshakes are left open
+  // The leaf predictor holds each TU's references for its four beats, and the
+  // 4x4 TUs issue at least four cycles apart, so the builder always takes a
+  // new TU.
+  logic leaf_ref_taken;
+  logic leaf_pred_taken;
+
   ref_build #(
     .MAX_N (4)
   ) u_leaf_ref (
@@ -506,7 +511,7 @@ module rqt (
     .scan_en         (scan_en),
     .unit_force      (gate_force[1]),
     .in_valid        (leaf_ref_valid),
-    .in_ready        (),
+    .in_ready        (leaf_ref_taken),
     .in_size         (2'd0),
     .in_mode         (leaf_ref_mode),
     .in_handle       (leaf_ref_handle),
@@ -517,7 +522,7 @@ module rqt (
     .in_top_avail    (leaf_ref_top_avail),
     .in_left_avail   (leaf_ref_left_avail),
     .out_valid       (leaf_filtered_valid),
-    .out_ready       (1'b1),
+    .out_ready       (leaf_pred_taken),
     .out_size        (leaf_filtered_size),
     .out_mode        (leaf_filtered_mode),
     .out_handle      (leaf_filtered_handle),
@@ -534,7 +539,7 @@ module rqt (
     .scan_en    (scan_en),
     .unit_force (gate_force[1]),
     .ref_valid  (leaf_filtered_valid),
-    .ref_ready  (),
+    .ref_ready  (leaf_pred_taken),
     .ref_size   (leaf_filtered_size),
     .ref_mode   (leaf_filtered_mode),
     .ref_handle (leaf_filtered_handle),
@@ -546,6 +551,10 @@ module rqt (
     .pred_data  (leaf_pred_data),
     .pred_side  (leaf_pred_side)
   );
+
+  leaf_reference_taken : assert property (
+    @(posedge clk) disable iff (core_rst) leaf_ref_valid |-> leaf_ref_taken
+  ) else $error("rqt: leaf references arrived while the builder was full");
 
   assign leaf_first           = leaf_pred_valid & leaf_pred_side[1];
   assign leaf_first_candidate = tu_info[leaf_pred_side[11:8]][12:11];
@@ -753,14 +762,26 @@ module rqt (
   // with an entry of the inverse transform's block buffer reserved for it.
   logic        block_credit;
   logic [3:0]  credits;
+  logic        credit_open;
+  logic        quant_block_ready;
   logic        coef_valid;
   logic [63:0] coef_data;
   logic [13:0] coef_side;
 
-  assign fwd_block_ready = seq_busy & ~fwd_leaf_valid & (credits != 4'd0);
-  assign coef_valid      = fwd_leaf_valid | (fwd_block_valid & fwd_block_ready);
-  assign coef_data       = fwd_leaf_valid ? fwd_leaf_data : fwd_block_data;
-  assign coef_side       = fwd_leaf_valid ? fwd_leaf_side : fwd_block_side;
+  assign credit_open     = seq_busy & (credits != 4'd0);
+  assign fwd_block_ready = quant_block_ready & credit_open;
+
+  beat_merge #(
+    .WIDTH (78)
+  ) u_quant_merge (
+    .a_valid   (fwd_leaf_valid),
+    .a_data    ({fwd_leaf_side, fwd_leaf_data}),
+    .b_valid   (fwd_block_valid & credit_open),
+    .b_ready   (quant_block_ready),
+    .b_data    ({fwd_block_side, fwd_block_data}),
+    .out_valid (coef_valid),
+    .out_data  ({coef_side, coef_data})
+  );
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -914,12 +935,17 @@ module rqt (
   logic [3:0]  ssd_handle;
   logic [23:0] ssd_sum;
 
-  assign feed_ready        = seq_busy & ~inv_leaf_valid;
-  assign recon_in_valid    = inv_leaf_valid | (feed_valid & feed_ready);
-  assign recon_in_residual = inv_leaf_valid ? inv_leaf_data : feed_residual;
-  assign recon_in_pred     = inv_leaf_valid ? leaf_carry_pred : feed_pred;
-  assign recon_in_orig     = inv_leaf_valid ? leaf_carry_orig : feed_orig;
-  assign recon_in_side     = inv_leaf_valid ? inv_leaf_side : feed_side;
+  beat_merge #(
+    .WIDTH (142)
+  ) u_recon_merge (
+    .a_valid   (inv_leaf_valid),
+    .a_data    ({inv_leaf_side, leaf_carry_orig, leaf_carry_pred, inv_leaf_data}),
+    .b_valid   (feed_valid),
+    .b_ready   (feed_ready),
+    .b_data    ({feed_side, feed_orig, feed_pred, feed_residual}),
+    .out_valid (recon_in_valid),
+    .out_data  ({recon_in_side, recon_in_orig, recon_in_pred, recon_in_residual})
+  );
 
   // The carried prediction and original meet their residual
   leaf_carry_aligned : assert property (
