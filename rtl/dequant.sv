@@ -87,18 +87,26 @@ module dequant (
   assign qp_period  = 4'(qp / 6);
   assign step_shift = qp_period + 4'd4 - {1'b0, log2_size};
 
+  // A product fits 16 bits after the shift when its bits 23 down to
+  // 18 - shift all equal its sign; the mask marks those bits.
+  logic [23:0] clip_window;
+
+  assign clip_window = ~24'd0 << (5'd18 - {1'b0, step_shift});
+
   logic signed [15:0] operand_level [LANES];
   logic [6:0]         operand_scale;
   logic [3:0]         operand_shift;
+  logic [23:8]        operand_clip_mask;
   logic [13:0]        operand_side;
 
   always_ff @(posedge operand_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       operand_level[lane] <= level_data[16*lane +: 16];
     end
-    operand_scale <= DEQUANT_SCALE[qp % 6];
-    operand_shift <= step_shift;
-    operand_side  <= level_side;
+    operand_scale     <= DEQUANT_SCALE[qp % 6];
+    operand_shift     <= step_shift;
+    operand_clip_mask <= clip_window[23:8];
+    operand_side      <= level_side;
   end
 
   // ============================================================================
@@ -114,21 +122,22 @@ module dequant (
   assign scale        = $signed({1'b0, operand_scale});
 
   logic signed [23:0] product    [LANES];
-  logic signed [33:0] shifted    [LANES];
-  logic signed [30:0] scaled     [LANES];
+  logic [33:0]        shifted    [LANES];
+  logic               outside    [LANES];
   logic signed [15:0] coef_value [LANES];
 
+  // Saturation is found from the product, beside the shifter
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       product[lane] = operand_level[lane] * scale + round_offset;
-      shifted[lane] = 34'(product[lane]) <<< operand_shift;
-      scaled[lane]  = shifted[lane][33:3];
-      if (scaled[lane] > 31'sd32767) begin
-        coef_value[lane] = 16'sd32767;
-      end else if (scaled[lane] < -31'sd32768) begin
+      shifted[lane] = 34'(product[lane]) << operand_shift;
+      outside[lane] = |((product[lane][23:8] ^ {16{product[lane][23]}}) & operand_clip_mask);
+      if (!outside[lane]) begin
+        coef_value[lane] = shifted[lane][18:3];
+      end else if (product[lane][23]) begin
         coef_value[lane] = -16'sd32768;
       end else begin
-        coef_value[lane] = scaled[lane][15:0];
+        coef_value[lane] = 16'sd32767;
       end
     end
   end
