@@ -50,10 +50,8 @@ module cost_merge (
   logic rate_clk;
   logic operand_clk;
   logic product_clk;
-  logic sum_clk;
   logic operand_valid;
   logic product_valid;
-  logic sum_valid;
 
   clock_gate u_unit_gate (
     .clk         (clk),
@@ -84,13 +82,6 @@ module cost_merge (
     .gated_clk   (product_clk)
   );
 
-  clock_gate u_sum_gate (
-    .clk         (clk),
-    .enable      (product_valid | core_rst),
-    .test_enable (scan_en),
-    .gated_clk   (sum_clk)
-  );
-
   // ============================================================================
   // Rate store
   // ============================================================================
@@ -117,9 +108,6 @@ module cost_merge (
   logic [23:0] product_ssd;
   logic [33:0] product_low;
   logic [33:0] product_high;
-  logic [3:0]  sum_handle;
-  logic [23:0] sum_ssd;
-  logic [32:0] sum_product;
   logic        cost_valid;
   logic [3:0]  cost_handle;
   logic [33:0] cost;
@@ -147,14 +135,12 @@ module cost_merge (
     if (core_rst) begin
       operand_valid <= 1'b0;
       product_valid <= 1'b0;
-      sum_valid     <= 1'b0;
       cost_valid    <= 1'b0;
     end
     else begin
       operand_valid <= ssd_valid;
       product_valid <= operand_valid;
-      sum_valid     <= product_valid;
-      cost_valid    <= sum_valid;
+      cost_valid    <= product_valid;
     end
   end
 
@@ -173,18 +159,12 @@ module cost_merge (
     product_high   <= lambda_cu * operand_rate[19:10];
   end
 
-  // Product above its rounding bit
-  always_ff @(posedge sum_clk) begin
-    sum_handle  <= product_handle;
-    sum_ssd     <= product_ssd;
-    sum_product <= 33'(({10'd0, product_low} + {product_high, 10'd0}) >> 11);
-  end
-
-  // Cost, rounding carried in
+  // Cost; the distortion joins the product above the rounding bits, so
+  // ((D << 12) + lambda x R + 2048) >> 12 is D + ((lambda x R + 2048) >> 12)
   always_ff @(posedge unit_clk) begin
-    if (sum_valid) begin
-      cost_handle <= sum_handle;
-      cost        <= {10'd0, sum_ssd} + {2'd0, sum_product[32:1]} + {33'd0, sum_product[0]};
+    if (product_valid) begin
+      cost_handle <= product_handle;
+      cost        <= 34'(({10'd0, product_ssd, 12'd0} + {12'd0, product_low} + {2'd0, product_high, 10'd0} + 46'd2048) >> 12);
     end
   end
 
@@ -284,9 +264,9 @@ module cost_merge (
     end
   end
 
-  assign quad_valid     = kept_valid;
-  assign quad_candidate = kept_candidate;
-  assign quad_split     = kept_split;
+  assign quad_valid     = check_ready;
+  assign quad_candidate = check_candidate;
+  assign quad_split     = keep_leaves;
 
   // ============================================================================
   // Root and CU decisions
