@@ -211,11 +211,11 @@ module zorder_seq #(
   logic [1:0] leaf_pick;
   logic       leaf_slot_take;
 
-  // The next leaf issues in the cycle its predecessor's edges are reported,
-  // which the leaf loop budget counts on.
+  // The neighbour store reports a 4x4 TU's edges one cycle ahead of its last
+  // row, so the next leaf issues in the cycle after the report.
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      leaf_waiting[c]  = leaf_wait[c] & ~(leaf_done & (leaf_done_candidate == 2'(c)));
+      leaf_waiting[c]  = leaf_wait[c];
       leaf_eligible[c] = cu_active & depth2 & enabled[c] & (decided[c] < 3'd4) & (leaf_next[c] < 3'd4) & ~leaf_waiting[c];
       leaf_ready[c]    = leaf_eligible[c] & ((leaf_next[c] != 3'd0) | slot_any);
     end
@@ -374,7 +374,7 @@ module zorder_seq #(
       leaf_last    <= 2'd2;
     end
     else begin
-      // Leaf issue spacing; an issue overrides the done of the same cycle
+      // Leaf issue spacing
       if (leaf_done) begin
         leaf_wait[leaf_done_candidate] <= 1'b0;
       end
