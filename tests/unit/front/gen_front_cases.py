@@ -222,36 +222,32 @@ class NbrScenario:
             self.beats(c, 16, 0, roots[c])
             trees[c] = [[-1] * 16 for _ in range(16)]
 
-        quad_split = {c: 0 for c in range(3)}
-        for q in range(4):
+        # Candidate after candidate, or quadrant after quadrant for all three
+        if rng.randrange(2):
+            order = [(c, q) for c in range(3) for q in range(4)]
+        else:
+            order = [(c, q) for q in range(4) for c in range(3)]
+        for c, q in order:
             qx, qy = 8 * (q & 1), 8 * (q >> 1)
-            for c in range(3):
-                tree = trees[c]
-                self.gather(neighbours, tree, c, modes[c], qx, qy, 8, q, 0)
-                block8 = [[rng.randrange(256) for _ in range(8)] for _ in range(8)]
-                self.beats(c, 8, 0, block8)
-                scratch = [row[:] for row in tree]
-                leaves = []
-                for i in range(4):
-                    x, y = qx + 4 * (i & 1), qy + 4 * (i >> 1)
-                    self.gather(neighbours, scratch, c, modes[c], x, y, 4, q, i)
-                    leaf = [[rng.randrange(256) for _ in range(4)] for _ in range(4)]
-                    self.beats(c, 4, i, leaf)
-                    for yy in range(4):
-                        for xx in range(4):
-                            scratch[y + yy][x + xx] = leaf[yy][xx]
-                    leaves.append(leaf)
-                split = rng.randrange(2)
-                self.emit(OP_QUAD, (c << 4) | split)
-                if split:
-                    quad_split[c] |= 1 << q
-                    for yy in range(8):
-                        for xx in range(8):
-                            tree[qy + yy][qx + xx] = scratch[qy + yy][qx + xx]
-                else:
-                    for yy in range(8):
-                        for xx in range(8):
-                            tree[qy + yy][qx + xx] = block8[yy][xx]
+            tree = trees[c]
+            self.gather(neighbours, tree, c, modes[c], qx, qy, 8, q, 0)
+            block8 = [[rng.randrange(256) for _ in range(8)] for _ in range(8)]
+            self.beats(c, 8, 0, block8)
+            scratch = [row[:] for row in tree]
+            for i in range(4):
+                x, y = qx + 4 * (i & 1), qy + 4 * (i >> 1)
+                self.gather(neighbours, scratch, c, modes[c], x, y, 4, q, i)
+                leaf = [[rng.randrange(256) for _ in range(4)] for _ in range(4)]
+                self.beats(c, 4, i, leaf)
+                for yy in range(4):
+                    for xx in range(4):
+                        scratch[y + yy][x + xx] = leaf[yy][xx]
+            split = rng.randrange(2)
+            self.emit(OP_QUAD, (c << 4) | split)
+            source = scratch if split else None
+            for yy in range(8):
+                for xx in range(8):
+                    tree[qy + yy][qx + xx] = source[qy + yy][qx + xx] if split else block8[yy][xx]
 
         winner = rng.randrange(3)
         split = rng.randrange(2)

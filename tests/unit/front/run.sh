@@ -63,5 +63,9 @@ run_bench() {
 plusargs=("+vectors=$out/vectors" "+leaf_cases=$leaf_cases" "+block_cases=$block_cases" "+seed=$seed")
 run_bench pred_tb "${common[@]}" "$root/rtl/ref_build.sv" "$root/rtl/intra_pred.sv" "$here/pred_tb.sv"
 
+plusargs=("+vectors=$out/vectors" "+seed=$seed")
+run_bench nbr_tb "${common[@]}" "$root/rtl/mem_line.sv" "$root/models/fakeram_256x128.v" \
+  "$root/rtl/nbr_store.sv" "$here/nbr_tb.sv"
+
 echo "$total_passed passed, $total_failed failed"
 exit $status
