@@ -25,8 +25,8 @@ module quant_rate (
   output logic [19:0] rate_sum
 );
 
-  localparam int LANES    = 4;
-  localparam int LATENCY  = 2;
+  localparam int LANES   = 4;
+  localparam int LATENCY = 2;
 
   localparam logic [14:0] QUANT_SCALE [6] = '{15'd26214, 15'd23302, 15'd20560, 15'd18396, 15'd16384, 15'd14564};
 
@@ -124,19 +124,18 @@ module quant_rate (
   always_ff @(posedge control_clk) begin
     if (core_rst) begin
       operand_valid <= 1'b0;
-      level_valid <= 1'b0;
+      level_valid   <= 1'b0;
       index_valid   <= 1'b0;
       sum_valid     <= 1'b0;
       rate_valid    <= 1'b0;
     end else begin
       operand_valid <= coef_valid;
-      level_valid <= operand_valid;
+      level_valid   <= operand_valid;
       index_valid   <= level_valid;
       sum_valid     <= index_valid;
       rate_valid    <= sum_valid & sum_last;
     end
   end
-
 
   // ============================================================================
   // Stage 1: operands
@@ -151,55 +150,46 @@ module quant_rate (
   assign qp_period  = 4'(qp / 6);
   assign step_shift = qp_period + 4'd4 - {1'b0, log2_size};
 
-  // Round offsets of both signs. With the sign folded into the offset,
-  // sign(c) * ((|c| * Q + f) >> b) equals (c * Q + offset) >>> b, where the
-  // offset is f for c >= 0 and 2^b - 1 - f for c < 0 (f = 171 * 2^(b - 9)).
-  // Both are registered because the shifter behind them sat on the critical path.
-  logic [27:0] round_positive;
-  logic [27:0] round_negative;
+  // Every Q is even. Scaling Q / 2 up by 2^(10 - step) makes the final shift
+  // 26 bits for every qp and size, so no shifter follows the multiplier.
+  logic [23:0] step_scale;
 
-  assign round_positive = 28'd171 << ({1'b0, step_shift} + 5'd8);
-  assign round_negative = (28'd341 << ({1'b0, step_shift} + 5'd8)) - 28'd1;
+  assign step_scale = 24'(QUANT_SCALE[qp % 6] >> 1) << (4'd10 - step_shift);
 
   logic signed [15:0] operand_coef [LANES];
-  logic [14:0]        operand_scale;
-  logic [27:0]        operand_round_positive;
-  logic [27:0]        operand_round_negative;
-  logic [3:0]         operand_shift;
+  logic [23:0]        operand_scale;
   logic [13:0]        operand_side;
 
   always_ff @(posedge operand_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       operand_coef[lane] <= coef_data[16*lane +: 16];
     end
-    operand_scale          <= QUANT_SCALE[qp % 6];
-    operand_round_positive <= round_positive;
-    operand_round_negative <= round_negative;
-    operand_shift          <= step_shift;
-    operand_side           <= coef_side;
+    operand_scale <= step_scale;
+    operand_side  <= coef_side;
   end
 
   // ============================================================================
-  // Stage 2: scale, round, shift
+  // Stage 2: scale and round
   // ============================================================================
 
-  // The shift b is 17 + operand_shift. The clamp at 32767 never acts, because
-  // |c| * Q + f stays below 2^30 and b is at least 17, so levels stay within
-  // 14 bits.
-  logic signed [15:0] scale;
-  logic signed [31:0] round_offset [LANES];
-  logic signed [31:0] scaled       [LANES];
-  logic signed [14:0] coarse       [LANES];
-  logic signed [14:0] level_value  [LANES];
+  // The sign goes into the offset: sign(c) * ((|c| * Q + f) >> b) equals
+  // (c * Q + g) >>> b with g = f for c >= 0 and g = 2^b - 1 - f for c < 0.
+  // Scaled as above, g becomes 171 * 2^17 or 341 * 2^17 - 1 for every qp and
+  // size. The clamp at 32767 never acts, because |c| * Q + f stays below 2^30
+  // and b is at least 17, so levels stay within 14 bits.
+  localparam logic signed [40:0] ROUND_POSITIVE = 41'sd171 <<< 17;
+  localparam logic signed [40:0] ROUND_NEGATIVE = (41'sd341 <<< 17) - 41'sd1;
+
+  logic signed [24:0] scale;
+  logic signed [40:0] scaled      [LANES];
+  logic signed [14:0] level_value [LANES];
 
   assign scale = $signed({1'b0, operand_scale});
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      round_offset[lane] = $signed({4'd0, operand_coef[lane][15] ? operand_round_negative : operand_round_positive});
-      scaled[lane]       = operand_coef[lane] * scale + round_offset[lane];
-      coarse[lane]       = scaled[lane][31:17];
-      level_value[lane]  = coarse[lane] >>> operand_shift;
+      scaled[lane]      = operand_coef[lane] * scale + (operand_coef[lane][15] ? ROUND_NEGATIVE : ROUND_POSITIVE);
+      level_value[lane] = scaled[lane][40:26];
     end
   end
 
