@@ -88,15 +88,15 @@ module dequant (
   assign step_shift = qp_period + 4'd4 - {1'b0, log2_size};
 
   // A product fits 16 bits after the shift when its bits 23 down to
-  // 18 - shift all equal its sign; the mask marks those bits.
-  logic [23:0] clip_window;
+  // 18 - shift all equal its sign; the mask marks those bits from bit 8 up.
+  logic [15:0] clip_window;
 
-  assign clip_window = ~24'd0 << (5'd18 - {1'b0, step_shift});
+  assign clip_window = ~16'd0 << (4'd10 - step_shift);
 
   logic signed [15:0] operand_level [LANES];
   logic [6:0]         operand_scale;
   logic [3:0]         operand_shift;
-  logic [23:8]        operand_clip_mask;
+  logic [15:0]        operand_clip_mask;
   logic [13:0]        operand_side;
 
   always_ff @(posedge operand_clk) begin
@@ -105,7 +105,7 @@ module dequant (
     end
     operand_scale     <= DEQUANT_SCALE[qp % 6];
     operand_shift     <= step_shift;
-    operand_clip_mask <= clip_window[23:8];
+    operand_clip_mask <= clip_window;
     operand_side      <= level_side;
   end
 
@@ -122,7 +122,7 @@ module dequant (
   assign scale        = $signed({1'b0, operand_scale});
 
   logic signed [23:0] product    [LANES];
-  logic [33:0]        shifted    [LANES];
+  logic [18:0]        shifted    [LANES];
   logic               outside    [LANES];
   logic signed [15:0] coef_value [LANES];
 
@@ -130,7 +130,7 @@ module dequant (
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       product[lane] = operand_level[lane] * scale + round_offset;
-      shifted[lane] = 34'(product[lane]) << operand_shift;
+      shifted[lane] = 19'(product[lane]) << operand_shift;
       outside[lane] = |((product[lane][23:8] ^ {16{product[lane][23]}}) & operand_clip_mask);
       if (!outside[lane]) begin
         coef_value[lane] = shifted[lane][18:3];
