@@ -24,11 +24,13 @@ module ring_master (
   localparam logic [7:0] CU_COUNT  = 8'h05;
   localparam logic [7:0] RATE      = 8'h40;
 
-  localparam int HISTORY   = 256;
+  localparam int HISTORY        = 256;
+  localparam int MAX_OPEN_READS = 4;
   localparam int MAX_READS = 16384;
 
   // Reads near a reset may take longer than the crossing bound
   localparam int RESET_LATENCY_LIMIT = 48;
+  localparam int GIVE_UP_LATENCY     = 80;
 
   function automatic bit mapped(input logic [7:0] address);
     return (address <= CU_COUNT) || (address >= RATE && address < RATE + 8'd64);
@@ -76,6 +78,7 @@ module ring_master (
   logic [15:0] read_data       [MAX_READS];
   bit          read_may_lose   [MAX_READS];
   bit          read_in_window  [MAX_READS];
+  bit          read_given_up   [MAX_READS];
   bit          read_known      [MAX_READS];
   logic [15:0] read_expected   [MAX_READS];
   int unsigned read_latency    [MAX_READS];
@@ -114,6 +117,7 @@ module ring_master (
   int unsigned core_fall_edges[$];
   int unsigned core_rise_edges[$];
   bit          core_low;
+  bit          core_fall_pending;
 
   // Ring cycles after the rise of rst_n in which reads may still be refused
   localparam int CORE_WINDOW_AFTER = 8;
@@ -128,7 +132,7 @@ module ring_master (
   function automatic void fail(input string message);
     errors++;
     if (printed < PRINT_LIMIT) begin
-      $display("[%0t] ERROR ring: %s", $time, message);
+      $display("[%.3f ns] ERROR ring: %s", $realtime, message);
       printed++;
     end
   endfunction
@@ -153,6 +157,7 @@ module ring_master (
     read_data[id]      = 16'h0000;
     read_may_lose[id]  = 1'b0;
     read_in_window[id] = 1'b0;
+    read_given_up[id]  = 1'b0;
     read_known[id]     = 1'b0;
     read_latency[id]   = 0;
     slot.valid   = 1'b1;
@@ -179,6 +184,18 @@ module ring_master (
     for (int i = 0; i < count; i++) begin
       send_queue.push_back(slot);
     end
+  endfunction
+
+  // Reads still waiting for a response that can still come
+  function automatic int open_reads();
+    int count;
+    count = 0;
+    foreach (outstanding[i]) begin
+      if (edge_index < read_edge[outstanding[i]] + 40) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   function automatic int queued();
@@ -208,7 +225,7 @@ module ring_master (
 
   // Waits for the response of one read; lost is 1 if none came
   task automatic wait_read(input int id, output bit lost, output bit error, output logic [15:0] data);
-    while (read_responses[id] == 0 && (read_edge[id] == 0 || edge_index < read_edge[id] + 80)) begin
+    while (read_responses[id] == 0 && (read_edge[id] == 0 || edge_index <= read_edge[id] + GIVE_UP_LATENCY)) begin
       @(posedge ring_clk);
     end
     lost  = (read_responses[id] == 0);
@@ -223,7 +240,7 @@ module ring_master (
     end
     repeat (2) @(posedge ring_clk);
     for (int i = 0; i < read_total; i++) begin
-      while (read_responses[i] == 0 && edge_index < read_edge[i] + 80) begin
+      while (read_responses[i] == 0 && edge_index <= read_edge[i] + GIVE_UP_LATENCY) begin
         @(posedge ring_clk);
       end
     end
@@ -294,6 +311,7 @@ module ring_master (
     ring_quiet_required  = 1'b0;
     ring_fall_edge       = 0;
     core_low             = 1'b0;
+    core_fall_pending    = 1'b0;
     for (int i = 0; i < HISTORY; i++) begin
       history_valid[i]     = 1'b0;
       history_packet[i]    = 32'h0;
@@ -303,6 +321,10 @@ module ring_master (
       shadow_known[a] = 1'b0;
       shadow_value[a] = 16'h0;
     end
+  end
+
+  always @(negedge rst_n) begin
+    core_fall_pending = 1'b1;
   end
 
   always @(posedge ring_clk) begin
@@ -329,6 +351,9 @@ module ring_master (
       ring_high_edges = 0;
       if (ring_low_edges >= 4) begin
         ring_reset_seen = 1'b1;
+
+        // the reset has acted, so open reads will get no response
+        outstanding.delete();
       end
     end
     else begin
@@ -339,10 +364,12 @@ module ring_master (
       ring_high_edges = ring_high_edges + 1;
     end
     ring_quiet_required = (ring_low_edges >= 4) ||
-                          (ring_reset_seen && ring_high_edges <= 2 && ring_last_low_run >= 4);
+                          (ring_reset_seen && ring_high_edges != 0 && ring_high_edges <= 2 &&
+                           ring_last_low_run >= 4);
 
-    // core reset view: reset registers restart, recent writes are uncertain
-    if (!rst_n && !core_low) begin
+    // core reset view: reset registers restart, recent writes are uncertain;
+    // a pulse between two ring edges counts as falling and rising at the next
+    if ((!rst_n || core_fall_pending) && !core_low) begin
       core_low = 1'b1;
       core_fall_edges.push_back(edge_index);
       core_rise_edges.push_back(0);
@@ -352,9 +379,24 @@ module ring_master (
       shadow_known[GATE] = 1'b1;
       shadow_value[GATE] = 16'h0000;
     end
-    else if (rst_n && core_low) begin
+    core_fall_pending = 1'b0;
+    if (rst_n && core_low) begin
       core_low = 1'b0;
       core_rise_edges[core_rise_edges.size() - 1] = edge_index;
+    end
+
+    // reads that a ring reset may have dropped are given up after a while,
+    // so that a later read of the same address is not matched to them
+    for (int i = outstanding.size() - 1; i >= 0; i--) begin
+      if (read_may_lose[outstanding[i]] && edge_index > read_edge[outstanding[i]] + RESET_LATENCY_LIMIT) begin
+        outstanding.delete(i);
+      end
+      else if (edge_index > read_edge[outstanding[i]] + GIVE_UP_LATENCY) begin
+        fail($sformatf("read of %02h driven at ring edge %0d got no response in %0d ring cycles",
+                       read_address[outstanding[i]], read_edge[outstanding[i]], GIVE_UP_LATENCY));
+        read_given_up[outstanding[i]] = 1'b1;
+        outstanding.delete(i);
+      end
     end
 
     // output of the cycle before, made from the slot driven two edges ago
@@ -404,9 +446,10 @@ module ring_master (
       end
     end
 
-    // next slot
+    // next slot; a read waits while four are open, as the response FIFO
+    // holds four packets
     uncertain = (ring_low_edges != 0) || (ring_reset_seen && ring_high_edges < 3);
-    if (send_queue.size() != 0) begin
+    if (send_queue.size() != 0 && !(send_queue[0].read_id >= 0 && open_reads() >= MAX_OPEN_READS)) begin
       slot = send_queue.pop_front();
     end
     else begin
@@ -498,6 +541,16 @@ module ring_master (
     read_responses[id]++;
     read_error[id] = error;
     read_data[id]  = data;
+
+    // a data response shows that every earlier write has been applied
+    if (!error) begin
+      for (int i = write_log_edge.size() - 1; i >= 0; i--) begin
+        if (write_log_edge[i] < read_edge[id]) begin
+          write_log_edge.delete(i);
+          write_log_address.delete(i);
+        end
+      end
+    end
     response_total++;
     if (error) begin
       error_response_total++;
@@ -556,7 +609,7 @@ module ring_master (
 
   function automatic void final_check();
     for (int i = 0; i < read_total; i++) begin
-      if (read_responses[i] == 0 && !read_may_lose[i]) begin
+      if (read_responses[i] == 0 && !read_may_lose[i] && !read_given_up[i]) begin
         fail($sformatf("read %0d of %02h driven at ring edge %0d got no response", i, read_address[i],
                        read_edge[i]));
       end

@@ -261,6 +261,9 @@ module rqt_tb;
   bit          chatter_busy;
   bit          lambda_stress;
   bit          chatter_wanted;
+  int unsigned lambda_rewrites;
+  int unsigned status_checks;
+  int unsigned count_checks;
   bit          ring_reset_busy;
   bit          op_ring_busy;
   real         last_rise_ns;
@@ -287,6 +290,9 @@ module rqt_tb;
     chatter_busy        = 1'b0;
     lambda_stress       = 1'b0;
     chatter_wanted      = 1'b0;
+    lambda_rewrites     = 0;
+    status_checks       = 0;
+    count_checks        = 0;
     ring_reset_busy     = 1'b0;
     op_ring_busy        = 1'b0;
     last_rise_ns        = 0.0;
@@ -300,7 +306,7 @@ module rqt_tb;
 
   function automatic void fail(input string message);
     errors++;
-    $display("[%0t] ERROR %s", $time, message);
+    $display("[%.3f ns] ERROR %s", $realtime, message);
   endfunction
 
   function automatic int unsigned results_since_reset();
@@ -581,9 +587,11 @@ module rqt_tb;
 
   // Stops the background ring traffic until the next CU operation
   task automatic quiet_ring();
-    chatter_enable = 1'b0;
-    wait (!chatter_busy && !ring_reset_busy);
-    u_ring.drain();
+    if (chatter_enable || chatter_busy || ring_reset_busy) begin
+      chatter_enable = 1'b0;
+      wait (!chatter_busy && !ring_reset_busy);
+      u_ring.drain();
+    end
   endtask
 
   // ============================================================================
@@ -620,6 +628,7 @@ module rqt_tb;
     if (lost || error) begin
       return;
     end
+    status_checks++;
     if (results_since_reset() < descs_before && !data[1]) begin
       fail($sformatf("STATUS %h: bit 1 clear with CU %0d accepted and its result not sent", data,
                      results_since_reset()));
@@ -642,6 +651,7 @@ module rqt_tb;
     if (lost || error) begin
       return;
     end
+    count_checks++;
     if (data < count_before[15:0] || data > results_since_reset()) begin
       fail($sformatf("CU_COUNT read %0d, results sent %0d before the read and %0d after", data, count_before,
                      results_since_reset()));
@@ -665,6 +675,7 @@ module rqt_tb;
       u_ring.empty_slots(chatter_next() % 6);
     end
     u_ring.write_register(LAMBDA_HI, high);
+    lambda_rewrites++;
   endtask
 
   function automatic void chatter_packet();
@@ -714,10 +725,12 @@ module rqt_tb;
     points[0] = 3;
     points[1] = 9;
     points[2] = 16;
+    wait (launches != 0);
     for (int i = 0; i < 3; i++) begin
       while (results_since_reset() < points[i]) begin
         @(posedge clk);
-        if (!chatter_enable && !outputs_pending()) begin
+        if (!outputs_pending()) begin
+          fail($sformatf("ring reset %0d: traffic ended before result %0d", i, points[i]));
           return;
         end
       end
@@ -739,6 +752,7 @@ module rqt_tb;
   // Known values in registers that a core reset keeps (RATE, lambda) and in
   // registers that it clears (CTRL, GATE)
   task automatic window_setup();
+    wait_ring_window();
     u_ring.write_register(LAMBDA_LO, 16'h2345);
     u_ring.write_register(LAMBDA_HI, 16'h0001);
     for (int n = 0; n < 8; n++) begin
@@ -767,9 +781,13 @@ module rqt_tb;
     int unsigned fall_edge;
 
     // register targets of the writes after the rise: two kept, one cleared
+    wait_ring_window();
     write_address[0] = RATE + 8'(2 + step % 4);
     write_address[1] = LAMBDA_LO;
     write_address[2] = CTRL;
+    if (!u_ring.shadow_is_known(write_address[0]) || !u_ring.shadow_is_known(LAMBDA_LO)) begin
+      fail($sformatf("window case %0d: register contents unknown before the case", step));
+    end
     old_value[0] = u_ring.shadow_of(write_address[0]);
     old_value[1] = u_ring.shadow_of(LAMBDA_LO);
     old_value[2] = 16'h001F;
@@ -857,8 +875,8 @@ module rqt_tb;
                        step, i));
       end
     end
-    $display("[%0t] window case %0d: fall %.2f ns after ring edge %0d, rst_n low %0d cycles, writes applied %0d%0d%0d",
-             $time, step, fall_phase, fall_edge, low_cycles, applied[0], applied[1], applied[2]);
+    $display("[%.3f ns] window case %0d: fall %.2f ns after ring edge %0d, rst_n low %0d cycles, writes applied %0d%0d%0d",
+             $realtime, step, fall_phase, fall_edge, low_cycles, applied[0], applied[1], applied[2]);
 
     // cleared registers, with no stale write replayed
     ring_read_checked(GATE, 1'b0, 16'h0000, $sformatf("window case %0d GATE", step));
@@ -1079,6 +1097,12 @@ module rqt_tb;
              u_ring.passed_total, u_ring.latency_min, u_ring.latency_max);
     $display("resets: %0d core, %0d ring; first desc_ready %0d cycles after rst_n rose", core_resets,
              ring_resets, u_desc.ready_latency);
+    $display("stalls: desc %0d, orig %0d gap cycles; res %0d, lvl %0d, rec %0d cycles valid and not ready",
+             u_desc.gap_cycles, u_orig.gap_cycles, u_res.stall_cycles, u_lvl.stall_cycles, u_rec.stall_cycles);
+    if (chatter_wanted) begin
+      $display("ring traffic: %0d lambda rewrites, %0d STATUS and %0d CU_COUNT reads checked", lambda_rewrites,
+               status_checks, count_checks);
+    end
     if (u_res.timed_count > 1) begin
       window_start_ns = u_res.first_timed_ns;
       window_end_ns   = u_res.last_timed_ns;
@@ -1088,9 +1112,9 @@ module rqt_tb;
       $display("FIGURE window_end_ns %0d", $rtoi(window_end_ns));
     end
     if (u_res.gap_count != 0) begin
-      $display("result interval: largest %0d cycles, mean %.1f over %0d intervals; first result %0d cycles after reset",
+      $display("result interval: largest %0d cycles, mean %.1f over %0d intervals; first result %0d cycles after the first descriptor",
                u_res.largest_gap, $itor(u_res.gap_sum) / $itor(u_res.gap_count), u_res.gap_count,
-               u_res.first_transfer_cycle);
+               u_res.first_transfer_cycle - u_desc.first_transfer_cycle);
       if (test_name == "workload") begin
         $display("FIGURE cu_cycles %0d", u_res.largest_gap);
       end

@@ -36,6 +36,7 @@ module stream_sink #(
 
   int unsigned errors;
   int unsigned transfers;
+  int unsigned stall_cycles;
   int unsigned mismatches;
   int unsigned printed;
   int unsigned cycle;
@@ -125,7 +126,7 @@ module stream_sink #(
   function automatic void fail(input string message);
     errors++;
     if (printed < PRINT_LIMIT) begin
-      $display("[%0t] ERROR %s: %s", $time, NAME, message);
+      $display("[%.3f ns] ERROR %s: %s (rst_n low %0d, high %0d edges)", $realtime, NAME, message, low_edges, high_edges);
       printed++;
     end
   endfunction
@@ -157,7 +158,8 @@ module stream_sink #(
       low_edges  = 0;
       high_edges = high_edges + 1;
     end
-    quiet_required = (low_edges >= 4) || (reset_seen && high_edges <= 2 && last_low_run >= 4);
+    quiet_required = (low_edges >= 4) ||
+                     (reset_seen && high_edges != 0 && high_edges <= 2 && last_low_run >= 4);
   endfunction
 
   // ============================================================================
@@ -174,6 +176,7 @@ module stream_sink #(
     random_state   = 32'h1234_5679;
     errors         = 0;
     transfers      = 0;
+    stall_cycles   = 0;
     mismatches     = 0;
     printed        = 0;
     cycle          = 0;
@@ -248,6 +251,10 @@ module stream_sink #(
         else if (data !== previous_data) begin
           fail($sformatf("data changed while stalled, %h then %h", previous_data, data));
         end
+      end
+
+      if (valid && !ready) begin
+        stall_cycles++;
       end
 
       // transfer

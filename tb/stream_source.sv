@@ -18,9 +18,11 @@ module stream_source #(
 
   int unsigned errors;
   int unsigned transfers;
+  int unsigned gap_cycles;
   int unsigned cycle;
   int unsigned ready_latency;
   bit          waiting_ready;
+  int unsigned first_transfer_cycle;
   int unsigned last_transfer_cycle;
   bit          enable;
 
@@ -102,7 +104,8 @@ module stream_source #(
       low_edges  = 0;
       high_edges = high_edges + 1;
     end
-    quiet_required = (low_edges >= 4) || (reset_seen && high_edges <= 2 && last_low_run >= 4);
+    quiet_required = (low_edges >= 4) ||
+                     (reset_seen && high_edges != 0 && high_edges <= 2 && last_low_run >= 4);
   endfunction
 
   // ============================================================================
@@ -114,6 +117,7 @@ module stream_source #(
     data           = '0;
     errors         = 0;
     transfers      = 0;
+    gap_cycles     = 0;
     cycle          = 0;
     enable         = 1'b0;
     gap_percent    = 0;
@@ -127,6 +131,7 @@ module stream_source #(
     reset_seen     = 1'b0;
     quiet_required = 1'b0;
     ready_latency       = 0;
+    first_transfer_cycle = 0;
     waiting_ready       = 1'b0;
     last_transfer_cycle = 0;
   end
@@ -139,7 +144,7 @@ module stream_source #(
     // no ready in reset
     if (reset_seen && quiet_required && ready) begin
       errors++;
-      $display("[%0t] ERROR %s: ready asserted while the core is in reset", $time, NAME);
+      $display("[%.3f ns] ERROR %s: ready asserted while the core is in reset (rst_n low %0d, high %0d edges)", $realtime, NAME, low_edges, high_edges);
     end
 
     // edges from the end of reset to the first ready
@@ -159,10 +164,13 @@ module stream_source #(
       end
       else begin
         errors++;
-        $display("[%0t] ERROR %s: transfer of a beat already discarded", $time, NAME);
+        $display("[%.3f ns] ERROR %s: transfer of a beat already discarded", $realtime, NAME);
       end
       transfers           = transfers + 1;
       last_transfer_cycle = cycle;
+      if (transfers == 1) begin
+        first_transfer_cycle = cycle;
+      end
     end
 
     // next offer; a beat once offered stays until taken
@@ -186,6 +194,9 @@ module stream_source #(
       else begin
         offer = 1'b1;
       end
+    end
+    if (queue.size() != 0 && enable && !offer) begin
+      gap_cycles++;
     end
     valid <= offer;
     if (offer) begin
