@@ -100,8 +100,10 @@ Two candidates may carry the same mode; each is evaluated, and the tie rule of s
 
 The engine counts CTU columns itself. At a descriptor with ``zindex`` 0 the column count is set to 0 if
 ``left`` is 1, and is incremented otherwise. A descriptor with ``zindex`` 0, ``left`` 1 and ``top`` 1 is a
-picture start. The line-buffer column of a CU is ``4 x ctu_column + cx``, so frames may be up to 4,096
-samples wide.
+picture start. The count wraps modulo 64. The line-buffer column of a CU is ``4 x ctu_column + cx`` (8
+bits), so frames may be up to 4,096 samples wide, and the above-right word is column ``(4 x ctu_column + cx
++ 1) mod 256``. The first descriptor after a core reset is processed with column count 0 and never advances
+it, whatever its flags.
 
 2.2 Original samples
 --------------------
@@ -182,6 +184,7 @@ Address  Name           Type  Reset      Fields
 0x7F
 ======== ============== ===== ========== ==================================================================
 
+Bits not listed read as 0. ``STATUS`` bit 1 reads 0 when no CU is pending or in progress.
 ``CTRL`` bit 0 cleared disables depths 1 and 2 both. With depth 2 disabled each split quadrant holds its 8x8
 TU. Lambda is 24 bits in Q8. ``LAMBDA_LO`` and ``LAMBDA_HI`` read back the staged low half and the active high
 half. Lambda and ``RATE`` are not reset and keep their contents through a core reset. ``CTRL``, lambda and
@@ -249,7 +252,8 @@ handshake of section 5.3 takes, ``desc_ready`` and ``orig_ready`` are 0 and ``re
 sinks discard any partial CU. The CTU column count restarts at 0, so the source must resume at a picture
 start. If the first descriptor after a core reset is not a picture start, ``STATUS`` bit 0 is set, and the CU is
 processed with column 0. ``CTRL``, ``GATE``, ``STATUS`` and ``CU_COUNT`` take their reset values. Lambda and
-``RATE`` keep theirs.
+``RATE`` keep theirs. The line buffer, the CTU column buffer and the corner registers hold unknown values
+after a core reset, which a picture start never reads.
 
 5.2 Ring reset
 --------------
