@@ -27,9 +27,22 @@ module inv_xform #(
   output logic [13:0] block_out_side
 );
 
-  assign leaf_out_valid  = 1'b0;
-  assign leaf_out_data   = '0;
-  assign leaf_out_side   = '0;
+  // ============================================================================
+  // Leaf path
+  // ============================================================================
+
+  dst_inv_leaf u_leaf (
+    .clk       (clk),
+    .core_rst  (core_rst),
+    .scan_en   (scan_en),
+    .in_valid  (leaf_in_valid),
+    .in_data   (leaf_in_data),
+    .in_side   (leaf_in_side),
+    .out_valid (leaf_out_valid),
+    .out_data  (leaf_out_data),
+    .out_side  (leaf_out_side)
+  );
+
   assign block_credit    = 1'b0;
   assign block_out_valid = 1'b0;
   assign block_out_data  = '0;

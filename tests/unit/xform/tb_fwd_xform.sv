@@ -1,0 +1,289 @@
+// ==============================================================================
+// tb_fwd_xform.sv : forward transform unit bench, both paths
+// ==============================================================================
+
+module tb_fwd_xform;
+
+  localparam int LEAF_LATENCY = 6;
+  localparam int MAX_WORDS    = 1 << 18;
+
+  logic clk = 1'b0;
+  logic core_rst = 1'b1;
+  logic scan_en = 1'b0;
+
+  always #5 clk = ~clk;
+
+  // ============================================================================
+  // Device under test
+  // ============================================================================
+
+  logic        leaf_in_valid;
+  logic [35:0] leaf_in_data;
+  logic [13:0] leaf_in_side;
+  logic        leaf_out_valid;
+  logic [63:0] leaf_out_data;
+  logic [13:0] leaf_out_side;
+  logic        block_in_valid;
+  logic        block_in_ready;
+  logic [35:0] block_in_data;
+  logic [13:0] block_in_side;
+  logic        block_out_valid;
+  logic        block_out_ready;
+  logic [63:0] block_out_data;
+  logic [13:0] block_out_side;
+
+  fwd_xform dut (
+    .clk             (clk),
+    .core_rst        (core_rst),
+    .scan_en         (scan_en),
+    .unit_force      (1'b0),
+    .leaf_in_valid   (leaf_in_valid),
+    .leaf_in_data    (leaf_in_data),
+    .leaf_in_side    (leaf_in_side),
+    .leaf_out_valid  (leaf_out_valid),
+    .leaf_out_data   (leaf_out_data),
+    .leaf_out_side   (leaf_out_side),
+    .block_in_valid  (block_in_valid),
+    .block_in_ready  (block_in_ready),
+    .block_in_data   (block_in_data),
+    .block_in_side   (block_in_side),
+    .block_out_valid (block_out_valid),
+    .block_out_ready (block_out_ready),
+    .block_out_data  (block_out_data),
+    .block_out_side  (block_out_side)
+  );
+
+  // ============================================================================
+  // Vectors
+  // ============================================================================
+
+  logic [63:0] leaf_words  [MAX_WORDS];
+  logic [63:0] block_words [MAX_WORDS];
+  string       cases;
+  int          stall_percent;
+  int          gap_enable;
+  int          block_enable;
+  int          errors;
+  int          cycle;
+
+  initial begin
+    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases/xform";
+    if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 30;
+    if (!$value$plusargs("gaps=%d", gap_enable)) gap_enable = 1;
+    if (!$value$plusargs("block=%d", block_enable)) block_enable = 1;
+    $readmemh({cases, "/fwd_leaf.hex"}, leaf_words);
+    $readmemh({cases, "/fwd_block.hex"}, block_words);
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic int beats_of(input logic [1:0] size);
+    return size == 2'd0 ? 4 : (size == 2'd1 ? 16 : 64);
+  endfunction
+
+  // ============================================================================
+  // Leaf driver and checker
+  // ============================================================================
+
+  // Stimulus changes on the falling edge, so that no input moves in the same
+  // time step as the gated clocks inside the device.
+  logic [63:0] leaf_expect_data [$];
+  logic [13:0] leaf_expect_side [$];
+  int          leaf_in_cycle [$];
+  int          leaf_checked;
+  logic        leaf_done;
+
+  initial begin
+    int count;
+    int word;
+    leaf_in_valid = 1'b0;
+    leaf_in_data  = '0;
+    leaf_in_side  = '0;
+    leaf_done     = 1'b0;
+    wait (!core_rst);
+    @(negedge clk);
+    count = int'(leaf_words[0]);
+    word  = 1;
+    for (int tu = 0; tu < count; tu++) begin
+      logic [63:0] header;
+      header = leaf_words[word];
+      word++;
+      if (gap_enable != 0) begin
+        repeat (int'(header[15:8])) begin
+          leaf_in_valid = 1'b0;
+          @(negedge clk);
+        end
+      end
+      for (int row = 0; row < 4; row++) begin
+        leaf_in_valid = 1'b1;
+        leaf_in_data  = leaf_words[word + row][35:0];
+        leaf_in_side  = {2'd0, header[3:0], 4'(row), 2'd0, row == 0, row == 3};
+        leaf_expect_data.push_back(leaf_words[word + 4 + row]);
+        leaf_expect_side.push_back({2'd0, header[3:0], 4'(row), 2'd0, row == 0, row == 3});
+        @(negedge clk);
+      end
+      word += 8;
+    end
+    leaf_in_valid = 1'b0;
+    leaf_done     = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!core_rst && leaf_in_valid) begin
+      leaf_in_cycle.push_back(cycle);
+    end
+    if (!core_rst && leaf_out_valid) begin
+      if (leaf_expect_data.size() == 0 || leaf_in_cycle.size() == 0) begin
+        $display("leaf: unexpected beat at cycle %0d", cycle);
+        errors++;
+      end else begin
+        logic [63:0] data;
+        logic [13:0] side;
+        int          due;
+        data = leaf_expect_data.pop_front();
+        side = leaf_expect_side.pop_front();
+        due  = leaf_in_cycle.pop_front() + LEAF_LATENCY;
+        if (leaf_out_data !== data || leaf_out_side !== side || cycle != due) begin
+          if (errors < 20) begin
+            $display("leaf mismatch at cycle %0d (due %0d): data %h side %h, expected %h %h",
+                     cycle, due, leaf_out_data, leaf_out_side, data, side);
+          end
+          errors++;
+        end
+        leaf_checked++;
+      end
+    end
+  end
+
+  // ============================================================================
+  // Block driver and checker
+  // ============================================================================
+
+  logic [63:0] block_expect_data [$];
+  logic [13:0] block_expect_side [$];
+  int          block_checked;
+  logic        block_done;
+  logic        block_taken;
+  int          block_first_cycle;
+  int          block_last_cycle;
+
+  always @(posedge clk) begin
+    block_taken <= block_in_valid & block_in_ready;
+  end
+
+  initial begin
+    int count;
+    int word;
+    block_in_valid = 1'b0;
+    block_in_data  = '0;
+    block_in_side  = '0;
+    block_done     = 1'b0;
+    wait (!core_rst);
+    @(negedge clk);
+    count = block_enable != 0 ? int'(block_words[0]) : 0;
+    word  = 1;
+    for (int tu = 0; tu < count; tu++) begin
+      logic [63:0] header;
+      logic [1:0]  size;
+      int          beats;
+      int          groups;
+      header = block_words[word];
+      size   = header[5:4];
+      beats  = beats_of(size);
+      groups = size == 2'd1 ? 2 : 4;
+      word++;
+      if (gap_enable != 0) begin
+        repeat (int'(header[15:8])) begin
+          block_in_valid = 1'b0;
+          @(negedge clk);
+        end
+      end
+      for (int beat = 0; beat < beats; beat++) begin
+        int row;
+        int group;
+        row   = beat / groups;
+        group = beat % groups;
+        block_in_valid = 1'b1;
+        block_in_data  = block_words[word + beat][35:0];
+        block_in_side  = {size, header[3:0], 4'(row), 2'(group), beat == 0, beat == beats - 1};
+        @(negedge clk);
+        while (!block_taken) @(negedge clk);
+      end
+      for (int beat = 0; beat < beats; beat++) begin
+        int v;
+        int k;
+        v = beat % (beats / groups);
+        k = beat / (beats / groups);
+        block_expect_data.push_back(block_words[word + beats + beat]);
+        block_expect_side.push_back({size, header[3:0], 4'(v), 2'(k), beat == 0, beat == beats - 1});
+      end
+      word += 2 * beats;
+    end
+    block_in_valid = 1'b0;
+    block_done     = 1'b1;
+  end
+
+  always @(negedge clk) begin
+    block_out_ready = ($urandom_range(99) >= stall_percent);
+  end
+
+  always @(posedge clk) begin
+    if (!core_rst && block_out_valid && block_out_ready) begin
+      if (block_expect_data.size() == 0) begin
+        $display("block: unexpected beat at cycle %0d", cycle);
+        errors++;
+      end else begin
+        logic [63:0] data;
+        logic [13:0] side;
+        data = block_expect_data.pop_front();
+        side = block_expect_side.pop_front();
+        if (block_out_data !== data || block_out_side !== side) begin
+          if (errors < 20) begin
+            $display("block mismatch at cycle %0d: data %h side %h, expected %h %h",
+                     cycle, block_out_data, block_out_side, data, side);
+          end
+          errors++;
+        end
+        if (block_checked == 0) block_first_cycle = cycle;
+        block_last_cycle = cycle;
+        block_checked++;
+      end
+    end
+  end
+
+  // ============================================================================
+  // Run control
+  // ============================================================================
+
+  initial begin
+    errors = 0;
+    cycle  = 0;
+    leaf_checked  = 0;
+    block_checked = 0;
+    repeat (10) @(posedge clk);
+    core_rst <= 1'b0;
+    fork
+      begin
+        wait (leaf_done && block_done && leaf_expect_data.size() == 0 && block_expect_data.size() == 0);
+        repeat (20) @(posedge clk);
+      end
+      begin
+        repeat (400000) @(posedge clk);
+        $display("timeout: %0d leaf and %0d block beats outstanding",
+                 leaf_expect_data.size(), block_expect_data.size());
+        errors++;
+      end
+    join_any
+    $display("leaf beats checked %0d, block beats checked %0d, errors %0d", leaf_checked, block_checked, errors);
+    if (block_checked > 0) begin
+      $display("block output beats per cycle %0.3f", real'(block_checked) / real'(block_last_cycle - block_first_cycle + 1));
+    end
+    if (errors != 0) begin
+      $display("FAIL tb_fwd_xform");
+      $fatal(1, "tb_fwd_xform failed");
+    end
+    $display("PASS tb_fwd_xform");
+    $finish;
+  end
+
+endmodule
