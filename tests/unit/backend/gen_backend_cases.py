@@ -252,9 +252,20 @@ def build_coefficient_schedule(rng, value):
 
 def write_quant_cases(folder, rng):
     schedule, tus = build_coefficient_schedule(rng, random_coefficient)
-    table = [rng.randint(0, 4095) for _ in range(64)]
     levels = [model.quantize(matrix, size, qp) for size, qp, matrix in tus]
-    totals = [model.rate(level, table) for level in levels]
+
+    # The table is read live: the bench alternates two tables every
+    # SWITCH cycles, and a beat reads the table of its index stage, three
+    # cycles after it enters.
+    tables = [[rng.randint(0, 4095) for _ in range(64)] for _ in range(2)]
+    switch = 37
+    totals = [0] * len(tus)
+    for cycle, entry in enumerate(schedule.cycles):
+        beat = entry["beat"]
+        if beat is None or entry["rst"] or beat["tu"] < 0:
+            continue
+        lanes = levels[beat["tu"]][beat["v"]][4 * beat["k"]:4 * beat["k"] + 4]
+        totals[beat["tu"]] += model.rate(lanes, tables[((cycle + 3) // switch) % 2])
 
     def level_word(beat):
         return pack_lanes(levels[beat["tu"]][beat["v"]][4 * beat["k"]:4 * beat["k"] + 4], 16)
@@ -265,7 +276,8 @@ def write_quant_cases(folder, rng):
     write_hex(os.path.join(folder, "quant_stimulus.hex"), "quantizer stimulus", 22, stimulus)
     write_hex(os.path.join(folder, "quant_levels.hex"), "quantizer levels", 26, beats + [SENTINEL << 80])
     write_hex(os.path.join(folder, "quant_rates.hex"), "quantizer rate events", 12, events + [SENTINEL << 24])
-    write_hex(os.path.join(folder, "quant_table.hex"), "rate table", 3, table)
+    write_hex(os.path.join(folder, "quant_table.hex"), "two rate tables", 3, tables[0] + tables[1])
+    write_hex(os.path.join(folder, "quant_switch.hex"), "rate table switch period", 6, [switch])
     return len(stimulus), len(beats), len(events)
 
 

@@ -17,7 +17,8 @@ module quant_rate_tb;
   logic [87:0]  stimulus [MAX_CYCLES];
   logic [103:0] levels   [MAX_BEATS];
   logic [47:0]  rates    [MAX_EVENTS];
-  logic [11:0]  rate_table [64];
+  logic [11:0]  rate_table [128];
+  logic [23:0]  switch     [1];
 
   string folder;
 
@@ -29,6 +30,7 @@ module quant_rate_tb;
     $readmemh({folder, "/quant_levels.hex"}, levels);
     $readmemh({folder, "/quant_rates.hex"}, rates);
     $readmemh({folder, "/quant_table.hex"}, rate_table);
+    $readmemh({folder, "/quant_switch.hex"}, switch);
   end
 
   // ============================================================================
@@ -70,10 +72,12 @@ module quant_rate_tb;
     .rate_sum    (rate_sum)
   );
 
-  // Rate rate_table read in the same cycle
+  // Rate table read in the same cycle; two tables alternate
+  logic table_select;
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      rate_value[12*lane +: 12] = rate_table[rate_index[6*lane +: 6]];
+      rate_value[12*lane +: 12] = rate_table[{table_select, rate_index[6*lane +: 6]}];
     end
   end
 
@@ -92,12 +96,13 @@ module quant_rate_tb;
   int errors;
 
   initial begin
-    cycle       = 0;
-    beat_index  = 0;
-    event_index = 0;
-    errors      = 0;
-    core_rst    = 1'b1;
-    coef_valid  = 1'b0;
+    cycle        = 0;
+    beat_index   = 0;
+    event_index  = 0;
+    errors       = 0;
+    core_rst     = 1'b1;
+    coef_valid   = 1'b0;
+    table_select = 1'b0;
     while (!stimulus[cycle][87] && cycle < MAX_CYCLES - 1) begin
       @(negedge clk);
 
@@ -128,12 +133,13 @@ module quant_rate_tb;
       end
 
       // Inputs of this cycle
-      unit_force = stimulus[cycle][86];
-      core_rst   = stimulus[cycle][85];
-      coef_valid = stimulus[cycle][84];
-      qp         = stimulus[cycle][83:78];
-      coef_side  = stimulus[cycle][77:64];
-      coef_data  = stimulus[cycle][63:0];
+      unit_force   = stimulus[cycle][86];
+      core_rst     = stimulus[cycle][85];
+      coef_valid   = stimulus[cycle][84];
+      qp           = stimulus[cycle][83:78];
+      coef_side    = stimulus[cycle][77:64];
+      coef_data    = stimulus[cycle][63:0];
+      table_select = ((24'(cycle) / switch[0]) % 2) == 1;
       cycle++;
     end
 
