@@ -1,0 +1,107 @@
+# ==============================================================================
+# Makefile : rqt synthesis, layout flow and checks
+# ==============================================================================
+
+include tools/tools.mk
+
+TOP          = rqt
+RTL          = $(sort $(wildcard rtl/*.sv))
+RTL_INCLUDES =
+BUILD        = build
+
+.PHONY: all synth floorplan place report equiv floorplan-check signoff-early signoff-bench ci clean-flow
+.DELETE_ON_ERROR:
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+FLOW_SDC  = constraints/rqt_flow.sdc
+SYNTH_DIR = $(BUILD)/flow/synth
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v: $(RTL) $(FLOW_SDC) tools/synth.tcl
+	$(RUN_SYNTHESIS)
+
+# ------------------------------------------------------------------------------
+# Layout, through detailed placement
+# ------------------------------------------------------------------------------
+
+# FLOW_TRIAL=1 in the environment lets the floorplan place an unfinished netlist
+# that lacks memories; the floorplan check still fails on it.
+
+FLOW         = $(BUILD)/flow
+FLOW_SCRIPTS = flow/settings.tcl flow/procs.tcl
+STAGES       = 1_floorplan 2_scan_swap 3_pins 4_taps 5_power 6_place_initial \
+               7_scan_stitch 8_place_global 9_place_detail
+
+floorplan: $(FLOW)/5_power.odb
+place: $(FLOW)/9_place_detail.odb
+
+$(FLOW)/1_floorplan.odb: $(SYNTH_DIR)/$(TOP).v
+$(FLOW)/2_scan_swap.odb: $(FLOW)/1_floorplan.odb
+$(FLOW)/3_pins.odb: $(FLOW)/2_scan_swap.odb
+$(FLOW)/4_taps.odb: $(FLOW)/3_pins.odb
+$(FLOW)/5_power.odb: $(FLOW)/4_taps.odb
+$(FLOW)/6_place_initial.odb: $(FLOW)/5_power.odb
+$(FLOW)/7_scan_stitch.odb: $(FLOW)/6_place_initial.odb
+$(FLOW)/8_place_global.odb: $(FLOW)/7_scan_stitch.odb
+$(FLOW)/9_place_detail.odb: $(FLOW)/8_place_global.odb
+
+$(FLOW)/%.odb: flow/%.tcl $(FLOW_SCRIPTS) $(FLOW_SDC)
+	$(RUN_STAGE)
+
+# Timing at the slow corner and area, after global and detailed placement
+report: $(FLOW)/reports/8_place_global.rpt $(FLOW)/reports/9_place_detail.rpt
+
+$(FLOW)/reports/%.rpt: $(FLOW)/%.odb flow/report.tcl
+	$(RUN_REPORT)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Equivalence of the last netlist of the layout with the RTL
+EQUIV_NETLIST = $(FLOW)/9_place_detail.v
+EQUIV_DIR     = $(FLOW)/equivalence
+
+equiv: $(FLOW)/9_place_detail.odb
+	$(RUN_EQUIVALENCE)
+
+# Floorplan, pins, macros, layers and scan chains of the placed layout
+floorplan-check: $(FLOW)/9_place_detail.odb
+	python3 checks/floorplan_check.py $(FLOW)/1_floorplan.def $(FLOW)/9_place_detail.def
+
+# Constraints and taps of the placed layout, by the sign-off command
+signoff-early: $(FLOW)/9_place_detail.odb
+	signoff run signoff/rqt.toml --early $(FLOW)/9_place_detail.def --out $(BUILD)/signoff-ci-early
+
+# Design and bench by the sign-off command. From the first landing whose bench
+# passes, mutants join: set SIGNOFF_CI_MUTANTS = ,mutants.
+SIGNOFF_CI_MUTANTS =
+SIGNOFF_CI_CHECKS  = lock,design,bench$(SIGNOFF_CI_MUTANTS)
+
+signoff-bench:
+	signoff run signoff/rqt.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci-func
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Every step runs; the target fails if any of them failed.
+CI_STEPS = signoff-bench place report floorplan-check equiv signoff-early
+
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: passed"
+
+clean-flow:
+	rm -rf $(FLOW)

@@ -1,0 +1,24 @@
+# ==============================================================================
+# 8_place_global.tcl : timing-driven global placement and electrical repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] procs.tcl]
+read_stage 7_scan_stitch
+
+# The scan enable reaches every flop and clock gate. The fanout bound gives it,
+# and every other wide net, a buffer tree in the repair below.
+set_max_fanout $max_fanout [current_design]
+
+global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
+
+estimate_parasitics -placement
+repair_design
+
+set scan_fanout [llength [get_pins -quiet -of_objects [get_nets $scan_enable] -filter "direction == input"]]
+puts "place: $scan_enable drives $scan_fanout pins after repair"
+if {$scan_fanout > $max_fanout} { error "place: $scan_enable has no buffer tree" }
+
+check_macros
+check_supplies 0
+check_endpoints
+save_stage 8_place_global

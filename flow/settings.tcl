@@ -1,0 +1,118 @@
+# ==============================================================================
+# settings.tcl : layout settings of rqt, by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Inputs and results
+# ------------------------------------------------------------------------------
+
+set design      rqt
+set platform    $::env(PLATFORM_DIR)
+set results     $::env(FLOW_RESULTS)
+set netlist     $::env(FLOW_NETLIST)
+set constraints $::env(FLOW_SDC)
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# Layout runs at the slow corner (SS, 0.63 V, 100 C), on the threshold flavours
+# that synthesis maps to.
+set vt_flavours {R L}
+set tech_lef    $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs   [lmap vt $vt_flavours { string cat $platform/lef/asap7sc7p5t_28_ ${vt} _1x_220121a.lef }]
+set memories    {fakeram_256x128 fakeregfile_64x64 fakeram7_128x64}
+set memory_lefs [lmap name $memories { string cat $platform/lef/ $name .lef }]
+set memory_libs [lmap name $memories { string cat $platform/lib/NLDM/ $name .lib }]
+set cell_libs   {}
+foreach vt $vt_flavours {
+    foreach group {INVBUF_%sVT_SS_nldm_220122.lib.gz SIMPLE_%sVT_SS_nldm_211120.lib.gz
+                   AO_%sVT_SS_nldm_211120.lib.gz OA_%sVT_SS_nldm_211120.lib.gz
+                   SEQ_%sVT_SS_nldm_220123.lib} {
+        lappend cell_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Outline: width over height, and cells plus macros over the core
+set core_aspect      1.6
+set core_utilization 0.53
+
+# Core and die snap to this grid: 8 rows of 0.27 um and 45 M4 tracks of 0.048 um
+# high, 8 sites of 0.054 um and 9 M5 tracks of 0.048 um wide.
+set grid_y      2.16
+set grid_x      0.432
+set die_margin  2.16
+
+# Macros: a south band free of macros over the data pins, a halo free of rows,
+# and channels of rows in front of the pins that face another macro.
+set south_band  20.0
+set macro_halo  1.08
+set pin_channel 16.2
+
+# Rows and taps
+set site         asap7sc7p5t
+set tap_cell     TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set south_pin_layer M5
+set west_pin_layer  M6
+set pin_length      0.192
+set pin_corner      4.32
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# Straps as {layer width spacing pitch offset}. M5 and M6 form the lower mesh,
+# which also crosses the macros' M4 rails; M7, M8 and M9 carry power across
+# the block, with the supply pins on M9.
+set core_straps {
+    {M5 0.120 0.072  5.400 1.080}
+    {M6 0.288 0.096  5.400 1.080}
+    {M7 0.544 0.160 21.600 3.240}
+    {M8 1.600 1.000 21.600 5.400}
+    {M9 1.600 1.000 21.600 5.400}
+}
+set macro_strap {M5 0.120 0.072 2.160 0.540}
+
+# The memory grids stop short of the row halo, so the core straps still reach
+# the rails of the rows beside each memory.
+set macro_grid_halo 0.54
+set supply_pin_layer M9
+
+# Via cut pitches above M6, against the spacing rules of V6, V7 and V8
+set cut_pitch(M6,M7) 0.078
+set cut_pitch(M7,M8) 0.078
+set cut_pitch(M8,M9) 0.114
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_enable      scan_en
+set scan_in_port     scan_in
+set scan_out_port    scan_out
+set scan_core_chains 15
+set scan_ring_chain  15
+set scan_out_buffer  BUFx2_ASAP7_75t_R
+
+# First flop of each synchronizer: a chain never ends on one.
+set sync_first_stage {*.first_stage*}
+
+# ------------------------------------------------------------------------------
+# Placement and repair
+# ------------------------------------------------------------------------------
+
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set place_density    0.60
+set max_fanout       24
+set dont_use_cells   {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
