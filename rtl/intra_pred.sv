@@ -38,6 +38,10 @@ module intra_pred #(
   localparam int LEFT_BASE = 2 * MAX_N + 1;
   localparam int PLAN_W    = 2 * ADDR_W + 5;
 
+  // Planar weights of a 4x4 TU are multiples of 4, so the two lowest rows of
+  // the second product never add anything there.
+  localparam int PLANAR_LOW = LEAF ? 2 : 0;
+
   // ============================================================================
   // Mode tables
   // ============================================================================
@@ -203,6 +207,23 @@ module intra_pred #(
   assign vertical   = (ref_mode >= 6'd18);
 
   // ============================================================================
+  // DC value
+  // ============================================================================
+
+  logic [7:0]  dc_value;
+  logic [12:0] dc_total;
+
+  always_comb begin
+    dc_total = 13'(size_value);
+    for (int j = 0; j < MAX_N; j++) begin
+      if (j < size_value) begin
+        dc_total = dc_total + 13'(ref_top[8 * j +: 8]) + 13'(ref_left[8 * j +: 8]);
+      end
+    end
+    dc_value = 8'(dc_total >> (size_log2 + 3'd1));
+  end
+
+  // ============================================================================
   // Tap plan
   // ============================================================================
 
@@ -213,6 +234,7 @@ module intra_pred #(
   logic [1:0]             plan_group;
   logic                   plan_first;
   logic                   plan_last;
+  logic [7:0]             plan_dc;
   logic                   plan_valid;
   logic                   advance;
   logic                   stage1_fire;
@@ -233,6 +255,7 @@ module intra_pred #(
     assign plan_group  = 2'd0;
     assign plan_first  = (beat == 2'd0);
     assign plan_last   = (beat == 2'd3);
+    assign plan_dc     = dc_value;
     assign ref_ready   = plan_last;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -416,6 +439,7 @@ module intra_pred #(
       plan_group    <= group;
       plan_first    <= first;
       plan_last     <= tu_end;
+      plan_dc       <= dc_value;
     end
 
     always_ff @(posedge unit_clk) begin
@@ -438,34 +462,25 @@ module intra_pred #(
   // Stage 1: taps and operands
   // ============================================================================
 
-  logic [7:0]  dc_value;
-  logic [12:0] dc_total;
-  logic [7:0]  top_right;
-  logic [7:0]  bottom_left;
+  // Every prediction is (base + w1 d1 + w2 d2) >> 5. Planar, DC and the
+  // boundary filters are scaled up to that shift here, so the second stage
+  // has no shifter.
+  logic [7:0] top_right;
+  logic [7:0] bottom_left;
+  logic [2:0] planar_scale;
 
-  always_comb begin
-    dc_total = 13'(size_value);
-    for (int j = 0; j < MAX_N; j++) begin
-      if (j < size_value) begin
-        dc_total = dc_total + 13'(ref_top[8 * j +: 8]) + 13'(ref_left[8 * j +: 8]);
-      end
-    end
-    dc_value = 8'(dc_total >> (size_log2 + 3'd1));
-  end
+  assign top_right    = taps[1 + size_value];
+  assign bottom_left  = taps[LEFT_BASE + size_value];
+  assign planar_scale = 3'd4 - size_log2;
 
-  assign top_right   = taps[1 + size_value];
-  assign bottom_left = taps[LEFT_BASE + size_value];
-
-  logic [3:0][12:0] base;
+  logic [3:0][13:0] base;
   logic [3:0][8:0]  first_difference;
   logic [3:0][4:0]  first_weight;
   logic [3:0][8:0]  second_difference;
-  logic [3:0][1:0]  dc_weight;
-  logic [3:0][2:0]  lane_shift;
   logic [4:0]       second_weight;
 
   always_comb begin
-    second_weight = planar ? 5'(plan_row) + 5'd1 : 5'd0;
+    second_weight = planar ? (5'(plan_row) + 5'd1) << planar_scale : 5'd0;
 
     for (int lane = 0; lane < 4; lane++) begin
       logic [7:0] tap_a;
@@ -481,45 +496,36 @@ module intra_pred #(
       first_difference[lane]  = '0;
       first_weight[lane]      = '0;
       second_difference[lane] = '0;
-      dc_weight[lane]         = 2'd0;
-      lane_shift[lane]        = 3'd5;
 
       if (planar) begin
-        base[lane]              = (({5'd0, tap_a} + {5'd0, tap_b}) << size_log2) + {8'd0, size_value};
+        base[lane]              = (({6'd0, tap_a} + {6'd0, tap_b}) << 4) + 14'd16;
         first_difference[lane]  = {1'b0, top_right} - {1'b0, tap_b};
-        first_weight[lane]      = {1'b0, plan_group, 2'(lane)} + 5'd1;
+        first_weight[lane]      = ({1'b0, plan_group, 2'(lane)} + 5'd1) << planar_scale;
         second_difference[lane] = {1'b0, bottom_left} - {1'b0, tap_a};
-        lane_shift[lane]        = size_log2 + 3'd1;
       end
       else if (dc_mode) begin
         // Edge filter on row 0 and column 0, the plain value elsewhere
-        lane_shift[lane] = 3'd2;
         if (column_zero & row_zero) begin
-          base[lane]      = 13'(tap_a) + 13'(tap_b) + 13'd2;
-          dc_weight[lane] = 2'd2;
+          base[lane] = (14'(tap_a) + 14'(tap_b) + (14'(plan_dc) << 1) + 14'd2) << 3;
         end
         else if (row_zero) begin
-          base[lane]      = 13'(tap_a) + 13'd2;
-          dc_weight[lane] = 2'd3;
+          base[lane] = (14'(tap_a) + 14'(plan_dc) + (14'(plan_dc) << 1) + 14'd2) << 3;
         end
         else if (column_zero) begin
-          base[lane]      = 13'(tap_b) + 13'd2;
-          dc_weight[lane] = 2'd3;
+          base[lane] = (14'(tap_b) + 14'(plan_dc) + (14'(plan_dc) << 1) + 14'd2) << 3;
         end
         else begin
-          dc_weight[lane]  = 2'd1;
-          lane_shift[lane] = 3'd0;
+          base[lane] = 14'(plan_dc) << 5;
         end
       end
       else if (((ref_mode == 6'd26) & column_zero) | ((ref_mode == 6'd10) & row_zero)) begin
-        // Boundary filter: (2 edge + side - corner) >> 1
-        base[lane]             = 13'(tap_a) << 1;
+        // Boundary filter: edge + (side - corner) / 2
+        base[lane]             = 14'(tap_a) << 5;
         first_difference[lane] = {1'b0, tap_b} - {1'b0, ref_corner};
-        first_weight[lane]     = 5'd1;
-        lane_shift[lane]       = 3'd1;
+        first_weight[lane]     = 5'd16;
       end
       else begin
-        base[lane]             = (13'(tap_a) << 5) + 13'd16;
+        base[lane]             = (14'(tap_a) << 5) + 14'd16;
         first_difference[lane] = {1'b0, tap_b} - {1'b0, tap_a};
         first_weight[lane]     = plan_fraction[lane];
       end
@@ -532,14 +538,11 @@ module intra_pred #(
 
   logic                   stage1_clk;
   logic                   stage1_valid;
-  logic [3:0][12:0]       s1_base;
+  logic [3:0][13:0]       s1_base;
   logic [3:0][8:0]        s1_first_difference;
   logic [3:0][4:0]        s1_first_weight;
   logic [3:0][8:0]        s1_second_difference;
-  logic [3:0][1:0]        s1_dc_weight;
-  logic [3:0][2:0]        s1_shift;
   logic [4:0]             s1_second_weight;
-  logic [7:0]             s1_dc_value;
   logic [13:0]            s1_side;
 
   clock_gate u_stage1_gate (
@@ -554,10 +557,7 @@ module intra_pred #(
     s1_first_difference  <= first_difference;
     s1_first_weight      <= first_weight;
     s1_second_difference <= second_difference;
-    s1_dc_weight         <= dc_weight;
-    s1_shift             <= lane_shift;
     s1_second_weight     <= second_weight;
-    s1_dc_value          <= dc_value;
     s1_side              <= {ref_size, ref_handle, plan_row, plan_group, plan_first, plan_last};
   end
 
@@ -571,24 +571,31 @@ module intra_pred #(
   end
 
   // ============================================================================
-  // Stage 2: weighted sum, shift and clip
+  // Stage 2: weighted sum and clip
   // ============================================================================
 
   logic [31:0] sample_beat;
 
+  // The products are written as rows of shifted differences, one a weight
+  // bit, summed in one expression, which keeps the first level of the sum a
+  // row of AND gates.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
+      logic signed [15:0] rows [10];
       logic signed [15:0] total;
-      logic signed [15:0] shifted;
-      total = 16'(s1_base[lane])
-            + 16'(s1_dc_weight[lane]) * 16'(s1_dc_value)
-            + 16'($signed(s1_first_difference[lane])) * 16'($signed({1'b0, s1_first_weight[lane]}))
-            + 16'($signed(s1_second_difference[lane])) * 16'($signed({1'b0, s1_second_weight}));
-      shifted = total >>> s1_shift[lane];
-      if (shifted < 16'sd0) begin
+      logic signed [10:0] shifted;
+      for (int j = 0; j < 5; j++) begin
+        rows[j]     = s1_first_weight[lane][j] ? 16'($signed(s1_first_difference[lane])) <<< j : 16'sd0;
+        rows[5 + j] = (s1_second_weight[j] && (j >= PLANAR_LOW)) ? 16'($signed(s1_second_difference[lane])) <<< j
+                                                                   : 16'sd0;
+      end
+      total = $signed({2'd0, s1_base[lane]}) + rows[0] + rows[1] + rows[2] + rows[3] + rows[4]
+            + rows[5] + rows[6] + rows[7] + rows[8] + rows[9];
+      shifted = 11'(total >>> 5);
+      if (shifted[10]) begin
         sample_beat[8 * lane +: 8] = 8'd0;
       end
-      else if (shifted > 16'sd255) begin
+      else if (shifted[9:8] != 2'd0) begin
         sample_beat[8 * lane +: 8] = 8'd255;
       end
       else begin
