@@ -127,8 +127,9 @@ def write_bytes(path, records):
 #   8 expect    data word of the operation before it
 #  15 end
 # A gather is followed by one availability word (corner bit 0, top units from
-# bit 1, left units from bit 9) and the expected corner, 2N top and 2N left
-# samples, 0x100 marking a sample that is unavailable and not compared.
+# bit 1, left units from bit 9), the expected corner, 2N top and 2N left
+# samples, 0x100 marking a sample that is unavailable and not compared, and
+# the N x N prediction of the TU in raster order.
 
 OP_CONTEXT = 1
 OP_START = 2
@@ -190,6 +191,13 @@ class NbrScenario:
         self.expect_samples([corner if corner_ok else None])
         self.expect_samples([t if ok else None for t, ok in zip(top, top_ok)])
         self.expect_samples([v if ok else None for v, ok in zip(left, left_ok)])
+
+        # prediction of the TU from these references
+        built = hevc.build_references(mode, size, corner, top, left, corner_ok, top_ok, left_ok)
+        prediction = hevc.predict(mode, size, *built)
+        for y in range(size):
+            for x in range(size):
+                self.emit(OP_EXPECT, int(prediction[y][x]))
         self.gathers += 1
 
     def cu(self, zindex, edges, column):

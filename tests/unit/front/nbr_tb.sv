@@ -107,6 +107,126 @@ module nbr_tb;
   nbr_store u_dut (.*, .scan_en(1'b0), .unit_force(1'b0));
 
   // ============================================================================
+  // Reference builders and predictors behind the store
+  // ============================================================================
+
+  logic        leaf_ref_taken;
+  logic        leaf_built_valid;
+  logic        leaf_built_ready;
+  logic [1:0]  leaf_built_size;
+  logic [5:0]  leaf_built_mode;
+  logic [3:0]  leaf_built_handle;
+  logic [7:0]  leaf_built_corner;
+  logic [63:0] leaf_built_top;
+  logic [63:0] leaf_built_left;
+  logic        leaf_pred_valid;
+  logic [31:0] leaf_pred_data;
+  logic [13:0] leaf_pred_side;
+
+  ref_build #(.MAX_N(4)) u_leaf_ref (
+    .clk             (clk),
+    .core_rst        (core_rst),
+    .scan_en         (1'b0),
+    .unit_force      (1'b0),
+    .in_valid        (leaf_ref_valid),
+    .in_ready        (leaf_ref_taken),
+    .in_size         (2'd0),
+    .in_mode         (leaf_ref_mode),
+    .in_handle       (leaf_ref_handle),
+    .in_corner       (leaf_ref_corner),
+    .in_top          (leaf_ref_top),
+    .in_left         (leaf_ref_left),
+    .in_corner_avail (leaf_ref_corner_avail),
+    .in_top_avail    (leaf_ref_top_avail),
+    .in_left_avail   (leaf_ref_left_avail),
+    .out_valid       (leaf_built_valid),
+    .out_ready       (leaf_built_ready),
+    .out_size        (leaf_built_size),
+    .out_mode        (leaf_built_mode),
+    .out_handle      (leaf_built_handle),
+    .out_corner      (leaf_built_corner),
+    .out_top         (leaf_built_top),
+    .out_left        (leaf_built_left)
+  );
+
+  intra_pred #(.MAX_N(4)) u_leaf_pred (
+    .clk        (clk),
+    .core_rst   (core_rst),
+    .scan_en    (1'b0),
+    .unit_force (1'b0),
+    .ref_valid  (leaf_built_valid),
+    .ref_ready  (leaf_built_ready),
+    .ref_size   (leaf_built_size),
+    .ref_mode   (leaf_built_mode),
+    .ref_handle (leaf_built_handle),
+    .ref_corner (leaf_built_corner),
+    .ref_top    (leaf_built_top),
+    .ref_left   (leaf_built_left),
+    .pred_valid (leaf_pred_valid),
+    .pred_ready (1'b1),
+    .pred_data  (leaf_pred_data),
+    .pred_side  (leaf_pred_side)
+  );
+
+  logic         block_built_valid;
+  logic         block_built_ready;
+  logic [1:0]   block_built_size;
+  logic [5:0]   block_built_mode;
+  logic [3:0]   block_built_handle;
+  logic [7:0]   block_built_corner;
+  logic [255:0] block_built_top;
+  logic [255:0] block_built_left;
+  logic         block_pred_valid;
+  logic         block_pred_ready;
+  logic [31:0]  block_pred_data;
+  logic [13:0]  block_pred_side;
+
+  ref_build #(.MAX_N(16)) u_block_ref (
+    .clk             (clk),
+    .core_rst        (core_rst),
+    .scan_en         (1'b0),
+    .unit_force      (1'b0),
+    .in_valid        (block_ref_valid),
+    .in_ready        (block_ref_ready),
+    .in_size         (block_ref_size),
+    .in_mode         (block_ref_mode),
+    .in_handle       (block_ref_handle),
+    .in_corner       (block_ref_corner),
+    .in_top          (block_ref_top),
+    .in_left         (block_ref_left),
+    .in_corner_avail (block_ref_corner_avail),
+    .in_top_avail    (block_ref_top_avail),
+    .in_left_avail   (block_ref_left_avail),
+    .out_valid       (block_built_valid),
+    .out_ready       (block_built_ready),
+    .out_size        (block_built_size),
+    .out_mode        (block_built_mode),
+    .out_handle      (block_built_handle),
+    .out_corner      (block_built_corner),
+    .out_top         (block_built_top),
+    .out_left        (block_built_left)
+  );
+
+  intra_pred #(.MAX_N(16)) u_block_pred (
+    .clk        (clk),
+    .core_rst   (core_rst),
+    .scan_en    (1'b0),
+    .unit_force (1'b0),
+    .ref_valid  (block_built_valid),
+    .ref_ready  (block_built_ready),
+    .ref_size   (block_built_size),
+    .ref_mode   (block_built_mode),
+    .ref_handle (block_built_handle),
+    .ref_corner (block_built_corner),
+    .ref_top    (block_built_top),
+    .ref_left   (block_built_left),
+    .pred_valid (block_pred_valid),
+    .pred_ready (block_pred_ready),
+    .pred_data  (block_pred_data),
+    .pred_side  (block_pred_side)
+  );
+
+  // ============================================================================
   // Helpers
   // ============================================================================
 
@@ -172,6 +292,89 @@ module nbr_tb;
   endtask
 
   // ============================================================================
+  // Predictions
+  // ============================================================================
+
+  // Expected samples of each TU in raster order, and for 4x4 TUs the cycle
+  // in which the first beat must leave the predictor
+  logic [7:0] leaf_expected [$];
+  longint     leaf_due [$];
+  logic [7:0] block_expected [$];
+  int         block_sizes [$];
+  int         leaf_beat;
+  int         block_beat;
+  int         leaf_tus;
+  int         block_tus;
+
+  task automatic take_prediction(input int size, input longint due);
+    logic [31:0] word;
+    for (int j = 0; j < size * size; j++) begin
+      word = next_op();
+      if (size == 4) begin
+        leaf_expected.push_back(word[7:0]);
+      end
+      else begin
+        block_expected.push_back(word[7:0]);
+      end
+    end
+    if (size == 4) begin
+      leaf_due.push_back(due);
+    end
+    else begin
+      block_sizes.push_back(size);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (!core_rst && leaf_pred_valid) begin
+      bit ok;
+      ok = (leaf_expected.size() >= 4);
+      if (ok && (leaf_beat == 0)) begin
+        check(cycle == leaf_due[0], $sformatf("4x4 TU %0d: first beat in cycle %0d, due in %0d", leaf_tus, cycle,
+                                              leaf_due[0]));
+        void'(leaf_due.pop_front());
+      end
+      for (int x = 0; x < 4 && ok; x++) begin
+        logic [7:0] expected;
+        expected = leaf_expected.pop_front();
+        check(leaf_pred_data[8 * x +: 8] == expected,
+              $sformatf("4x4 TU %0d row %0d: pred[%0d] = %0d, expected %0d", leaf_tus, leaf_beat, x,
+                        leaf_pred_data[8 * x +: 8], expected));
+      end
+      check(ok, "4x4 beat without an expected TU");
+      leaf_beat = (leaf_beat + 1) % 4;
+      if (leaf_beat == 0) begin
+        leaf_tus++;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!core_rst && block_pred_valid && block_pred_ready) begin
+      bit ok;
+      ok = (block_expected.size() >= 4);
+      for (int x = 0; x < 4 && ok; x++) begin
+        logic [7:0] expected;
+        expected = block_expected.pop_front();
+        check(block_pred_data[8 * x +: 8] == expected,
+              $sformatf("block TU %0d beat %0d: pred[%0d] = %0d, expected %0d", block_tus, block_beat, x,
+                        block_pred_data[8 * x +: 8], expected));
+      end
+      check(ok, "block beat without an expected TU");
+      block_beat++;
+      if (ok && (block_beat == block_sizes[0] * block_sizes[0] / 4)) begin
+        block_beat = 0;
+        block_tus++;
+        void'(block_sizes.pop_front());
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    block_pred_ready <= ($urandom % 4 != 0);
+  end
+
+  // ============================================================================
   // Leaf-done timing
   // ============================================================================
 
@@ -207,6 +410,8 @@ module nbr_tb;
 
   // A leaf gather: request in this cycle, references two cycles later
   task automatic leaf_gather(input logic [31:0] word);
+    longint request_cycle;
+    request_cycle  = cycle;
     leaf_valid     = 1'b1;
     leaf_candidate = word[9:8];
     leaf_quadrant  = word[5:4];
@@ -222,6 +427,8 @@ module nbr_tb;
     compare_gather(4, leaf_ref_corner, {192'd0, leaf_ref_top}, {192'd0, leaf_ref_left}, leaf_ref_corner_avail,
                    {6'd0, leaf_ref_top_avail}, {6'd0, leaf_ref_left_avail},
                    $sformatf("CU %0d leaf c%0d q%0d i%0d", cus, word[9:8], word[5:4], word[1:0]));
+    // Request and last row of the previous TU in cycle t, first beat in t + 5
+    take_prediction(4, request_cycle + 5);
     leaf_gathers++;
   endtask
 
@@ -243,17 +450,15 @@ module nbr_tb;
     while (!block_ref_valid) begin
       @(negedge clk);
     end
+    // The check reads the output before the builder can take it
+    #0.1;
     check(block_ref_size == word[1:0], "block size");
     check(block_ref_mode == context_modes[word[9:8]], "block mode");
     check(block_ref_handle == 4'(block_gathers), "block handle");
     compare_gather(size, block_ref_corner, block_ref_top, block_ref_left, block_ref_corner_avail,
                    block_ref_top_avail, block_ref_left_avail,
                    $sformatf("CU %0d block c%0d q%0d size %0d", cus, word[9:8], word[5:4], size));
-    // The reference builder takes the TU after a random wait
-    repeat ($urandom % 3) @(negedge clk);
-    block_ref_ready = 1'b1;
-    @(negedge clk);
-    block_ref_ready = 1'b0;
+    take_prediction(size, 0);
     block_gathers++;
   endtask
 
@@ -371,20 +576,30 @@ module nbr_tb;
     leaf_gathers    = 0;
     block_gathers   = 0;
     cu_valid        = 1'b0;
-    block_ref_ready = 1'b0;
+    leaf_beat       = 0;
+    block_beat      = 0;
+    leaf_tus        = 0;
+    block_tus       = 0;
     modes           = '0;
     idle_inputs();
     void'($urandom(seed));
     repeat (4) @(negedge clk);
     core_rst = 1'b0;
     fork
-      run_ops();
+      begin
+        run_ops();
+        wait ((leaf_expected.size() == 0) && (block_expected.size() == 0));
+        repeat (4) @(posedge clk);
+      end
       begin
         repeat (5000000) @(posedge clk);
         check(1'b0, "time-out");
       end
     join_any
-    $display("nbr_tb: %0d CUs, %0d leaf gathers, %0d block gathers", cus, leaf_gathers, block_gathers);
+    $display("nbr_tb: %0d CUs, %0d leaf gathers, %0d block gathers, %0d 4x4 and %0d block TUs predicted", cus,
+             leaf_gathers, block_gathers, leaf_tus, block_tus);
+    check(leaf_tus == leaf_gathers, "4x4 TUs predicted");
+    check(block_tus == block_gathers, "block TUs predicted");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

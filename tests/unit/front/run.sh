@@ -65,7 +65,7 @@ run_bench pred_tb "${common[@]}" "$root/rtl/ref_build.sv" "$root/rtl/intra_pred.
 
 plusargs=("+vectors=$out/vectors" "+seed=$seed")
 run_bench nbr_tb "${common[@]}" "$root/rtl/mem_line.sv" "$root/models/fakeram_256x128.v" \
-  "$root/rtl/nbr_store.sv" "$here/nbr_tb.sv"
+  "$root/rtl/nbr_store.sv" "$root/rtl/ref_build.sv" "$root/rtl/intra_pred.sv" "$here/nbr_tb.sv"
 
 echo "$total_passed passed, $total_failed failed"
 exit $status
