@@ -41,6 +41,8 @@ module rqt_tb;
   localparam logic [3:0] OP_CORE_RESET = 4'h5;
   localparam logic [3:0] OP_RING_RESET = 4'h6;
   localparam logic [3:0] OP_WAIT       = 4'h7;
+  localparam logic [3:0] OP_RACE       = 4'h8;
+  localparam logic [3:0] OP_ALTERNATE  = 4'h9;
   localparam logic [3:0] OP_END        = 4'hF;
 
   // ============================================================================
@@ -207,6 +209,7 @@ module rqt_tb;
 
   string test_name;
   string vector_set;
+  string case_folder;
   int    op_count;
   int    cu_count;
   int    seed;
@@ -214,7 +217,7 @@ module rqt_tb;
 
   function automatic bit load_vectors(input string name);
     string prefix;
-    prefix = {"tests/cases/", name};
+    prefix = {case_folder, "/", name};
     size_words[0] = 32'hFFFF_FFFF;
     size_words[1] = 32'hFFFF_FFFF;
     $readmemh({prefix, "_size.hex"}, size_words);
@@ -251,6 +254,8 @@ module rqt_tb;
   int unsigned levels_at_reset;
   int unsigned recons_at_reset;
   int unsigned descs_at_reset;
+  int unsigned launches_at_reset;
+  int unsigned races;
   int unsigned core_resets;
   int unsigned ring_resets;
   int unsigned first_result_cycle;
@@ -280,6 +285,8 @@ module rqt_tb;
     levels_at_reset     = 0;
     recons_at_reset     = 0;
     descs_at_reset      = 0;
+    launches_at_reset   = 0;
+    races               = 0;
     core_resets         = 0;
     ring_resets         = 0;
     first_result_cycle  = 0;
@@ -336,20 +343,27 @@ module rqt_tb;
   // CU hand-over
   // ============================================================================
 
-  function automatic void hand_cu(input int index, input int pace);
+  // A CU with an alternate may match either record, the same one in all
+  // three streams
+  function automatic void hand_cu(input int index, input int pace, input int alternate);
     int launch;
+    bit two;
     launch = launches;
     launches++;
+    two = (alternate >= 0);
+    if (!two) begin
+      alternate = index;
+    end
     launch_cu.push_back(index);
-    launch_has_alternate.push_back(1'b0);
+    launch_has_alternate.push_back(two);
     u_desc.push_paced(desc_words[index], pace);
     for (int b = 0; b < 32; b++) begin
       u_orig.push(orig_words[32 * index + b]);
     end
-    u_res.push(res_words[index], 16'h0, 1'b0, 1'b1, launch, index, 0);
+    u_res.push(res_words[index], res_words[alternate], two, 1'b1, launch, index, 0);
     for (int b = 0; b < 64; b++) begin
-      u_lvl.push(lvl_words[64 * index + b], 64'h0, 1'b0, 1'b1, launch, index, b);
-      u_rec.push(rec_words[64 * index + b], 32'h0, 1'b0, 1'b1, launch, index, b);
+      u_lvl.push(lvl_words[64 * index + b], lvl_words[64 * alternate + b], two, 1'b1, launch, index, b);
+      u_rec.push(rec_words[64 * index + b], rec_words[64 * alternate + b], two, 1'b1, launch, index, b);
     end
   endfunction
 
@@ -440,6 +454,7 @@ module rqt_tb;
     u_lvl.discard();
     u_rec.discard();
     results_at_reset = u_res.transfers;
+    launches_at_reset = launches;
     levels_at_reset  = u_lvl.transfers;
     recons_at_reset  = u_rec.transfers;
     descs_at_reset   = u_desc.transfers;
@@ -452,14 +467,47 @@ module rqt_tb;
     last_rise_ring_edge = u_ring.current_edge();
   endtask
 
-  task automatic ring_reset_pulse(input int low_cycles);
+  // With probe set and a low period of six ring cycles or more, a GATE write
+  // and a packet for another node are sent while the synchronized reset is
+  // asserted; both must be ignored.
+  task automatic ring_reset_pulse(input int low_cycles, input bit probe);
+    bit          gate_known;
+    logic [15:0] gate_value;
+    int          id;
+    bit          lost;
+    bit          error;
+    logic [15:0] data;
+    gate_known = u_ring.shadow_is_known(GATE);
+    gate_value = u_ring.shadow_of(GATE);
     @(posedge ring_clk);
     #(0.43 * RING_PERIOD_NS);
     ring_rst_n = 1'b0;
     ring_resets++;
-    repeat (low_cycles) @(posedge ring_clk);
+    if (probe && low_cycles >= 6) begin
+      repeat (3) @(posedge ring_clk);
+      #(1.0);
+      u_ring.write_register(GATE, gate_value ^ 16'h00FF);
+      u_ring.pass_packet({1'b0, 1'b0, 6'd3, 8'h21, 16'h4321});
+      repeat (low_cycles - 3) @(posedge ring_clk);
+    end
+    else begin
+      repeat (low_cycles) @(posedge ring_clk);
+    end
     #(0.61 * RING_PERIOD_NS);
     ring_rst_n = 1'b1;
+    if (probe && low_cycles >= 6 && gate_known) begin
+      reads_after_ring_reset();
+      id = u_ring.read_register(GATE);
+      u_ring.wait_read(id, lost, error, data);
+      if (lost || error || (data & 16'h00FF) != (gate_value & 16'h00FF)) begin
+        fail($sformatf("ring reset: GATE reads %h after a write sent in reset, expected %h kept", data,
+                       gate_value));
+      end
+      u_ring.set_shadow(GATE, gate_value);
+    end
+    else begin
+      reads_after_ring_reset();
+    end
   endtask
 
   // First ring accesses after a ring reset: reads driven at the first four
@@ -498,6 +546,11 @@ module rqt_tb;
     logic [31:0] op;
     int          index;
     int          pace;
+    int          alternate;
+    bit          race_pending;
+    logic [23:0] race_lambda;
+    race_pending = 1'b0;
+    race_lambda  = 24'h0;
     for (int n = 0; n < op_count; n++) begin
       op = op_words[n];
       case (op[31:28])
@@ -505,15 +558,32 @@ module rqt_tb;
         OP_CU: begin
           index = op[15:0];
           pace  = op[27:16];
-          if (index >= cu_count) begin
-            fail($sformatf("operation %0d names CU %0d of %0d", n, index, cu_count));
+          alternate = -1;
+          if (n + 1 < op_count && op_words[n + 1][31:28] == OP_ALTERNATE) begin
+            alternate = op_words[n + 1][15:0];
+          end
+          if (index >= cu_count || alternate >= cu_count) begin
+            fail($sformatf("operation %0d names CU %0d or %0d of %0d", n, index, alternate, cu_count));
             finish_run();
           end
           if (pace != 0 && pace_override != 0) begin
             pace = pace_override;
           end
-          hand_cu(index, pace);
+          hand_cu(index, pace, alternate);
           chatter_enable = chatter_wanted;
+          if (race_pending) begin
+            race_pending = 1'b0;
+            lambda_race(race_lambda, n);
+          end
+        end
+
+        OP_RACE: begin
+          race_pending = 1'b1;
+          race_lambda  = op[23:0];
+          races++;
+        end
+
+        OP_ALTERNATE: begin
         end
 
         OP_WRITE: begin
@@ -541,8 +611,7 @@ module rqt_tb;
         OP_RING_RESET: begin
           quiet_ring();
           ring_reset_busy = 1'b1;
-          ring_reset_pulse(op[23:16]);
-          reads_after_ring_reset();
+          ring_reset_pulse(op[23:16], 1'b1);
           ring_reset_busy = 1'b0;
         end
 
@@ -564,6 +633,22 @@ module rqt_tb;
         end
       endcase
     end
+  endtask
+
+  // Lambda changes around the start of the CU just handed over: after the
+  // result of the CU before it and a random delay of up to a CU, both halves
+  // are written and confirmed before the next CU is handed over.
+  task automatic lambda_race(input logic [23:0] value, input int n);
+    int unsigned delay;
+    wait_results(launches - 1 - launches_at_reset, n);
+    delay = chatter_next() % 1000;
+    repeat (delay) @(posedge clk);
+    quiet_ring();
+    u_ring.write_register(LAMBDA_LO, value[15:0]);
+    u_ring.write_register(LAMBDA_HI, {8'h00, value[23:16]});
+    ring_read_checked(LAMBDA_HI, 1'b0, {8'h00, value[23:16]}, $sformatf("race at operation %0d", n));
+    $display("[%.3f ns] lambda %0d written %0d cycles after the result before CU %0d", $realtime, value, delay,
+             launch_cu[launches - 1]);
   endtask
 
   task automatic wait_results(input int unsigned count, input int n);
@@ -739,8 +824,7 @@ module rqt_tb;
       while (u_ring.queued() != 0) begin
         @(posedge ring_clk);
       end
-      ring_reset_pulse(2 + 3 * i);
-      reads_after_ring_reset();
+      ring_reset_pulse(2 + 3 * i, 1'b1);
       ring_reset_busy = 1'b0;
     end
   endtask
@@ -915,6 +999,7 @@ module rqt_tb;
     bit        qp0;
     bit        qp51;
     bit [34:0] modes;
+    int        race_ops;
     candidate1_root = 1'b0;
     candidate0_root = 1'b0;
     qp0             = 1'b0;
@@ -927,6 +1012,16 @@ module rqt_tb;
       if (desc_words[i][23:18] >= 6'd51) qp51 = 1'b1;
       for (int c = 0; c < 3; c++) begin
         if (desc_words[i][6 * c +: 6] <= 6'd34) modes[desc_words[i][6 * c +: 6]] = 1'b1;
+      end
+    end
+    if (test_name == "ring_traffic") begin
+      race_ops = 0;
+      for (int n = 0; n < op_count; n++) begin
+        if (op_words[n][31:28] == OP_RACE) race_ops++;
+      end
+      if (race_ops == 0) begin
+        fail({"vectors: no lambda race operation, so no CU is checked against an old and a new lambda ",
+              "(R6); only rewrites of the same lambda around CU starts run"});
       end
     end
     if (test_name == "edges") begin
@@ -955,6 +1050,9 @@ module rqt_tb;
     if (!$value$plusargs("pace=%d", pace_override)) begin
       pace_override = 0;
     end
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases";
+    end
 
     case (test_name)
       "workload"     : vector_set = "workload";
@@ -972,6 +1070,8 @@ module rqt_tb;
         $finish;
       end
     endcase
+    if ($value$plusargs("vectors=%s", vector_set)) begin
+    end
     $display("run test=%s seed=%0d vectors=%s clk %.3f ns ring_clk %.1f ns", test_name, seed,
              vector_set == "" ? "none" : vector_set, period_ns, RING_PERIOD_NS);
 
@@ -1023,6 +1123,10 @@ module rqt_tb;
     endcase
     u_desc.enable = 1'b1;
     u_orig.enable = 1'b1;
+
+    // ready must return within the crossing window of 8 ring cycles
+    u_desc.ready_bound = $rtoi(8.0 * RING_PERIOD_NS / period_ns) + 4;
+    u_orig.ready_bound = u_desc.ready_bound;
     lambda_stress  = (test_name == "ring_traffic");
     chatter_wanted = (test_name == "ring_traffic" || test_name == "ring_reset");
 
@@ -1100,8 +1204,8 @@ module rqt_tb;
     $display("stalls: desc %0d, orig %0d gap cycles; res %0d, lvl %0d, rec %0d cycles valid and not ready",
              u_desc.gap_cycles, u_orig.gap_cycles, u_res.stall_cycles, u_lvl.stall_cycles, u_rec.stall_cycles);
     if (chatter_wanted) begin
-      $display("ring traffic: %0d lambda rewrites, %0d STATUS and %0d CU_COUNT reads checked", lambda_rewrites,
-               status_checks, count_checks);
+      $display("ring traffic: %0d lambda rewrites, %0d lambda races, %0d STATUS and %0d CU_COUNT reads checked",
+               lambda_rewrites, races, status_checks, count_checks);
     end
     if (u_res.timed_count > 1) begin
       window_start_ns = u_res.first_timed_ns;

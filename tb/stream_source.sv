@@ -21,6 +21,7 @@ module stream_source #(
   int unsigned gap_cycles;
   int unsigned cycle;
   int unsigned ready_latency;
+  int unsigned ready_bound;
   bit          waiting_ready;
   int unsigned first_transfer_cycle;
   int unsigned last_transfer_cycle;
@@ -131,6 +132,7 @@ module stream_source #(
     reset_seen     = 1'b0;
     quiet_required = 1'b0;
     ready_latency       = 0;
+    ready_bound         = 0;
     first_transfer_cycle = 0;
     waiting_ready       = 1'b0;
     last_transfer_cycle = 0;
@@ -154,6 +156,10 @@ module stream_source #(
     if (waiting_ready && ready) begin
       ready_latency = high_edges;
       waiting_ready = 1'b0;
+    end
+    if (waiting_ready && ready_bound != 0 && high_edges == ready_bound) begin
+      errors++;
+      $display("[%.3f ns] ERROR %s: ready still 0 %0d cycles after rst_n rose", $realtime, NAME, high_edges);
     end
 
     // transfer
