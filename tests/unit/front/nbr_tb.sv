@@ -462,10 +462,17 @@ module nbr_tb;
     block_gathers++;
   endtask
 
+  // The first pass stops at operation abort_at, in the middle of a CU, for
+  // the reset; 0 runs to the end
+  int abort_at;
+
   task automatic run_ops();
     logic [31:0] word;
     word = next_op();
     while (word[31:28] != OP_END) begin
+      if ((abort_at != 0) && (pointer >= abort_at)) begin
+        return;
+      end
       case (word[31:28])
         OP_CONTEXT: begin
           logic [31:0] second;
@@ -585,6 +592,41 @@ module nbr_tb;
     void'($urandom(seed));
     repeat (4) @(negedge clk);
     core_rst = 1'b0;
+    // First pass cut by a core reset in mid-traffic
+    abort_at = 60000 + ($urandom % 20000);
+    run_ops();
+    @(negedge clk);
+    core_rst = 1'b1;
+    @(negedge clk);
+    idle_inputs();
+    cu_valid = 1'b0;
+    repeat (2) @(negedge clk);
+    check(!leaf_ref_valid && !block_ref_valid && !leaf_pred_valid && !block_pred_valid && !front_ready &&
+          !leaf_done && !leaf_built_valid && !block_built_valid, "outputs valid in reset");
+    core_rst = 1'b0;
+    $display("nbr_tb: core reset after operation %0d of the first pass", pointer);
+
+    // Nothing leaves the store or the predictors until new work comes
+    leaf_expected.delete();
+    leaf_due.delete();
+    block_expected.delete();
+    block_sizes.delete();
+    leaf_beat     = 0;
+    block_beat    = 0;
+    leaf_tus      = 0;
+    block_tus     = 0;
+    leaf_gathers  = 0;
+    block_gathers = 0;
+    cus           = 0;
+    repeat (8) begin
+      @(negedge clk);
+      check(!leaf_ref_valid && !block_ref_valid && !leaf_pred_valid && !block_pred_valid && !front_ready,
+            "output valid after reset with no work");
+    end
+
+    // Second pass from the picture start, in full
+    pointer  = 0;
+    abort_at = 0;
     fork
       begin
         run_ops();
