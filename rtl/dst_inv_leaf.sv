@@ -6,6 +6,7 @@ module dst_inv_leaf (
   input  logic        clk,
   input  logic        core_rst,
   input  logic        scan_en,
+  input  logic        unit_force,
 
   input  logic        in_valid,
   input  logic [63:0] in_data,
@@ -42,7 +43,7 @@ module dst_inv_leaf (
 
   clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (in_valid | column_active | row_active | out_valid | core_rst),
+    .enable      (unit_force | in_valid | column_active | row_active | out_valid | core_rst),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );

@@ -142,6 +142,13 @@ def main():
     write(os.path.join(args.out, "fwd_block.hex"), block_count, forward_tus(rng, [8, 16], block_count, 40))
     write(os.path.join(args.out, "inv_block.hex"), block_count, inverse_tus(rng, [8, 16], block_count, 40))
 
+    # Sustained runs of one size, for throughput
+    run_count = 48
+    write(os.path.join(args.out, "fwd_large.hex"), run_count, forward_tus(rng, [16], run_count, 0))
+    write(os.path.join(args.out, "fwd_small.hex"), run_count, forward_tus(rng, [8], run_count, 0))
+    write(os.path.join(args.out, "inv_large.hex"), run_count, inverse_tus(rng, [16], run_count, 0))
+    write(os.path.join(args.out, "inv_small.hex"), run_count, inverse_tus(rng, [8], run_count, 0))
+
 
 if __name__ == "__main__":
     main()

@@ -60,6 +60,7 @@ module tb_fwd_xform;
   logic [63:0] leaf_words  [MAX_WORDS];
   logic [63:0] block_words [MAX_WORDS];
   string       cases;
+  string       block_set;
   int          stall_percent;
   int          gap_enable;
   int          block_enable;
@@ -68,11 +69,12 @@ module tb_fwd_xform;
 
   initial begin
     if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases/xform";
+    if (!$value$plusargs("set=%s", block_set)) block_set = "block";
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 30;
     if (!$value$plusargs("gaps=%d", gap_enable)) gap_enable = 1;
     if (!$value$plusargs("block=%d", block_enable)) block_enable = 1;
     $readmemh({cases, "/fwd_leaf.hex"}, leaf_words);
-    $readmemh({cases, "/fwd_block.hex"}, block_words);
+    $readmemh({cases, "/fwd_", block_set, ".hex"}, block_words);
   end
 
   always @(posedge clk) cycle <= cycle + 1;

@@ -1,0 +1,597 @@
+// ==============================================================================
+// dct_fwd_column.sv : forward 8x8/16x16 DCT column pass
+// ==============================================================================
+
+module dct_fwd_column (
+  input  logic        clk,
+  input  logic        core_rst,
+  input  logic        scan_en,
+  input  logic        unit_force,
+
+  input  logic        tu_valid,
+  input  logic        tu_large,
+  input  logic [3:0]  tu_handle,
+  input  logic [1:0]  tu_slot,
+  output logic        tu_pop,
+
+  output logic        read_request,
+  output logic [3:0]  read_row,
+  output logic [1:0]  read_group,
+  output logic        read_large,
+  output logic [1:0]  read_slot,
+  input  logic        read_allowed,
+  output logic        read_enable,
+  input  logic [63:0] read_data,
+
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [63:0] out_data,
+  output logic [13:0] out_side
+);
+
+  localparam int FIFO_DEPTH = 3;
+
+  // ============================================================================
+  // Control state
+  // ============================================================================
+
+  logic       read_active;
+  logic [3:0] read_handle;
+  logic       pending;
+  logic       consume;
+  logic       fill_complete;
+  logic       transfer;
+  logic       compute_active;
+  logic [3:0] compute_step;
+  logic       compute_large;
+  logic       issue;
+  logic       stall;
+  logic       second_valid;
+  logic [1:0] fifo_count;
+  logic [1:0] fifo_write;
+  logic [1:0] fifo_read;
+
+  // ============================================================================
+  // Memory reads
+  // ============================================================================
+
+  // The macro keeps its read data until the next read, so a read waits until
+  // the previous word has moved into the fill bank.
+  logic read_last_row;
+  logic read_last_group;
+
+  assign read_last_row   = read_row == (read_large ? 4'd15 : 4'd7);
+  assign read_last_group = read_group == (read_large ? 2'd3 : 2'd1);
+  assign read_request    = read_active & (~pending | consume);
+  assign read_enable     = read_request & read_allowed;
+  assign tu_pop          = tu_valid & (~read_active | (read_enable & read_last_row & read_last_group));
+
+  // ============================================================================
+  // Clock gates
+  // ============================================================================
+
+  logic        control_clk;
+  logic        pending_clk;
+  logic        fill_tag_clk;
+  logic [7:0]  even_clk;
+  logic [7:0]  odd_clk;
+  logic        current_clk;
+  logic        step_clk;
+  logic        product_x_clk;
+  logic        product_y_clk;
+  logic        hold_clk;
+  logic [FIFO_DEPTH-1:0] entry_clk;
+
+  logic        control_x_active;
+  logic        control_y_active;
+  logic        second_load_hold;
+  logic [3:0]  pending_row;
+  logic        pending_large;
+  logic        pending_pair;
+  logic [2:0]  pending_index;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (unit_force | core_rst | tu_valid | read_active | pending | fill_complete | compute_active
+                  | second_valid | (fifo_count != 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (read_enable | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  clock_gate u_fill_tag_gate (
+    .clk         (clk),
+    .enable      ((consume & (pending_row == 4'd0)) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (fill_tag_clk)
+  );
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_fill_gate
+    clock_gate u_even_gate (
+      .clk         (clk),
+      .enable      ((consume & (pending_index == 3'(slot))) | core_rst),
+      .test_enable (scan_en),
+      .gated_clk   (even_clk[slot])
+    );
+
+    clock_gate u_odd_gate (
+      .clk         (clk),
+      .enable      ((consume & pending_pair & (pending_index == 3'(slot))) | core_rst),
+      .test_enable (scan_en),
+      .gated_clk   (odd_clk[slot])
+    );
+  end
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (transfer | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (transfer | issue | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  // Product registers are the multiplier outputs, and their operands follow
+  // the current bank and the step registers, which move only while a group
+  // is being computed.
+  clock_gate u_product_x_gate (
+    .clk         (clk),
+    .enable      ((issue & control_x_active) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (product_x_clk)
+  );
+
+  clock_gate u_product_y_gate (
+    .clk         (clk),
+    .enable      ((issue & control_y_active) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (product_y_clk)
+  );
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      ((second_valid & second_load_hold) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry_gate
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((second_valid & (fifo_write == 2'(entry))) | core_rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+  end
+
+  // ============================================================================
+  // Read sequencing
+  // ============================================================================
+
+  logic pending_first_group;
+  logic pending_last_group;
+  logic [1:0] pending_group;
+  logic [3:0] pending_handle;
+  logic       pending_last_row;
+
+  always_ff @(posedge control_clk) begin
+    if (core_rst) begin
+      read_active <= 1'b0;
+      read_row    <= 4'd0;
+      read_group  <= 2'd0;
+      pending     <= 1'b0;
+    end else begin
+      pending <= read_enable | (pending & ~consume);
+      if (tu_pop) begin
+        read_active <= 1'b1;
+        read_large  <= tu_large;
+        read_slot   <= tu_slot;
+        read_handle <= tu_handle;
+        read_row    <= 4'd0;
+        read_group  <= 2'd0;
+      end else if (read_enable) begin
+        read_row <= read_last_row ? 4'd0 : read_row + 4'd1;
+        if (read_last_row) begin
+          read_group  <= read_group + 2'd1;
+          read_active <= ~read_last_group;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge pending_clk) begin
+    pending_row         <= read_row;
+    pending_group       <= read_group;
+    pending_large       <= read_large;
+    pending_handle      <= read_handle;
+    pending_first_group <= read_group == 2'd0;
+    pending_last_group  <= read_last_group;
+    pending_last_row    <= read_last_row;
+  end
+
+  // ============================================================================
+  // Fill bank with the first butterfly
+  // ============================================================================
+
+  // Rows y < N/2 are stored; row y >= N/2 meets its partner i = N - 1 - y:
+  // even[i] becomes e[i] + e[N-1-i] and odd[i] e[i] - e[N-1-i].
+  // The partner N - 1 - y of a row in the second half is ~y[2:0] for both
+  // sizes.
+  logic pending_store;
+
+  assign pending_store   = pending_large ? ~pending_row[3] : ~pending_row[2];
+  assign pending_pair    = ~pending_store;
+  assign pending_index   = pending_store ? pending_row[2:0] : ~pending_row[2:0];
+  assign consume         = pending & (~fill_complete | transfer);
+
+  logic signed [16:0] fill_even [8][4];
+  logic signed [16:0] fill_odd  [8][4];
+  logic signed [15:0] word      [4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      word[lane] = read_data[16*lane +: 16];
+    end
+  end
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_fill
+    logic signed [16:0] even_value [4];
+    logic signed [16:0] odd_value  [4];
+
+    always_ff @(posedge even_clk[slot]) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        even_value[lane] <= pending_store ? 17'(word[lane]) : even_value[lane] + 17'(word[lane]);
+      end
+    end
+
+    always_ff @(posedge odd_clk[slot]) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        odd_value[lane] <= even_value[lane] - 17'(word[lane]);
+      end
+    end
+
+    assign fill_even[slot] = even_value;
+    assign fill_odd[slot]  = odd_value;
+  end
+
+  logic       fill_large;
+  logic [3:0] fill_handle;
+  logic [1:0] fill_group;
+  logic       fill_first_group;
+  logic       fill_last_group;
+
+  always_ff @(posedge fill_tag_clk) begin
+    fill_large       <= pending_large;
+    fill_handle      <= pending_handle;
+    fill_group       <= pending_group;
+    fill_first_group <= pending_first_group;
+    fill_last_group  <= pending_last_group;
+  end
+
+  // ============================================================================
+  // Group transfer with the second and third butterflies
+  // ============================================================================
+
+  // An 8x8 group is taken as the even half of a 16-point column, so its
+  // even samples enter directly as the second-stage sums.
+  logic               compute_last;
+  logic signed [17:0] second_sum [4][4];
+
+  assign compute_last = compute_step == (compute_large ? 4'd15 : 4'd7);
+  assign transfer     = fill_complete & (~compute_active | (compute_last & issue));
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        second_sum[j][lane] = fill_large ? 18'(fill_even[j][lane]) + 18'(fill_even[7 - j][lane])
+                                         : 18'(fill_even[j][lane]);
+      end
+    end
+  end
+
+  logic signed [16:0] odd_term  [8][4];
+  logic signed [17:0] even_odd  [4][4];
+  logic signed [18:0] even_even [2][4];
+  logic signed [18:0] even_sum  [2][4];
+  logic [3:0]         compute_handle;
+  logic [1:0]         compute_group;
+  logic               compute_first_group;
+  logic               compute_last_group;
+
+  always_ff @(posedge current_clk) begin
+    odd_term <= fill_odd;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int j = 0; j < 4; j++) begin
+        even_odd[j][lane] <= 18'(fill_even[j][lane]) - 18'(fill_even[7 - j][lane]);
+      end
+      for (int j = 0; j < 2; j++) begin
+        even_even[j][lane] <= 19'(second_sum[j][lane]) - 19'(second_sum[3 - j][lane]);
+        even_sum[j][lane]  <= 19'(second_sum[j][lane]) + 19'(second_sum[3 - j][lane]);
+      end
+    end
+    compute_large       <= fill_large;
+    compute_handle      <= fill_handle;
+    compute_group       <= fill_group;
+    compute_first_group <= fill_first_group;
+    compute_last_group  <= fill_last_group;
+  end
+
+  // ============================================================================
+  // Step schedule
+  // ============================================================================
+
+  // One coefficient row v = step leaves each cycle. A 16x16 odd row takes
+  // two steps on unit X (operands odd[0..3] at step v - 1, odd[4..7] at v),
+  // a row 2 mod 4 two steps on unit Y (even_odd[0..1] at v - 1,
+  // even_odd[2..3] at v), and rows 0 mod 4 one step on unit Y. The first
+  // half waits in the hold register. An 8x8 group uses one step a row: odd
+  // rows on X, even rows on Y.
+  logic [3:0]  next_step;
+  logic        next_large;
+  logic        next_x_active;
+  logic        next_x_high;
+  logic [3:0]  next_x_row;
+  logic        next_y_active;
+  logic [1:0]  next_y_select;
+  logic [3:0]  next_y_row;
+  logic        next_finish_x;
+  logic        next_with_hold;
+  logic        next_load_hold;
+  logic        next_hold_from_x;
+
+  localparam logic [1:0] Y_EVEN_ODD_LOW  = 2'd0;
+  localparam logic [1:0] Y_EVEN_ODD_HIGH = 2'd1;
+  localparam logic [1:0] Y_EVEN_EVEN     = 2'd2;
+  localparam logic [1:0] Y_EVEN_SUM      = 2'd3;
+
+  always_comb begin
+    next_step  = transfer ? 4'd0 : compute_step + 4'd1;
+    next_large = transfer ? fill_large : compute_large;
+
+    next_x_active    = 1'b0;
+    next_x_high      = 1'b0;
+    next_x_row       = next_step;
+    next_y_active    = 1'b0;
+    next_y_select    = Y_EVEN_SUM;
+    next_y_row       = next_step;
+    next_finish_x    = 1'b0;
+    next_with_hold   = 1'b0;
+    next_load_hold   = 1'b0;
+    next_hold_from_x = 1'b0;
+
+    if (next_large) begin
+      next_x_active = 1'b1;
+      if (next_step[0]) begin
+        next_x_high    = 1'b1;
+        next_finish_x  = 1'b1;
+        next_with_hold = 1'b1;
+        if (next_step[1] == 1'b0) begin
+          next_y_active  = 1'b1;
+          next_y_select  = Y_EVEN_ODD_LOW;
+          next_y_row     = next_step + 4'd1;
+          next_load_hold = 1'b1;
+        end
+      end else begin
+        next_x_row       = next_step + 4'd1;
+        next_load_hold   = 1'b1;
+        next_hold_from_x = 1'b1;
+        next_y_active    = 1'b1;
+        if (next_step[1]) begin
+          next_y_select  = Y_EVEN_ODD_HIGH;
+          next_with_hold = 1'b1;
+        end else if (next_step[2]) begin
+          next_y_select = Y_EVEN_EVEN;
+        end
+      end
+    end else begin
+      next_x_row = {next_step[2:0], 1'b0};
+      next_y_row = {next_step[2:0], 1'b0};
+      if (next_step[0]) begin
+        next_x_active = 1'b1;
+        next_finish_x = 1'b1;
+      end else begin
+        next_y_active = 1'b1;
+        next_y_select = next_step[1] ? Y_EVEN_EVEN : Y_EVEN_SUM;
+      end
+    end
+  end
+
+  // Coefficients of the next step
+  logic signed [7:0] next_x_coefficient [4];
+  logic signed [7:0] next_y_coefficient [2];
+
+  for (genvar m = 0; m < 4; m++) begin : g_x_coefficient
+    dct_coefficient u_coefficient (
+      .row    (next_x_row),
+      .column ({next_x_high, 2'(m)}),
+      .value  (next_x_coefficient[m])
+    );
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_y_coefficient
+    dct_coefficient u_coefficient (
+      .row    (next_y_row),
+      .column ({1'b0, next_y_select == Y_EVEN_ODD_HIGH, 1'(m)}),
+      .value  (next_y_coefficient[m])
+    );
+  end
+
+  logic               control_x_high;
+  logic [1:0]         control_y_select;
+  logic signed [7:0]  control_x_coefficient [4];
+  logic signed [7:0]  control_y_coefficient [2];
+  logic               control_finish_x;
+  logic               control_with_hold;
+  logic               control_load_hold;
+  logic               control_hold_from_x;
+
+  always_ff @(posedge step_clk) begin
+    compute_step          <= next_step;
+    control_x_active      <= next_x_active;
+    control_x_high        <= next_x_high;
+    control_y_active      <= next_y_active;
+    control_y_select      <= next_y_select;
+    control_x_coefficient <= next_x_coefficient;
+    control_y_coefficient <= next_y_coefficient;
+    control_finish_x      <= next_finish_x;
+    control_with_hold     <= next_with_hold;
+    control_load_hold     <= next_load_hold;
+    control_hold_from_x   <= next_hold_from_x;
+  end
+
+  // ============================================================================
+  // Stage 1: products
+  // ============================================================================
+
+  logic signed [16:0] x_operand [4][4];
+  logic signed [18:0] y_operand [2][4];
+  logic signed [26:0] x_sum     [4];
+  logic signed [26:0] y_sum     [4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      x_sum[lane] = '0;
+      y_sum[lane] = '0;
+      for (int m = 0; m < 4; m++) begin
+        x_operand[m][lane] = control_x_high ? odd_term[m + 4][lane] : odd_term[m][lane];
+        x_sum[lane] = x_sum[lane] + 27'(x_operand[m][lane]) * 27'(control_x_coefficient[m]);
+      end
+      for (int m = 0; m < 2; m++) begin
+        case (control_y_select)
+          Y_EVEN_ODD_LOW:  y_operand[m][lane] = 19'(even_odd[m][lane]);
+          Y_EVEN_ODD_HIGH: y_operand[m][lane] = 19'(even_odd[m + 2][lane]);
+          Y_EVEN_EVEN:     y_operand[m][lane] = even_even[m][lane];
+          default:         y_operand[m][lane] = even_sum[m][lane];
+        endcase
+        y_sum[lane] = y_sum[lane] + 27'(y_operand[m][lane]) * 27'(control_y_coefficient[m]);
+      end
+    end
+  end
+
+  logic signed [26:0] product_x [4];
+  logic signed [26:0] product_y [4];
+
+  always_ff @(posedge product_x_clk) begin
+    product_x <= x_sum;
+  end
+
+  always_ff @(posedge product_y_clk) begin
+    product_y <= y_sum;
+  end
+
+  // Stage 2 tag
+  logic        second_finish_x;
+  logic        second_with_hold;
+  logic        second_hold_from_x;
+  logic        second_large;
+  logic [3:0]  second_row;
+  logic [1:0]  second_group;
+  logic [3:0]  second_handle;
+  logic        second_first;
+  logic        second_last;
+
+  always_ff @(posedge step_clk) begin
+    if (issue) begin
+      second_finish_x    <= control_finish_x;
+      second_with_hold   <= control_with_hold;
+      second_load_hold   <= control_load_hold;
+      second_hold_from_x <= control_hold_from_x;
+      second_large       <= compute_large;
+      second_row         <= compute_step;
+      second_group       <= compute_group;
+      second_handle      <= compute_handle;
+      second_first       <= compute_first_group & (compute_step == 4'd0);
+      second_last        <= compute_last_group & compute_last;
+    end
+  end
+
+  // ============================================================================
+  // Stage 2: finish, round and shift by log2(N) + 6
+  // ============================================================================
+
+  logic signed [26:0] hold [4];
+  logic signed [27:0] total [4];
+  logic [63:0]        beat_data;
+  logic [13:0]        beat_side;
+
+  always_ff @(posedge hold_clk) begin
+    hold <= second_hold_from_x ? product_x : product_y;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      total[lane] = 28'(second_finish_x ? product_x[lane] : product_y[lane])
+                  + (second_with_hold ? 28'(hold[lane]) : 28'sd0)
+                  + (second_large ? 28'sd512 : 28'sd256);
+      beat_data[16*lane +: 16] = second_large ? 16'(total[lane] >>> 10) : 16'(total[lane] >>> 9);
+    end
+    beat_side = {second_large ? 2'd2 : 2'd1, second_handle, second_row, second_group, second_first, second_last};
+  end
+
+  // ============================================================================
+  // Output FIFO
+  // ============================================================================
+
+  // The issue stall is a register, so the FIFO holds the beat in stage 2 and
+  // one more besides the one at the output.
+  logic [63:0] entry_data [FIFO_DEPTH];
+  logic [13:0] entry_side [FIFO_DEPTH];
+  logic        pop;
+  logic [1:0]  fifo_count_next;
+
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
+    logic [63:0] data;
+    logic [13:0] side;
+
+    always_ff @(posedge entry_clk[entry]) begin
+      data <= beat_data;
+      side <= beat_side;
+    end
+
+    assign entry_data[entry] = data;
+    assign entry_side[entry] = side;
+  end
+
+  assign out_valid       = fifo_count != 2'd0;
+  assign out_data        = entry_data[fifo_read];
+  assign out_side        = entry_side[fifo_read];
+  assign pop             = out_valid & out_ready;
+  assign fifo_count_next = fifo_count + 2'(second_valid) - 2'(pop);
+  assign issue           = compute_active & ~stall;
+
+  always_ff @(posedge control_clk) begin
+    if (core_rst) begin
+      fill_complete  <= 1'b0;
+      compute_active <= 1'b0;
+      second_valid   <= 1'b0;
+      stall          <= 1'b0;
+      fifo_count     <= 2'd0;
+      fifo_write     <= 2'd0;
+      fifo_read      <= 2'd0;
+    end else begin
+      fill_complete  <= (fill_complete & ~transfer) | (consume & pending_last_row);
+      compute_active <= transfer | (compute_active & ~(compute_last & issue));
+      second_valid   <= issue;
+      stall          <= (3'(fifo_count_next) + 3'(issue)) > 3'(FIFO_DEPTH - 1);
+      fifo_count     <= fifo_count_next;
+      if (second_valid) begin
+        fifo_write <= fifo_write == 2'(FIFO_DEPTH - 1) ? 2'd0 : fifo_write + 2'd1;
+      end
+      if (pop) begin
+        fifo_read <= fifo_read == 2'(FIFO_DEPTH - 1) ? 2'd0 : fifo_read + 2'd1;
+      end
+    end
+  end
+
+endmodule
