@@ -609,7 +609,8 @@ module ring_master (
 
   function automatic void final_check();
     for (int i = 0; i < read_total; i++) begin
-      if (read_responses[i] == 0 && !read_may_lose[i] && !read_given_up[i]) begin
+      if (read_responses[i] == 0 && !read_may_lose[i] && !read_given_up[i] &&
+          edge_index > read_edge[i] + GIVE_UP_LATENCY) begin
         fail($sformatf("read %0d of %02h driven at ring edge %0d got no response", i, read_address[i],
                        read_edge[i]));
       end

@@ -1000,6 +1000,12 @@ module rqt_tb;
     bit        qp51;
     bit [34:0] modes;
     int        race_ops;
+    bit [3:0]  edge_flags;
+    bit        interior;
+    bit        full_lambda;
+    edge_flags      = 4'b0000;
+    interior        = 1'b0;
+    full_lambda     = 1'b0;
     candidate1_root = 1'b0;
     candidate0_root = 1'b0;
     qp0             = 1'b0;
@@ -1010,6 +1016,8 @@ module rqt_tb;
       if (res_words[i][8] == 1'b0 && res_words[i][7:6] == 2'd0) candidate0_root = 1'b1;
       if (desc_words[i][23:18] == 6'd0) qp0 = 1'b1;
       if (desc_words[i][23:18] >= 6'd51) qp51 = 1'b1;
+      edge_flags = edge_flags | desc_words[i][31:28];
+      if (desc_words[i][31:28] == 4'b0000) interior = 1'b1;
       for (int c = 0; c < 3; c++) begin
         if (desc_words[i][6 * c +: 6] <= 6'd34) modes[desc_words[i][6 * c +: 6]] = 1'b1;
       end
@@ -1024,7 +1032,17 @@ module rqt_tb;
               "(R6); only rewrites of the same lambda around CU starts run"});
       end
     end
+    for (int n = 0; n < op_count; n++) begin
+      if (op_words[n][31:28] == OP_WRITE && op_words[n][23:16] == LAMBDA_HI && op_words[n][7:4] != 4'h0) begin
+        full_lambda = 1'b1;
+      end
+    end
     if (test_name == "edges") begin
+      if (edge_flags != 4'b1111 || !interior) begin
+        fail($sformatf("vectors: edge flags seen %b, interior CU %0d; every picture edge and the interior needed",
+                       edge_flags, interior));
+      end
+      if (!full_lambda)     fail("vectors: no lambda of 21 bits or more written (R6)");
       if (!candidate1_root) fail("vectors: no CU in which the root of candidate 1 wins (R1)");
       if (!candidate0_root) fail("vectors: no CU in which the first root wins (R3)");
       if (!qp0 || !qp51)    fail("vectors: QP 0 or QP 51 missing (R6)");
@@ -1180,6 +1198,23 @@ module rqt_tb;
   // End of run
   // ============================================================================
 
+  // Per CU: cycles from its descriptor transfer to its result, and from the
+  // result before
+  function automatic void print_cu_timing();
+    string latency_line;
+    string interval_line;
+    latency_line  = "";
+    interval_line = "";
+    for (int i = 0; i < u_res.timed_cycles.size() && i < u_desc.transfer_cycles.size(); i++) begin
+      latency_line = {latency_line, $sformatf(" %0d", u_res.timed_cycles[i] - u_desc.transfer_cycles[i])};
+      if (i != 0) begin
+        interval_line = {interval_line, $sformatf(" %0d", u_res.timed_cycles[i] - u_res.timed_cycles[i - 1])};
+      end
+    end
+    $display("descriptor to result, each CU:%s", latency_line);
+    $display("result to result, each CU:%s", interval_line);
+  endfunction
+
   task automatic finish_run();
     int unsigned total_errors;
 
@@ -1219,6 +1254,7 @@ module rqt_tb;
       $display("result interval: largest %0d cycles, mean %.1f over %0d intervals; first result %0d cycles after the first descriptor",
                u_res.largest_gap, $itor(u_res.gap_sum) / $itor(u_res.gap_count), u_res.gap_count,
                u_res.first_transfer_cycle - u_desc.first_transfer_cycle);
+      print_cu_timing();
       if (test_name == "workload") begin
         $display("FIGURE cu_cycles %0d", u_res.largest_gap);
       end

@@ -48,6 +48,7 @@ module stream_sink #(
   int unsigned gap_sum;
   int unsigned gap_count;
   int unsigned timed_count;
+  int unsigned timed_cycles[$];
   bit          timing_on;
 
   localparam int PRINT_LIMIT = 6;
@@ -271,6 +272,7 @@ module stream_sink #(
           if (timed_count == 0) begin
             first_timed_ns = $realtime;
           end
+          timed_cycles.push_back(cycle);
           last_timed_ns = $realtime;
           timed_count   = timed_count + 1;
         end

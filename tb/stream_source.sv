@@ -24,6 +24,7 @@ module stream_source #(
   int unsigned ready_bound;
   bit          waiting_ready;
   int unsigned first_transfer_cycle;
+  int unsigned transfer_cycles[$];
   int unsigned last_transfer_cycle;
   bit          enable;
 
@@ -176,6 +177,9 @@ module stream_source #(
       last_transfer_cycle = cycle;
       if (transfers == 1) begin
         first_transfer_cycle = cycle;
+      end
+      if (transfer_cycles.size() < 4096) begin
+        transfer_cycles.push_back(cycle);
       end
     end
 
