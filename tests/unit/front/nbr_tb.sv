@@ -447,10 +447,10 @@ module nbr_tb;
     end
     @(negedge clk);
     block_valid = 1'b0;
-    while (!block_ref_valid) begin
+    // The output may still hold the previous TU until the builder takes it
+    while (!block_ref_valid || (block_ref_handle != 4'(block_gathers))) begin
       @(negedge clk);
     end
-    // The check reads the output before the builder can take it
     #0.1;
     check(block_ref_size == word[1:0], "block size");
     check(block_ref_mode == context_modes[word[9:8]], "block mode");
