@@ -383,12 +383,19 @@ module rqt_tb;
         fail($sformatf("watchdog: no output for %0d cycles at %s; still expected %0d results, %0d level and %0d reconstruction transfers, %0d descriptors and %0d original transfers unsent",
                        STUCK_CYCLES, where, u_res.pending(), u_lvl.pending(), u_rec.pending(),
                        u_desc.pending(), u_orig.pending()));
+        port_state();
         finish_run();
       end
     end
     repeat (4) @(posedge clk);
     check_beat_counts(where);
   endtask
+
+  function automatic void port_state();
+    $display("ports: desc valid %0d ready %0d (%0d taken), orig valid %0d ready %0d (%0d taken), res valid %0d, lvl valid %0d, rec valid %0d",
+             desc_valid, desc_ready, u_desc.transfers, orig_valid, orig_ready, u_orig.transfers, res_valid,
+             lvl_valid, rec_valid);
+  endfunction
 
   function automatic void check_beat_counts(input string where);
     int unsigned results;
@@ -665,6 +672,7 @@ module rqt_tb;
       if (cycle - last_progress > STUCK_CYCLES) begin
         fail($sformatf("watchdog: operation %0d waits for %0d results, has %0d", n, count,
                        results_since_reset()));
+        port_state();
         finish_run();
       end
     end
@@ -714,6 +722,9 @@ module rqt_tb;
       return;
     end
     status_checks++;
+    if (data[0]) begin
+      fail($sformatf("STATUS %h: bit 0 set with every descriptor since the reset a picture start", data));
+    end
     if (results_since_reset() < descs_before && !data[1]) begin
       fail($sformatf("STATUS %h: bit 1 clear with CU %0d accepted and its result not sent", data,
                      results_since_reset()));
@@ -775,7 +786,14 @@ module rqt_tb;
       3'd3    : void'(u_ring.read_register(8'(r[17:16])));
       3'd4    : u_ring.write_register(GATE, 16'(chatter_next()));
       3'd5    : void'(u_ring.read_register(8'h06 + 8'(r[20:16])));
-      3'd6    : u_ring.write_register(CU_COUNT, 16'(chatter_next()));
+      3'd6    : begin
+        case (r[23:22])
+          2'd0    : u_ring.write_register(CU_COUNT, 16'(chatter_next()));
+          2'd1    : u_ring.write_register(STATUS, 16'(chatter_next()) & 16'hFFFE);
+          2'd2    : u_ring.write_register(8'h80 | 8'(chatter_next() & 32'h7F), 16'(chatter_next()));
+          default : u_ring.write_register(8'h06 + 8'(r[21:16] % 58), 16'(chatter_next()));
+        endcase
+      end
       default : u_ring.empty_slots(1 + r[14:12]);
     endcase
   endfunction
@@ -827,6 +845,47 @@ module rqt_tb;
       ring_reset_pulse(2 + 3 * i, 1'b1);
       ring_reset_busy = 1'b0;
     end
+  endtask
+
+  // ============================================================================
+  // Independent output streams
+  // ============================================================================
+
+  // With one sink held, the other two streams must still deliver the CU
+  task automatic hold_one_sink(input int which, input int unsigned target);
+    int unsigned start;
+    string       names [3];
+    names[0] = "res";
+    names[1] = "lvl";
+    names[2] = "rec";
+    start = cycle;
+    case (which)
+      0       : u_res.hold_off = 1'b1;
+      1       : u_lvl.hold_off = 1'b1;
+      default : u_rec.hold_off = 1'b1;
+    endcase
+    while (cycle - start < 30000) begin
+      @(posedge clk);
+      if ((which == 0 || u_res.transfers >= target) &&
+          (which == 1 || u_lvl.transfers >= 64 * target) &&
+          (which == 2 || u_rec.transfers >= 64 * target)) begin
+        break;
+      end
+    end
+    if (cycle - start >= 30000) begin
+      fail($sformatf("with %s held, the other streams stopped before CU %0d was complete (res %0d, lvl %0d, rec %0d)",
+                     names[which], target - 1, u_res.transfers, u_lvl.transfers, u_rec.transfers));
+    end
+    u_res.hold_off = 1'b0;
+    u_lvl.hold_off = 1'b0;
+    u_rec.hold_off = 1'b0;
+  endtask
+
+  task automatic stream_independence();
+    wait (launches != 0);
+    hold_one_sink(0, 1);
+    hold_one_sink(1, 2);
+    hold_one_sink(2, 3);
   endtask
 
   // ============================================================================
@@ -1173,6 +1232,17 @@ module rqt_tb;
           run_operations();
           inject_ring_resets();
         join
+      end
+      "stalls": begin
+        if (seed % 3 == 1) begin
+          fork
+            run_operations();
+            stream_independence();
+          join
+        end
+        else begin
+          run_operations();
+        end
       end
       default: begin
         run_operations();
