@@ -168,6 +168,9 @@ module tb_inv_xform;
   logic        block_taken;
   int          block_first_cycle;
   int          block_last_cycle;
+  int          block_tu_starts;
+  int          steady_first_cycle;
+  int          steady_first_count;
 
   // The source holds the credits and its beats reach the device a fixed number
   // of cycles after the grant, as through the quantizer and dequantizer.
@@ -295,6 +298,13 @@ module tb_inv_xform;
           errors++;
         end
         if (block_checked == 0) block_first_cycle = cycle;
+        if (block_out_side[1]) begin
+          block_tu_starts++;
+          if (block_tu_starts == 2) begin
+            steady_first_cycle = cycle;
+            steady_first_count = block_checked;
+          end
+        end
         block_last_cycle = cycle;
         block_checked++;
       end
@@ -310,6 +320,7 @@ module tb_inv_xform;
     cycle  = 0;
     leaf_checked  = 0;
     block_checked = 0;
+    block_tu_starts = 0;
     repeat (10) @(posedge clk);
     core_rst <= 1'b0;
     fork
@@ -327,6 +338,10 @@ module tb_inv_xform;
     $display("leaf beats checked %0d, block beats checked %0d, errors %0d", leaf_checked, block_checked, errors);
     if (block_checked > 0) begin
       $display("block output beats per cycle %0.3f", real'(block_checked) / real'(block_last_cycle - block_first_cycle + 1));
+    end
+    if (block_tu_starts >= 2) begin
+      $display("block output beats per cycle after the first TU %0.3f",
+               real'(block_checked - steady_first_count) / real'(block_last_cycle - steady_first_cycle + 1));
     end
     if (errors != 0) begin
       $display("FAIL tb_inv_xform");

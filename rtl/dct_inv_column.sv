@@ -1,0 +1,438 @@
+// ==============================================================================
+// dct_inv_column.sv : inverse 8x8/16x16 DCT column stage
+// ==============================================================================
+
+module dct_inv_column (
+  input  logic        clk,
+  input  logic        core_rst,
+  input  logic        scan_en,
+  input  logic        unit_force,
+
+  input  logic        in_valid,
+  input  logic [63:0] in_data,
+  input  logic [13:0] in_side,
+  output logic        in_pop,
+
+  output logic        claim_request,
+  output logic [3:0]  claim_row_first,
+  output logic [3:0]  claim_row_second,
+  output logic [1:0]  claim_group,
+  output logic        claim_large,
+  output logic [2:0]  claim_slot,
+  input  logic        claim_free,
+
+  output logic        tu_push,
+  output logic        tu_large,
+  output logic [3:0]  tu_handle,
+  output logic [2:0]  tu_slot,
+  input  logic        tu_full,
+
+  output logic        write_valid,
+  output logic [63:0] write_data,
+  output logic [3:0]  write_row,
+  output logic [1:0]  write_group,
+  output logic        write_large,
+  output logic [2:0]  write_slot
+);
+
+  localparam int SIDE_SIZE_LSB   = 12;
+  localparam int SIDE_HANDLE_LSB = 8;
+  localparam int SIDE_ROW_LSB    = 4;
+  localparam int SIDE_GROUP_LSB  = 2;
+
+  // Output pairs (i, 15 - i) of a 16x16 column in write order. The order
+  // makes the write sequence of one TU, composed with the raster reads of the
+  // row stage, a map of period 6 (see the word addresses in inv_xform).
+  localparam logic [2:0] PAIR_ORDER [8] = '{3'd0, 3'd3, 3'd5, 3'd6, 3'd7, 3'd4, 3'd2, 3'd1};
+
+  // Unit Y operand slots of the first step: d0, d8, d4, d12
+  localparam logic [3:0] EVEN_SLOT [4] = '{4'd0, 4'd8, 4'd4, 4'd12};
+
+  // ============================================================================
+  // Input acceptance
+  // ============================================================================
+
+  // An 8x8 group is taken as the even-indexed half of a 16-point column:
+  // coefficient v goes to slot v when odd and to slot 2v when even.
+  logic       fill_complete;
+  logic       transfer;
+  logic       in_large;
+  logic [3:0] in_row;
+  logic [3:0] in_slot;
+  logic       in_last;
+
+  assign in_large = in_side[SIDE_SIZE_LSB +: 2] == 2'd2;
+  assign in_row   = in_side[SIDE_ROW_LSB +: 4];
+  assign in_slot  = (in_large | in_row[0]) ? in_row : {in_row[2:0], 1'b0};
+  assign in_last  = in_row == (in_large ? 4'd15 : 4'd7);
+  assign in_pop   = in_valid & (~fill_complete | transfer);
+
+  // ============================================================================
+  // Clock gates
+  // ============================================================================
+
+  logic compute_active;
+  logic issue;
+  logic second_valid;
+  logic second_finish;
+  logic second_load_hold;
+  logic pending_second;
+
+  logic        control_clk;
+  logic        fill_tag_clk;
+  logic [15:0] fill_clk;
+  logic        current_clk;
+  logic        step_clk;
+  logic        product_clk;
+  logic        hold_clk;
+  logic        result_clk;
+  logic        write_clk;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (unit_force | core_rst | in_valid | fill_complete | compute_active | second_valid
+                  | pending_second | write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  clock_gate u_fill_tag_gate (
+    .clk         (clk),
+    .enable      ((in_pop & (in_row == 4'd0)) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (fill_tag_clk)
+  );
+
+  for (genvar slot = 0; slot < 16; slot++) begin : g_fill_gate
+    clock_gate u_fill_gate (
+      .clk         (clk),
+      .enable      ((in_pop & (in_slot == 4'(slot))) | core_rst),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clk[slot])
+    );
+  end
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (transfer | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (transfer | issue | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  logic control_active;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      ((issue & control_active) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      ((second_valid & second_load_hold) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      ((second_valid & second_finish) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      ((second_valid & second_finish) | pending_second | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  // ============================================================================
+  // Fill bank
+  // ============================================================================
+
+  logic signed [15:0] fill [16][4];
+
+  for (genvar slot = 0; slot < 16; slot++) begin : g_fill
+    logic signed [15:0] value [4];
+
+    always_ff @(posedge fill_clk[slot]) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        value[lane] <= in_data[16*lane +: 16];
+      end
+    end
+
+    assign fill[slot] = value;
+  end
+
+  logic       fill_large;
+  logic [3:0] fill_handle;
+  logic [1:0] fill_group;
+  logic       fill_first_group;
+
+  always_ff @(posedge fill_tag_clk) begin
+    fill_large       <= in_large;
+    fill_handle      <= in_side[SIDE_HANDLE_LSB +: 4];
+    fill_group       <= in_side[SIDE_GROUP_LSB +: 2];
+    fill_first_group <= in_side[SIDE_GROUP_LSB +: 2] == 2'd0;
+  end
+
+  // ============================================================================
+  // Group transfer, TU slot and TU queue
+  // ============================================================================
+
+  // A 16x16 TU takes the next of six address maps, an 8x8 TU the next
+  // quarter of the memory.
+  logic [3:0] compute_step;
+  logic       compute_large;
+  logic       compute_last;
+  logic [2:0] next_map;
+  logic [1:0] next_quarter;
+  logic [2:0] tu_slot_held;
+  logic [2:0] fill_slot;
+
+  assign compute_last = compute_step == (compute_large ? 4'd15 : 4'd7);
+  assign fill_slot    = fill_first_group ? (fill_large ? next_map : {1'b0, next_quarter}) : tu_slot_held;
+  assign transfer     = fill_complete & (~compute_active | (compute_last & issue)) & ~(fill_first_group & tu_full);
+  assign tu_push      = transfer & fill_first_group;
+  assign tu_large     = fill_large;
+  assign tu_handle    = fill_handle;
+  assign tu_slot      = fill_slot;
+
+  logic signed [15:0] coef [16][4];
+  logic [1:0]         compute_group;
+  logic [2:0]         compute_slot;
+
+  always_ff @(posedge current_clk) begin
+    coef          <= fill;
+    compute_large <= fill_large;
+    compute_group <= fill_group;
+    compute_slot  <= fill_slot;
+  end
+
+  // ============================================================================
+  // Step schedule
+  // ============================================================================
+
+  // Pair q of outputs (i, N - 1 - i) takes steps 2q and 2q + 1. For 16x16,
+  // unit X sums the odd coefficients for O[i] and unit Y the even ones for
+  // E[i], four terms a step, the first step's sums waiting in the hold
+  // registers. For 8x8 both units take all their terms in the second step,
+  // so that every pair finishes on an odd step and the two writes of one
+  // pair never meet those of the next.
+  logic [2:0] pair_index;
+  logic       pair_start;
+  logic [2:0] step_output;
+
+  assign pair_start    = ~compute_step[0];
+  assign pair_index    = compute_large ? PAIR_ORDER[compute_step[3:1]] : compute_step[3:1];
+  assign claim_request = compute_active & pair_start;
+  assign claim_row_first  = {1'b0, pair_index};
+  assign claim_row_second = (compute_large ? 4'd15 : 4'd7) - {1'b0, pair_index};
+  assign claim_group   = compute_group;
+  assign claim_large   = compute_large;
+  assign claim_slot    = compute_slot;
+  assign issue         = compute_active & (~pair_start | claim_free);
+
+  logic [3:0] next_step;
+  logic       next_large;
+  logic       next_phase;
+  logic       next_high;
+  logic [2:0] next_output;
+
+  always_comb begin
+    next_step   = transfer ? 4'd0 : compute_step + 4'd1;
+    next_large  = transfer ? fill_large : compute_large;
+    next_phase  = next_step[0];
+    next_high   = next_large & next_phase;
+    next_output = next_large ? PAIR_ORDER[next_step[3:1]] : next_step[3:1];
+  end
+
+  logic [3:0]        next_x_slot [4];
+  logic [3:0]        next_y_slot [4];
+  logic [3:0]        next_x_row  [4];
+  logic signed [7:0] next_x_coefficient [4];
+  logic signed [7:0] next_y_coefficient [4];
+
+  for (genvar m = 0; m < 4; m++) begin : g_coefficient
+    assign next_x_slot[m] = next_high ? 4'(2 * m + 9) : 4'(2 * m + 1);
+    assign next_y_slot[m] = next_high ? 4'(4 * m + 2) : EVEN_SLOT[m];
+    assign next_x_row[m]  = next_large ? next_x_slot[m] : {next_x_slot[m][2:0], 1'b0};
+
+    dct_coefficient u_x_coefficient (
+      .row    (next_x_row[m]),
+      .column (next_output),
+      .value  (next_x_coefficient[m])
+    );
+
+    dct_coefficient u_y_coefficient (
+      .row    (next_y_slot[m]),
+      .column (next_output),
+      .value  (next_y_coefficient[m])
+    );
+  end
+
+  logic              control_phase;
+  logic              control_high;
+  logic signed [7:0] control_x_coefficient [4];
+  logic signed [7:0] control_y_coefficient [4];
+
+  always_ff @(posedge step_clk) begin
+    compute_step          <= next_step;
+    control_phase         <= next_phase;
+    control_high          <= next_high;
+    control_active        <= next_large | next_phase;
+    control_x_coefficient <= next_x_coefficient;
+    control_y_coefficient <= next_y_coefficient;
+  end
+
+  assign step_output = pair_index;
+
+  // ============================================================================
+  // Stage 1: products
+  // ============================================================================
+
+  logic signed [25:0] x_sum [4];
+  logic signed [25:0] y_sum [4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      x_sum[lane] = '0;
+      y_sum[lane] = '0;
+      for (int m = 0; m < 4; m++) begin
+        x_sum[lane] = x_sum[lane]
+          + 26'(control_high ? coef[2 * m + 9][lane] : coef[2 * m + 1][lane]) * 26'(control_x_coefficient[m]);
+        y_sum[lane] = y_sum[lane]
+          + 26'(control_high ? coef[4 * m + 2][lane] : coef[EVEN_SLOT[m]][lane]) * 26'(control_y_coefficient[m]);
+      end
+    end
+  end
+
+  logic signed [25:0] product_x [4];
+  logic signed [25:0] product_y [4];
+
+  always_ff @(posedge product_clk) begin
+    product_x <= x_sum;
+    product_y <= y_sum;
+  end
+
+  logic       second_with_hold;
+  logic [3:0] second_row_first;
+  logic [3:0] second_row_second;
+  logic [1:0] second_group;
+  logic       second_large;
+  logic [2:0] second_slot;
+
+  always_ff @(posedge step_clk) begin
+    if (issue) begin
+      second_finish     <= control_phase;
+      second_with_hold  <= compute_large & control_phase;
+      second_load_hold  <= compute_large & ~control_phase;
+      second_row_first  <= {1'b0, step_output};
+      second_row_second <= (compute_large ? 4'd15 : 4'd7) - {1'b0, step_output};
+      second_group      <= compute_group;
+      second_large      <= compute_large;
+      second_slot       <= compute_slot;
+    end
+  end
+
+  // ============================================================================
+  // Stage 2: butterfly, round, shift by 7 and clip
+  // ============================================================================
+
+  logic signed [25:0] hold_x [4];
+  logic signed [25:0] hold_y [4];
+
+  always_ff @(posedge hold_clk) begin
+    hold_x <= product_x;
+    hold_y <= product_y;
+  end
+
+  function automatic logic [15:0] clip_16(input logic signed [27:0] value);
+    logic signed [20:0] shifted;
+    shifted = 21'((value + 28'sd64) >>> 7);
+    if (shifted > 21'sd32767) begin
+      return 16'h7fff;
+    end
+    if (shifted < -21'sd32768) begin
+      return 16'h8000;
+    end
+    return 16'(shifted);
+  endfunction
+
+  logic signed [27:0] odd_total  [4];
+  logic signed [27:0] even_total [4];
+  logic [63:0]        first_word;
+  logic [63:0]        second_word;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      odd_total[lane]  = 28'(product_x[lane]) + (second_with_hold ? 28'(hold_x[lane]) : 28'sd0);
+      even_total[lane] = 28'(product_y[lane]) + (second_with_hold ? 28'(hold_y[lane]) : 28'sd0);
+      first_word[16*lane +: 16]  = clip_16(even_total[lane] + odd_total[lane]);
+      second_word[16*lane +: 16] = clip_16(even_total[lane] - odd_total[lane]);
+    end
+  end
+
+  // The second output of a pair is written one cycle after the first
+  logic [63:0] held_word;
+  logic [3:0]  held_row;
+
+  always_ff @(posedge result_clk) begin
+    held_word <= second_word;
+    held_row  <= second_row_second;
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (pending_second) begin
+      write_data <= held_word;
+      write_row  <= held_row;
+    end else begin
+      write_data  <= first_word;
+      write_row   <= second_row_first;
+      write_group <= second_group;
+      write_large <= second_large;
+      write_slot  <= second_slot;
+    end
+  end
+
+  // ============================================================================
+  // Control
+  // ============================================================================
+
+  always_ff @(posedge control_clk) begin
+    if (core_rst) begin
+      fill_complete  <= 1'b0;
+      compute_active <= 1'b0;
+      second_valid   <= 1'b0;
+      pending_second <= 1'b0;
+      write_valid    <= 1'b0;
+      next_map       <= 3'd0;
+      next_quarter   <= 2'd0;
+    end else begin
+      fill_complete  <= (fill_complete & ~transfer) | (in_pop & in_last);
+      compute_active <= transfer | (compute_active & ~(compute_last & issue));
+      second_valid   <= issue;
+      pending_second <= second_valid & second_finish;
+      write_valid    <= (second_valid & second_finish) | pending_second;
+      if (tu_push) begin
+        tu_slot_held <= fill_slot;
+        if (fill_large) begin
+          next_map <= next_map == 3'd5 ? 3'd0 : next_map + 3'd1;
+        end else begin
+          next_quarter <= next_quarter + 2'd1;
+        end
+      end
+    end
+  end
+
+endmodule

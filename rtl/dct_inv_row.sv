@@ -1,0 +1,539 @@
+// ==============================================================================
+// dct_inv_row.sv : inverse 8x8/16x16 DCT row stage
+// ==============================================================================
+
+module dct_inv_row (
+  input  logic        clk,
+  input  logic        core_rst,
+  input  logic        scan_en,
+  input  logic        unit_force,
+
+  input  logic        tu_valid,
+  input  logic        tu_large,
+  input  logic [3:0]  tu_handle,
+  input  logic [2:0]  tu_slot,
+  output logic        tu_pop,
+
+  output logic        read_request,
+  output logic [3:0]  read_row,
+  output logic [1:0]  read_group,
+  output logic        read_large,
+  output logic [2:0]  read_slot,
+  input  logic        read_allowed,
+  output logic        read_enable,
+  input  logic [63:0] read_data,
+
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [63:0] out_data,
+  output logic [13:0] out_side
+);
+
+  // Odd and 8-point odd constants in table order
+  localparam int ODD_CONSTANT [8] = '{90, 87, 80, 70, 57, 43, 25, 9};
+  localparam int EO_CONSTANT  [4] = '{89, 75, 50, 18};
+
+  localparam int FIFO_DEPTH = 2;
+  localparam int DELAY      = 4;
+
+  // ============================================================================
+  // Control state
+  // ============================================================================
+
+  logic       read_active;
+  logic [3:0] read_handle;
+  logic       pending;
+  logic       consume;
+  logic       fill_complete;
+  logic       transfer;
+  logic       compute_active;
+  logic       issue;
+  logic       advance;
+  logic       stall;
+  logic [DELAY-1:0] stage_valid;
+  logic [1:0] fifo_count;
+  logic       fifo_write;
+  logic       fifo_read;
+
+  assign advance = ~stall;
+  assign issue   = compute_active & advance;
+
+  // ============================================================================
+  // Memory reads, raster order
+  // ============================================================================
+
+  // The macro keeps its read data until the next read, so a read waits until
+  // the previous word has moved into the fill registers.
+  logic read_last_row;
+  logic read_last_group;
+
+  assign read_last_row   = read_row == (read_large ? 4'd15 : 4'd7);
+  assign read_last_group = read_group == (read_large ? 2'd3 : 2'd1);
+  assign read_request    = read_active & (~pending | consume);
+  assign read_enable     = read_request & read_allowed;
+  assign tu_pop          = tu_valid & (~read_active | (read_enable & read_last_row & read_last_group));
+
+  // ============================================================================
+  // Clock gates
+  // ============================================================================
+
+  logic [1:0] pending_group;
+  logic       pending_last_group;
+
+  logic       control_clk;
+  logic       pending_clk;
+  logic       fill_tag_clk;
+  logic [3:0] fill_clk;
+  logic       current_clk;
+  logic       product_clk;
+  logic [DELAY-1:0] tag_clk;
+  logic [11:0] slot_clk;
+  logic [FIFO_DEPTH-1:0] entry_clk;
+  logic [11:0] slot_write;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (unit_force | core_rst | tu_valid | read_active | pending | fill_complete | compute_active
+                  | (stage_valid != '0) | (fifo_count != 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (read_enable | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  clock_gate u_fill_tag_gate (
+    .clk         (clk),
+    .enable      ((consume & (pending_group == 2'd0)) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (fill_tag_clk)
+  );
+
+  for (genvar group = 0; group < 4; group++) begin : g_fill_gate
+    clock_gate u_fill_gate (
+      .clk         (clk),
+      .enable      ((consume & (pending_group == 2'(group))) | core_rst),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clk[group])
+    );
+  end
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (transfer | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (issue | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  for (genvar stage = 0; stage < DELAY; stage++) begin : g_tag_gate
+    clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      ((advance & (stage == 0 ? compute_active : stage_valid[stage - 1])) | core_rst),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk[stage])
+    );
+  end
+
+  for (genvar half = 0; half < 12; half++) begin : g_slot_gate
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_write[half] | core_rst),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[half])
+    );
+  end
+
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry_gate
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((advance & stage_valid[DELAY - 1] & (fifo_write == 1'(entry))) | core_rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+  end
+
+  // ============================================================================
+  // Read sequencing
+  // ============================================================================
+
+  logic [3:0] pending_row;
+  logic       pending_large;
+  logic [3:0] pending_handle;
+
+  always_ff @(posedge control_clk) begin
+    if (core_rst) begin
+      read_active <= 1'b0;
+      read_row    <= 4'd0;
+      read_group  <= 2'd0;
+      pending     <= 1'b0;
+    end else begin
+      pending <= read_enable | (pending & ~consume);
+      if (tu_pop) begin
+        read_active <= 1'b1;
+        read_large  <= tu_large;
+        read_slot   <= tu_slot;
+        read_handle <= tu_handle;
+        read_row    <= 4'd0;
+        read_group  <= 2'd0;
+      end else if (read_enable) begin
+        read_group <= read_last_group ? 2'd0 : read_group + 2'd1;
+        if (read_last_group) begin
+          read_row    <= read_row + 4'd1;
+          read_active <= ~read_last_row;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge pending_clk) begin
+    pending_row        <= read_row;
+    pending_group      <= read_group;
+    pending_large      <= read_large;
+    pending_handle     <= read_handle;
+    pending_last_group <= read_last_group;
+  end
+
+  // ============================================================================
+  // Fill registers, one word a column group
+  // ============================================================================
+
+  logic [63:0] fill_word [4];
+
+  for (genvar group = 0; group < 4; group++) begin : g_fill
+    logic [63:0] value;
+
+    always_ff @(posedge fill_clk[group]) begin
+      value <= read_data;
+    end
+
+    assign fill_word[group] = value;
+  end
+
+  logic       fill_large;
+  logic [3:0] fill_handle;
+  logic [3:0] fill_row;
+  logic       fill_first;
+  logic       fill_last;
+
+  always_ff @(posedge fill_tag_clk) begin
+    fill_large  <= pending_large;
+    fill_handle <= pending_handle;
+    fill_row    <= pending_row;
+    fill_first  <= pending_row == 4'd0;
+    fill_last   <= pending_row == (pending_large ? 4'd15 : 4'd7);
+  end
+
+  assign consume = pending & (~fill_complete | transfer);
+
+  // ============================================================================
+  // Row transfer
+  // ============================================================================
+
+  // An 8x8 row is taken as the even-indexed half of a 16-point row: its
+  // coefficient u sits at 16-point index 2u.
+  function automatic logic signed [15:0] coefficient(input int u);
+    return fill_word[u / 4][16 * (u % 4) +: 16];
+  endfunction
+
+  logic [1:0] compute_phase;
+  logic       compute_large;
+  logic       compute_last;
+
+  assign compute_last = compute_phase == (compute_large ? 2'd3 : 2'd1);
+  assign transfer     = fill_complete & (~compute_active | (compute_last & issue));
+
+  logic signed [15:0] odd_term  [8];
+  logic signed [15:0] eo_term   [4];
+  logic signed [15:0] ee_term   [4];
+  logic [3:0]         compute_handle;
+  logic [3:0]         compute_row;
+  logic               compute_first;
+  logic               compute_final;
+  logic               compute_parity;
+
+  always_ff @(posedge current_clk) begin
+    for (int j = 0; j < 8; j++) begin
+      odd_term[j] <= coefficient(2 * j + 1);
+    end
+    for (int j = 0; j < 4; j++) begin
+      eo_term[j] <= fill_large ? coefficient(4 * j + 2) : coefficient(2 * j + 1);
+      ee_term[j] <= fill_large ? coefficient(4 * j) : coefficient(2 * j);
+    end
+    compute_large  <= fill_large;
+    compute_handle <= fill_handle;
+    compute_row    <= fill_row;
+    compute_first  <= fill_first;
+    compute_final  <= fill_last;
+    compute_parity <= ~compute_parity & ~core_rst;
+  end
+
+  // ============================================================================
+  // Stage 1: two output pairs a cycle
+  // ============================================================================
+
+  // Unit u makes outputs x = 2c + u and 15 - x (8x8: x = 2c + u and 7 - x).
+  // For 16x16, a = E[x] + O[x] and b = E[x] - O[x], with E[x] = EE[x'] plus or
+  // minus EO[x'] (x' = x or 7 - x). For 8x8, a = EE[x'] + EO[x'] and
+  // b = EE[x'] - EO[x']. Sum A collects EE (and EO for 16x16), sum B collects
+  // O (EO for 8x8). A negated operand is complemented and its constant added
+  // back: -k x = k (~x) + k.
+  logic [2:0] unit_output [2];
+  logic [1:0] unit_inner  [2];
+  logic       unit_flip   [2];
+  logic [2:0] odd_index   [2][8];
+  logic [7:0] odd_negate  [2];
+  logic [1:0] eo_index    [2][4];
+  logic [3:0] eo_negate   [2];
+
+  for (genvar unit = 0; unit < 2; unit++) begin : g_unit_table
+    assign unit_output[unit] = compute_large ? {compute_phase, 1'(unit)} : {1'b0, compute_phase[0], 1'(unit)};
+    assign unit_inner[unit]  = unit_output[unit][2] ? ~unit_output[unit][1:0] : unit_output[unit][1:0];
+    assign unit_flip[unit]   = unit_output[unit][2];
+
+    dct_odd_table u_odd_table (
+      .row    (unit_output[unit]),
+      .index  (odd_index[unit]),
+      .negate (odd_negate[unit])
+    );
+
+    dct_eo_table u_eo_table (
+      .row    (unit_inner[unit]),
+      .index  (eo_index[unit]),
+      .negate (eo_negate[unit])
+    );
+  end
+
+  logic signed [26:0] odd_sum  [2];
+  logic signed [26:0] eo_sum   [2];
+  logic signed [26:0] ee_sum   [2];
+  logic signed [15:0] ee_a     [2];
+  logic signed [15:0] ee_b     [2];
+  logic               ee_flip  [2];
+  logic [1:0]         ee_negate [2];
+  logic signed [26:0] sum_a    [2];
+  logic signed [26:0] sum_b    [2];
+
+  always_comb begin
+    for (int unit = 0; unit < 2; unit++) begin
+      odd_sum[unit] = '0;
+      for (int t = 0; t < 8; t++) begin
+        odd_sum[unit] = odd_sum[unit]
+          + 27'(ODD_CONSTANT[t]) * 27'($signed(odd_term[odd_index[unit][t]] ^ {16{odd_negate[unit][t]}}))
+          + (odd_negate[unit][t] ? 27'(ODD_CONSTANT[t]) : 27'd0);
+      end
+
+      eo_sum[unit] = '0;
+      for (int t = 0; t < 4; t++) begin
+        eo_sum[unit] = eo_sum[unit]
+          + 27'(EO_CONSTANT[t])
+            * 27'($signed(eo_term[eo_index[unit][t]] ^ {16{eo_negate[unit][t] ^ (compute_large & unit_flip[unit])}}))
+          + ((eo_negate[unit][t] ^ (compute_large & unit_flip[unit])) ? 27'(EO_CONSTANT[t]) : 27'd0);
+      end
+
+      // EE[x'] = 64 ee0 + s 64 ee2 + 83 a + 36 b, with (a, b) = (ee1, ee3),
+      // (-ee3, ee1), (ee3, -ee1), (-ee1, -ee3) for x' = 0 to 3
+      ee_flip[unit] = unit_inner[unit][0] ^ unit_inner[unit][1];
+      case (unit_inner[unit])
+        2'd0: begin ee_a[unit] = ee_term[1]; ee_b[unit] = ee_term[3]; ee_negate[unit] = 2'b00; end
+        2'd1: begin ee_a[unit] = ee_term[3]; ee_b[unit] = ee_term[1]; ee_negate[unit] = 2'b01; end
+        2'd2: begin ee_a[unit] = ee_term[3]; ee_b[unit] = ee_term[1]; ee_negate[unit] = 2'b10; end
+        default: begin ee_a[unit] = ee_term[1]; ee_b[unit] = ee_term[3]; ee_negate[unit] = 2'b11; end
+      endcase
+      ee_sum[unit] = (27'(ee_term[0]) <<< 6)
+                   + (ee_flip[unit] ? -(27'(ee_term[2]) <<< 6) : (27'(ee_term[2]) <<< 6))
+                   + 27'sd83 * 27'($signed(ee_a[unit] ^ {16{ee_negate[unit][0]}}))
+                   + (ee_negate[unit][0] ? 27'sd83 : 27'sd0)
+                   + 27'sd36 * 27'($signed(ee_b[unit] ^ {16{ee_negate[unit][1]}}))
+                   + (ee_negate[unit][1] ? 27'sd36 : 27'sd0);
+
+      sum_a[unit] = ee_sum[unit] + (compute_large ? eo_sum[unit] : 27'sd0);
+      sum_b[unit] = compute_large ? odd_sum[unit] : eo_sum[unit];
+    end
+  end
+
+  logic signed [26:0] product_a [2];
+  logic signed [26:0] product_b [2];
+
+  always_ff @(posedge product_clk) begin
+    product_a <= sum_a;
+    product_b <= sum_b;
+  end
+
+  // ============================================================================
+  // Tag pipeline: stage 2 writes the beat slots, stage 4 emits
+  // ============================================================================
+
+  // Results of cycle c fill lanes of a front beat (0 or 1) and of the
+  // mirrored back beat (3 or 2; beat 1 for 8x8). Beat c leaves four cycles
+  // after cycle c issued, when every lane of it is present. Beats 0 and 3
+  // (8x8: 0 and 1) have one slot per row parity, because the next row writes
+  // them before this row's last beat leaves.
+  logic [1:0] tag_phase  [DELAY];
+  logic       tag_large  [DELAY];
+  logic       tag_parity [DELAY];
+  logic [3:0] tag_handle [DELAY];
+  logic [3:0] tag_row    [DELAY];
+  logic       tag_first  [DELAY];
+  logic       tag_final  [DELAY];
+  logic [13:0] tag_word  [DELAY];
+
+  for (genvar stage = 0; stage < DELAY; stage++) begin : g_tag
+    logic [13:0] value;
+
+    always_ff @(posedge tag_clk[stage]) begin
+      if (stage == 0) begin
+        value <= {compute_phase, compute_large, compute_parity, compute_handle, compute_row, compute_first,
+                  compute_final};
+      end else begin
+        value <= tag_word[stage - 1];
+      end
+    end
+
+    assign tag_word[stage] = value;
+    assign {tag_phase[stage], tag_large[stage], tag_parity[stage], tag_handle[stage], tag_row[stage],
+            tag_first[stage], tag_final[stage]} = value;
+  end
+
+  // Slot halves: slot s lanes 0-1 is half 2s, lanes 2-3 half 2s + 1.
+  // Slots: 0 and 1 beat 0 by parity, 2 beat 1, 3 beat 2, 4 and 5 the last
+  // beat by parity.
+  localparam int SLOT_FRONT_EVEN = 0;
+  localparam int SLOT_MIDDLE     = 2;
+  localparam int SLOT_LATE       = 3;
+  localparam int SLOT_BACK_EVEN  = 4;
+
+  logic [2:0]  front_slot;
+  logic [2:0]  back_slot;
+  logic        front_half;
+  logic [31:0] front_value;
+  logic [31:0] back_value;
+  logic signed [26:0] result_a [2];
+  logic signed [26:0] result_b [2];
+
+  always_comb begin
+    front_slot = (tag_large[0] & tag_phase[0][1]) ? 3'(SLOT_MIDDLE) : 3'(SLOT_FRONT_EVEN) + 3'(tag_parity[0]);
+    back_slot  = (tag_large[0] & tag_phase[0][1]) ? 3'(SLOT_LATE) : 3'(SLOT_BACK_EVEN) + 3'(tag_parity[0]);
+    front_half = tag_phase[0][0];
+    for (int unit = 0; unit < 2; unit++) begin
+      result_a[unit] = (product_a[unit] + product_b[unit] + 27'sd2048) >>> 12;
+      result_b[unit] = (product_a[unit] - product_b[unit] + 27'sd2048) >>> 12;
+    end
+    // Front lanes 2h and 2h + 1 take a of units 0 and 1; back lanes 3 - 2h
+    // and 2 - 2h take b of units 0 and 1.
+    front_value = {16'(result_a[1]), 16'(result_a[0])};
+    back_value  = {16'(result_b[0]), 16'(result_b[1])};
+    for (int half = 0; half < 12; half++) begin
+      slot_write[half] = advance & stage_valid[0]
+                       & (((3'(half / 2) == front_slot) & ((half % 2) == int'(front_half)))
+                          | ((3'(half / 2) == back_slot) & ((half % 2) == (front_half ? 0 : 1))));
+    end
+  end
+
+  logic [31:0] slot_value [12];
+
+  for (genvar half = 0; half < 12; half++) begin : g_slot
+    logic [31:0] value;
+
+    always_ff @(posedge slot_clk[half]) begin
+      value <= (3'(half / 2) == front_slot) ? front_value : back_value;
+    end
+
+    assign slot_value[half] = value;
+  end
+
+  // ============================================================================
+  // Emission and output FIFO
+  // ============================================================================
+
+  logic [2:0]  emit_slot;
+  logic [63:0] beat_data;
+  logic [13:0] beat_side;
+  logic        beat_last_phase;
+
+  always_comb begin
+    case (tag_phase[DELAY - 1])
+      2'd0:    emit_slot = 3'(SLOT_FRONT_EVEN) + 3'(tag_parity[DELAY - 1]);
+      2'd1:    emit_slot = tag_large[DELAY - 1] ? 3'(SLOT_MIDDLE) : 3'(SLOT_BACK_EVEN) + 3'(tag_parity[DELAY - 1]);
+      2'd2:    emit_slot = 3'(SLOT_LATE);
+      default: emit_slot = 3'(SLOT_BACK_EVEN) + 3'(tag_parity[DELAY - 1]);
+    endcase
+    beat_data       = {slot_value[2 * emit_slot + 1], slot_value[2 * emit_slot]};
+    beat_last_phase = tag_phase[DELAY - 1] == (tag_large[DELAY - 1] ? 2'd3 : 2'd1);
+    beat_side       = {tag_large[DELAY - 1] ? 2'd2 : 2'd1, tag_handle[DELAY - 1], tag_row[DELAY - 1],
+                       tag_phase[DELAY - 1], tag_first[DELAY - 1] & (tag_phase[DELAY - 1] == 2'd0),
+                       tag_final[DELAY - 1] & beat_last_phase};
+  end
+
+  logic [63:0] entry_data [FIFO_DEPTH];
+  logic [13:0] entry_side [FIFO_DEPTH];
+  logic        pop;
+  logic        push;
+  logic [1:0]  fifo_count_next;
+
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
+    logic [63:0] data;
+    logic [13:0] side;
+
+    always_ff @(posedge entry_clk[entry]) begin
+      data <= beat_data;
+      side <= beat_side;
+    end
+
+    assign entry_data[entry] = data;
+    assign entry_side[entry] = side;
+  end
+
+  // The whole compute pipeline holds on a registered stall, taken when the
+  // FIFO will be full at the start of the next cycle.
+  assign out_valid       = fifo_count != 2'd0;
+  assign out_data        = entry_data[fifo_read];
+  assign out_side        = entry_side[fifo_read];
+  assign pop             = out_valid & out_ready;
+  assign push            = advance & stage_valid[DELAY - 1];
+  assign fifo_count_next = fifo_count + 2'(push) - 2'(pop);
+
+  // ============================================================================
+  // Control
+  // ============================================================================
+
+  always_ff @(posedge control_clk) begin
+    if (core_rst) begin
+      fill_complete  <= 1'b0;
+      compute_active <= 1'b0;
+      compute_phase  <= 2'd0;
+      stage_valid    <= '0;
+      stall          <= 1'b0;
+      fifo_count     <= 2'd0;
+      fifo_write     <= 1'b0;
+      fifo_read      <= 1'b0;
+    end else begin
+      fill_complete <= (fill_complete & ~transfer) | (consume & pending_last_group);
+      if (transfer) begin
+        compute_active <= 1'b1;
+        compute_phase  <= 2'd0;
+      end else if (issue) begin
+        compute_active <= ~compute_last;
+        compute_phase  <= compute_phase + 2'd1;
+      end
+      if (advance) begin
+        stage_valid <= {stage_valid[DELAY-2:0], compute_active};
+      end
+      stall      <= fifo_count_next == 2'(FIFO_DEPTH);
+      fifo_count <= fifo_count_next;
+      fifo_write <= fifo_write ^ push;
+      fifo_read  <= fifo_read ^ pop;
+    end
+  end
+
+endmodule
