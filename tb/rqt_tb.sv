@@ -951,9 +951,10 @@ module rqt_tb;
     before_ids[2] = u_ring.read_register(CTRL);
     while (u_ring.queued() != 0) begin
       @(posedge ring_clk);
+      #(0.1);
     end
     fall_edge = u_ring.current_edge();
-    #(fall_phase);
+    #(fall_phase - 0.1);
     rst_n = 1'b0;
     core_resets++;
 
@@ -1018,8 +1019,10 @@ module rqt_tb;
                        step, i));
       end
     end
-    $display("[%.3f ns] window case %0d: fall %.2f ns after ring edge %0d, rst_n low %0d cycles, writes applied %0d%0d%0d",
-             $realtime, step, fall_phase, fall_edge, low_cycles, applied[0], applied[1], applied[2]);
+    $display("[%.3f ns] window case %0d: reads at ring edges %0d %0d %0d, rst_n falls %.2f ns after edge %0d and is low %0d cycles, writes after the rise applied %0d%0d%0d",
+             $realtime, step, u_ring.read_edge[before_ids[0]], u_ring.read_edge[before_ids[1]],
+             u_ring.read_edge[before_ids[2]], fall_phase, fall_edge, low_cycles, applied[0], applied[1],
+             applied[2]);
 
     // cleared registers, with no stale write replayed
     ring_read_checked(GATE, 1'b0, 16'h0000, $sformatf("window case %0d GATE", step));
