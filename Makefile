@@ -77,7 +77,7 @@ floorplan-check: $(FLOW)/9_place_detail.odb
 
 # Constraints and taps of the placed layout, by the sign-off command
 signoff-early: $(FLOW)/9_place_detail.odb
-	signoff run signoff/rqt.toml --early $(FLOW)/9_place_detail.def --out $(BUILD)/signoff-ci-early
+	signoff run signoff/rqt.toml -j $(THREADS) --early $(FLOW)/9_place_detail.def --out $(BUILD)/signoff-ci-early
 
 # Design and bench by the sign-off command. From the first landing whose bench
 # passes, mutants join: set SIGNOFF_CI_MUTANTS = ,mutants.
@@ -85,7 +85,7 @@ SIGNOFF_CI_MUTANTS =
 SIGNOFF_CI_CHECKS  = lock,design,bench$(SIGNOFF_CI_MUTANTS)
 
 signoff-bench:
-	signoff run signoff/rqt.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci-func
+	signoff run signoff/rqt.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci-func
 
 # ------------------------------------------------------------------------------
 # Continuous integration

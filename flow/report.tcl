@@ -23,8 +23,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     incr cells
 }
-set summary [format "summary: stage %s wns %.1f tns %.1f hold %.1f cells %d cell_area %.1f" \
-    $stage $setup_wns $setup_tns $hold_wns $cells $cell_area]
+
+# Global routes, only to count the overflow; nothing is saved.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+sta::with_output_to_variable routing { global_route -allow_congestion }
+set overflow 0
+foreach line [split $routing \n] {
+    regexp {Overflow: (\d+) tracks} $line -> overflow
+    regexp {exceed the adjusted capacity by (\d+) tracks} $line -> overflow
+}
+
+set summary [format "summary: stage %s wns %.1f tns %.1f hold %.1f overflow %d cells %d cell_area %.1f" \
+    $stage $setup_wns $setup_tns $hold_wns $overflow $cells $cell_area]
 
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $file
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $file

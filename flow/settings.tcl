@@ -111,8 +111,13 @@ set sync_first_stage {*.first_stage*}
 # Placement and repair
 # ------------------------------------------------------------------------------
 
+# Signals route on M2 to M7; M1 holds the cells' pins and rails, M8 and M9 the
+# power straps.
 set signal_layers    M2-M7
 set clock_layers     M4-M7
 set place_density    0.60
 set max_fanout       24
 set dont_use_cells   {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
+
+# Share of each routing layer's tracks held back in global routing
+set route_adjustment 0.25
