@@ -523,6 +523,7 @@ module rqt_tb;
   task automatic reads_after_ring_reset();
     int          ids [4];
     bit          lost [4];
+    string       outcome [4];
     bit          error;
     logic [15:0] data;
     ids[0] = u_ring.read_register(CTRL);
@@ -531,16 +532,19 @@ module rqt_tb;
     ids[3] = u_ring.read_register(GATE);
     for (int i = 0; i < 4; i++) begin
       u_ring.wait_read(ids[i], lost[i], error, data);
+      outcome[i] = lost[i] ? "lost" : (error ? "error" : "data");
       if (!lost[i] && error) begin
-        fail($sformatf("ring reset: read %0d after the rise got an error response", i));
+        fail($sformatf("ring reset: read in ring cycle %0d after the rise got an error response", i + 1));
       end
     end
+    $display("[%.3f ns] ring reset: reads in ring cycles 1 to 4 after the rise: %s %s %s %s", $realtime,
+             outcome[0], outcome[1], outcome[2], outcome[3]);
     if (lost[2] || lost[3]) begin
       fail("ring reset: a read in the third or fourth ring cycle after the rise got no response");
     end
     for (int i = 1; i < 4; i++) begin
       if (!lost[i - 1] && lost[i]) begin
-        fail($sformatf("ring reset: read %0d served but read %0d after it lost", i - 1, i));
+        fail($sformatf("ring reset: read in ring cycle %0d served but the one in cycle %0d lost", i, i + 1));
       end
     end
   endtask
