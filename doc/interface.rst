@@ -96,7 +96,8 @@ Bits    Field         Meaning
 The CU's position in its CTU is ``cx = zindex[0] + 2 zindex[2]`` and ``cy = zindex[1] + 2 zindex[3]``.
 Picture width and height are multiples of 16. A candidate is evaluated only if its mode is 34 or less and its
 enable bit in ``CTRL`` is set. If no candidate is left, candidate 0 is evaluated with mode 1 (DC).
-Two candidates may carry the same mode; each is evaluated, and the tie rule of section 2.3 picks between them.
+Two candidates may carry the same mode; each is evaluated, and the tie rule of the Feodosia-RQT specification,
+section 3.1, picks between them.
 
 The engine counts CTU columns itself. At a descriptor with ``zindex`` 0 the column count is set to 0 if
 ``left`` is 1, and is incremented otherwise. A descriptor with ``zindex`` 0, ``left`` 1 and ``top`` 1 is a
@@ -246,9 +247,9 @@ cycles after its request entered the node, depending on the phase of the two clo
 5.1 Core reset
 --------------
 
-``rst_n`` is synchronized to ``clk``. While the synchronized core reset is asserted, and for the cycles that the
-handshake of section 5.3 takes, ``desc_ready`` and ``orig_ready`` are 0 and ``res_valid``, ``lvl_valid`` and
-``rec_valid`` are 0. Work in progress, buffered descriptors and samples, and partly sent CUs are dropped. The
+``rst_n`` is synchronized to ``clk``. While the synchronized core reset is asserted ``desc_ready`` and
+``orig_ready`` are 0 and ``res_valid``, ``lvl_valid`` and ``rec_valid`` are 0. The data ports do not wait for the
+crossing handshake of section 5.3, so they work while the ring is held in reset. Work in progress, buffered descriptors and samples, and partly sent CUs are dropped. The
 sinks discard any partial CU. The CTU column count restarts at 0, so the source must resume at a picture
 start. If the first descriptor after a core reset is not a picture start, ``STATUS`` bit 0 is set, and the CU is
 processed with column 0. ``CTRL``, ``GATE``, ``STATUS`` and ``CU_COUNT`` take their reset values. Lambda and

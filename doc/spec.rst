@@ -199,8 +199,10 @@ quantizer, the dequantizer and the reconstruction stage. At each of the two merg
 reconstruction input) a leaf beat always wins, and a block beat waits.
 
 The leaf loop runs from a 4x4 TU's first predicted beat to its last reconstructed row reaching the edge
-registers, and on through the next TU's gather, reference build and first predicted beat. It is at most 26
-cycles, held by an RTL assertion. The budget of each stage is given in the table below, in cycles from the
+registers, and on through the next TU's gather, reference build and first predicted beat. Its edge samples
+reach the leaf predictor's inputs at most 26 cycles after its first predicted beat, which an RTL assertion
+holds. A sibling that then finds the shared leaf predictor busy with another candidate's TU waits for it, and
+that wait is not part of the loop. The budget of each stage is given in the table below, in cycles from the
 first beat entering the stage to the first beat leaving it.
 
 ======================================= ======
@@ -291,15 +293,27 @@ Before reconstruction a block-path TU's slots hold its prediction, in the same l
 reconstruction stage reads the prediction back, adds the residual and writes the reconstruction over it. The
 leaf path carries its prediction and original samples in registers.
 
-The pool never needs more than 22 slots. A slot is freed when its tree loses, or when the drain has read it.
+Slots are freed at three points. At each quadrant decision the losing side, the 8x8 TU's slot or the 4x4
+TUs' slot, is freed. Once the costs of two 16x16 TUs are known, the one that loses on cost or on the tie
+rule is freed. At the CU decision every slot of the losing trees is freed, and the winner's slots are freed as
+the drain finishes reading them. With these rules the pool never needs more than 23 slots: in quadrant 3
+with the previous CU's drain held by its sinks, 4 for that drain, 4 for the best 16x16 TU and 5 for each
+candidate's split tree.
+
+Two writers share the write port of each reconstruction memory, and a reconstruction write always wins over
+a block prediction write, which waits. Two readers share its read port, and the block reconstruction
+feeder wins over the drain. A quantizer write to a level memory wins over a drain read of it.
+
+The original buffer's read port serves the leaf front, the block reconstruction feeder and the block front,
+with priority in that order. The leaf front reads the four words of a 4x4 TU before the TU issues.
 
 5.3 Neighbours
 --------------
 
 The line buffer gives the above and above-right rows of a CU, one word each. The CTU column buffer, 64
 samples in flops, gives the left and below-left columns. Four corner registers, one per CU row of the CTU, give
-the above-left sample. Each is captured as sample 15 of the line-buffer word that a CU reads as its above row,
-into the register of its own row, before the CU overwrites that word.
+the above-left sample. At its decision a CU writes sample 15 of the above word that it read at its start into
+the register of its own row, so the register changes only after the CU has used its own corner.
 
 Within the CU each candidate keeps edge registers: row 7 and column 7 of its kept quadrants 0 to 2 and the
 whole row 15 and column 15 of its split tree, the bottom row and right column of its 16x16 TU, rows 3 and 7
@@ -331,7 +345,10 @@ cleared by a reset of either domain through the four-phase handshake of the inte
 6.3 Clock gating
 ----------------
 
-Unit gates stop whole units when no CU is pending, and register-group gates follow each pipeline stage's valid.
+Unit gates stop whole units when they have no work, and register-group gates follow each pipeline stage's
+valid. The input stage's gate opens on ``desc_valid``, ``orig_valid`` or a fill in progress, the drain's while
+any output stream of a decided CU has beats left, and the datapath's while a CU is pending or in progress.
+Event registers such as ``CU_COUNT`` and ``STATUS`` are enabled by their own events.
 Every gate is ``clock_gate`` with its test enable on ``scan_en``, its enable taken from a register one cycle
 ahead, and forced on while its domain's synchronized reset is asserted. The memories' clocks are gated by
 access. The configuration registers and the FIFO read side are gated on the FIFO holding an entry. Register
