@@ -7,7 +7,7 @@ Feodosia-RQT design review of the plan
 
 The architecture plan was reviewed before any design work against ordinary operation, limits, errors and mode
 changes, and the budgets. Each finding was worked through a concrete case. The table below gives each failing
-case, its severity, the fix now in the specification, and the test or run that covers it. Section 2 gives the
+case, its severity, the fix now in the specification, and the test or run that covers it. Section 3 gives the
 result of each test or run so far.
 
 .. list-table::
@@ -93,3 +93,86 @@ result of each test or run so far.
      - Medium
      - The lane count stays at 4; if the cell count is off the plan, the planned size is corrected.
      - Cell count of the first synthesis against the planned 52,000.
+
+2 Findings on the specification's changes
+=========================================
+
+The specification changed the plan in five ways: a separate leaf path for 4x4 TUs sharing the quantizer,
+dequantizer and reconstruction with the block path, the block path's prediction held in its pool slots,
+a credit-based block input of the inverse transform, column-group-major coefficient order, and the slot
+layouts. These changes were reviewed in the same way, against the requirements, the plan and the
+specification only, by working concrete cases and re-running the schedule model with the original buffer's
+read port and the credit depth added. The findings are in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R13
+     - Read literally, the slot rule frees no loser before the CU decision. With three candidates the roots
+       hold 12 slots and each quadrant 6 more, so quadrant 3 finds 2 free slots where it needs 6, and the
+       engine deadlocks. The stated bound of 22 is also short by one.
+     - High
+     - Losers are freed at each quadrant decision and as soon as two 16x16 costs are known; the bound is 23
+       (specification, section 5.2).
+     - Sequencer assertion on slot writes; ``test=workload`` and ``test=stalls`` with sinks held.
+   * - R14
+     - Unit gates keyed only on a pending CU lose original samples offered before their descriptor, stop a
+       drain whose sink resumes after the last CU, and stop ``CU_COUNT`` while the ring is quiet.
+     - Medium
+     - Each unit gate has its own enable, and event registers are enabled by their events (section 6.3).
+     - ``test=stalls`` (samples ahead of the descriptor, sinks released after the last CU) and ``CU_COUNT``
+       reads in ``test=idle``.
+   * - R15
+     - A 26-cycle assertion from one sibling's first beat to the next sibling's first beat fires in normal
+       traffic, because the shared leaf predictor can be busy with another candidate's first TU (28 cycles in
+       the schedule model's quadrant 2).
+     - Medium
+     - The assertion holds the requirement's definition: edge samples reach the predictor's inputs within 26
+       cycles; the wait for the shared predictor is reported apart (section 4.2).
+     - RTL assertion in every bench run.
+   * - R16
+     - A corner register captured when the above word is read is overwritten before the CU's own later TUs
+       use it (a CU at zindex 1 in mode 18 would predict 16 wrong samples).
+     - Medium
+     - The corner register of a row is written at the CU decision (section 5.3).
+     - ``test=workload`` and ``test=edges`` bit for bit; the model's decoder-side rebuild of every vector CU.
+   * - R17
+     - The transpose addressing rule of R3 was not stated in the specification, and as worded it gives an 8x8
+       TU after a 16x16 only 16 of 64 addresses.
+     - Medium
+     - Section 5.1 states the rule that the transforms use.
+     - Transform assertions on every bench run.
+   * - R18
+     - The 769-cycle schedule leaves out the original buffer's read port (97 contended cycles a CU) and the
+       credit depth; with both modelled a CU takes up to 943 cycles.
+     - Medium
+     - Port priority leaf front, then block feeder, then block front; the credit depth is stated; the RTL's own
+       figure replaces the model's.
+     - ``FIGURE cu_cycles`` in ``test=workload``.
+   * - R19
+     - A leaf reconstruction write and a block prediction write can meet on one reconstruction memory, and
+       the block feeder and the drain on its read port, with no stated winner while the leaf path cannot
+       wait.
+     - Low
+     - Reconstruction writes win over prediction writes, the feeder wins over the drain (section 5.2).
+     - Memory wrapper assertions on every bench run.
+   * - R20
+     - The ring specification cited the wrong section for a full FIFO, bounded the response time without an
+       empty slot, and made the data ports wait for the crossing handshake while the ring is held in reset.
+     - Low
+     - Interface specification sections 4.2, 5.1 and 5.3 corrected.
+     - ``test=ring_window`` and ``test=ring_reset``.
+
+What the review checked and found sound: the leaf loop table's sum, block beats' share of the merges (leaves
+take 12 of every 26 cycles), the column-group order through both transforms, the slot geometry, the pool
+under stalled sinks once R13 is fixed (peak 18 in sustained traffic), the neighbour availability of all 16
+z-indices, the edge registers against every reference inside the CU, the arithmetic widths, the TU handle
+count (at most 6 block TUs and the leaves in flight), the level memory's single writer, the line buffer's
+three accesses a CU, the original double buffer's lifetime, the modes with one candidate and with depth 2
+off, and the pin counts of the south (218) and west (103) edges.
