@@ -14,6 +14,8 @@ module block_feed (
 
   input  logic                 block_issue,
   input  logic [3:0]           block_handle,
+  input  logic                 block_root,
+  input  logic [1:0]           block_candidate,
   input  logic                 pred_written,
 
   output logic                 feed_read,
@@ -52,17 +54,23 @@ module block_feed (
   // ============================================================================
 
   // Words are read in the order the block front wrote them, and never ahead
-  // of the writes.
-  logic [7:0][3:0]  queue;
+  // of the writes. The address of the next read is prepared a cycle ahead.
+  logic [7:0][7:0]  queue;
   logic [2:0]       queue_head;
   logic [2:0]       queue_tail;
   logic [3:0]       queue_count;
   logic [4:0]       word;
   logic [6:0]       written_count;
   logic [6:0]       read_count;
-  logic [12:0]      head_info;
+  logic [7:0]       head_entry;
   logic             head_root;
   logic             head_done;
+  logic [4:0]       next_slot;
+  logic [2:0]       next_word;
+  logic             load;
+  logic             request_valid;
+  logic [4:0]       request_slot;
+  logic [2:0]       request_word;
   logic [1:0]       buffer_count;
   logic             inflight;
   logic [1:0]       inflight_memory;
@@ -71,22 +79,33 @@ module block_feed (
   logic             buffer_read_pointer;
   logic             pred_pop;
 
-  assign head_info = tu_info[queue[queue_head]];
-  assign head_root = head_info[10:9] == 2'd2;
-  assign head_done = head_root ? (word == 5'd31) : (word[2:0] == 3'd7);
-
-  assign feed_read = busy & (queue_count != 4'd0) & (written_count != read_count) &
-                     ((3'(buffer_count) + 3'(inflight)) < 3'd2);
+  // Entry: root, candidate, slot
+  assign head_entry = queue[queue_head];
+  assign head_root  = head_entry[7];
+  assign head_done  = head_root ? (word == 5'd31) : (word[2:0] == 3'd7);
 
   // Word j of a 16x16 TU is row j / 2, columns 8 (j mod 2) to 8 (j mod 2) + 7
   always_comb begin
     if (head_root) begin
-      feed_slot = root_slots[head_info[12:11]][{word[4], word[0]}];
-      feed_word = word[3:1];
+      next_slot = root_slots[head_entry[6:5]][{word[4], word[0]}];
+      next_word = word[3:1];
     end
     else begin
-      feed_slot = head_info[4:0];
-      feed_word = word[2:0];
+      next_slot = head_entry[4:0];
+      next_word = word[2:0];
+    end
+  end
+
+  assign feed_read = busy & request_valid & (written_count != read_count) &
+                     ((3'(buffer_count) + 3'(inflight)) < 3'd2);
+  assign load      = (queue_count != 4'd0) & (~request_valid | feed_read);
+  assign feed_slot = request_slot;
+  assign feed_word = request_word;
+
+  always_ff @(posedge feed_clk) begin
+    if (load) begin
+      request_slot <= next_slot;
+      request_word <= next_word;
     end
   end
 
@@ -96,6 +115,7 @@ module block_feed (
       queue_tail           <= 3'd0;
       queue_count          <= 4'd0;
       word                 <= 5'd0;
+      request_valid        <= 1'b0;
       written_count        <= 7'd0;
       read_count           <= 7'd0;
       buffer_count         <= 2'd0;
@@ -105,12 +125,12 @@ module block_feed (
     end
     else begin
       if (block_issue) begin
-        queue[queue_tail] <= block_handle;
+        queue[queue_tail] <= {block_root, block_candidate, tu_info[block_handle][4:0]};
         queue_tail        <= queue_tail + 3'd1;
       end
-      queue_count <= queue_count + {3'd0, block_issue} - {3'd0, feed_read & head_done};
-      if (feed_read) begin
-        read_count <= read_count + 7'd1;
+      queue_count <= queue_count + {3'd0, block_issue} - {3'd0, load & head_done};
+      if (load) begin
+        request_valid <= 1'b1;
         if (head_done) begin
           queue_head <= queue_head + 3'd1;
           word       <= 5'd0;
@@ -118,6 +138,12 @@ module block_feed (
         else begin
           word <= word + 5'd1;
         end
+      end
+      else if (feed_read) begin
+        request_valid <= 1'b0;
+      end
+      if (feed_read) begin
+        read_count <= read_count + 7'd1;
       end
       if (pred_written) begin
         written_count <= written_count + 7'd1;

@@ -12,7 +12,6 @@ module orig_fetch #(
   input  logic              busy,
 
   input  logic              cu_half,
-  input  logic [15:0][12:0] tu_info,
 
   input  logic              leaf_issue,
   input  logic [1:0]        leaf_candidate,
@@ -21,7 +20,8 @@ module orig_fetch #(
   output logic [31:0]       leaf_orig,
 
   input  logic              block_issue,
-  input  logic [3:0]        block_handle,
+  input  logic              block_root,
+  input  logic [1:0]        block_quadrant,
 
   output logic              front_valid,
   output logic [63:0]       front_word,
@@ -69,6 +69,7 @@ module orig_fetch #(
   logic [1:0]                read_row;
   logic                      row_valid;
   logic                      row_odd;
+  logic [31:0]               odd_row;
   logic [1:0]                row_candidate;
   logic [1:0]                row_index;
   logic                      upper_clk;
@@ -110,6 +111,7 @@ module orig_fetch #(
       row_odd       <= read_position[0];
       row_candidate <= read_position[5:4];
       row_index     <= read_row;
+      odd_row       <= upper_rows[read_position[5:4]][read_row];
     end
   end
 
@@ -127,7 +129,7 @@ module orig_fetch #(
     end
   end
 
-  assign leaf_orig = row_odd ? upper_rows[row_candidate][row_index] : read_data[31:0];
+  assign leaf_orig = row_odd ? odd_row : read_data[31:0];
 
   // ============================================================================
   // Block word streams
@@ -135,7 +137,7 @@ module orig_fetch #(
 
   // Both streams walk the block TUs in issue order: quadrant words of an 8x8
   // TU, all 32 words of a 16x16 TU.
-  logic [1:0][7:0][3:0] queue;
+  logic [1:0][7:0][2:0] queue;
   logic [1:0][2:0]      queue_head;
   logic [1:0][2:0]      queue_tail;
   logic [1:0][3:0]      queue_count;
@@ -149,7 +151,7 @@ module orig_fetch #(
   logic [1:0][1:0][63:0] stream_buffer;
   logic [1:0]           stream_write_pointer;
   logic [1:0]           stream_read_pointer;
-  logic [1:0][12:0]     head_info;
+  logic [1:0][2:0]      head_entry;
   logic [1:0]           head_root;
   logic [1:0]           head_done;
 
@@ -157,8 +159,8 @@ module orig_fetch #(
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      head_info[s]      = tu_info[queue[s][queue_head[s]]];
-      head_root[s]      = head_info[s][10:9] == 2'd2;
+      head_entry[s]     = queue[s][queue_head[s]];
+      head_root[s]      = head_entry[s][2];
       head_done[s]      = head_root[s] ? (stream_word[s] == 5'd31) : (stream_word[s][2:0] == 3'd7);
       stream_want[s]    = (queue_count[s] != 4'd0) & ((3'(stream_count[s]) + 3'(stream_inflight[s])) < 3'd2);
       // Word 32 h + 2 y + x / 8
@@ -166,7 +168,7 @@ module orig_fetch #(
         stream_address[s] = {cu_half, stream_word[s]};
       end
       else begin
-        stream_address[s] = {cu_half, head_info[s][8], stream_word[s][2:0], head_info[s][7]};
+        stream_address[s] = {cu_half, head_entry[s][1], stream_word[s][2:0], head_entry[s][0]};
       end
     end
   end
@@ -194,7 +196,7 @@ module orig_fetch #(
       for (int s = 0; s < 2; s++) begin
         stream_inflight[s] <= stream_read[s];
         if (block_issue) begin
-          queue[s][queue_tail[s]] <= block_handle;
+          queue[s][queue_tail[s]] <= {block_root, block_quadrant};
           queue_tail[s]           <= queue_tail[s] + 3'd1;
         end
         queue_count[s] <= queue_count[s] + {3'd0, block_issue} - {3'd0, stream_read[s] & head_done[s]};

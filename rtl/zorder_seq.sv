@@ -443,6 +443,7 @@ module zorder_seq #(
   // ============================================================================
 
   logic [23:0] slot_release;
+  logic [23:0] slot_returned;
   logic [23:0] slot_claim;
 
   always_comb begin
@@ -500,13 +501,17 @@ module zorder_seq #(
     end
   end
 
+  // Released slots return to the pool one cycle later, which keeps the
+  // decisions off the allocation path.
   always_ff @(posedge seq_clk) begin
     if (core_rst) begin
-      slot_free  <= {24{1'b1}};
-      drain_held <= 1'b0;
+      slot_free     <= {24{1'b1}};
+      slot_returned <= 24'd0;
+      drain_held    <= 1'b0;
     end
     else begin
-      slot_free <= (slot_free | slot_release) & ~slot_claim;
+      slot_returned <= slot_release;
+      slot_free     <= (slot_free | slot_returned) & ~slot_claim;
       if (cu_decided) begin
         drain_held <= 1'b1;
       end
