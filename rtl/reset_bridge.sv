@@ -1,0 +1,111 @@
+// ==============================================================================
+// reset_bridge.sv : four-phase reset handshake across the ring crossing
+// ==============================================================================
+
+module reset_bridge (
+  input  logic clk,
+  input  logic core_rst,
+  input  logic ring_clk,
+  input  logic ring_rst,
+  output logic core_clear,
+  output logic core_zero,
+  output logic ring_clear,
+  output logic ring_zero
+);
+
+  logic core_pending;
+  logic core_request;
+  logic core_acknowledge;
+  logic core_start;
+  logic ring_request_seen;
+  logic ring_acknowledge_seen;
+
+  logic ring_pending;
+  logic ring_request;
+  logic ring_acknowledge;
+  logic ring_start;
+  logic core_request_seen;
+  logic core_acknowledge_seen;
+
+  // ============================================================================
+  // Core domain
+  // ============================================================================
+
+  // Core reset request
+  // A reset that arrives while the previous handshake is still returning to
+  // zero is kept pending, so a pulse of any length starts its own handshake.
+  assign core_start = (core_rst || core_pending) && !core_request && !ring_acknowledge_seen;
+
+  always_ff @(posedge clk) begin
+    core_pending <= core_rst || (core_pending && !core_request);
+    if (core_request) begin
+      core_request <= !(ring_acknowledge_seen && !core_rst);
+    end
+    else begin
+      core_request <= core_start;
+    end
+  end
+
+  // Ring reset acknowledge
+  always_ff @(posedge clk) begin
+    core_acknowledge <= ring_request_seen;
+  end
+
+  synchronizer u_ring_request_sync (
+    .clk (clk),
+    .d   (ring_request),
+    .q   (ring_request_seen)
+  );
+
+  synchronizer u_ring_acknowledge_sync (
+    .clk (clk),
+    .d   (ring_acknowledge),
+    .q   (ring_acknowledge_seen)
+  );
+
+  // Core side state
+  // Pointers return to zero only while the other side is known to be cleared.
+  assign core_clear = core_rst || core_pending || core_request || ring_acknowledge_seen
+                      || ring_request_seen || core_acknowledge;
+  assign core_zero  = (core_request && ring_acknowledge_seen) || ring_request_seen;
+
+  // ============================================================================
+  // Ring domain
+  // ============================================================================
+
+  // Ring reset request
+  assign ring_start = (ring_rst || ring_pending) && !ring_request && !core_acknowledge_seen;
+
+  always_ff @(posedge ring_clk) begin
+    ring_pending <= ring_rst || (ring_pending && !ring_request);
+    if (ring_request) begin
+      ring_request <= !(core_acknowledge_seen && !ring_rst);
+    end
+    else begin
+      ring_request <= ring_start;
+    end
+  end
+
+  // Core reset acknowledge
+  always_ff @(posedge ring_clk) begin
+    ring_acknowledge <= core_request_seen;
+  end
+
+  synchronizer u_core_request_sync (
+    .clk (ring_clk),
+    .d   (core_request),
+    .q   (core_request_seen)
+  );
+
+  synchronizer u_core_acknowledge_sync (
+    .clk (ring_clk),
+    .d   (core_acknowledge),
+    .q   (core_acknowledge_seen)
+  );
+
+  // Ring side state
+  assign ring_clear = ring_rst || ring_pending || ring_request || core_acknowledge_seen
+                      || core_request_seen || ring_acknowledge;
+  assign ring_zero  = (ring_request && core_acknowledge_seen) || core_request_seen;
+
+endmodule
