@@ -236,10 +236,14 @@ get no response.
 ------------
 
 Requests for this node cross into ``clk`` through a four-entry asynchronous FIFO, and responses return through
-a second one. Each FIFO holds four packets. The core reads its request FIFO at one entry a ``clk`` cycle, so a
-request FIFO never fills while ``clk`` runs at its rated period. A request that finds its FIFO full is answered
-as if the core were in reset (section 5.2). A read response leaves the ring node at least 4 and at most 12 ring
-cycles after its request entered the node, depending on the phase of the two clocks and on the ring slots.
+a second one. Each FIFO holds four packets. The node tracks at most four reads that wait for a response, as
+many as the response FIFO holds, so the core never holds a response back and reads its request FIFO at one
+entry a ``clk`` cycle. A request FIFO therefore never fills while ``clk`` runs at its rated period. A request
+that finds its FIFO full is answered as if the core were in reset (section 5.3). A read that arrives while four
+reads wait is answered at once with an error response, in the slot that carried it. Other responses leave in
+the order of their reads. A read response leaves the ring node 4 or 5 ring cycles after its request entered
+the node, depending on the phase of the two clocks, if the slot is empty then, and otherwise in the first empty
+slot after that. A synchronizer that resolves late can add one ring cycle.
 
 5 Resets
 ========
@@ -267,9 +271,25 @@ them get no response. The core registers keep their values.
 -------------------
 
 A reset of either domain clears both sides of the two crossing FIFOs. Each side stays cleared until the other
-side has seen the reset through a four-phase handshake, so a reset pulse of any length clears both sides
-together. From the ring cycle in which the ring node sees the core reset, through at most 8 ring cycles after
-``rst_n`` rises (with ``clk`` at its rated period), the ring node drops writes and answers every read with an
-error response, including reads whose request was in a FIFO when it was cleared. Outside that window every
-read gets a response with data. After ``ring_rst_n`` rises the ring node accepts requests from the first ring
-cycle in which its synchronized reset is released, at most 3 ring cycles later.
+side has seen the reset through a four-phase handshake, so a reset pulse of any length that its own
+synchronizer captures clears both sides together. A reset that arrives while the previous handshake is still
+completing starts a handshake of its own after it.
+
+The ring cycles below are counted by the rising edge of ``ring_clk`` at which the ring node takes a request.
+Edge 0 is the first rising edge after the reset port changes, and edge -1 the last one before. The bounds hold
+with ``clk`` at its rated period and were measured in simulation. A synchronizer that resolves late can move
+each bound one ring cycle later.
+
+The core stops taking requests two or three ``clk`` cycles after ``rst_n`` falls, and the ring node sees the
+core reset one or two ring cycles later. A write that enters at edge -1 is lost, and one that enters at edge -2
+can be lost. From edge 0 after ``rst_n`` falls through edge 1 after ``rst_n`` rises, the ring node drops every
+write and answers every read with an error response. Requests from edge 2 to edge 6 after ``rst_n`` rises are
+dropped or answered with an error, depending on the phase of the clocks and on the length of the pulse, and
+from edge 7 on they are served. Of the reads that entered before ``rst_n`` falls, a response that leaves the
+node at edge 0 or earlier carries data, and one that leaves after edge 2 is an error response. This includes
+reads whose request or response was in a FIFO when it was cleared. Outside these windows a reset causes no
+error response.
+
+After ``ring_rst_n`` rises, requests at edges 0 and 1 are ignored, because the synchronized ring reset is still
+asserted. Requests from edge 2 to edge 5 are dropped or answered with an error while the handshake completes,
+and from edge 6 on they are served.
