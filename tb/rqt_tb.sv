@@ -258,8 +258,6 @@ module rqt_tb;
   int unsigned races;
   int unsigned core_resets;
   int unsigned ring_resets;
-  int unsigned first_result_cycle;
-  int unsigned window_start_cycle;
   real         window_start_ns;
   real         window_end_ns;
   bit          chatter_enable;
@@ -270,10 +268,7 @@ module rqt_tb;
   int unsigned status_checks;
   int unsigned count_checks;
   bit          ring_reset_busy;
-  bit          op_ring_busy;
-  real         last_rise_ns;
   int unsigned last_rise_ring_edge;
-  int unsigned ready_latency_max;
   int          launch_cu [$];
   bit          launch_has_alternate [$];
 
@@ -289,8 +284,6 @@ module rqt_tb;
     races               = 0;
     core_resets         = 0;
     ring_resets         = 0;
-    first_result_cycle  = 0;
-    window_start_cycle  = 0;
     window_start_ns     = 0.0;
     window_end_ns       = 0.0;
     chatter_enable      = 1'b0;
@@ -301,10 +294,7 @@ module rqt_tb;
     status_checks       = 0;
     count_checks        = 0;
     ring_reset_busy     = 1'b0;
-    op_ring_busy        = 1'b0;
-    last_rise_ns        = 0.0;
     last_rise_ring_edge = 0;
-    ready_latency_max   = 0;
   end
 
   always @(posedge clk) begin
@@ -360,10 +350,10 @@ module rqt_tb;
     for (int b = 0; b < 32; b++) begin
       u_orig.push(orig_words[32 * index + b]);
     end
-    u_res.push(res_words[index], res_words[alternate], two, 1'b1, launch, index, 0);
+    u_res.push(res_words[index], res_words[alternate], two, launch, index, 0);
     for (int b = 0; b < 64; b++) begin
-      u_lvl.push(lvl_words[64 * index + b], lvl_words[64 * alternate + b], two, 1'b1, launch, index, b);
-      u_rec.push(rec_words[64 * index + b], rec_words[64 * alternate + b], two, 1'b1, launch, index, b);
+      u_lvl.push(lvl_words[64 * index + b], lvl_words[64 * alternate + b], two, launch, index, b);
+      u_rec.push(rec_words[64 * index + b], rec_words[64 * alternate + b], two, launch, index, b);
     end
   endfunction
 
@@ -470,7 +460,6 @@ module rqt_tb;
     end
     #(0.37 * period_ns);
     rst_n               = 1'b1;
-    last_rise_ns        = $realtime;
     last_rise_ring_edge = u_ring.current_edge();
   endtask
 
@@ -966,7 +955,6 @@ module rqt_tb;
     repeat (low_cycles) @(posedge clk);
     #(0.37 * period_ns);
     rst_n               = 1'b1;
-    last_rise_ns        = $realtime;
     last_rise_ring_edge = u_ring.current_edge();
 
     // writes in the first three ring cycles after the rise, then probe reads
@@ -1222,7 +1210,6 @@ module rqt_tb;
     repeat (3) @(posedge clk);
     #(0.41 * period_ns);
     rst_n               = 1'b1;
-    last_rise_ns        = $realtime;
     last_rise_ring_edge = u_ring.current_edge();
 
     // timing of results

@@ -17,13 +17,11 @@ module stream_sink #(
   // Expected beats
   // ============================================================================
 
-  // Each beat may carry a second accepted value (alternate); a beat marked
-  // unchecked only counts, for a CU whose content is not predictable.
+  // Each beat may carry a second accepted value (alternate)
   typedef struct {
     logic [WIDTH-1:0] primary;
     logic [WIDTH-1:0] alternate;
     bit               has_alternate;
-    bit               checked;
     int               launch;
     int               cu;
     int               beat;
@@ -87,13 +85,12 @@ module stream_sink #(
   // ============================================================================
 
   function automatic void push(input logic [WIDTH-1:0] primary, input logic [WIDTH-1:0] alternate,
-                               input bit has_alternate, input bit checked, input int launch,
+                               input bit has_alternate, input int launch,
                                input int cu, input int beat);
     expected_beat_t entry;
     entry.primary       = primary;
     entry.alternate     = alternate;
     entry.has_alternate = has_alternate;
-    entry.checked       = checked;
     entry.launch        = launch;
     entry.cu            = cu;
     entry.beat          = beat;
@@ -286,22 +283,20 @@ module stream_sink #(
         end
         else begin
           entry = expected.pop_front();
-          if (entry.checked) begin
-            match[0] = (data === entry.primary);
-            match[1] = entry.has_alternate && (data === entry.alternate);
-            if ((launch_match[entry.launch] & match) != 2'b00) begin
-              launch_match[entry.launch] = launch_match[entry.launch] & match;
+          match[0] = (data === entry.primary);
+          match[1] = entry.has_alternate && (data === entry.alternate);
+          if ((launch_match[entry.launch] & match) != 2'b00) begin
+            launch_match[entry.launch] = launch_match[entry.launch] & match;
+          end
+          else begin
+            mismatches = mismatches + 1;
+            if (entry.has_alternate) begin
+              fail($sformatf("CU %0d beat %0d expected %h or %h got %h", entry.cu, entry.beat,
+                             entry.primary, entry.alternate, data));
             end
             else begin
-              mismatches = mismatches + 1;
-              if (entry.has_alternate) begin
-                fail($sformatf("CU %0d beat %0d expected %h or %h got %h", entry.cu, entry.beat,
-                               entry.primary, entry.alternate, data));
-              end
-              else begin
-                fail($sformatf("CU %0d beat %0d expected %h got %h", entry.cu, entry.beat,
-                               entry.primary, data));
-              end
+              fail($sformatf("CU %0d beat %0d expected %h got %h", entry.cu, entry.beat,
+                             entry.primary, data));
             end
           end
         end
