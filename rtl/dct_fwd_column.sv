@@ -238,10 +238,16 @@ module dct_fwd_column (
   logic signed [16:0] fill_even [8][4];
   logic signed [16:0] fill_odd  [8][4];
   logic signed [15:0] word      [4];
+  logic signed [16:0] partner   [4];
+  logic signed [16:0] pair_sum  [4];
+  logic signed [16:0] pair_diff [4];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      word[lane] = read_data[16*lane +: 16];
+      word[lane]      = read_data[16*lane +: 16];
+      partner[lane]   = fill_even[pending_index][lane];
+      pair_sum[lane]  = pending_store ? 17'(word[lane]) : partner[lane] + 17'(word[lane]);
+      pair_diff[lane] = partner[lane] - 17'(word[lane]);
     end
   end
 
@@ -250,15 +256,11 @@ module dct_fwd_column (
     logic signed [16:0] odd_value  [4];
 
     always_ff @(posedge even_clk[slot]) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        even_value[lane] <= pending_store ? 17'(word[lane]) : even_value[lane] + 17'(word[lane]);
-      end
+      even_value <= pair_sum;
     end
 
     always_ff @(posedge odd_clk[slot]) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        odd_value[lane] <= even_value[lane] - 17'(word[lane]);
-      end
+      odd_value <= pair_diff;
     end
 
     assign fill_even[slot] = even_value;
@@ -332,122 +334,176 @@ module dct_fwd_column (
   // ============================================================================
 
   // One coefficient row v = step leaves each cycle. A 16x16 odd row takes
-  // two steps on unit X (operands odd[0..3] at step v - 1, odd[4..7] at v),
-  // a row 2 mod 4 two steps on unit Y (even_odd[0..1] at v - 1,
-  // even_odd[2..3] at v), and rows 0 mod 4 one step on unit Y. The first
-  // half waits in the hold register. An 8x8 group uses one step a row: odd
-  // rows on X, even rows on Y.
-  logic [3:0]  next_step;
-  logic        next_large;
-  logic        next_x_active;
-  logic        next_x_high;
-  logic [3:0]  next_x_row;
-  logic        next_y_active;
-  logic [1:0]  next_y_select;
-  logic [3:0]  next_y_row;
-  logic        next_finish_x;
-  logic        next_with_hold;
-  logic        next_load_hold;
-  logic        next_hold_from_x;
+  // two steps on unit X (its first four terms at step v - 1, the last four at
+  // v), a row 2 mod 4 two steps on unit Y (terms 0-1 at v - 1, 2-3 at v), and
+  // rows 0 mod 4 one step on unit Y. The first half waits in the hold
+  // register. An 8x8 group uses one step a row: odd rows on X, even rows on
+  // Y. Every multiplier has fixed constants and selects its operand; a
+  // negated operand is complemented and its constant added back:
+  // -k x = k (~x) + k.
+  localparam int Y_CONSTANT [4][2] = '{'{89, 75}, '{50, 18}, '{83, 36}, '{64, 64}};
+  localparam int X_CONSTANT [3][4] = '{'{90, 87, 80, 70}, '{57, 43, 25, 9}, '{89, 75, 50, 18}};
 
   localparam logic [1:0] Y_EVEN_ODD_LOW  = 2'd0;
   localparam logic [1:0] Y_EVEN_ODD_HIGH = 2'd1;
   localparam logic [1:0] Y_EVEN_EVEN     = 2'd2;
   localparam logic [1:0] Y_EVEN_SUM      = 2'd3;
 
-  always_comb begin
-    next_step  = transfer ? 4'd0 : compute_step + 4'd1;
-    next_large = transfer ? fill_large : compute_large;
+  localparam logic [1:0] X_FIRST  = 2'd0;
+  localparam logic [1:0] X_SECOND = 2'd1;
+  localparam logic [1:0] X_EIGHT  = 2'd2;
 
+  logic [3:0] next_step;
+  logic       next_large;
+  logic [2:0] odd_index  [8];
+  logic [7:0] odd_negate;
+  logic [1:0] eo_index   [4];
+  logic [3:0] eo_negate;
+
+  assign next_step  = transfer ? 4'd0 : compute_step + 4'd1;
+  assign next_large = transfer ? fill_large : compute_large;
+
+  dct_odd_table u_odd_table (
+    .row    (next_step[3:1]),
+    .index  (odd_index),
+    .negate (odd_negate)
+  );
+
+  dct_eo_table u_eo_table (
+    .row    (next_large ? next_step[3:2] : next_step[2:1]),
+    .index  (eo_index),
+    .negate (eo_negate)
+  );
+
+  logic        next_x_active;
+  logic [1:0]  next_x_select;
+  logic [2:0]  next_x_index  [4];
+  logic [3:0]  next_x_negate;
+  logic        next_y_active;
+  logic [1:0]  next_y_select;
+  logic [2:0]  next_y_index  [2];
+  logic [1:0]  next_y_negate;
+  logic [8:0]  next_x_offset;
+  logic [8:0]  next_y_offset;
+  logic        next_finish_x;
+  logic        next_with_hold;
+  logic        next_load_hold;
+  logic        next_hold_from_x;
+
+  always_comb begin
     next_x_active    = 1'b0;
-    next_x_high      = 1'b0;
-    next_x_row       = next_step;
+    next_x_select    = X_FIRST;
     next_y_active    = 1'b0;
     next_y_select    = Y_EVEN_SUM;
-    next_y_row       = next_step;
+    next_y_index     = '{3'd6, 3'd7};
+    next_y_negate    = 2'b00;
     next_finish_x    = 1'b0;
     next_with_hold   = 1'b0;
     next_load_hold   = 1'b0;
     next_hold_from_x = 1'b0;
+    for (int m = 0; m < 4; m++) begin
+      next_x_index[m]  = odd_index[m];
+      next_x_negate[m] = odd_negate[m];
+    end
 
     if (next_large) begin
       next_x_active = 1'b1;
       if (next_step[0]) begin
-        next_x_high    = 1'b1;
+        // X second half of odd row v = step; Y first half of row step + 1
+        next_x_select  = X_SECOND;
         next_finish_x  = 1'b1;
         next_with_hold = 1'b1;
+        for (int m = 0; m < 4; m++) begin
+          next_x_index[m]  = odd_index[m + 4];
+          next_x_negate[m] = odd_negate[m + 4];
+        end
         if (next_step[1] == 1'b0) begin
           next_y_active  = 1'b1;
           next_y_select  = Y_EVEN_ODD_LOW;
-          next_y_row     = next_step + 4'd1;
+          next_y_index   = '{{1'b0, eo_index[0]}, {1'b0, eo_index[1]}};
+          next_y_negate  = eo_negate[1:0];
           next_load_hold = 1'b1;
         end
       end else begin
-        next_x_row       = next_step + 4'd1;
+        // X first half of odd row step + 1; Y finishes even row v = step
         next_load_hold   = 1'b1;
         next_hold_from_x = 1'b1;
         next_y_active    = 1'b1;
         if (next_step[1]) begin
           next_y_select  = Y_EVEN_ODD_HIGH;
+          next_y_index   = '{{1'b0, eo_index[2]}, {1'b0, eo_index[3]}};
+          next_y_negate  = eo_negate[3:2];
           next_with_hold = 1'b1;
         end else if (next_step[2]) begin
+          // Rows 4 and 12: 83 EEO0 + 36 EEO1 and 36 EEO0 - 83 EEO1
           next_y_select = Y_EVEN_EVEN;
+          next_y_index  = next_step[3] ? '{3'd5, 3'd4} : '{3'd4, 3'd5};
+          next_y_negate = {1'b0, next_step[3]};
+        end else begin
+          // Rows 0 and 8: 64 (EEE0 + EEE1) and 64 (EEE0 - EEE1)
+          next_y_negate = {next_step[3], 1'b0};
         end
       end
     end else begin
-      next_x_row = {next_step[2:0], 1'b0};
-      next_y_row = {next_step[2:0], 1'b0};
       if (next_step[0]) begin
         next_x_active = 1'b1;
+        next_x_select = X_EIGHT;
         next_finish_x = 1'b1;
+        for (int m = 0; m < 4; m++) begin
+          next_x_index[m]  = {1'b0, eo_index[m]};
+          next_x_negate[m] = eo_negate[m];
+        end
       end else begin
         next_y_active = 1'b1;
-        next_y_select = next_step[1] ? Y_EVEN_EVEN : Y_EVEN_SUM;
+        if (next_step[1]) begin
+          next_y_select = Y_EVEN_EVEN;
+          next_y_index  = next_step[2] ? '{3'd5, 3'd4} : '{3'd4, 3'd5};
+          next_y_negate = {1'b0, next_step[2]};
+        end else begin
+          next_y_negate = {next_step[2], 1'b0};
+        end
       end
+    end
+
+    next_x_offset = '0;
+    for (int m = 0; m < 4; m++) begin
+      next_x_offset = next_x_offset + (next_x_negate[m] ? 9'(X_CONSTANT[next_x_select][m]) : 9'd0);
+    end
+    next_y_offset = '0;
+    for (int m = 0; m < 2; m++) begin
+      next_y_offset = next_y_offset + (next_y_negate[m] ? 9'(Y_CONSTANT[next_y_select][m]) : 9'd0);
     end
   end
 
-  // Coefficients of the next step
-  logic signed [7:0] next_x_coefficient [4];
-  logic signed [7:0] next_y_coefficient [2];
-
-  for (genvar m = 0; m < 4; m++) begin : g_x_coefficient
-    dct_coefficient u_coefficient (
-      .row    (next_x_row),
-      .column ({next_x_high, 2'(m)}),
-      .value  (next_x_coefficient[m])
-    );
-  end
-
-  for (genvar m = 0; m < 2; m++) begin : g_y_coefficient
-    dct_coefficient u_coefficient (
-      .row    (next_y_row),
-      .column ({1'b0, next_y_select == Y_EVEN_ODD_HIGH, 1'(m)}),
-      .value  (next_y_coefficient[m])
-    );
-  end
-
-  logic               control_x_high;
-  logic [1:0]         control_y_select;
-  logic signed [7:0]  control_x_coefficient [4];
-  logic signed [7:0]  control_y_coefficient [2];
-  logic               control_finish_x;
-  logic               control_with_hold;
-  logic               control_load_hold;
-  logic               control_hold_from_x;
+  logic [1:0]  control_x_select;
+  logic [2:0]  control_x_index  [4];
+  logic [3:0]  control_x_negate;
+  logic [1:0]  control_y_select;
+  logic [2:0]  control_y_index  [2];
+  logic [1:0]  control_y_negate;
+  logic [8:0]  control_x_offset;
+  logic [8:0]  control_y_offset;
+  logic        control_finish_x;
+  logic        control_with_hold;
+  logic        control_load_hold;
+  logic        control_hold_from_x;
 
   always_ff @(posedge step_clk) begin
-    compute_step          <= next_step;
-    control_x_active      <= next_x_active;
-    control_x_high        <= next_x_high;
-    control_y_active      <= next_y_active;
-    control_y_select      <= next_y_select;
-    control_x_coefficient <= next_x_coefficient;
-    control_y_coefficient <= next_y_coefficient;
-    control_finish_x      <= next_finish_x;
-    control_with_hold     <= next_with_hold;
-    control_load_hold     <= next_load_hold;
-    control_hold_from_x   <= next_hold_from_x;
+    compute_step        <= next_step;
+    control_x_active    <= next_x_active;
+    control_x_select    <= next_x_select;
+    control_x_index     <= next_x_index;
+    control_x_negate    <= next_x_negate;
+    control_y_active    <= next_y_active;
+    control_y_select    <= next_y_select;
+    control_y_index     <= next_y_index;
+    control_y_negate    <= next_y_negate;
+    control_x_offset    <= next_x_offset;
+    control_y_offset    <= next_y_offset;
+    control_finish_x    <= next_finish_x;
+    control_with_hold   <= next_with_hold;
+    control_load_hold   <= next_load_hold;
+    control_hold_from_x <= next_hold_from_x;
   end
 
   // ============================================================================
@@ -455,31 +511,65 @@ module dct_fwd_column (
   // ============================================================================
 
   logic signed [16:0] x_operand [4][4];
-  logic signed [18:0] y_operand [2][4];
-  logic signed [26:0] x_sum     [4];
+  logic signed [25:0] x_sum     [4];
+  logic signed [18:0] y_source  [4][8];
+  logic signed [18:0] y_operand [4][2];
   logic signed [26:0] y_sum     [4];
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      x_sum[lane] = '0;
-      y_sum[lane] = '0;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    always_comb begin
       for (int m = 0; m < 4; m++) begin
-        x_operand[m][lane] = control_x_high ? odd_term[m + 4][lane] : odd_term[m][lane];
-        x_sum[lane] = x_sum[lane] + 27'(x_operand[m][lane]) * 27'(control_x_coefficient[m]);
+        x_operand[lane][m] = odd_term[control_x_index[m]][lane] ^ {17{control_x_negate[m]}};
+      end
+      for (int j = 0; j < 4; j++) begin
+        y_source[lane][j] = 19'(even_odd[j][lane]);
+      end
+      for (int j = 0; j < 2; j++) begin
+        y_source[lane][4 + j] = even_even[j][lane];
+        y_source[lane][6 + j] = even_sum[j][lane];
       end
       for (int m = 0; m < 2; m++) begin
-        case (control_y_select)
-          Y_EVEN_ODD_LOW:  y_operand[m][lane] = 19'(even_odd[m][lane]);
-          Y_EVEN_ODD_HIGH: y_operand[m][lane] = 19'(even_odd[m + 2][lane]);
-          Y_EVEN_EVEN:     y_operand[m][lane] = even_even[m][lane];
-          default:         y_operand[m][lane] = even_sum[m][lane];
-        endcase
-        y_sum[lane] = y_sum[lane] + 27'(y_operand[m][lane]) * 27'(control_y_coefficient[m]);
+        y_operand[lane][m] = y_source[lane][control_y_index[m]] ^ {19{control_y_negate[m]}};
       end
     end
+
+    logic signed [25:0] x_products;
+
+    dct_odd_unit #(.WIDTH(17)) u_x_unit (
+      .operand (x_operand[lane]),
+      .select  (control_x_select),
+      .sum     (x_products)
+    );
+
+    // 89 | 50 | 83 | 64 and 75 | 18 | 36 | 64 as rows of shifts, each row
+    // choosing its shift by the constant set
+    logic signed [26:0] y0;
+    logic signed [26:0] y1;
+    logic signed [26:0] y_products;
+    logic               low;
+    logic               high;
+    logic               even;
+
+    always_comb begin
+      y0   = 27'(y_operand[lane][0]);
+      y1   = 27'(y_operand[lane][1]);
+      low  = control_y_select == Y_EVEN_ODD_LOW;
+      high = control_y_select == Y_EVEN_ODD_HIGH;
+      even = control_y_select == Y_EVEN_EVEN;
+      y_products = (high ? (y0 <<< 5) : (y0 <<< 6))
+                 + ((low | high | even) ? (y0 <<< 4) : 27'sd0)
+                 + (low ? (y0 <<< 3) : ((high | even) ? (y0 <<< 1) : 27'sd0))
+                 + ((low | even) ? y0 : 27'sd0)
+                 + (high ? (y1 <<< 4) : (even ? (y1 <<< 5) : (y1 <<< 6)))
+                 + (low ? (y1 <<< 3) : (high ? (y1 <<< 1) : (even ? (y1 <<< 2) : 27'sd0)))
+                 + (low ? ((y1 <<< 1) + y1) : 27'sd0);
+    end
+
+    assign x_sum[lane] = x_products + 26'(control_x_offset);
+    assign y_sum[lane] = y_products + 27'(control_y_offset);
   end
 
-  logic signed [26:0] product_x [4];
+  logic signed [25:0] product_x [4];
   logic signed [26:0] product_y [4];
 
   always_ff @(posedge product_x_clk) begin
@@ -526,7 +616,9 @@ module dct_fwd_column (
   logic [13:0]        beat_side;
 
   always_ff @(posedge hold_clk) begin
-    hold <= second_hold_from_x ? product_x : product_y;
+    for (int lane = 0; lane < 4; lane++) begin
+      hold[lane] <= second_hold_from_x ? 27'(product_x[lane]) : product_y[lane];
+    end
   end
 
   always_comb begin

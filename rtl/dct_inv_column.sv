@@ -45,9 +45,6 @@ module dct_inv_column (
   // row stage, a map of period 6 (see the word addresses in inv_xform).
   localparam logic [2:0] PAIR_ORDER [8] = '{3'd0, 3'd3, 3'd5, 3'd6, 3'd7, 3'd4, 3'd2, 3'd1};
 
-  // Unit Y operand slots of the first step: d0, d8, d4, d12
-  localparam logic [3:0] EVEN_SLOT [4] = '{4'd0, 4'd8, 4'd4, 4'd12};
-
   // ============================================================================
   // Input acceptance
   // ============================================================================
@@ -248,6 +245,8 @@ module dct_inv_column (
   logic       next_phase;
   logic       next_high;
   logic [2:0] next_output;
+  logic [1:0] next_inner;
+  logic       next_flip;
 
   always_comb begin
     next_step   = transfer ? 4'd0 : compute_step + 4'd1;
@@ -255,44 +254,110 @@ module dct_inv_column (
     next_phase  = next_step[0];
     next_high   = next_large & next_phase;
     next_output = next_large ? PAIR_ORDER[next_step[3:1]] : next_step[3:1];
+    next_inner  = next_output[2] ? ~next_output[1:0] : next_output[1:0];
+    next_flip   = next_output[2];
   end
 
-  logic [3:0]        next_x_slot [4];
-  logic [3:0]        next_y_slot [4];
-  logic [3:0]        next_x_row  [4];
-  logic signed [7:0] next_x_coefficient [4];
-  logic signed [7:0] next_y_coefficient [4];
+  // Unit X: O[i] from the odd coefficients, odd matrix row i (8x8: 8-point
+  // odd part, row i). Unit Y: E[i], first the terms of d0, d8, d4 and d12
+  // (64, 64, 83, 36), then those of d2, d6, d10 and d14 (89, 75, 50, 18,
+  // 8-point odd row i or 7 - i negated). Each multiplier has fixed constants
+  // and selects its operand; a negated operand is complemented and its
+  // constant added back: -k x = k (~x) + k.
+  localparam int X_CONSTANT [3][4] = '{'{90, 87, 80, 70}, '{57, 43, 25, 9}, '{89, 75, 50, 18}};
+  localparam int Y_CONSTANT [2][4] = '{'{64, 64, 83, 36}, '{89, 75, 50, 18}};
 
-  for (genvar m = 0; m < 4; m++) begin : g_coefficient
-    assign next_x_slot[m] = next_high ? 4'(2 * m + 9) : 4'(2 * m + 1);
-    assign next_y_slot[m] = next_high ? 4'(4 * m + 2) : EVEN_SLOT[m];
-    assign next_x_row[m]  = next_large ? next_x_slot[m] : {next_x_slot[m][2:0], 1'b0};
+  localparam logic [1:0] X_FIRST  = 2'd0;
+  localparam logic [1:0] X_SECOND = 2'd1;
+  localparam logic [1:0] X_EIGHT  = 2'd2;
 
-    dct_coefficient u_x_coefficient (
-      .row    (next_x_row[m]),
-      .column (next_output),
-      .value  (next_x_coefficient[m])
-    );
+  logic [2:0] odd_index  [8];
+  logic [7:0] odd_negate;
+  logic [1:0] eo_index   [4];
+  logic [3:0] eo_negate;
 
-    dct_coefficient u_y_coefficient (
-      .row    (next_y_slot[m]),
-      .column (next_output),
-      .value  (next_y_coefficient[m])
-    );
+  dct_odd_table u_odd_table (
+    .row    (next_output),
+    .index  (odd_index),
+    .negate (odd_negate)
+  );
+
+  dct_eo_table u_eo_table (
+    .row    (next_large ? next_inner : next_output[1:0]),
+    .index  (eo_index),
+    .negate (eo_negate)
+  );
+
+  logic [1:0] next_x_select;
+  logic [2:0] next_x_index  [4];
+  logic [3:0] next_x_negate;
+  logic [1:0] next_y_index  [4];
+  logic [3:0] next_y_negate;
+  logic [8:0] next_x_offset;
+  logic [8:0] next_y_offset;
+  logic       near_swap;
+
+  always_comb begin
+    next_x_select = next_large ? (next_phase ? X_SECOND : X_FIRST) : X_EIGHT;
+    for (int m = 0; m < 4; m++) begin
+      if (!next_large) begin
+        next_x_index[m]  = {1'b0, eo_index[m]};
+        next_x_negate[m] = eo_negate[m];
+      end else if (next_phase) begin
+        next_x_index[m]  = odd_index[m + 4];
+        next_x_negate[m] = odd_negate[m + 4];
+      end else begin
+        next_x_index[m]  = odd_index[m];
+        next_x_negate[m] = odd_negate[m];
+      end
+    end
+
+    // First step of E[i]: 83 takes d4 for i = 0, 3, 4, 7 and d12 otherwise,
+    // 36 the other one; the signs follow rows 4, 8 and 12 of the matrix.
+    near_swap = next_output[0] ^ next_output[1];
+    if (next_high) begin
+      for (int m = 0; m < 4; m++) begin
+        next_y_index[m]  = eo_index[m];
+        next_y_negate[m] = eo_negate[m] ^ next_flip;
+      end
+    end else begin
+      next_y_index  = '{2'd0, 2'd0, {1'b0, near_swap}, {1'b0, ~near_swap}};
+      next_y_negate = {next_output[1] ^ next_output[2],
+                       next_output[0] ^ next_output[2],
+                       near_swap,
+                       1'b0};
+    end
+
+    next_x_offset = '0;
+    next_y_offset = '0;
+    for (int m = 0; m < 4; m++) begin
+      next_x_offset = next_x_offset + (next_x_negate[m] ? 9'(X_CONSTANT[next_x_select][m]) : 9'd0);
+      next_y_offset = next_y_offset + (next_y_negate[m] ? 9'(Y_CONSTANT[next_high][m]) : 9'd0);
+    end
   end
 
-  logic              control_phase;
-  logic              control_high;
-  logic signed [7:0] control_x_coefficient [4];
-  logic signed [7:0] control_y_coefficient [4];
+  logic        control_phase;
+  logic        control_high;
+  logic [1:0]  control_x_select;
+  logic [2:0]  control_x_index  [4];
+  logic [3:0]  control_x_negate;
+  logic [1:0]  control_y_index  [4];
+  logic [3:0]  control_y_negate;
+  logic [8:0]  control_x_offset;
+  logic [8:0]  control_y_offset;
 
   always_ff @(posedge step_clk) begin
-    compute_step          <= next_step;
-    control_phase         <= next_phase;
-    control_high          <= next_high;
-    control_active        <= next_large | next_phase;
-    control_x_coefficient <= next_x_coefficient;
-    control_y_coefficient <= next_y_coefficient;
+    compute_step     <= next_step;
+    control_phase    <= next_phase;
+    control_high     <= next_high;
+    control_active   <= next_large | next_phase;
+    control_x_select <= next_x_select;
+    control_x_index  <= next_x_index;
+    control_x_negate <= next_x_negate;
+    control_y_index  <= next_y_index;
+    control_y_negate <= next_y_negate;
+    control_x_offset <= next_x_offset;
+    control_y_offset <= next_y_offset;
   end
 
   assign step_output = pair_index;
@@ -301,24 +366,58 @@ module dct_inv_column (
   // Stage 1: products
   // ============================================================================
 
-  logic signed [25:0] x_sum [4];
-  logic signed [25:0] y_sum [4];
+  logic signed [15:0] x_operand [4][4];
+  logic signed [15:0] y_operand [4][4];
+  logic signed [24:0] x_sum     [4];
+  logic signed [24:0] y_sum     [4];
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      x_sum[lane] = '0;
-      y_sum[lane] = '0;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    always_comb begin
       for (int m = 0; m < 4; m++) begin
-        x_sum[lane] = x_sum[lane]
-          + 26'(control_high ? coef[2 * m + 9][lane] : coef[2 * m + 1][lane]) * 26'(control_x_coefficient[m]);
-        y_sum[lane] = y_sum[lane]
-          + 26'(control_high ? coef[4 * m + 2][lane] : coef[EVEN_SLOT[m]][lane]) * 26'(control_y_coefficient[m]);
+        x_operand[lane][m] = coef[{control_x_index[m], 1'b1}][lane] ^ {16{control_x_negate[m]}};
+      end
+      if (control_high) begin
+        for (int m = 0; m < 4; m++) begin
+          y_operand[lane][m] = coef[{control_y_index[m], 2'b10}][lane] ^ {16{control_y_negate[m]}};
+        end
+      end else begin
+        y_operand[lane][0] = coef[0][lane];
+        y_operand[lane][1] = coef[8][lane] ^ {16{control_y_negate[1]}};
+        y_operand[lane][2] = (control_y_index[2][0] ? coef[12][lane] : coef[4][lane]) ^ {16{control_y_negate[2]}};
+        y_operand[lane][3] = (control_y_index[3][0] ? coef[12][lane] : coef[4][lane]) ^ {16{control_y_negate[3]}};
       end
     end
+
+    logic signed [24:0] x_products;
+
+    dct_odd_unit #(.WIDTH(16)) u_x_unit (
+      .operand (x_operand[lane]),
+      .select  (control_x_select),
+      .sum     (x_products)
+    );
+
+    // 64 | 89, 64 | 75, 83 | 50 and 36 | 18 as rows of shifts
+    logic signed [24:0] y [4];
+    logic signed [24:0] y_products;
+
+    always_comb begin
+      for (int m = 0; m < 4; m++) begin
+        y[m] = 25'(y_operand[lane][m]);
+      end
+      y_products = (y[0] <<< 6) + (control_high ? (y[0] <<< 4) + (y[0] <<< 3) + y[0] : 25'sd0)
+                 + (y[1] <<< 6) + (control_high ? (y[1] <<< 3) + (y[1] <<< 1) + y[1] : 25'sd0)
+                 + (control_high ? (y[2] <<< 5) : (y[2] <<< 6)) + (y[2] <<< 4) + (y[2] <<< 1)
+                 + (control_high ? 25'sd0 : y[2])
+                 + (control_high ? (y[3] <<< 4) : (y[3] <<< 5))
+                 + (control_high ? (y[3] <<< 1) : (y[3] <<< 2));
+    end
+
+    assign x_sum[lane] = x_products + 25'(control_x_offset);
+    assign y_sum[lane] = y_products + 25'(control_y_offset);
   end
 
-  logic signed [25:0] product_x [4];
-  logic signed [25:0] product_y [4];
+  logic signed [24:0] product_x [4];
+  logic signed [24:0] product_y [4];
 
   always_ff @(posedge product_clk) begin
     product_x <= x_sum;
@@ -349,8 +448,8 @@ module dct_inv_column (
   // Stage 2: butterfly, round, shift by 7 and clip
   // ============================================================================
 
-  logic signed [25:0] hold_x [4];
-  logic signed [25:0] hold_y [4];
+  logic signed [24:0] hold_x [4];
+  logic signed [24:0] hold_y [4];
 
   always_ff @(posedge hold_clk) begin
     hold_x <= product_x;

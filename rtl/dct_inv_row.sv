@@ -85,6 +85,7 @@ module dct_inv_row (
   logic       fill_tag_clk;
   logic [3:0] fill_clk;
   logic       current_clk;
+  logic       control_step_clk;
   logic       product_clk;
   logic [DELAY-1:0] tag_clk;
   logic [11:0] slot_clk;
@@ -127,6 +128,13 @@ module dct_inv_row (
     .enable      (transfer | core_rst),
     .test_enable (scan_en),
     .gated_clk   (current_clk)
+  );
+
+  clock_gate u_control_step_gate (
+    .clk         (clk),
+    .enable      (transfer | issue | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (control_step_clk)
   );
 
   clock_gate u_product_gate (
@@ -288,6 +296,9 @@ module dct_inv_row (
   // b = EE[x'] - EO[x']. Sum A collects EE (and EO for 16x16), sum B collects
   // O (EO for 8x8). A negated operand is complemented and its constant added
   // back: -k x = k (~x) + k.
+  // The operand order of the next cycle is decoded a cycle ahead.
+  logic [1:0] next_phase;
+  logic       next_large;
   logic [2:0] unit_output [2];
   logic [1:0] unit_inner  [2];
   logic       unit_flip   [2];
@@ -296,8 +307,11 @@ module dct_inv_row (
   logic [1:0] eo_index    [2][4];
   logic [3:0] eo_negate   [2];
 
+  assign next_phase = transfer ? 2'd0 : compute_phase + 2'd1;
+  assign next_large = transfer ? fill_large : compute_large;
+
   for (genvar unit = 0; unit < 2; unit++) begin : g_unit_table
-    assign unit_output[unit] = compute_large ? {compute_phase, 1'(unit)} : {1'b0, compute_phase[0], 1'(unit)};
+    assign unit_output[unit] = next_large ? {next_phase, 1'(unit)} : {1'b0, next_phase[0], 1'(unit)};
     assign unit_inner[unit]  = unit_output[unit][2] ? ~unit_output[unit][1:0] : unit_output[unit][1:0];
     assign unit_flip[unit]   = unit_output[unit][2];
 
@@ -314,48 +328,89 @@ module dct_inv_row (
     );
   end
 
+  // EE[x'] = 64 ee0 + s 64 ee2 + 83 a + 36 b, with (a, b) = (ee1, ee3),
+  // (-ee3, ee1), (ee3, -ee1), (-ee1, -ee3) for x' = 0 to 3
+  logic [3:0] next_eo_negate [2];
+  logic       next_ee_swap   [2];
+  logic [1:0] next_ee_negate [2];
+  logic [8:0] next_odd_offset [2];
+  logic [8:0] next_eo_offset  [2];
+  logic [8:0] next_ee_offset  [2];
+
+  always_comb begin
+    for (int unit = 0; unit < 2; unit++) begin
+      next_eo_negate[unit] = eo_negate[unit] ^ {4{next_large & unit_flip[unit]}};
+      next_ee_swap[unit]   = unit_inner[unit][0] ^ unit_inner[unit][1];
+      case (unit_inner[unit])
+        2'd0:    next_ee_negate[unit] = 2'b00;
+        2'd1:    next_ee_negate[unit] = 2'b01;
+        2'd2:    next_ee_negate[unit] = 2'b10;
+        default: next_ee_negate[unit] = 2'b11;
+      endcase
+      next_odd_offset[unit] = '0;
+      for (int t = 0; t < 8; t++) begin
+        next_odd_offset[unit] = next_odd_offset[unit] + (odd_negate[unit][t] ? 9'(ODD_CONSTANT[t]) : 9'd0);
+      end
+      next_eo_offset[unit] = '0;
+      for (int t = 0; t < 4; t++) begin
+        next_eo_offset[unit] = next_eo_offset[unit] + (next_eo_negate[unit][t] ? 9'(EO_CONSTANT[t]) : 9'd0);
+      end
+      next_ee_offset[unit] = (next_ee_negate[unit][0] ? 9'd83 : 9'd0) + (next_ee_negate[unit][1] ? 9'd36 : 9'd0);
+    end
+  end
+
+  logic [2:0] control_odd_index  [2][8];
+  logic [7:0] control_odd_negate [2];
+  logic [1:0] control_eo_index   [2][4];
+  logic [3:0] control_eo_negate  [2];
+  logic       control_ee_swap    [2];
+  logic [1:0] control_ee_negate  [2];
+  logic [8:0] control_odd_offset [2];
+  logic [8:0] control_eo_offset  [2];
+  logic [8:0] control_ee_offset  [2];
+
+  always_ff @(posedge control_step_clk) begin
+    control_odd_index  <= odd_index;
+    control_odd_negate <= odd_negate;
+    control_eo_index   <= eo_index;
+    control_eo_negate  <= next_eo_negate;
+    control_ee_swap    <= next_ee_swap;
+    control_ee_negate  <= next_ee_negate;
+    control_odd_offset <= next_odd_offset;
+    control_eo_offset  <= next_eo_offset;
+    control_ee_offset  <= next_ee_offset;
+  end
+
   logic signed [26:0] odd_sum  [2];
   logic signed [26:0] eo_sum   [2];
   logic signed [26:0] ee_sum   [2];
   logic signed [15:0] ee_a     [2];
   logic signed [15:0] ee_b     [2];
-  logic               ee_flip  [2];
-  logic [1:0]         ee_negate [2];
   logic signed [26:0] sum_a    [2];
   logic signed [26:0] sum_b    [2];
 
   always_comb begin
     for (int unit = 0; unit < 2; unit++) begin
-      odd_sum[unit] = '0;
+      odd_sum[unit] = 27'(control_odd_offset[unit]);
       for (int t = 0; t < 8; t++) begin
         odd_sum[unit] = odd_sum[unit]
-          + 27'(ODD_CONSTANT[t]) * 27'($signed(odd_term[odd_index[unit][t]] ^ {16{odd_negate[unit][t]}}))
-          + (odd_negate[unit][t] ? 27'(ODD_CONSTANT[t]) : 27'd0);
+          + 27'(ODD_CONSTANT[t])
+            * 27'($signed(odd_term[control_odd_index[unit][t]] ^ {16{control_odd_negate[unit][t]}}));
       end
 
-      eo_sum[unit] = '0;
+      eo_sum[unit] = 27'(control_eo_offset[unit]);
       for (int t = 0; t < 4; t++) begin
         eo_sum[unit] = eo_sum[unit]
           + 27'(EO_CONSTANT[t])
-            * 27'($signed(eo_term[eo_index[unit][t]] ^ {16{eo_negate[unit][t] ^ (compute_large & unit_flip[unit])}}))
-          + ((eo_negate[unit][t] ^ (compute_large & unit_flip[unit])) ? 27'(EO_CONSTANT[t]) : 27'd0);
+            * 27'($signed(eo_term[control_eo_index[unit][t]] ^ {16{control_eo_negate[unit][t]}}));
       end
 
-      // EE[x'] = 64 ee0 + s 64 ee2 + 83 a + 36 b, with (a, b) = (ee1, ee3),
-      // (-ee3, ee1), (ee3, -ee1), (-ee1, -ee3) for x' = 0 to 3
-      ee_flip[unit] = unit_inner[unit][0] ^ unit_inner[unit][1];
-      case (unit_inner[unit])
-        2'd0: begin ee_a[unit] = ee_term[1]; ee_b[unit] = ee_term[3]; ee_negate[unit] = 2'b00; end
-        2'd1: begin ee_a[unit] = ee_term[3]; ee_b[unit] = ee_term[1]; ee_negate[unit] = 2'b01; end
-        2'd2: begin ee_a[unit] = ee_term[3]; ee_b[unit] = ee_term[1]; ee_negate[unit] = 2'b10; end
-        default: begin ee_a[unit] = ee_term[1]; ee_b[unit] = ee_term[3]; ee_negate[unit] = 2'b11; end
-      endcase
+      ee_a[unit]   = (control_ee_swap[unit] ? ee_term[3] : ee_term[1]) ^ {16{control_ee_negate[unit][0]}};
+      ee_b[unit]   = (control_ee_swap[unit] ? ee_term[1] : ee_term[3]) ^ {16{control_ee_negate[unit][1]}};
       ee_sum[unit] = (27'(ee_term[0]) <<< 6)
-                   + (ee_flip[unit] ? -(27'(ee_term[2]) <<< 6) : (27'(ee_term[2]) <<< 6))
-                   + 27'sd83 * 27'($signed(ee_a[unit] ^ {16{ee_negate[unit][0]}}))
-                   + (ee_negate[unit][0] ? 27'sd83 : 27'sd0)
-                   + 27'sd36 * 27'($signed(ee_b[unit] ^ {16{ee_negate[unit][1]}}))
-                   + (ee_negate[unit][1] ? 27'sd36 : 27'sd0);
+                   + (control_ee_swap[unit] ? -(27'(ee_term[2]) <<< 6) : (27'(ee_term[2]) <<< 6))
+                   + 27'sd83 * 27'(ee_a[unit]) + 27'sd36 * 27'(ee_b[unit])
+                   + 27'(control_ee_offset[unit]);
 
       sum_a[unit] = ee_sum[unit] + (compute_large ? eo_sum[unit] : 27'sd0);
       sum_b[unit] = compute_large ? odd_sum[unit] : eo_sum[unit];

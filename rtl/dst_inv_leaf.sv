@@ -244,7 +244,7 @@ module dst_inv_leaf (
   logic [LATENCY-1:0] first_delay;
 
   always_ff @(posedge clk) begin
-    first_delay <= {first_delay[LATENCY-2:0], in_valid & (in_row == 2'd0) & ~core_rst};
+    first_delay <= core_rst ? '0 : {first_delay[LATENCY-2:0], in_valid & (in_row == 2'd0)};
   end
 
   fixed_latency : assert property (

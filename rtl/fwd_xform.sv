@@ -79,6 +79,10 @@ module fwd_xform (
 
   // A row enters only when the previous owners of its words have read them.
   // Its words are claimed at once, so the row pass never waits at the write.
+  // The check is made a cycle ahead for the three rows that can come next:
+  // the next row of the current TU, and row 0 of a new 16x16 or 8x8 TU.
+  // Claims are only ever added by admissions, which precede the next row
+  // start by at least two cycles, so a check one cycle old is safe.
   logic        in_large;
   logic [3:0]  in_row;
   logic        in_row_start;
@@ -87,10 +91,15 @@ module fwd_xform (
   logic [1:0]  next_map;
   logic [1:0]  next_quarter;
   logic [1:0]  tu_slot;
+  logic        tu_large;
+  logic [3:0]  tu_row;
   logic [63:0] claim_mask;
   logic [63:0] reserved;
   logic [63:0] written;
   logic        queue_full;
+  logic        free_next_row;
+  logic        free_new_large;
+  logic        free_new_small;
   logic        admit;
   logic        row_ready;
   logic        accept;
@@ -101,18 +110,24 @@ module fwd_xform (
   assign in_tu_start  = block_in_side[SIDE_FIRST];
   assign in_slot      = in_tu_start ? (in_large ? next_map : next_quarter) : tu_slot;
 
-  always_comb begin
-    claim_mask = '0;
+  function automatic logic [63:0] row_words(input logic large_tu, input logic [1:0] slot, input logic [3:0] row);
+    logic [63:0] mask;
+    mask = '0;
     for (int group = 0; group < 4; group++) begin
-      if (in_large || group < 2) begin
-        claim_mask[word_address(in_large, in_slot, in_row, 2'(group))] = 1'b1;
+      if (large_tu || group < 2) begin
+        mask[word_address(large_tu, slot, row, 2'(group))] = 1'b1;
       end
     end
-  end
+    return mask;
+  endfunction
 
-  assign admit          = ~in_row_start | (((reserved & claim_mask) == 64'd0) & ~(in_tu_start & queue_full));
-  assign block_in_ready = row_ready;
-  assign accept         = block_in_valid & row_ready;
+  assign claim_mask = row_words(in_large, in_slot, in_row);
+  assign admit      = ~in_row_start
+                    | (in_tu_start ? ((in_large ? free_new_large : free_new_small) & ~queue_full) : free_next_row);
+
+  // No beat is taken while the unit is in reset
+  assign block_in_ready = row_ready & ~core_rst;
+  assign accept         = block_in_valid & block_in_ready;
 
   // ============================================================================
   // Clock gates
@@ -130,7 +145,7 @@ module fwd_xform (
 
   clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (unit_force | core_rst | block_in_valid | (queue_count != 3'd0)),
+    .enable      (unit_force | core_rst | block_in_valid | (queue_count != 3'd0) | (reserved != 64'd0)),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -172,14 +187,24 @@ module fwd_xform (
 
   always_ff @(posedge control_clk) begin
     if (core_rst) begin
-      next_map     <= 2'd0;
-      next_quarter <= 2'd0;
-      queue_count  <= 3'd0;
-      queue_write  <= 2'd0;
-      queue_read   <= 2'd0;
+      next_map       <= 2'd0;
+      next_quarter   <= 2'd0;
+      queue_count    <= 3'd0;
+      queue_write    <= 2'd0;
+      queue_read     <= 2'd0;
+      free_next_row  <= 1'b0;
+      free_new_large <= 1'b0;
+      free_new_small <= 1'b0;
     end else begin
+      free_next_row  <= (reserved & row_words(tu_large, tu_slot, tu_row + 4'd1)) == 64'd0;
+      free_new_large <= (reserved & row_words(1'b1, next_map, 4'd0)) == 64'd0;
+      free_new_small <= (reserved & row_words(1'b0, next_quarter, 4'd0)) == 64'd0;
+      if (accept & in_row_start) begin
+        tu_row <= in_row;
+      end
       if (accept & in_tu_start) begin
         tu_slot     <= in_slot;
+        tu_large    <= in_large;
         queue_write <= queue_write + 2'd1;
         if (in_large) begin
           next_map <= next_map == 2'd2 ? 2'd0 : next_map + 2'd1;
@@ -210,7 +235,7 @@ module fwd_xform (
     .core_rst    (core_rst),
     .scan_en     (scan_en),
     .unit_force  (unit_force),
-    .in_valid    (block_in_valid),
+    .in_valid    (block_in_valid & ~core_rst),
     .in_ready    (row_ready),
     .in_data     (block_in_data),
     .in_side     (block_in_side),
@@ -269,6 +294,10 @@ module fwd_xform (
   // Column pass
   // ============================================================================
 
+  logic column_valid;
+
+  assign block_out_valid = column_valid & ~core_rst;
+
   dct_fwd_column u_column (
     .clk          (clk),
     .core_rst     (core_rst),
@@ -287,7 +316,7 @@ module fwd_xform (
     .read_allowed (written[read_address]),
     .read_enable  (read_enable),
     .read_data    (read_data),
-    .out_valid    (block_out_valid),
+    .out_valid    (column_valid),
     .out_ready    (block_out_ready),
     .out_data     (block_out_data),
     .out_side     (block_out_side)

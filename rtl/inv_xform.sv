@@ -298,6 +298,10 @@ module inv_xform #(
   // Row stage
   // ============================================================================
 
+  logic row_valid;
+
+  assign block_out_valid = row_valid & ~core_rst;
+
   dct_inv_row u_row (
     .clk          (clk),
     .core_rst     (core_rst),
@@ -316,7 +320,7 @@ module inv_xform #(
     .read_allowed (written[read_address]),
     .read_enable  (read_enable),
     .read_data    (read_data),
-    .out_valid    (block_out_valid),
+    .out_valid    (row_valid),
     .out_ready    (block_out_ready),
     .out_data     (block_out_data),
     .out_side     (block_out_side)

@@ -20,7 +20,7 @@ module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
 endmodule
 CELL
 
-rtl=(clock_gate mem_regfile dst_fwd_leaf dst_inv_leaf dct_coefficient dct_odd_table dct_eo_table dct_tp_tracker dct_fwd_row dct_fwd_column dct_inv_column dct_inv_row fwd_xform inv_xform)
+rtl=(clock_gate mem_regfile dst_fwd_leaf dst_inv_leaf dct_odd_unit dct_odd_table dct_eo_table dct_tp_tracker dct_fwd_row dct_fwd_column dct_inv_column dct_inv_row fwd_xform inv_xform)
 sources=()
 for module in "${rtl[@]}"; do
   [ -f "$root/rtl/$module.sv" ] && sources+=("$root/rtl/$module.sv")
@@ -51,9 +51,11 @@ run tb_fwd_xform fwd_heavy_stalls +stall=70 +gaps=1 "$@"
 run tb_fwd_xform fwd_large_sustained +set=large +stall=0 +gaps=0 "$@"
 run tb_fwd_xform fwd_small_sustained +set=small +stall=0 +gaps=0 "$@"
 run tb_fwd_xform fwd_mixed_sustained +stall=0 +gaps=0 "$@"
+run tb_fwd_xform fwd_resets_in_traffic +stall=30 +gaps=1 +reset_at=2500 "$@"
 run tb_inv_xform inv_random_stalls +stall=30 +gaps=1 "$@"
 run tb_inv_xform inv_heavy_stalls +stall=70 +gaps=1 "$@"
 run tb_inv_xform inv_large_sustained +set=large +stall=0 +gaps=0 "$@"
 run tb_inv_xform inv_small_sustained +set=small +stall=0 +gaps=0 "$@"
 run tb_inv_xform inv_mixed_sustained +stall=0 +gaps=0 "$@"
+run tb_inv_xform inv_resets_in_traffic +stall=30 +gaps=1 +reset_at=2500 "$@"
 exit $status

@@ -64,6 +64,8 @@ module tb_fwd_xform;
   int          stall_percent;
   int          gap_enable;
   int          block_enable;
+  int          reset_at;
+  int          resets;
   int          errors;
   int          cycle;
 
@@ -73,6 +75,7 @@ module tb_fwd_xform;
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 30;
     if (!$value$plusargs("gaps=%d", gap_enable)) gap_enable = 1;
     if (!$value$plusargs("block=%d", block_enable)) block_enable = 1;
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     $readmemh({cases, "/fwd_leaf.hex"}, leaf_words);
     $readmemh({cases, "/fwd_", block_set, ".hex"}, block_words);
   end
@@ -117,6 +120,13 @@ module tb_fwd_xform;
         end
       end
       for (int row = 0; row < 4; row++) begin
+        if (core_rst) begin
+          // A reset drops the TU in flight; the next TU follows at once
+          leaf_in_valid = 1'b0;
+          wait (!core_rst);
+          @(negedge clk);
+          break;
+        end
         leaf_in_valid = 1'b1;
         leaf_in_data  = leaf_words[word + row][35:0];
         leaf_in_side  = {2'd0, header[3:0], 4'(row), 2'd0, row == 0, row == 3};
@@ -190,6 +200,7 @@ module tb_fwd_xform;
     for (int tu = 0; tu < count; tu++) begin
       logic [63:0] header;
       logic [1:0]  size;
+      logic        aborted;
       int          beats;
       int          groups;
       header = block_words[word];
@@ -203,18 +214,27 @@ module tb_fwd_xform;
           @(negedge clk);
         end
       end
+      aborted = 1'b0;
       for (int beat = 0; beat < beats; beat++) begin
         int row;
         int group;
         row   = beat / groups;
         group = beat % groups;
+        if (core_rst) begin
+          block_in_valid = 1'b0;
+          wait (!core_rst);
+          @(negedge clk);
+          aborted = 1'b1;
+          break;
+        end
         block_in_valid = 1'b1;
         block_in_data  = block_words[word + beat][35:0];
         block_in_side  = {size, header[3:0], 4'(row), 2'(group), beat == 0, beat == beats - 1};
         @(negedge clk);
-        while (!block_taken) @(negedge clk);
+        while (!block_taken && !core_rst) @(negedge clk);
+        if (core_rst && !block_taken) beat--;
       end
-      for (int beat = 0; beat < beats; beat++) begin
+      for (int beat = 0; beat < beats && !aborted; beat++) begin
         int v;
         int k;
         v = beat % (beats / groups);
@@ -263,6 +283,18 @@ module tb_fwd_xform;
     end
   end
 
+  // A reset drops every beat in flight
+  always @(posedge clk) begin
+    if (core_rst) begin
+      leaf_expect_data.delete();
+      leaf_expect_side.delete();
+      leaf_in_cycle.delete();
+      block_expect_data.delete();
+      block_expect_side.delete();
+      block_tu_starts = 0;
+    end
+  end
+
   // ============================================================================
   // Run control
   // ============================================================================
@@ -275,6 +307,20 @@ module tb_fwd_xform;
     block_tu_starts = 0;
     repeat (10) @(posedge clk);
     core_rst <= 1'b0;
+    resets = 0;
+    if (reset_at > 0) begin
+      fork
+        begin
+          for (int pulse = 1; pulse <= 3; pulse++) begin
+            repeat (reset_at) @(negedge clk);
+            core_rst = 1'b1;
+            repeat (3) @(negedge clk);
+            core_rst = 1'b0;
+            resets++;
+          end
+        end
+      join_none
+    end
     fork
       begin
         wait (leaf_done && block_done && leaf_expect_data.size() == 0 && block_expect_data.size() == 0);
@@ -287,7 +333,7 @@ module tb_fwd_xform;
         errors++;
       end
     join_any
-    $display("leaf beats checked %0d, block beats checked %0d, errors %0d", leaf_checked, block_checked, errors);
+    $display("leaf beats checked %0d, block beats checked %0d, errors %0d, resets %0d", leaf_checked, block_checked, errors, resets);
     if (block_checked > 0) begin
       $display("block output beats per cycle %0.3f", real'(block_checked) / real'(block_last_cycle - block_first_cycle + 1));
     end

@@ -1,0 +1,57 @@
+// ==============================================================================
+// dct_odd_unit.sv : four shift-add constant multipliers, summed
+// ==============================================================================
+
+module dct_odd_unit #(
+  parameter int WIDTH = 17
+) (
+  input  logic signed [WIDTH-1:0] operand [4],
+  input  logic [1:0]              select,
+  output logic signed [WIDTH+8:0] sum
+);
+
+  // Multiplier m scales by the m-th constant of the chosen set:
+  //   select 0: 90 87 80 70   (16-point odd rows, first four terms)
+  //   select 1: 57 43 25 9    (16-point odd rows, last four terms)
+  //   select 2: 89 75 50 18   (8-point odd rows)
+  // Each constant is a sum of shifts, and the three constants of one
+  // multiplier share the shifts they have in common.
+  localparam int W = WIDTH + 9;
+
+  logic signed [W-1:0] x [4];
+  logic signed [W-1:0] product [4];
+  logic                first;
+  logic                second;
+
+  assign first  = select == 2'd0;
+  assign second = select == 2'd1;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      x[m] = W'(operand[m]);
+    end
+
+    // 90 = 64+16+8+2, 57 = 32+16+8+1, 89 = 64+16+8+1
+    product[0] = (x[0] <<< 4) + (x[0] <<< 3)
+               + (second ? (x[0] <<< 5) : (x[0] <<< 6))
+               + (first ? (x[0] <<< 1) : x[0]);
+
+    // 87 = 64+16+8-1, 43 = 32+4+8-1, 75 = 64+4+8-1
+    product[1] = (x[1] <<< 3) - x[1]
+               + (second ? (x[1] <<< 5) : (x[1] <<< 6))
+               + (first ? (x[1] <<< 4) : (x[1] <<< 2));
+
+    // 80 = 16+64, 25 = 16+8+1, 50 = 16+32+2
+    product[2] = (x[2] <<< 4)
+               + (first ? (x[2] <<< 6) : (second ? (x[2] <<< 3) : (x[2] <<< 5)))
+               + (first ? W'(0) : (second ? x[2] : (x[2] <<< 1)));
+
+    // 70 = 64+4+2, 9 = 8+1, 18 = 16+2
+    product[3] = (first ? (x[3] <<< 6) : (second ? (x[3] <<< 3) : (x[3] <<< 4)))
+               + (first ? (x[3] <<< 2) : (second ? x[3] : W'(0)))
+               + (second ? W'(0) : (x[3] <<< 1));
+
+    sum = product[0] + product[1] + product[2] + product[3];
+  end
+
+endmodule
