@@ -27,14 +27,15 @@ module block_front (
   output logic [13:0] residual_side
 );
 
-  logic        front_clk;
-  logic        take;
-  logic [31:0] orig_half;
-  logic [35:0] difference;
-  logic        skid_valid;
-  logic [35:0] skid_data;
-  logic [13:0] skid_side;
-  logic        main_open;
+  logic            front_clk;
+  logic            take;
+  logic            pop;
+  logic [31:0]     orig_half;
+  logic [35:0]     difference;
+  logic [1:0]      count;
+  logic            write_pointer;
+  logic            read_pointer;
+  logic [1:0][49:0] entry;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -43,14 +44,15 @@ module block_front (
     .gated_clk   (front_clk)
   );
 
-  // Join prediction, original and the pool write. A skid entry behind the
-  // output keeps the forward transform's ready off the join.
-  assign store_valid = busy & pred_valid & orig_valid & ~skid_valid;
+  // Join prediction, original and the pool write. Residuals wait in a
+  // two-entry queue, so the forward transform's ready reaches no more than
+  // the queue pointers.
+  assign store_valid = busy & pred_valid & orig_valid & (count != 2'd2);
   assign take        = store_valid & store_ready;
   assign pred_ready  = take;
   assign orig_pop    = take & pred_side[2];
   assign orig_half   = pred_side[2] ? orig_word[63:32] : orig_word[31:0];
-  assign main_open   = ~residual_valid | residual_ready;
+  assign pop         = residual_valid & residual_ready;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -59,32 +61,30 @@ module block_front (
   end
 
   always_ff @(posedge front_clk) begin
-    if (core_rst) begin
-      residual_valid <= 1'b0;
-      skid_valid     <= 1'b0;
-    end
-    else if (main_open) begin
-      residual_valid <= skid_valid | take;
-      skid_valid     <= 1'b0;
-    end
-    else if (take) begin
-      skid_valid <= 1'b1;
+    if (take) begin
+      entry[write_pointer] <= {pred_side, difference};
     end
   end
 
   always_ff @(posedge front_clk) begin
-    if (main_open && skid_valid) begin
-      residual_data <= skid_data;
-      residual_side <= skid_side;
+    if (core_rst) begin
+      count         <= 2'd0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
     end
-    else if (main_open && take) begin
-      residual_data <= difference;
-      residual_side <= pred_side;
-    end
-    if (!main_open && take) begin
-      skid_data <= difference;
-      skid_side <= pred_side;
+    else begin
+      if (take) begin
+        write_pointer <= ~write_pointer;
+      end
+      if (pop) begin
+        read_pointer <= ~read_pointer;
+      end
+      count <= count + {1'b0, take} - {1'b0, pop};
     end
   end
+
+  assign residual_valid = count != 2'd0;
+  assign residual_data  = entry[read_pointer][35:0];
+  assign residual_side  = entry[read_pointer][49:36];
 
 endmodule

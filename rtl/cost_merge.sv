@@ -190,6 +190,7 @@ module cost_merge (
   logic [1:0]      check_candidate;
   logic            check_ready;
   logic            keep_leaves;
+  logic [2:0]      leaves_cheaper;
   logic            kept_valid;
   logic [1:0]      kept_candidate;
   logic            kept_split;
@@ -199,7 +200,14 @@ module cost_merge (
   assign cost_size      = tu_info[cost_handle][10:9];
 
   assign check_ready = check_valid & have8[check_candidate] & (~depth2 | (count4[check_candidate] == 3'd4));
-  assign keep_leaves = depth2 & (sum4[check_candidate] < {2'd0, cost8[check_candidate]});
+  // Compared beside each candidate's registers, then selected
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      leaves_cheaper[c] = sum4[c] < {2'd0, cost8[c]};
+    end
+  end
+
+  assign keep_leaves = depth2 & leaves_cheaper[check_candidate];
 
   always_ff @(posedge unit_clk) begin
     if (core_rst) begin
@@ -264,9 +272,9 @@ module cost_merge (
     end
   end
 
-  assign quad_valid     = check_ready;
-  assign quad_candidate = check_candidate;
-  assign quad_split     = keep_leaves;
+  assign quad_valid     = kept_valid;
+  assign quad_candidate = kept_candidate;
+  assign quad_split     = kept_split;
 
   // ============================================================================
   // Root and CU decisions

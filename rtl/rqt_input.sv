@@ -59,7 +59,7 @@ module rqt_input (
 
   logic orig_staged;
 
-  assign fill_gate_enable = orig_ready | orig_staged | core_rst | unit_force;
+  assign fill_gate_enable = orig_ready | core_rst | unit_force;
 
   clock_gate u_fill_gate (
     .clk         (clk),
@@ -160,18 +160,20 @@ module rqt_input (
   logic [4:0]  fill_beat;
   logic [1:0]  half_full;
   logic        head_half;
-  logic [5:0]  staged_address;
   logic [63:0] staged_data;
+  logic        staged_last;
   logic        orig_accept;
 
-  assign orig_ready  = ~half_full[fill_half] & ~core_rst & ~port_hold;
+  // The transfer is registered first and counted when its word is written, so
+  // the port sees only a register behind it. The word that completes a half
+  // closes the port for one cycle before the half is marked full.
+  assign staged_last = orig_staged & (fill_beat == 5'd31);
+  assign orig_ready  = ~half_full[fill_half] & ~staged_last & ~core_rst & ~port_hold;
   assign orig_accept = orig_valid & orig_ready;
 
-  // Port register ahead of the macro
   always_ff @(posedge fill_clk) begin
     if (orig_accept) begin
-      staged_address <= {fill_half, fill_beat};
-      staged_data    <= orig_data;
+      staged_data <= orig_data;
     end
   end
 
@@ -185,7 +187,7 @@ module rqt_input (
     end
     else begin
       orig_staged <= orig_accept;
-      if (orig_accept) begin
+      if (orig_staged) begin
         fill_beat <= fill_beat + 5'd1;
         if (fill_beat == 5'd31) begin
           half_full[fill_half] <= 1'b1;
@@ -199,20 +201,16 @@ module rqt_input (
     end
   end
 
+  // Word 32 h + b
   assign orig_write_enable  = orig_staged;
-  assign orig_write_address = staged_address;
+  assign orig_write_address = {fill_half, fill_beat};
   assign orig_write_data    = staged_data;
 
   // ============================================================================
   // CU offer
   // ============================================================================
 
-  // The last sample reaches the macro one cycle after its transfer, so a half
-  // is offered only once its last word is written.
-  logic last_staged;
-
-  assign last_staged = orig_staged & (staged_address == {head_half, 5'd31});
-  assign cu_valid    = entry_full[head_pointer] & half_full[head_half] & ~started & ~last_staged;
+  assign cu_valid  = entry_full[head_pointer] & half_full[head_half] & ~started;
   assign cu_modes  = head_fields[17:0];
   assign cu_qp     = head_fields[23:18];
   assign cu_column = head_fields[31:24];
