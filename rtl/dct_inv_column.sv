@@ -228,17 +228,16 @@ module dct_inv_column (
   // pair never meet those of the next.
   logic [2:0] pair_index;
   logic       pair_start;
-  logic [2:0] step_output;
 
-  assign pair_start    = ~compute_step[0];
-  assign pair_index    = compute_large ? PAIR_ORDER[compute_step[3:1]] : compute_step[3:1];
-  assign claim_request = compute_active & pair_start;
+  assign pair_start       = ~compute_step[0];
+  assign pair_index       = compute_large ? PAIR_ORDER[compute_step[3:1]] : compute_step[3:1];
+  assign claim_request    = compute_active & pair_start;
   assign claim_row_first  = {1'b0, pair_index};
   assign claim_row_second = (compute_large ? 4'd15 : 4'd7) - {1'b0, pair_index};
-  assign claim_group   = compute_group;
-  assign claim_large   = compute_large;
-  assign claim_slot    = compute_slot;
-  assign issue         = compute_active & (~pair_start | claim_free);
+  assign claim_group      = compute_group;
+  assign claim_large      = compute_large;
+  assign claim_slot       = compute_slot;
+  assign issue            = compute_active & (~pair_start | claim_free);
 
   logic [3:0] next_step;
   logic       next_large;
@@ -360,8 +359,6 @@ module dct_inv_column (
     control_y_offset <= next_y_offset;
   end
 
-  assign step_output = pair_index;
-
   // ============================================================================
   // Stage 1: products
   // ============================================================================
@@ -436,8 +433,8 @@ module dct_inv_column (
       second_finish     <= control_phase;
       second_with_hold  <= compute_large & control_phase;
       second_load_hold  <= compute_large & ~control_phase;
-      second_row_first  <= {1'b0, step_output};
-      second_row_second <= (compute_large ? 4'd15 : 4'd7) - {1'b0, step_output};
+      second_row_first  <= {1'b0, pair_index};
+      second_row_second <= (compute_large ? 4'd15 : 4'd7) - {1'b0, pair_index};
       second_group      <= compute_group;
       second_large      <= compute_large;
       second_slot       <= compute_slot;
