@@ -31,7 +31,8 @@ module cost_merge (
   output logic [1:0]        quad_candidate,
   output logic              quad_split,
 
-  output logic              root_valid,
+  output logic              root_lose,
+  output logic [1:0]        root_lose_candidate,
   output logic [1:0]        root_best,
 
   output logic              decision_valid,
@@ -277,13 +278,55 @@ module cost_merge (
   assign quad_split     = kept_split;
 
   // ============================================================================
-  // Root and CU decisions
+  // Best 16x16 TU
   // ============================================================================
 
-  typedef enum logic [2:0] {
-    DECIDE_WAIT_ROOTS,
-    DECIDE_ROOTS,
-    DECIDE_WAIT_TREES,
+  // Each 16x16 cost meets the best so far as it arrives, and the loser on cost
+  // or on the lower index is freed at once.
+  logic        root_check;
+  logic [1:0]  root_candidate;
+  logic        root_found;
+  logic [33:0] best_root_cost;
+  logic        challenger_wins;
+
+  assign challenger_wins = ~root_found | (root_cost[root_candidate] < best_root_cost) |
+                           ((root_cost[root_candidate] == best_root_cost) & (root_candidate < root_best));
+
+  always_ff @(posedge unit_clk) begin
+    if (core_rst) begin
+      root_check  <= 1'b0;
+      root_found  <= 1'b0;
+      root_lose   <= 1'b0;
+    end
+    else if (cu_start) begin
+      root_check  <= 1'b0;
+      root_found  <= 1'b0;
+      root_lose   <= 1'b0;
+    end
+    else begin
+      root_check     <= cost_valid & (cost_size == 2'd2);
+      root_candidate <= cost_candidate;
+      root_lose      <= root_check & root_found;
+      if (root_check) begin
+        root_found <= 1'b1;
+        if (challenger_wins) begin
+          root_best           <= root_candidate;
+          best_root_cost      <= root_cost[root_candidate];
+          root_lose_candidate <= root_best;
+        end
+        else begin
+          root_lose_candidate <= root_candidate;
+        end
+      end
+    end
+  end
+
+  // ============================================================================
+  // CU decision
+  // ============================================================================
+
+  typedef enum logic [1:0] {
+    DECIDE_WAIT,
     DECIDE_TREES,
     DECIDE_OFFER,
     DECIDE_DONE
@@ -294,10 +337,9 @@ module cost_merge (
   logic [37:0]   best_cost;
   logic [1:0]    best_candidate;
   logic          best_split;
-  logic          best_found;
   logic [2:0]    trees_done;
-  logic          scan_root_better;
   logic          scan_tree_better;
+  logic          settled;
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
@@ -305,55 +347,32 @@ module cost_merge (
     end
   end
 
-  assign scan_root_better = enabled[scan_candidate] & (~best_found | ({4'd0, root_cost[scan_candidate]} < best_cost));
+  assign settled          = (root_have == enabled) & (trees_done == 3'b111) & ~root_check & ~root_lose &
+                            ~check_valid & ~kept_valid;
   assign scan_tree_better = enabled[scan_candidate] & depth1 & (tree_cost[scan_candidate] < best_cost);
 
   always_ff @(posedge unit_clk) begin
     if (core_rst) begin
-      decide_state   <= DECIDE_WAIT_ROOTS;
+      decide_state   <= DECIDE_WAIT;
       scan_candidate <= 2'd0;
-      best_found     <= 1'b0;
-      root_valid     <= 1'b0;
     end
     else if (cu_start) begin
-      decide_state   <= DECIDE_WAIT_ROOTS;
+      decide_state   <= DECIDE_WAIT;
       scan_candidate <= 2'd0;
-      best_found     <= 1'b0;
-      best_split     <= 1'b0;
-      root_valid     <= 1'b0;
     end
     else begin
-      root_valid <= 1'b0;
       case (decide_state)
-        DECIDE_WAIT_ROOTS: begin
-          if (root_have == enabled) begin
-            decide_state   <= DECIDE_ROOTS;
-            scan_candidate <= 2'd0;
-          end
-        end
-
-        // Roots in index order, a tie keeps the lower index
-        DECIDE_ROOTS: begin
-          if (scan_root_better) begin
-            best_cost      <= {4'd0, root_cost[scan_candidate]};
-            best_candidate <= scan_candidate;
-            best_found     <= 1'b1;
-          end
-          if (scan_candidate == 2'd2) begin
-            decide_state <= DECIDE_WAIT_TREES;
-            root_valid   <= 1'b1;
-          end
-          scan_candidate <= scan_candidate + 2'd1;
-        end
-
-        DECIDE_WAIT_TREES: begin
+        DECIDE_WAIT: begin
           scan_candidate <= 2'd0;
-          if ((trees_done == 3'b111) && !kept_valid && !check_valid) begin
+          best_cost      <= {4'd0, best_root_cost};
+          best_candidate <= root_best;
+          best_split     <= 1'b0;
+          if (settled) begin
             decide_state <= DECIDE_TREES;
           end
         end
 
-        // Split trees win only when strictly cheaper
+        // Split trees win only when strictly cheaper, the lower index first
         DECIDE_TREES: begin
           if (scan_tree_better) begin
             best_cost      <= tree_cost[scan_candidate];
@@ -377,8 +396,6 @@ module cost_merge (
       endcase
     end
   end
-
-  assign root_best = best_candidate;
 
   assign decision_valid      = busy & (decide_state == DECIDE_OFFER);
   assign decision_candidate  = best_candidate;

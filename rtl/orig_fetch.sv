@@ -173,13 +173,13 @@ module orig_fetch #(
     end
   end
 
-  // Leaf first, then the front, then the reconstruction feeder
-  assign stream_read[0] = busy & stream_want[0] & ~leaf_read;
-  assign stream_read[1] = busy & stream_want[1] & ~leaf_read & ~stream_want[0];
+  // Leaf first, then the reconstruction feeder, then the front
+  assign stream_read[1] = busy & stream_want[1] & ~leaf_read;
+  assign stream_read[0] = busy & stream_want[0] & ~leaf_read & ~stream_want[1];
 
   assign read_enable  = leaf_read | stream_read[0] | stream_read[1];
   assign read_address = leaf_read ? {cu_half, read_position[3], read_position[1], read_row, read_position[2]} :
-                        stream_read[0] ? stream_address[0] : stream_address[1];
+                        stream_read[1] ? stream_address[1] : stream_address[0];
 
   always_ff @(posedge fetch_clk) begin
     if (core_rst) begin

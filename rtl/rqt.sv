@@ -318,7 +318,8 @@ module rqt (
   logic                 quad_valid;
   logic [1:0]           quad_candidate;
   logic                 quad_split;
-  logic                 root_valid;
+  logic                 root_lose;
+  logic [1:0]           root_lose_candidate;
   logic [1:0]           root_best;
   logic                 decision_valid;
   logic                 decision_ready;
@@ -379,7 +380,8 @@ module rqt (
     .quad_valid           (quad_valid),
     .quad_candidate       (quad_candidate),
     .quad_split           (quad_split),
-    .root_valid           (root_valid),
+    .root_lose            (root_lose),
+    .root_lose_candidate  (root_lose_candidate),
     .root_best            (root_best),
     .cu_decided           (cu_decided),
     .cu_candidate         (decision_candidate),
@@ -1000,7 +1002,8 @@ module rqt (
     .quad_valid          (quad_valid),
     .quad_candidate      (quad_candidate),
     .quad_split          (quad_split),
-    .root_valid          (root_valid),
+    .root_lose           (root_lose),
+    .root_lose_candidate (root_lose_candidate),
     .root_best           (root_best),
     .decision_valid      (decision_valid),
     .decision_ready      (decision_ready),

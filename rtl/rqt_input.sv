@@ -46,8 +46,9 @@ module rqt_input (
   logic [1:0] desc_count;
   logic [1:0] entry_full;
 
+  // Entries open on an offered descriptor, the fill on offered samples
   for (genvar e = 0; e < 2; e++) begin : g_entry_gate
-    assign entry_gate_enable[e] = ~entry_full[e] | core_rst | unit_force;
+    assign entry_gate_enable[e] = (desc_valid & ~entry_full[e]) | core_rst | unit_force;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -57,9 +58,7 @@ module rqt_input (
     );
   end
 
-  logic orig_staged;
-
-  assign fill_gate_enable = orig_ready | core_rst | unit_force;
+  assign fill_gate_enable = orig_valid | core_rst | unit_force;
 
   clock_gate u_fill_gate (
     .clk         (clk),
@@ -163,6 +162,7 @@ module rqt_input (
   logic [63:0] staged_data;
   logic        staged_last;
   logic        orig_accept;
+  logic        orig_staged;
 
   // The transfer is registered first and counted when its word is written, so
   // the port sees only a register behind it. The word that completes a half

@@ -46,7 +46,8 @@ module zorder_seq #(
   input  logic              quad_valid,
   input  logic [1:0]        quad_candidate,
   input  logic              quad_split,
-  input  logic              root_valid,
+  input  logic              root_lose,
+  input  logic [1:0]        root_lose_candidate,
   input  logic [1:0]        root_best,
   input  logic              cu_decided,
   input  logic [1:0]        cu_candidate,
@@ -191,7 +192,6 @@ module zorder_seq #(
   logic [2:0][2:0] leaf_next;
   logic [2:0]      leaf_wait;
   logic [2:0]      root_pending;
-  logic [1:0]      best_root;
 
   logic [2:0][4:0]      slot8;
   logic [2:0][4:0]      slot4;
@@ -359,7 +359,6 @@ module zorder_seq #(
       leaf_next    <= '0;
       leaf_wait    <= '0;
       root_pending <= '0;
-      best_root    <= 2'd0;
       leaf_gap     <= 2'd0;
       leaf_last    <= 2'd2;
     end
@@ -400,10 +399,6 @@ module zorder_seq #(
         decided[quad_candidate]   <= decided[quad_candidate] + 3'd1;
         issued8[quad_candidate]   <= 1'b0;
         leaf_next[quad_candidate] <= 3'd0;
-      end
-
-      if (root_valid) begin
-        best_root <= root_best;
       end
 
       if (cu_decided) begin
@@ -454,14 +449,10 @@ module zorder_seq #(
       slot_release = slot_release | onehot24(quad_split ? slot8[quad_candidate] : slot4[quad_candidate]);
     end
 
-    // Roots that can no longer win
-    if (root_valid) begin
-      for (int c = 0; c < 3; c++) begin
-        if (enabled[c] && (2'(c) != root_best)) begin
-          for (int q = 0; q < 4; q++) begin
-            slot_release = slot_release | onehot24(root_slots[c][q]);
-          end
-        end
+    // A 16x16 TU that lost to another
+    if (root_lose) begin
+      for (int q = 0; q < 4; q++) begin
+        slot_release = slot_release | onehot24(root_slots[root_lose_candidate][q]);
       end
     end
 
@@ -469,7 +460,7 @@ module zorder_seq #(
     if (cu_decided) begin
       if (cu_split) begin
         for (int q = 0; q < 4; q++) begin
-          slot_release = slot_release | onehot24(root_slots[best_root][q]);
+          slot_release = slot_release | onehot24(root_slots[root_best][q]);
         end
       end
       if (depth1) begin
