@@ -16,36 +16,36 @@ from it. The functions that produce the results are specified in the Feodosia-RQ
 The block has the ports below. Every data interface is valid/ready on ``clk``. A transfer happens on a
 rising edge of ``clk`` at which both ``_valid`` and ``_ready`` are 1.
 
-=================== ===== ====== ========== ==================================================
-Port                Dir   Width  Clock      Use
-=================== ===== ====== ========== ==================================================
-``clk``             in    1      -          Core clock, 943 ps
-``rst_n``           in    1      -          Core reset, active low, asynchronous at the port
-``ring_clk``        in    1      -          Register ring clock, 10 ns, asynchronous to ``clk``
-``ring_rst_n``      in    1      -          Ring reset, active low, asynchronous at the port
-``desc_valid``      in    1      ``clk``    CU descriptor valid
-``desc_ready``      out   1      ``clk``    CU descriptor ready
-``desc_data``       in    32     ``clk``    CU descriptor (section 2.1)
-``orig_valid``      in    1      ``clk``    Original samples valid
-``orig_ready``      out   1      ``clk``    Original samples ready
-``orig_data``       in    64     ``clk``    Eight original samples (section 2.2)
-``res_valid``       out   1      ``clk``    Result valid
-``res_ready``       in    1      ``clk``    Result ready
-``res_data``        out   16     ``clk``    Tree-and-mode result (section 2.3)
-``lvl_valid``       out   1      ``clk``    Levels valid
-``lvl_ready``       in    1      ``clk``    Levels ready
-``lvl_data``        out   64     ``clk``    Four 16-bit levels (section 2.4)
-``rec_valid``       out   1      ``clk``    Reconstruction valid
-``rec_ready``       in    1      ``clk``    Reconstruction ready
-``rec_data``        out   32     ``clk``    Four reconstructed samples (section 2.5)
-``ring_in_valid``   in    1      ``ring_clk`` Ring slot from the previous node is full
-``ring_in_data``    in    32     ``ring_clk`` Ring packet from the previous node (section 4)
-``ring_out_valid``  out   1      ``ring_clk`` Ring slot to the next node is full
-``ring_out_data``   out   32     ``ring_clk`` Ring packet to the next node
-``scan_en``         in    1      -          Scan shift enable, 0 in functional mode
-``scan_in``         in    16     -          Scan chain inputs
-``scan_out``        out   16     -          Scan chain outputs
-=================== ===== ====== ========== ==================================================
+=================== ===== ====== ============== ==================================================
+Port                Dir   Width  Clock          Use
+=================== ===== ====== ============== ==================================================
+``clk``             in    1      -              Core clock, 943 ps
+``rst_n``           in    1      -              Core reset, active low, asynchronous at the port
+``ring_clk``        in    1      -              Register ring clock, 10 ns, asynchronous to ``clk``
+``ring_rst_n``      in    1      -              Ring reset, active low, asynchronous at the port
+``desc_valid``      in    1      ``clk``        CU descriptor valid
+``desc_ready``      out   1      ``clk``        CU descriptor ready
+``desc_data``       in    32     ``clk``        CU descriptor (section 2.1)
+``orig_valid``      in    1      ``clk``        Original samples valid
+``orig_ready``      out   1      ``clk``        Original samples ready
+``orig_data``       in    64     ``clk``        Eight original samples (section 2.2)
+``res_valid``       out   1      ``clk``        Result valid
+``res_ready``       in    1      ``clk``        Result ready
+``res_data``        out   16     ``clk``        Tree-and-mode result (section 2.3)
+``lvl_valid``       out   1      ``clk``        Levels valid
+``lvl_ready``       in    1      ``clk``        Levels ready
+``lvl_data``        out   64     ``clk``        Four 16-bit levels (section 2.4)
+``rec_valid``       out   1      ``clk``        Reconstruction valid
+``rec_ready``       in    1      ``clk``        Reconstruction ready
+``rec_data``        out   32     ``clk``        Four reconstructed samples (section 2.5)
+``ring_in_valid``   in    1      ``ring_clk``   Ring slot from the previous node is full
+``ring_in_data``    in    32     ``ring_clk``   Ring packet from the previous node (section 4)
+``ring_out_valid``  out   1      ``ring_clk``   Ring slot to the next node is full
+``ring_out_data``   out   32     ``ring_clk``   Ring packet to the next node
+``scan_en``         in    1      -              Scan shift enable, 0 in functional mode
+``scan_in``         in    16     -              Scan chain inputs
+``scan_out``        out   16     -              Scan chain outputs
+=================== ===== ====== ============== ==================================================
 
 In the RTL ``scan_out`` is tied low and ``scan_in`` is unread. The chains are stitched in the layout
 (Feodosia-RQT specification, section 6.4). ``scan_en`` also drives the test enable of every clock gate.
@@ -197,7 +197,8 @@ is reported.
 ---------------------
 
 Register writes are applied in ring order. A read returns the value after every earlier write of the same
-node. A write to ``LAMBDA_HI`` in the same core cycle as a CU start is seen by that CU. A write to ``STATUS``
+node. A CU samples lambda in the cycle in which it starts, so a ``LAMBDA_HI`` write that takes effect at the
+end of that cycle is seen by the next CU. A write to ``STATUS``
 bit 0 with 1 in the same cycle as the event that sets it leaves the bit set.
 
 3.3 Clock gate overrides
@@ -251,7 +252,7 @@ slot after that. A synchronizer that resolves late can add one ring cycle.
 5.1 Core reset
 --------------
 
-``rst_n`` is synchronized to ``clk``. While the synchronized core reset is asserted ``desc_ready`` and
+``rst_n`` is synchronized to ``clk`` and must be held low for at least three ``clk`` periods. While the synchronized core reset is asserted ``desc_ready`` and
 ``orig_ready`` are 0 and ``res_valid``, ``lvl_valid`` and ``rec_valid`` are 0. The data ports do not wait for the
 crossing handshake of section 5.3, so they work while the ring is held in reset. Work in progress, buffered descriptors and samples, and partly sent CUs are dropped. The
 sinks discard any partial CU. The CTU column count restarts at 0, so the source must resume at a picture
@@ -263,7 +264,8 @@ after a core reset, which a picture start never reads.
 5.2 Ring reset
 --------------
 
-``ring_rst_n`` is synchronized to ``ring_clk``. While the synchronized ring reset is asserted,
+``ring_rst_n`` is synchronized to ``ring_clk`` and must be held low for at least three ``ring_clk`` periods.
+While the synchronized ring reset is asserted,
 ``ring_out_valid`` is 0 and ring input is ignored. Requests still in either FIFO are dropped, and reads among
 them get no response. The core registers keep their values.
 

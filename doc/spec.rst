@@ -350,7 +350,8 @@ valid. The input stage's gate opens on ``desc_valid``, ``orig_valid`` or a fill 
 any output stream of a decided CU has beats left, and the datapath's while a CU is pending or in progress.
 Event registers such as ``CU_COUNT`` and ``STATUS`` are enabled by their own events.
 Every gate is ``clock_gate`` with its test enable on ``scan_en``, its enable taken from a register one cycle
-ahead, and forced on while its domain's synchronized reset is asserted. The memories' clocks are gated by
+ahead, and forced on while its domain's synchronized reset is asserted. The gates of lambda and the rate
+table are the exception, because their contents must survive a core reset and they have no reset. The memories' clocks are gated by
 access. The configuration registers and the FIFO read side are gated on the FIFO holding an entry. Register
 ``GATE`` forces the unit gates on.
 
