@@ -328,12 +328,12 @@ current 8x8 TU. The leaf loop reads no memory.
 
 The two clocks are listed below.
 
-=============== =========== ============== =============== ====================================
-Clock           Port        Period, func   Period, shift   Domain
-=============== =========== ============== =============== ====================================
-``clk``         ``clk``     943 ps         10 ns           Datapath, memories, configuration
-``ring_clk``    ``ring_clk`` 10 ns         10 ns           Ring node
-=============== =========== ============== =============== ====================================
+=============== ============== ============== =============== ====================================
+Clock           Port           Period, func   Period, shift   Domain
+=============== ============== ============== =============== ====================================
+``clk``         ``clk``        943 ps         10 ns           Datapath, memories, configuration
+``ring_clk``    ``ring_clk``   10 ns          10 ns           Ring node
+=============== ============== ============== =============== ====================================
 
 6.2 Resets
 ----------
