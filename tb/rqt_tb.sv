@@ -539,6 +539,48 @@ module rqt_tb;
   endtask
 
   // ============================================================================
+  // Core reset handshake
+  // ============================================================================
+
+  // The ring side sees a core reset through a two-flop synchronizer, so the
+  // handshake cannot end before the second ring edge after rst_n falls; the
+  // core ports stay closed until then, however short the pulse.
+  real         handshake_floor_ns;
+  int unsigned edges_since_fall;
+  bit          handshake_reported;
+
+  initial begin
+    handshake_floor_ns = 0.0;
+    edges_since_fall   = 0;
+    handshake_reported = 1'b0;
+  end
+
+  always @(negedge rst_n) begin
+    handshake_floor_ns = 1.0e15;
+    edges_since_fall   = 0;
+    handshake_reported = 1'b0;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    handshake_floor_ns = $realtime;
+  end
+
+  always @(posedge clk) begin
+    edges_since_fall = edges_since_fall + 1;
+    if (edges_since_fall >= 4 && $realtime < handshake_floor_ns && !handshake_reported &&
+        (desc_ready || orig_ready || res_valid || lvl_valid || rec_valid)) begin
+      handshake_reported = 1'b1;
+      fail($sformatf("core ports open %.1f ns after rst_n fell (ready %0d%0d, valid %0d%0d%0d), before the second ring edge after the fall, so before the ring side can have seen the reset",
+                     $realtime - core_fall_ns, desc_ready, orig_ready, res_valid, lvl_valid, rec_valid));
+    end
+  end
+
+  real core_fall_ns;
+
+  always @(negedge rst_n) begin
+    core_fall_ns = $realtime;
+  end
+
+  // ============================================================================
   // Operations
   // ============================================================================
 
