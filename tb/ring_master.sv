@@ -26,7 +26,7 @@ module ring_master (
 
   localparam int HISTORY        = 256;
   localparam int MAX_OPEN_READS = 4;
-  localparam int MAX_READS = 16384;
+  localparam int MAX_READS      = 16384;
 
   // Reads near a reset may take longer than the crossing bound
   localparam int RESET_LATENCY_LIMIT = 48;
@@ -77,7 +77,6 @@ module ring_master (
   bit          read_error      [MAX_READS];
   logic [15:0] read_data       [MAX_READS];
   bit          read_may_lose   [MAX_READS];
-  bit          read_in_window  [MAX_READS];
   bit          read_given_up   [MAX_READS];
   bit          read_known      [MAX_READS];
   logic [15:0] read_expected   [MAX_READS];
@@ -156,7 +155,6 @@ module ring_master (
     read_error[id]     = 1'b0;
     read_data[id]      = 16'h0000;
     read_may_lose[id]  = 1'b0;
-    read_in_window[id] = 1'b0;
     read_given_up[id]  = 1'b0;
     read_known[id]     = 1'b0;
     read_latency[id]   = 0;
@@ -566,7 +564,6 @@ module ring_master (
     end
     read_latency[id] = latency;
     windowed = core_window_covers(read_edge[id], cycle) || read_may_lose[id] || near_ring_reset;
-    read_in_window[id] = windowed;
     if (!windowed) begin
       if (latency < latency_min) begin
         latency_min = latency;

@@ -2,16 +2,16 @@
 // rqt_tb.sv : self-checking top-level testbench of rqt
 // ==============================================================================
 //
-// Run (+test=)     Vectors    Design review finding covered
-// workload         workload   R2 FIGURE cu_cycles against 1,024; R3 back-to-back TUs
-// partial          partial    R10 one candidate, depth 2 off, CUs at the workload rate
-// idle             idle       R4 all 64 RATE entries written and read back, quiet interval
-// stalls +seed=N   stalls     random stalls on all five valid/ready ports
-// edges            edges      R1 candidate 1 root wins, R3 first root wins, R6 QP 51 full lambda
-// core_reset       resets     R7 resume at a picture start and mid-row with the STATUS flag
-// ring_reset       stalls     ring reset alone in traffic, first ring access after it
-// ring_window      none       R5 reads before rst_n falls, writes after it rises, 8-cycle pulse
-// ring_traffic     workload   R6 lambda rewritten across CU starts, ring accesses in traffic
+// Run (+test=)     Vectors    Design review findings and rules covered
+// workload         workload   R2 FIGURE cu_cycles against 1,024; R3 sustained back-to-back TUs
+// partial          partial    R10 one candidate, depth 2 off, descriptors paced to the CU rate
+// idle             idle       R4 all 64 RATE entries written and read back; quiet interval
+// stalls +seed=N   stalls     random stalls on all five ports; seed 1 also holds each sink alone
+// edges            edges      R1 candidate 1 root wins; R3 first root wins; R6 QP 51, 21-bit lambda
+// core_reset       resets     R7 resume at a picture start and mid-row with STATUS bit 0
+// ring_reset       stalls     ring reset alone in traffic, ring accesses in its first cycles after
+// ring_window      none       R5 reads before rst_n falls, writes after it rises, 8-cycle pulses
+// ring_traffic     workload   R6 lambda rewritten across CU starts; ring accesses in traffic
 
 module rqt_tb;
 
