@@ -113,21 +113,9 @@ module cost_merge (
   logic [3:0]  cost_handle;
   logic [33:0] cost;
 
-  // Lambda is taken one cycle after the CU start, so a LAMBDA_HI write in the
-  // cycle of the start, which lands at its end, is seen by that CU.
-  logic lambda_sample;
-
+  // Lambda as it stands in the cycle of the CU start
   always_ff @(posedge unit_clk) begin
-    if (core_rst) begin
-      lambda_sample <= 1'b0;
-    end
-    else begin
-      lambda_sample <= cu_start;
-    end
-  end
-
-  always_ff @(posedge unit_clk) begin
-    if (lambda_sample) begin
+    if (cu_start) begin
       lambda_cu <= lambda;
     end
   end
