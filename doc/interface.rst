@@ -252,22 +252,22 @@ slot after that. A synchronizer that resolves late can add one ring cycle.
 5.1 Core reset
 --------------
 
-``rst_n`` is synchronized to ``clk`` and must be held low for at least three ``clk`` periods. While the synchronized core reset is asserted ``desc_ready`` and
-``orig_ready`` are 0 and ``res_valid``, ``lvl_valid`` and ``rec_valid`` are 0. The data ports do not wait for the
-crossing handshake of section 5.3, so they work while the ring is held in reset. Work in progress, buffered descriptors and samples, and partly sent CUs are dropped. The
-sinks discard any partial CU. The CTU column count restarts at 0, so the source must resume at a picture
-start. If the first descriptor after a core reset is not a picture start, ``STATUS`` bit 0 is set, and the CU is
-processed with column 0. ``CTRL``, ``GATE``, ``STATUS`` and ``CU_COUNT`` take their reset values. Lambda and
-``RATE`` keep theirs. The line buffer, the CTU column buffer and the corner registers hold unknown values
-after a core reset, which a picture start never reads.
+``rst_n`` is synchronized to ``clk`` and must be held low for at least three ``clk`` periods. While the
+synchronized core reset is asserted ``desc_ready`` and ``orig_ready`` are 0 and ``res_valid``, ``lvl_valid``
+and ``rec_valid`` are 0. The data ports do not wait for the crossing handshake of section 5.3, so they work
+while the ring is held in reset. Work in progress, buffered descriptors and samples, and partly sent CUs are
+dropped. The sinks discard any partial CU. The CTU column count restarts at 0, so the source must resume at a
+picture start. If the first descriptor after a core reset is not a picture start, ``STATUS`` bit 0 is set, and
+the CU is processed with column 0. ``CTRL``, ``GATE``, ``STATUS`` and ``CU_COUNT`` take their reset values.
+Lambda and ``RATE`` keep theirs. The line buffer, the CTU column buffer and the corner registers hold unknown
+values after a core reset, which a picture start never reads.
 
 5.2 Ring reset
 --------------
 
 ``ring_rst_n`` is synchronized to ``ring_clk`` and must be held low for at least three ``ring_clk`` periods.
-While the synchronized ring reset is asserted,
-``ring_out_valid`` is 0 and ring input is ignored. Requests still in either FIFO are dropped, and reads among
-them get no response. The core registers keep their values.
+While the synchronized ring reset is asserted, ``ring_out_valid`` is 0 and ring input is ignored. Requests
+still in either FIFO are dropped, and reads among them get no response. The core registers keep their values.
 
 5.3 Crossing window
 -------------------
