@@ -439,6 +439,13 @@ module zorder_seq #(
 
   logic [23:0] slot_release;
   logic [23:0] slot_returned;
+  logic [23:0] best_root_mask;
+
+  // Slots of the best 16x16 TU so far, ready long before the CU decision
+  always_ff @(posedge seq_clk) begin
+    best_root_mask <= onehot24(root_slots[root_best][0]) | onehot24(root_slots[root_best][1]) |
+                      onehot24(root_slots[root_best][2]) | onehot24(root_slots[root_best][3]);
+  end
   logic [23:0] slot_claim;
 
   always_comb begin
@@ -459,9 +466,7 @@ module zorder_seq #(
     // Trees that lost the CU
     if (cu_decided) begin
       if (cu_split) begin
-        for (int q = 0; q < 4; q++) begin
-          slot_release = slot_release | onehot24(root_slots[root_best][q]);
-        end
+        slot_release = slot_release | best_root_mask;
       end
       if (depth1) begin
         for (int c = 0; c < 3; c++) begin
