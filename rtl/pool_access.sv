@@ -15,16 +15,16 @@ module pool_access (
   input  logic                 pred_valid,
   output logic                 pred_ready,
   input  logic [31:0]          pred_data,
-  input  logic [13:0]          pred_side,
+  input  logic [13:2]          pred_side,
   output logic                 pred_written,
 
   input  logic                 level_valid,
   input  logic [63:0]          level_data,
-  input  logic [13:0]          level_side,
+  input  logic [13:2]          level_side,
 
   input  logic                 rec_valid,
   input  logic [31:0]          rec_data,
-  input  logic [13:0]          rec_side,
+  input  logic [13:2]          rec_side,
 
   input  logic                 feed_read,
   input  logic [4:0]           feed_slot,
