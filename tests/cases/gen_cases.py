@@ -16,7 +16,7 @@
 # word, so that it still loads; the counts in NAME_size.hex govern.
 #
 #   File            Word     Words                 Contents
-#   NAME_size.hex   32 bit   2                     operation count, CU count
+#   NAME_size.hex   32 bit   2                     operation count, CU record count
 #   NAME_ops.hex    32 bit   operation count       the operations, in order
 #   NAME_desc.hex   32 bit   1 a CU                descriptor (desc_data)
 #   NAME_orig.hex   64 bit   32 a CU               original transfers (orig_data)
@@ -25,9 +25,10 @@
 #   NAME_rec.hex    32 bit   64 a CU               expected reconstruction (rec_data)
 #   NAME.txt        text                           one line a CU: fields, costs, choice
 #
-# CU n of a run uses descriptor word n, original words 32n to 32n + 31,
-# result word n, level words 64n to 64n + 63 and reconstruction words
-# 64n to 64n + 63.
+# CU record n of a run uses descriptor word n, original words 32n to
+# 32n + 31, result word n, level words 64n to 64n + 63 and reconstruction
+# words 64n to 64n + 63. A run with lambda races also holds alternate
+# records, each right after the record of the CU that it stands in for.
 #
 # Operations
 # ----------
@@ -44,6 +45,8 @@
 #   0x5   CORE_RESET  [15:0] result count, [23:16] clk cycles of rst_n low
 #   0x6   RING_RESET  [23:16] ring_clk cycles of ring_rst_n low
 #   0x7   WAIT        [23:0] clk cycles
+#   0x8   RACE        [23:0] lambda in Q8
+#   0x9   ALTERNATE   [15:0] CU record index
 #   0xF   END         -
 #
 # CU hands the CU's descriptor and its 32 original transfers to the two
@@ -76,10 +79,29 @@
 #
 # WAIT lets the given number of clk cycles pass with no new operation.
 #
-# Registers are written only when no CU is in progress, so lambda, CTRL and
-# the RATE table in force for each CU are those of the operations before it.
-# Lambda and RATE have no reset value: each run writes both before its first
-# CU.
+# RACE arms a lambda change for the CU operation that follows it. Once that
+# CU is handed over, the testbench waits for the result of the CU before it
+# and a random delay of up to about one CU, then writes LAMBDA_LO and
+# LAMBDA_HI with the given value and reads LAMBDA_HI back before the next
+# operation. The write thus lands around the start of that CU, which may
+# sample either value, while every later CU samples the new one. A RACE is
+# always followed by a CU and an ALTERNATE.
+#
+# ALTERNATE, right after a CU operation, names a second record that the
+# checkers also accept for that CU: the record of the same CU computed
+# with the lambda of the race. The CU's result, levels and reconstruction
+# must all match the CU record (the lambda before the race) or all match
+# the alternate record. ALTERNATE hands nothing over itself. A raced CU is
+# always the last CU of its picture and the next CU is a picture start, so
+# no later CU predicts from the raced CU's reconstruction and the expected
+# data of every other CU is the same whichever value the raced CU took. The
+# generator checks this with a shadow model engine that takes the new value
+# at every race: every CU that is not raced gives the same record on both.
+#
+# Apart from races, registers are written only when no CU is in progress,
+# so lambda, CTRL and the RATE table in force for each CU are those of the
+# operations before it. Lambda and RATE have no reset value: each run
+# writes both before its first CU.
 #
 # Runs
 # ----
@@ -91,7 +113,11 @@
 #   stalls    80x80 picture (two CTU rows), for random stalls on every port
 #   edges     picture edges, all 35 modes, QP 0 and 51, ties, chosen trees
 #   resets    core resets in mid-traffic, a ring reset, the STATUS flag
+#   ring_traffic
+#             small pictures of three candidates, each ending with a lambda
+#             race, for the run with background ring traffic
 
+import copy
 import os
 import sys
 
@@ -114,6 +140,8 @@ OP_SYNC = 0x4
 OP_CORE_RESET = 0x5
 OP_RING_RESET = 0x6
 OP_WAIT = 0x7
+OP_RACE = 0x8
+OP_ALTERNATE = 0x9
 OP_END = 0xF
 
 # workload CU interval from the schedule model (model/schedule.py)
@@ -229,6 +257,11 @@ class Run:
         self.lines = []
         self.in_flight = False
         self.results_since_reset = 0
+        self.shadow = None
+
+    def engines(self):
+        """The model engine, and from the first race on its shadow."""
+        return [self.engine] if self.shadow is None else [self.engine, self.shadow]
 
     # registers
     def sync(self):
@@ -238,7 +271,8 @@ class Run:
 
     def write(self, address, data):
         self.sync()
-        self.engine.write(address, data)
+        for engine in self.engines():
+            engine.write(address, data)
         self.ops.append((OP_WRITE << 28) | ((address & 0xFF) << 16) | (data & 0xFFFF))
         self.lines.append("write 0x%02x = 0x%04x" % (address, data & 0xFFFF))
 
@@ -270,6 +304,14 @@ class Run:
     # CUs
     def cu(self, descriptor, original, pace=0):
         record = self.engine.process_cu(descriptor, original)
+        if self.shadow is not None:
+            other = self.shadow.process_cu(descriptor, original)
+            if outputs(other) != outputs(record):
+                raise RuntimeError("%s CU %d depends on the lambda of a raced CU"
+                                   % (self.name, len(self.records)))
+        return self.hand_over(record, pace)
+
+    def hand_over(self, record, pace):
         index = len(self.records)
         self.records.append(record)
         self.ops.append((OP_CU << 28) | ((pace & 0xFFF) << 16) | index)
@@ -277,6 +319,31 @@ class Run:
         self.in_flight = True
         self.results_since_reset += 1
         return record
+
+    def race(self, descriptor, original, lambda_q8, pace=0):
+        """CU raced by a lambda write, with its alternate record under the new lambda.
+
+        The shadow engine takes the new lambda at every raced CU and the
+        engine the old one, so every later CU is computed both ways.
+        """
+        if self.shadow is None:
+            self.shadow = copy.deepcopy(self.engine)
+        self.ops.append((OP_RACE << 28) | (lambda_q8 & 0xFFFFFF))
+        self.lines.append("race lambda=%d" % lambda_q8)
+        self.shadow.write(rqt.REG_LAMBDA_LO, lambda_q8 & 0xFFFF)
+        self.shadow.write(rqt.REG_LAMBDA_HI, lambda_q8 >> 16)
+        alternate = self.shadow.process_cu(descriptor, original)
+        record = self.hand_over(self.engine.process_cu(descriptor, original), pace)
+        self.engine.write(rqt.REG_LAMBDA_LO, lambda_q8 & 0xFFFF)
+        self.engine.write(rqt.REG_LAMBDA_HI, lambda_q8 >> 16)
+        if any(a == b for a, b in zip(outputs(alternate), outputs(record))):
+            raise RuntimeError("%s: a stream of the raced CU does not tell the two values apart"
+                               % self.name)
+        index = len(self.records)
+        self.records.append(alternate)
+        self.ops.append((OP_ALTERNATE << 28) | index)
+        self.lines.append("alt %3d: %s" % (index, rqt.summary_line(alternate)))
+        return record, alternate
 
     def picture(self, picture, modes_of, qp_of, pace=0):
         height, width = picture.shape
@@ -292,7 +359,8 @@ class Run:
     # resets and waits
     def core_reset(self, after_results, low_cycles=8):
         assert after_results <= self.results_since_reset
-        self.engine.core_reset()
+        for engine in self.engines():
+            engine.core_reset()
         self.ops.append((OP_CORE_RESET << 28) | ((low_cycles & 0xFF) << 16) | after_results)
         self.lines.append("core reset after %d results" % after_results)
         self.in_flight = False
@@ -331,6 +399,11 @@ class Run:
             for line in self.lines:
                 handle.write(line + "\n")
         return len(self.ops), count
+
+
+def outputs(record):
+    """The three output streams of a CU record."""
+    return record["result"], record["level_beats"], record["rec_beats"]
 
 
 def start(run, ctrl=None, lambda_q8=None):
@@ -688,6 +761,94 @@ def build_resets():
 
 
 # ------------------------------------------------------------------------------
+# ring_traffic
+# ------------------------------------------------------------------------------
+
+# Lambda before the first race, then the lambda of each race: both halves
+# change, the high half moves from 16 to 21 bits and back, the low half alone
+RACE_LAMBDAS = [hevc.lambda_from_qp(qp) for qp in (30, 45, 27, 51, 36, 40, 39)]
+
+# Picture width, height and QP of each raced picture, and the pace of its raced CU
+RACE_PICTURES = [
+    (32, 32, 34, 1800),
+    (48, 16, 33, 2100),
+    (16, 16, 40, 2400),
+    (80, 16, 45, 2700),
+    (64, 32, 38, 2000),
+    (32, 16, 39, 2300),
+]
+
+
+def race_maker(width, height, qp, number):
+    """Pictures of three candidates a CU, modes of least SAD."""
+    def make(seed):
+        picture = make_picture(width, height, 11000 + 100 * number + seed, noise=7.0)
+        modes = [mode_decision(picture, cu) for cu in picture_cus(width, height)]
+        return picture, modes, qp
+    return make
+
+
+def races_apart(found, old, new):
+    """The last CU of the picture differs in all three streams under the new lambda."""
+    picture, modes, qp = found
+    cus = picture_cus(*picture.shape[::-1])
+
+    def process(engine, i):
+        cu = cus[i]
+        descriptor = rqt.make_descriptor(modes[i], qp, cu["zindex"], cu["left"], cu["top"],
+                                         cu["right"], cu["bottom"])
+        return engine.process_cu(descriptor, picture[cu["y"]:cu["y"] + 16, cu["x"]:cu["x"] + 16])
+
+    engine = fresh_engine(old, rqt.CTRL_RESET)
+    for i in range(len(cus) - 1):
+        process(engine, i)
+    raced = copy.deepcopy(engine)
+    raced.write(rqt.REG_LAMBDA_LO, new & 0xFFFF)
+    raced.write(rqt.REG_LAMBDA_HI, new >> 16)
+    before = process(engine, len(cus) - 1)
+    after = process(raced, len(cus) - 1)
+    return all(a != b for a, b in zip(outputs(before), outputs(after)))
+
+
+def build_ring_traffic():
+    run = Run("ring_traffic")
+    start(run, lambda_q8=RACE_LAMBDAS[0])
+    for number, (width, height, qp, pace) in enumerate(RACE_PICTURES):
+        old, new = RACE_LAMBDAS[number], RACE_LAMBDAS[number + 1]
+
+        # a picture whose last CU tells the two values apart
+        make = race_maker(width, height, qp, number)
+        for seed in range(200):
+            found = make(seed)
+            if races_apart(found, old, new):
+                break
+        else:
+            raise RuntimeError("no raced picture %d tells lambda %d from %d" % (number, old, new))
+
+        # CUs back to back, the last one paced and raced
+        picture, modes, qp = found
+        cus = picture_cus(width, height)
+        for i, cu in enumerate(cus):
+            descriptor = rqt.make_descriptor(modes[i], qp, cu["zindex"], cu["left"], cu["top"],
+                                             cu["right"], cu["bottom"])
+            block = picture[cu["y"]:cu["y"] + 16, cu["x"]:cu["x"] + 16]
+            if i + 1 < len(cus):
+                run.cu(descriptor, block)
+            else:
+                run.race(descriptor, block, new, pace)
+
+    # a picture under the last lambda, then the registers
+    final = make_picture(64, 16, 11900)
+    run.picture(final, lambda i, cu: mode_decision(final, cu), lambda i, cu: 39)
+    run.sync()
+    run.read(rqt.REG_CU_COUNT)
+    run.read(rqt.REG_LAMBDA_LO)
+    run.read(rqt.REG_LAMBDA_HI)
+    run.read(rqt.REG_STATUS)
+    return run
+
+
+# ------------------------------------------------------------------------------
 # Coverage and output
 # ------------------------------------------------------------------------------
 
@@ -706,13 +867,14 @@ def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else HERE
     runs = [build_workload(), build_partial(), build_idle(), build_stalls(), build_resets()]
     runs.insert(4, build_edges(coverage(runs)))
+    runs.append(build_ring_traffic())
     total = 0
     index = ["# generated by tests/cases/gen_cases.py", "# run ops cus"]
     for run in runs:
         ops, cus = run.save(folder)
         total += cus
         index.append("%s %d %d" % (run.name, ops, cus))
-        print("%-9s %5d operations %4d CUs" % (run.name, ops, cus))
+        print("%-12s %5d operations %4d CUs" % (run.name, ops, cus))
     with open(os.path.join(folder, "index.txt"), "w") as handle:
         handle.write("\n".join(index) + "\n")
     seen = coverage(runs)
