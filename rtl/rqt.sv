@@ -245,7 +245,6 @@ module rqt (
   // Input stage
   // ============================================================================
 
-  logic        port_hold;
   logic        cu_valid;
   logic        cu_start;
   logic        cu_decided;
@@ -257,12 +256,9 @@ module rqt (
   logic        cu_half;
   logic        input_pending;
 
-  assign port_hold = 1'b0;
-
   rqt_input u_input (
     .clk                 (clk),
     .core_rst            (core_rst),
-    .port_hold           (port_hold),
     .scan_en             (scan_en),
     .unit_force          (gate_force[0]),
     .desc_valid          (desc_valid),

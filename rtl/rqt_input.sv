@@ -5,7 +5,6 @@
 module rqt_input (
   input  logic        clk,
   input  logic        core_rst,
-  input  logic        port_hold,
   input  logic        scan_en,
   input  logic        unit_force,
 
@@ -83,7 +82,7 @@ module rqt_input (
   logic        started;
   logic [39:0] head_fields;
 
-  assign desc_ready  = ~entry_full[write_pointer] & ~core_rst & ~port_hold;
+  assign desc_ready  = ~entry_full[write_pointer] & ~core_rst;
   assign desc_accept = desc_valid & desc_ready;
 
   // Clamp and column
@@ -168,7 +167,7 @@ module rqt_input (
   // the port sees only a register behind it. The word that completes a half
   // closes the port for one cycle before the half is marked full.
   assign staged_last = orig_staged & (fill_beat == 5'd31);
-  assign orig_ready  = ~half_full[fill_half] & ~staged_last & ~core_rst & ~port_hold;
+  assign orig_ready  = ~half_full[fill_half] & ~staged_last & ~core_rst;
   assign orig_accept = orig_valid & orig_ready;
 
   always_ff @(posedge fill_clk) begin
