@@ -670,10 +670,16 @@ module intra_pred #(
         .gated_clk   (entry_clk)
       );
 
+      logic [31:0] data;
+      logic [13:0] side;
+
       always_ff @(posedge entry_clk) begin
-        entry_data[e] <= sample_beat;
-        entry_side[e] <= s1_side;
+        data <= sample_beat;
+        side <= s1_side;
       end
+
+      assign entry_data[e] = data;
+      assign entry_side[e] = side;
     end
 
     always_ff @(posedge unit_clk) begin

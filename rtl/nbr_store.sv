@@ -277,12 +277,18 @@ module nbr_store (
       .gated_clk   (row_clk)
     );
 
+    logic [7:0] row_corner;
+    logic [7:0] row_samples [16];
+
     always_ff @(posedge row_clk) begin
-      corner[r] <= above[15];
+      row_corner <= above[15];
       for (int y = 0; y < 16; y++) begin
-        column_buffer[r][y] <= winner_column[8 * y +: 8];
+        row_samples[y] <= winner_column[8 * y +: 8];
       end
     end
+
+    assign corner[r]        = row_corner;
+    assign column_buffer[r] = row_samples;
   end
 
   // ============================================================================
@@ -364,9 +370,13 @@ module nbr_store (
       .gated_clk   (held_clk)
     );
 
+    logic [7:0] held_sample;
+
     always_ff @(posedge held_clk) begin
-      held_column[r] <= held_data[31:24];
+      held_sample <= held_data[31:24];
     end
+
+    assign held_column[r] = held_sample;
   end
 
   // ============================================================================
@@ -404,15 +414,21 @@ module nbr_store (
         .gated_clk   (leaf_clk)
       );
 
+      logic [7:0] bottom [4];
+      logic [7:0] right [4];
+
       always_ff @(posedge leaf_clk) begin
         for (int x = 0; x < 4; x++) begin
-          leaf_row[c][i][x] <= capture_data[8 * x +: 8];
+          bottom[x] <= capture_data[8 * x +: 8];
         end
-        leaf_column[c][i][0] <= held_column[0];
-        leaf_column[c][i][1] <= held_column[1];
-        leaf_column[c][i][2] <= held_data[31:24];
-        leaf_column[c][i][3] <= capture_data[31:24];
+        right[0] <= held_column[0];
+        right[1] <= held_column[1];
+        right[2] <= held_data[31:24];
+        right[3] <= capture_data[31:24];
       end
+
+      assign leaf_row[c][i]    = bottom;
+      assign leaf_column[c][i] = right;
     end
 
     // --------------------------------------------------------------------------
@@ -452,10 +468,15 @@ module nbr_store (
       .gated_clk   (root_column_clk)
     );
 
+    logic [7:0] block8_bottom [8];
+    logic [7:0] block8_right  [8];
+    logic [7:0] root_bottom   [16];
+    logic [7:0] root_right    [16];
+
     always_ff @(posedge block8_row_clk) begin
       for (int x = 0; x < 8; x++) begin
         if (held_group[0] == x[2]) begin
-          block8_row[c][x] <= held_data[8 * (x % 4) +: 8];
+          block8_bottom[x] <= held_data[8 * (x % 4) +: 8];
         end
       end
     end
@@ -463,7 +484,7 @@ module nbr_store (
     always_ff @(posedge block8_column_clk) begin
       for (int y = 0; y < 8; y++) begin
         if (held_row[2:0] == 3'(y)) begin
-          block8_column[c][y] <= held_data[31:24];
+          block8_right[y] <= held_data[31:24];
         end
       end
     end
@@ -471,7 +492,7 @@ module nbr_store (
     always_ff @(posedge root_row_clk) begin
       for (int x = 0; x < 16; x++) begin
         if (held_group == 2'(x / 4)) begin
-          root_row[c][x] <= held_data[8 * (x % 4) +: 8];
+          root_bottom[x] <= held_data[8 * (x % 4) +: 8];
         end
       end
     end
@@ -479,10 +500,15 @@ module nbr_store (
     always_ff @(posedge root_column_clk) begin
       for (int y = 0; y < 16; y++) begin
         if (held_row == 4'(y)) begin
-          root_column[c][y] <= held_data[31:24];
+          root_right[y] <= held_data[31:24];
         end
       end
     end
+
+    assign block8_row[c]    = block8_bottom;
+    assign block8_column[c] = block8_right;
+    assign root_row[c]      = root_bottom;
+    assign root_column[c]   = root_right;
 
     // --------------------------------------------------------------------------
     // Kept quadrants
@@ -499,12 +525,18 @@ module nbr_store (
       );
 
       // Four 4x4 TUs give row 7 from TUs 2 and 3, column 7 from TUs 1 and 3
+      logic [7:0] bottom [8];
+      logic [7:0] right [8];
+
       always_ff @(posedge kept_clk) begin
         for (int k = 0; k < 8; k++) begin
-          kept_row[c][q][k]    <= quad_write_keep8 ? block8_row[c][k] : leaf_row[c][2 + k / 4][k % 4];
-          kept_column[c][q][k] <= quad_write_keep8 ? block8_column[c][k] : leaf_column[c][1 + 2 * (k / 4)][k % 4];
+          bottom[k] <= quad_write_keep8 ? block8_row[c][k] : leaf_row[c][2 + k / 4][k % 4];
+          right[k]  <= quad_write_keep8 ? block8_column[c][k] : leaf_column[c][1 + 2 * (k / 4)][k % 4];
         end
       end
+
+      assign kept_row[c][q]    = bottom;
+      assign kept_column[c][q] = right;
     end
 
   end
