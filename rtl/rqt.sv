@@ -551,7 +551,7 @@ module rqt (
   );
 
   leaf_reference_taken : assert property (
-    @(posedge clk) disable iff (core_rst) leaf_ref_valid |-> leaf_ref_taken
+    @(posedge clk) disable iff (core_rst || !rst_n) leaf_ref_valid |-> leaf_ref_taken
   ) else $error("rqt: leaf references arrived while the builder was full");
 
   assign leaf_first           = leaf_pred_valid & leaf_pred_side[1];
@@ -949,7 +949,7 @@ module rqt (
 
   // The carried prediction and original meet their residual
   leaf_carry_aligned : assert property (
-    @(posedge clk) disable iff (core_rst) inv_leaf_valid == leaf_carry_valid
+    @(posedge clk) disable iff (core_rst || !rst_n) inv_leaf_valid == leaf_carry_valid
   ) else $error("rqt: leaf residual and carried prediction out of step");
 
   recon_ssd u_recon (
