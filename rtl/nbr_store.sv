@@ -359,6 +359,14 @@ module nbr_store (
     end
   end
 
+  // The direct write counts on the row-3 beat following the row-2 beat
+  leaf_rows_consecutive : assert property (
+    @(posedge clk) disable iff (core_rst)
+    (capture_valid && (capture_size == 2'd0) && (capture_row == 4'd2)) |=>
+    (capture_valid && (capture_size == 2'd0) && (capture_row == 4'd3) &&
+     (capture_candidate == $past(capture_candidate)) && (capture_index == $past(capture_index)))
+  ) else $error("nbr_store: row 3 of a 4x4 TU did not follow its row 2");
+
   // Right column samples of rows 0 and 1 of the 4x4 TU in flight
   for (genvar r = 0; r < 2; r++) begin : g_held_column
     logic held_clk;
