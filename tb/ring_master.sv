@@ -24,18 +24,11 @@ module ring_master (
   localparam logic [7:0] CU_COUNT  = 8'h05;
   localparam logic [7:0] RATE      = 8'h40;
 
-  localparam int HISTORY        = 256;
-  localparam int MAX_OPEN_READS = 4;
-  localparam int MAX_READS      = 16384;
-
-  // Reads near a reset may take longer than the crossing bound
-  localparam int RESET_LATENCY_LIMIT = 48;
-  localparam int GIVE_UP_LATENCY     = 80;
-
   function automatic bit mapped(input logic [7:0] address);
     return (address <= CU_COUNT) || (address >= RATE && address < RATE + 8'd64);
   endfunction
 
+  // Bits that a write sets; every other bit reads as 0
   function automatic logic [15:0] field_mask(input logic [7:0] address);
     case (address)
       CTRL      : return 16'h001F;
@@ -43,18 +36,56 @@ module ring_master (
       LAMBDA_LO : return 16'hFFFF;
       LAMBDA_HI : return 16'h00FF;
       STATUS    : return 16'h0003;
-      default   : return 16'hFFFF;
+      CU_COUNT  : return 16'hFFFF;
+      default   : return 16'h0FFF;
     endcase
   endfunction
+
+  // ============================================================================
+  // Limits
+  // ============================================================================
+
+  localparam int HISTORY        = 256;
+  localparam int MAX_READS      = 16384;
+  localparam int MAX_WAITING    = 4;
+  localparam int PRINT_LIMIT    = 12;
+
+  // A response leaves 4 or 5 cycles after the node takes the read, one more
+  // with a late synchronizer; counted here from the edge that drives it
+  localparam int FIRST_LEAVE    = 5;
+  localparam int LAST_LEAVE     = 7;
+
+  // Core reset windows, in edges after rst_n rises at which the node takes
+  // the request: dropped up to WINDOW_CLOSED, served from WINDOW_SERVED
+  localparam int WINDOW_CLOSED  = 1;
+  localparam int WINDOW_SERVED  = 8;
+
+  // Ring reset: requests ignored up to RING_IGNORED after the rise, served
+  // from RING_SERVED; both with the late-synchronizer cycle
+  localparam int RING_IGNORED   = 1;
+  localparam int RING_SERVED    = 7;
+
+  // Reads near a reset are given up after this many ring cycles
+  localparam int RESET_LATENCY  = 48;
+  localparam int GIVE_UP        = 80;
 
   // ============================================================================
   // State
   // ============================================================================
 
+  // Classes of a driven slot around a ring reset
+  typedef enum logic [1:0] {
+    SLOT_NORMAL,
+    SLOT_REQUEST_UNCERTAIN,
+    SLOT_UNCERTAIN,
+    SLOT_IGNORED
+  } slot_class_t;
+
   typedef struct {
     bit          valid;
     logic [31:0] packet;
     int          read_id;
+    bit          burst;
   } slot_t;
 
   slot_t send_queue[$];
@@ -62,33 +93,34 @@ module ring_master (
   int unsigned edge_index;
   int unsigned errors;
   int unsigned printed;
-  localparam int PRINT_LIMIT = 12;
 
-  // driven slots, by edge
-  bit          history_valid     [HISTORY];
-  logic [31:0] history_packet    [HISTORY];
-  bit          history_uncertain [HISTORY];
+  // driven slots and observed outputs, by edge
+  bit          history_valid  [HISTORY];
+  logic [31:0] history_packet [HISTORY];
+  slot_class_t history_class  [HISTORY];
+  int          history_read   [HISTORY];
+  bit          output_valid   [HISTORY];
 
   // reads
   int          read_total;
-  logic [7:0]  read_address    [MAX_READS];
-  int unsigned read_edge       [MAX_READS];
-  int          read_responses  [MAX_READS];
-  bit          read_error      [MAX_READS];
-  logic [15:0] read_data       [MAX_READS];
-  bit          read_may_lose   [MAX_READS];
-  bit          read_given_up   [MAX_READS];
-  bit          read_known      [MAX_READS];
-  logic [15:0] read_expected   [MAX_READS];
-  int unsigned read_latency    [MAX_READS];
-  int          outstanding[$];
+  logic [7:0]  read_address   [MAX_READS];
+  int unsigned read_edge      [MAX_READS];
+  int          read_responses [MAX_READS];
+  bit          read_error     [MAX_READS];
+  logic [15:0] read_data      [MAX_READS];
+  bit          read_may_lose  [MAX_READS];
+  bit          read_given_up  [MAX_READS];
+  bit          read_known     [MAX_READS];
+  logic [15:0] read_expected  [MAX_READS];
+  slot_class_t read_class     [MAX_READS];
+  int          waiting[$];
 
-  // writes
+  // writes not yet confirmed by a later read
   int          write_total;
   logic [7:0]  write_log_address [$];
   int unsigned write_log_edge    [$];
 
-  // register values as the ring has written them
+  // register contents as the ring has written them
   bit          shadow_known [256];
   logic [15:0] shadow_value [256];
 
@@ -96,33 +128,23 @@ module ring_master (
   int unsigned passed_total;
   int unsigned response_total;
   int unsigned error_response_total;
+  int unsigned immediate_error_total;
   int unsigned latency_min;
   int unsigned latency_max;
 
-  // ============================================================================
-  // Reset views
-  // ============================================================================
-
-  // Ring reset, sampled at each ring edge
+  // ring reset, sampled at each ring edge
   int unsigned ring_low_edges;
   int unsigned ring_high_edges;
   int unsigned ring_last_low_run;
   bit          ring_reset_seen;
   bit          ring_quiet_required;
-  int unsigned ring_fall_edge;
 
-  // Core reset periods in ring edges: first edge that sampled rst_n low, first
-  // edge that sampled it high again (0 while still low)
+  // core reset periods: first ring edge after rst_n falls, and after it rises
+  // (0 while still low); a pulse between two edges falls and rises at one edge
   int unsigned core_fall_edges[$];
   int unsigned core_rise_edges[$];
   bit          core_low;
   bit          core_fall_pending;
-
-  // Ring cycles after the rise of rst_n in which reads may still be refused
-  localparam int CORE_WINDOW_AFTER = 8;
-
-  // Writes this many ring cycles before a reset may still be in a FIFO
-  localparam int FIFO_REACH = 20;
 
   // ============================================================================
   // Control from the test
@@ -141,10 +163,13 @@ module ring_master (
     slot.valid   = 1'b1;
     slot.packet  = {1'b1, 1'b0, 6'd0, address, data};
     slot.read_id = -1;
+    slot.burst   = 1'b0;
     send_queue.push_back(slot);
   endfunction
 
-  function automatic int read_register(input logic [7:0] address);
+  // A read waits in the queue while four reads wait for a response, unless
+  // it belongs to a burst that is meant to find the node full
+  function automatic int read_register_burst(input logic [7:0] address, input bit burst);
     slot_t slot;
     int    id;
     id = read_total;
@@ -157,12 +182,18 @@ module ring_master (
     read_may_lose[id]  = 1'b0;
     read_given_up[id]  = 1'b0;
     read_known[id]     = 1'b0;
-    read_latency[id]   = 0;
+    read_expected[id]  = 16'h0000;
+    read_class[id]     = SLOT_NORMAL;
     slot.valid   = 1'b1;
     slot.packet  = {1'b0, 1'b0, 6'd0, address, 16'h0000};
     slot.read_id = id;
+    slot.burst   = burst;
     send_queue.push_back(slot);
     return id;
+  endfunction
+
+  function automatic int read_register(input logic [7:0] address);
+    return read_register_burst(address, 1'b0);
   endfunction
 
   // A packet for another node, or a response travelling round the ring
@@ -171,6 +202,7 @@ module ring_master (
     slot.valid   = 1'b1;
     slot.packet  = packet;
     slot.read_id = -1;
+    slot.burst   = 1'b0;
     send_queue.push_back(slot);
   endfunction
 
@@ -179,21 +211,10 @@ module ring_master (
     slot.valid   = 1'b0;
     slot.packet  = 32'h0;
     slot.read_id = -1;
+    slot.burst   = 1'b0;
     for (int i = 0; i < count; i++) begin
       send_queue.push_back(slot);
     end
-  endfunction
-
-  // Reads still waiting for a response that can still come
-  function automatic int open_reads();
-    int count;
-    count = 0;
-    foreach (outstanding[i]) begin
-      if (edge_index < read_edge[outstanding[i]] + 40) begin
-        count++;
-      end
-    end
-    return count;
   endfunction
 
   function automatic int queued();
@@ -202,10 +223,6 @@ module ring_master (
 
   function automatic int unsigned current_edge();
     return edge_index;
-  endfunction
-
-  function automatic void forget(input logic [7:0] address);
-    shadow_known[address] = 1'b0;
   endfunction
 
   function automatic void set_shadow(input logic [7:0] address, input logic [15:0] value);
@@ -223,7 +240,8 @@ module ring_master (
 
   // Waits for the response of one read; lost is 1 if none came
   task automatic wait_read(input int id, output bit lost, output bit error, output logic [15:0] data);
-    while (read_responses[id] == 0 && (read_edge[id] == 0 || edge_index <= read_edge[id] + GIVE_UP_LATENCY)) begin
+    while (read_responses[id] == 0 && !read_given_up[id] &&
+           (read_edge[id] == 0 || edge_index <= read_edge[id] + GIVE_UP)) begin
       @(posedge ring_clk);
     end
     lost  = (read_responses[id] == 0);
@@ -237,51 +255,288 @@ module ring_master (
       @(posedge ring_clk);
     end
     repeat (2) @(posedge ring_clk);
-    for (int i = 0; i < read_total; i++) begin
-      while (read_responses[i] == 0 && edge_index <= read_edge[i] + GIVE_UP_LATENCY) begin
-        @(posedge ring_clk);
-      end
+    while (waiting.size() != 0) begin
+      @(posedge ring_clk);
     end
     repeat (2) @(posedge ring_clk);
   endtask
 
   // ============================================================================
-  // Reset windows
+  // Reads that the node tracks
   // ============================================================================
 
-  // A read may get an error response when its request entered no later than
-  // the eighth ring cycle after rst_n rose and it was answered after rst_n fell.
-  function automatic bit core_window_covers(input int unsigned request_edge, input int unsigned answer_cycle);
-    for (int w = 0; w < core_fall_edges.size(); w++) begin
-      if (answer_cycle >= core_fall_edges[w] &&
-          (core_rise_edges[w] == 0 || request_edge + 1 <= core_rise_edges[w] + CORE_WINDOW_AFTER)) begin
+  // Lower and upper count of reads driven before an edge and still waiting,
+  // as the node sees them; reads near a ring reset may or may not be tracked
+  function automatic void count_waiting(input int unsigned before_edge, output int certain, output int possible);
+    certain  = 0;
+    possible = 0;
+    foreach (waiting[i]) begin
+      if (read_edge[waiting[i]] < before_edge) begin
+        possible++;
+        if (!read_may_lose[waiting[i]] && read_class[waiting[i]] == SLOT_NORMAL &&
+            !in_core_window(read_edge[waiting[i]] + 1)) begin
+          certain++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic int open_reads();
+    int certain;
+    int possible;
+    count_waiting(edge_index + 1, certain, possible);
+    return possible;
+  endfunction
+
+  // ============================================================================
+  // Core reset windows
+  // ============================================================================
+
+  // Edge at which the node takes a request is its drive edge plus one.
+  // Taken from edge 0 (late: 1) after the fall through edge 1 after the rise:
+  // only errors and dropped writes.
+  function automatic bit must_refuse(input int unsigned taken);
+    foreach (core_fall_edges[w]) begin
+      if (taken >= core_fall_edges[w] + 1 &&
+          (core_rise_edges[w] == 0 || taken <= core_rise_edges[w] + WINDOW_CLOSED)) begin
         return 1'b1;
       end
     end
     return 1'b0;
   endfunction
 
-  // Reads driven from just before rst_n fell through the window get no value check
-  function automatic bit near_core_reset(input int unsigned request_edge);
-    for (int w = 0; w < core_fall_edges.size(); w++) begin
-      if (request_edge + 2 >= core_fall_edges[w] &&
-          (core_rise_edges[w] == 0 || request_edge + 1 <= core_rise_edges[w] + CORE_WINDOW_AFTER)) begin
+  // Taken from edge -2 before the fall through edge 7 (late: 8) after the
+  // rise: the outcome depends on the phase
+  function automatic bit in_core_window(input int unsigned taken);
+    foreach (core_fall_edges[w]) begin
+      if (taken + 2 >= core_fall_edges[w] &&
+          (core_rise_edges[w] == 0 || taken < core_rise_edges[w] + WINDOW_SERVED)) begin
         return 1'b1;
       end
     end
     return 1'b0;
   endfunction
 
-  function automatic bit core_window_open();
-    return core_low ||
-           (core_rise_edges.size() != 0 && edge_index + 1 <= core_rise_edges[$] + CORE_WINDOW_AFTER);
+  // Taken from edge 0 after the fall through edge 7 (late: 8) after the rise
+  function automatic bit after_core_fall(input int unsigned taken);
+    foreach (core_fall_edges[w]) begin
+      if (taken >= core_fall_edges[w] &&
+          (core_rise_edges[w] == 0 || taken < core_rise_edges[w] + WINDOW_SERVED)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
-  function automatic void forget_recent_writes(input int unsigned since_edge);
+  // Reads taken before the fall: a response leaving at edge 0 or earlier
+  // carries data, one leaving after edge 2 (late: 3) is an error response
+  function automatic int in_flight_rule(input int unsigned taken, input int unsigned leave);
+    foreach (core_fall_edges[w]) begin
+      if (taken < core_fall_edges[w]) begin
+        if (leave >= core_fall_edges[w] + 4) begin
+          return 1;
+        end
+        if (leave > core_fall_edges[w]) begin
+          return 0;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // ============================================================================
+  // Writes
+  // ============================================================================
+
+  // A write's effect is known unless it lands in a window whose outcome
+  // depends on the phase; writes that must be dropped leave the shadow alone.
+  function automatic void note_write(input logic [7:0] address, input logic [15:0] data,
+                                     input slot_class_t class_of_slot);
+    int unsigned taken;
+    taken = edge_index + 1;
+    write_total++;
+    write_log_address.push_back(address);
+    write_log_edge.push_back(edge_index);
+    if (write_log_edge.size() > 64) begin
+      void'(write_log_address.pop_front());
+      void'(write_log_edge.pop_front());
+    end
+    if (!mapped(address) || address == CU_COUNT || address == STATUS || class_of_slot == SLOT_IGNORED) begin
+      return;
+    end
+    if (core_low) begin
+      return;
+    end
+    if (class_of_slot != SLOT_NORMAL || in_core_window(taken)) begin
+      shadow_known[address] = must_refuse(taken) ? shadow_known[address] : 1'b0;
+      return;
+    end
+    shadow_known[address] = 1'b1;
+    shadow_value[address] = data & field_mask(address);
+  endfunction
+
+  // Writes that may still be in a FIFO when a reset falls become unknown
+  function automatic void forget_recent_writes(input int unsigned since_edge, input int reach);
     for (int i = 0; i < write_log_edge.size(); i++) begin
-      if (write_log_edge[i] + FIFO_REACH >= since_edge) begin
+      if (write_log_edge[i] + reach >= since_edge) begin
         shadow_known[write_log_address[i]] = 1'b0;
       end
+    end
+  endfunction
+
+  // ============================================================================
+  // Responses
+  // ============================================================================
+
+  function automatic void take_response(input int unsigned leave, input bit loose);
+    logic [7:0]  address;
+    logic [15:0] data;
+    bit          error;
+    int          id;
+    int          position;
+    int unsigned taken;
+    int          rule;
+
+    address = ring_out_data[23:16];
+    data    = ring_out_data[15:0];
+    error   = ring_out_data[31];
+
+    if (!ring_out_data[30] || ring_out_data[29:24] != 0) begin
+      fail($sformatf("slot filled with %h, which is no response", ring_out_data));
+      return;
+    end
+
+    // in read order; reads that a reset may have dropped are skipped
+    while (waiting.size() != 0 && read_address[waiting[0]] != address &&
+           (read_may_lose[waiting[0]] || read_class[waiting[0]] != SLOT_NORMAL)) begin
+      void'(waiting.pop_front());
+    end
+    position = -1;
+    for (int i = 0; i < waiting.size(); i++) begin
+      if (read_address[waiting[i]] == address) begin
+        position = i;
+        break;
+      end
+    end
+    if (position < 0) begin
+      for (int i = read_total - 1; i >= 0; i--) begin
+        if (read_edge[i] != 0 && read_edge[i] + 64 < leave) begin
+          break;
+        end
+        if (read_class[i] == SLOT_IGNORED && read_address[i] == address && read_edge[i] != 0) begin
+          fail($sformatf("response %h answers the read of %02h driven at edge %0d, which the node had to ignore",
+                         ring_out_data, address, read_edge[i]));
+          return;
+        end
+      end
+      fail($sformatf("response %h matches no waiting read", ring_out_data));
+      return;
+    end
+    if (position != 0) begin
+      fail($sformatf("response for %02h left before the response of the earlier read of %02h", address,
+                     read_address[waiting[0]]));
+    end
+    id = waiting[position];
+    waiting.delete(position);
+    record_response(id, error, data);
+    taken = read_edge[id] + 1;
+
+    // timing: not before the crossing, and no empty slot wasted after it
+    if (!loose && read_class[id] == SLOT_NORMAL && !read_may_lose[id] && !in_core_window(taken)) begin
+      if (leave - read_edge[id] < latency_min) begin
+        latency_min = leave - read_edge[id];
+      end
+      if (leave - read_edge[id] > latency_max) begin
+        latency_max = leave - read_edge[id];
+      end
+      if (leave < read_edge[id] + FIRST_LEAVE) begin
+        fail($sformatf("read of %02h taken at edge %0d answered at edge %0d, earlier than 4 ring cycles", address,
+                       taken, leave));
+      end
+      for (int unsigned e = read_edge[id] + LAST_LEAVE; e < leave && e < read_edge[id] + HISTORY; e++) begin
+        if (!history_valid[(e - 1) % HISTORY] && !output_valid[e % HISTORY]) begin
+          fail($sformatf("read of %02h taken at edge %0d answered at edge %0d, after the empty slot at edge %0d",
+                         address, taken, leave, e));
+          break;
+        end
+      end
+    end
+    else if (leave > read_edge[id] + RESET_LATENCY + 64) begin
+      fail($sformatf("read of %02h near a reset answered after %0d ring cycles", address, leave - read_edge[id]));
+    end
+
+    // error or data
+    rule = in_flight_rule(taken, leave);
+    if (error) begin
+      if (data != 16'h0000) begin
+        fail($sformatf("error response %h carries data", ring_out_data));
+      end
+      if (mapped(address) && rule < 0 && !after_core_fall(taken) && read_class[id] == SLOT_NORMAL &&
+          !read_may_lose[id]) begin
+        fail($sformatf("read of %02h taken at edge %0d got an error response outside every reset window",
+                       address, taken));
+      end
+    end
+    else if (!mapped(address)) begin
+      fail($sformatf("read of unmapped address %02h got data %h, not an error", address, data));
+    end
+    else if (must_refuse(taken)) begin
+      fail($sformatf("read of %02h taken at edge %0d, inside a core reset window, got data", address, taken));
+    end
+    else if (rule == 1) begin
+      fail($sformatf("read of %02h taken before rst_n fell got data more than 3 edges after the fall", address));
+    end
+    else if (read_known[id] && !in_core_window(taken) && rule < 0 && data !== read_expected[id]) begin
+      fail($sformatf("read of %02h returned %h, expected %h", address, data, read_expected[id]));
+    end
+  endfunction
+
+  function automatic void record_response(input int id, input bit error, input logic [15:0] data);
+    read_responses[id]++;
+    read_error[id] = error;
+    read_data[id]  = data;
+    response_total++;
+    if (error) begin
+      error_response_total++;
+    end
+
+    // a data response shows that every earlier write has been applied
+    if (!error) begin
+      for (int i = write_log_edge.size() - 1; i >= 0; i--) begin
+        if (write_log_edge[i] < read_edge[id]) begin
+          write_log_edge.delete(i);
+          write_log_address.delete(i);
+        end
+      end
+    end
+  endfunction
+
+  // A read consumed while four reads wait is answered in its own slot
+  function automatic void check_consumed_read(input int id, input int unsigned leave);
+    int certain;
+    int possible;
+    bit refused_at_once;
+    bit allowed;
+    count_waiting(read_edge[id], certain, possible);
+    refused_at_once = ring_out_valid && ring_out_data === {1'b1, 1'b1, 6'd0, read_address[id], 16'h0000};
+    allowed = possible >= MAX_WAITING || in_core_window(read_edge[id] + 1) ||
+              read_class[id] != SLOT_NORMAL;
+    if (certain >= MAX_WAITING && !refused_at_once) begin
+      fail($sformatf("read of %02h found %0d reads waiting and was not answered at once with an error",
+                     read_address[id], certain));
+    end
+    else if (ring_out_valid && !(refused_at_once && allowed)) begin
+      fail($sformatf("slot of the consumed read of %02h carries %h", read_address[id], ring_out_data));
+    end
+    if (refused_at_once) begin
+      for (int i = 0; i < waiting.size(); i++) begin
+        if (waiting[i] == id) begin
+          waiting.delete(i);
+          break;
+        end
+      end
+      record_response(id, 1'b1, 16'h0000);
+      immediate_error_total++;
     end
   endfunction
 
@@ -290,30 +545,32 @@ module ring_master (
   // ============================================================================
 
   initial begin
-    ring_in_valid        = 1'b0;
-    ring_in_data         = 32'h0;
-    edge_index           = 0;
-    errors               = 0;
-    printed              = 0;
-    read_total           = 0;
-    write_total          = 0;
-    passed_total         = 0;
-    response_total       = 0;
-    error_response_total = 0;
-    latency_min          = 1000;
-    latency_max          = 0;
-    ring_low_edges       = 0;
-    ring_high_edges      = 0;
-    ring_last_low_run    = 0;
-    ring_reset_seen      = 1'b0;
-    ring_quiet_required  = 1'b0;
-    ring_fall_edge       = 0;
-    core_low             = 1'b0;
-    core_fall_pending    = 1'b0;
+    ring_in_valid         = 1'b0;
+    ring_in_data          = 32'h0;
+    edge_index            = 0;
+    errors                = 0;
+    printed               = 0;
+    read_total            = 0;
+    write_total           = 0;
+    passed_total          = 0;
+    response_total        = 0;
+    error_response_total  = 0;
+    immediate_error_total = 0;
+    latency_min           = 1000;
+    latency_max           = 0;
+    ring_low_edges        = 0;
+    ring_high_edges       = 0;
+    ring_last_low_run     = 0;
+    ring_reset_seen       = 1'b0;
+    ring_quiet_required   = 1'b0;
+    core_low              = 1'b0;
+    core_fall_pending     = 1'b0;
     for (int i = 0; i < HISTORY; i++) begin
-      history_valid[i]     = 1'b0;
-      history_packet[i]    = 32'h0;
-      history_uncertain[i] = 1'b1;
+      history_valid[i]  = 1'b0;
+      history_packet[i] = 32'h0;
+      history_class[i]  = SLOT_UNCERTAIN;
+      history_read[i]   = -1;
+      output_valid[i]   = 1'b0;
     end
     for (int a = 0; a < 256; a++) begin
       shadow_known[a] = 1'b0;
@@ -330,19 +587,19 @@ module ring_master (
     int          input_index;
     bit          input_valid;
     logic [31:0] input_packet;
-    bit          input_uncertain;
+    slot_class_t input_class;
     logic [31:0] passed;
-    bit          uncertain;
+    slot_class_t class_of_slot;
+    bit          for_other;
 
     edge_index = edge_index + 1;
 
     // ring reset view
     if (!ring_rst_n) begin
       if (ring_low_edges == 0) begin
-        ring_fall_edge = edge_index;
-        forget_recent_writes(edge_index);
-        foreach (outstanding[i]) begin
-          read_may_lose[outstanding[i]] = 1'b1;
+        forget_recent_writes(edge_index, 3);
+        foreach (waiting[i]) begin
+          read_may_lose[waiting[i]] = 1'b1;
         end
       end
       ring_low_edges  = ring_low_edges + 1;
@@ -350,8 +607,8 @@ module ring_master (
       if (ring_low_edges >= 4) begin
         ring_reset_seen = 1'b1;
 
-        // the reset has acted, so open reads will get no response
-        outstanding.delete();
+        // the reset has acted, so waiting reads will get no response
+        waiting.delete();
       end
     end
     else begin
@@ -365,13 +622,13 @@ module ring_master (
                           (ring_reset_seen && ring_high_edges != 0 && ring_high_edges <= 2 &&
                            ring_last_low_run >= 4);
 
-    // core reset view: reset registers restart, recent writes are uncertain;
-    // a pulse between two ring edges counts as falling and rising at the next
+    // core reset view: cleared registers restart, writes near the fall are
+    // uncertain
     if ((!rst_n || core_fall_pending) && !core_low) begin
       core_low = 1'b1;
       core_fall_edges.push_back(edge_index);
       core_rise_edges.push_back(0);
-      forget_recent_writes(edge_index);
+      forget_recent_writes(edge_index, 3);
       shadow_known[CTRL] = 1'b1;
       shadow_value[CTRL] = 16'h001F;
       shadow_known[GATE] = 1'b1;
@@ -383,47 +640,52 @@ module ring_master (
       core_rise_edges[core_rise_edges.size() - 1] = edge_index;
     end
 
-    // reads that a ring reset may have dropped are given up after a while,
-    // so that a later read of the same address is not matched to them
-    for (int i = outstanding.size() - 1; i >= 0; i--) begin
-      if (read_may_lose[outstanding[i]] && edge_index > read_edge[outstanding[i]] + RESET_LATENCY_LIMIT) begin
-        outstanding.delete(i);
+    // reads that a reset may have dropped are given up after a while
+    for (int i = waiting.size() - 1; i >= 0; i--) begin
+      if ((read_may_lose[waiting[i]] || read_class[waiting[i]] != SLOT_NORMAL) &&
+          edge_index > read_edge[waiting[i]] + RESET_LATENCY) begin
+        waiting.delete(i);
       end
-      else if (edge_index > read_edge[outstanding[i]] + GIVE_UP_LATENCY) begin
+      else if (edge_index > read_edge[waiting[i]] + GIVE_UP) begin
         fail($sformatf("read of %02h driven at ring edge %0d got no response in %0d ring cycles",
-                       read_address[outstanding[i]], read_edge[outstanding[i]], GIVE_UP_LATENCY));
-        read_given_up[outstanding[i]] = 1'b1;
-        outstanding.delete(i);
+                       read_address[waiting[i]], read_edge[waiting[i]], GIVE_UP));
+        read_given_up[waiting[i]] = 1'b1;
+        waiting.delete(i);
       end
     end
 
     // output of the cycle before, made from the slot driven two edges ago
+    output_valid[(edge_index - 1) % HISTORY] = ring_out_valid;
     if (edge_index >= 3 && ring_reset_seen) begin
-      input_index     = (edge_index - 2) % HISTORY;
-      input_valid     = history_valid[input_index];
-      input_packet    = history_packet[input_index];
-      input_uncertain = history_uncertain[input_index];
-      passed          = input_packet;
+      input_index  = (edge_index - 2) % HISTORY;
+      input_valid  = history_valid[input_index];
+      input_packet = history_packet[input_index];
+      input_class  = history_class[input_index];
+      for_other    = input_valid && (input_packet[30] || input_packet[29:24] != 0);
+      passed       = input_packet;
       if (!input_packet[30]) begin
         passed[29:24] = input_packet[29:24] - 6'd1;
       end
 
-      if (ring_quiet_required) begin
+      if (ring_quiet_required || input_class == SLOT_IGNORED) begin
         if (ring_out_valid) begin
-          fail($sformatf("ring_out_valid while the ring node is in reset, packet %h", ring_out_data));
+          fail($sformatf("ring_out_valid while the ring node is in reset or ignores its input, packet %h",
+                         ring_out_data));
         end
       end
-      else if (input_uncertain) begin
-        // around a ring reset the slot may be passed, dropped or used
-        if (ring_out_valid && !(input_valid && ring_out_data === passed && (input_packet[30] ||
-            input_packet[29:24] != 0))) begin
-          take_response(edge_index - 1, 1'b1);
-        end
-        else if (ring_out_valid) begin
+      else if (input_class == SLOT_UNCERTAIN) begin
+        if (ring_out_valid && for_other && ring_out_data === passed) begin
           passed_total++;
         end
+        else if (ring_out_valid && input_valid && !for_other && history_read[input_index] >= 0 &&
+                 ring_out_data === {1'b1, 1'b1, 6'd0, input_packet[23:16], 16'h0000}) begin
+          check_consumed_read(history_read[input_index], edge_index - 1);
+        end
+        else if (ring_out_valid) begin
+          take_response(edge_index - 1, 1'b1);
+        end
       end
-      else if (input_valid && (input_packet[30] || input_packet[29:24] != 0)) begin
+      else if (for_other) begin
         if (!ring_out_valid) begin
           fail($sformatf("packet %h for another node was not passed on", input_packet));
         end
@@ -434,9 +696,12 @@ module ring_master (
           passed_total++;
         end
       end
+      else if (input_valid && history_read[input_index] >= 0) begin
+        check_consumed_read(history_read[input_index], edge_index - 1);
+      end
       else if (input_valid) begin
         if (ring_out_valid) begin
-          fail($sformatf("slot of consumed request %h carries %h", input_packet, ring_out_data));
+          fail($sformatf("slot of the consumed write %h carries %h", input_packet, ring_out_data));
         end
       end
       else if (ring_out_valid) begin
@@ -444,161 +709,54 @@ module ring_master (
       end
     end
 
-    // next slot; a read waits while four are open, as the response FIFO
-    // holds four packets
-    uncertain = (ring_low_edges != 0) || (ring_reset_seen && ring_high_edges < 3);
-    if (send_queue.size() != 0 && !(send_queue[0].read_id >= 0 && open_reads() >= MAX_OPEN_READS)) begin
+    // class of the next slot around a ring reset
+    if (ring_low_edges >= 3 || (ring_reset_seen && ring_high_edges != 0 && ring_high_edges <= RING_IGNORED)) begin
+      class_of_slot = SLOT_IGNORED;
+    end
+    else if (ring_low_edges != 0 || (ring_reset_seen && ring_high_edges == RING_IGNORED + 1)) begin
+      class_of_slot = SLOT_UNCERTAIN;
+    end
+    else if (ring_reset_seen && ring_high_edges < RING_SERVED) begin
+      class_of_slot = SLOT_REQUEST_UNCERTAIN;
+    end
+    else begin
+      class_of_slot = SLOT_NORMAL;
+    end
+
+    // next slot; a read waits while four reads wait
+    if (send_queue.size() != 0 &&
+        !(send_queue[0].read_id >= 0 && !send_queue[0].burst && open_reads() >= MAX_WAITING)) begin
       slot = send_queue.pop_front();
     end
     else begin
       slot.valid   = 1'b0;
       slot.packet  = 32'h0;
       slot.read_id = -1;
+      slot.burst   = 1'b0;
     end
-    history_valid[edge_index % HISTORY]     = slot.valid;
-    history_packet[edge_index % HISTORY]    = slot.packet;
-    history_uncertain[edge_index % HISTORY] = uncertain;
+    history_valid[edge_index % HISTORY]  = slot.valid;
+    history_packet[edge_index % HISTORY] = slot.packet;
+    history_class[edge_index % HISTORY]  = class_of_slot;
+    history_read[edge_index % HISTORY]   = slot.read_id;
     ring_in_valid <= slot.valid;
     ring_in_data  <= slot.valid ? slot.packet : 32'h0;
 
     if (slot.valid && !slot.packet[30] && slot.packet[29:24] == 0) begin
       if (slot.packet[31]) begin
-        note_write(slot.packet[23:16], slot.packet[15:0], uncertain);
+        note_write(slot.packet[23:16], slot.packet[15:0], class_of_slot);
       end
       else begin
         read_edge[slot.read_id]     = edge_index;
-        read_may_lose[slot.read_id] = uncertain;
+        read_class[slot.read_id]    = class_of_slot;
+        read_may_lose[slot.read_id] = (class_of_slot == SLOT_IGNORED || class_of_slot == SLOT_UNCERTAIN);
         read_known[slot.read_id]    = shadow_known[slot.packet[23:16]];
         read_expected[slot.read_id] = shadow_value[slot.packet[23:16]];
-        outstanding.push_back(slot.read_id);
-      end
-    end
-  end
-
-  // ============================================================================
-  // Writes
-  // ============================================================================
-
-  function automatic void note_write(input logic [7:0] address, input logic [15:0] data, input bit uncertain);
-    write_total++;
-    write_log_address.push_back(address);
-    write_log_edge.push_back(edge_index);
-    if (write_log_edge.size() > 64) begin
-      void'(write_log_address.pop_front());
-      void'(write_log_edge.pop_front());
-    end
-    if (!mapped(address) || address == CU_COUNT || address == STATUS) begin
-      return;
-    end
-    if (uncertain || core_window_open()) begin
-      shadow_known[address] = 1'b0;
-    end
-    else begin
-      shadow_known[address] = 1'b1;
-      shadow_value[address] = data & field_mask(address) & ((address >= RATE) ? 16'h0FFF : 16'hFFFF);
-    end
-  endfunction
-
-  // ============================================================================
-  // Responses
-  // ============================================================================
-
-  function automatic void take_response(input int unsigned cycle, input bit near_ring_reset);
-    logic [7:0]  address;
-    logic [15:0] data;
-    bit          error;
-    int          id;
-    int          position;
-    int unsigned latency;
-    int unsigned full_slots;
-    bit          windowed;
-
-    address = ring_out_data[23:16];
-    data    = ring_out_data[15:0];
-    error   = ring_out_data[31];
-
-    if (!ring_out_data[30] || ring_out_data[29:24] != 0) begin
-      fail($sformatf("slot filled with %h, which is no response", ring_out_data));
-      return;
-    end
-
-    // oldest read of that address still open
-    position = -1;
-    for (int i = 0; i < outstanding.size(); i++) begin
-      if (read_address[outstanding[i]] == address) begin
-        position = i;
-        break;
-      end
-    end
-    if (position < 0) begin
-      fail($sformatf("response %h matches no open read", ring_out_data));
-      return;
-    end
-    id = outstanding[position];
-    outstanding.delete(position);
-    read_responses[id]++;
-    read_error[id] = error;
-    read_data[id]  = data;
-
-    // a data response shows that every earlier write has been applied
-    if (!error) begin
-      for (int i = write_log_edge.size() - 1; i >= 0; i--) begin
-        if (write_log_edge[i] < read_edge[id]) begin
-          write_log_edge.delete(i);
-          write_log_address.delete(i);
+        if (class_of_slot != SLOT_IGNORED) begin
+          waiting.push_back(slot.read_id);
         end
       end
     end
-    response_total++;
-    if (error) begin
-      error_response_total++;
-    end
-
-    // latency, extended by the slots the ring kept full
-    latency    = cycle - read_edge[id];
-    full_slots = 0;
-    for (int unsigned e = read_edge[id] + 1; e < cycle && e < read_edge[id] + HISTORY; e++) begin
-      if (history_valid[e % HISTORY]) begin
-        full_slots++;
-      end
-    end
-    read_latency[id] = latency;
-    windowed = core_window_covers(read_edge[id], cycle) || read_may_lose[id] || near_ring_reset;
-    if (!windowed) begin
-      if (latency < latency_min) begin
-        latency_min = latency;
-      end
-      if (latency > latency_max) begin
-        latency_max = latency;
-      end
-      if (latency < 4 || latency > 12 + full_slots) begin
-        fail($sformatf("read of %02h answered after %0d ring cycles (%0d slots full), outside 4 to 12",
-                       address, latency, full_slots));
-      end
-    end
-    else if (latency > RESET_LATENCY_LIMIT + full_slots) begin
-      fail($sformatf("read of %02h near a reset answered after %0d ring cycles", address, latency));
-    end
-
-    // error or data
-    if (error) begin
-      if (data != 16'h0000) begin
-        fail($sformatf("error response %h carries data", ring_out_data));
-      end
-      if (mapped(address) && !core_window_covers(read_edge[id], cycle)) begin
-        fail($sformatf("read of %02h driven at ring edge %0d got an error response outside the reset window",
-                       address, read_edge[id]));
-      end
-    end
-    else if (!mapped(address)) begin
-      fail($sformatf("read of unmapped address %02h got data %h, not an error", address, data));
-    end
-    else if (read_known[id] && !near_core_reset(read_edge[id]) &&
-             (data & field_mask(address)) !== read_expected[id]) begin
-      fail($sformatf("read of %02h returned %h, expected %h (mask %h)", address, data,
-                     read_expected[id], field_mask(address)));
-    end
-  endfunction
+  end
 
   // ============================================================================
   // End of run
@@ -606,8 +764,8 @@ module ring_master (
 
   function automatic void final_check();
     for (int i = 0; i < read_total; i++) begin
-      if (read_responses[i] == 0 && !read_may_lose[i] && !read_given_up[i] &&
-          edge_index > read_edge[i] + GIVE_UP_LATENCY) begin
+      if (read_responses[i] == 0 && !read_may_lose[i] && read_class[i] != SLOT_REQUEST_UNCERTAIN &&
+          !read_given_up[i] && edge_index > read_edge[i] + GIVE_UP) begin
         fail($sformatf("read %0d of %02h driven at ring edge %0d got no response", i, read_address[i],
                        read_edge[i]));
       end

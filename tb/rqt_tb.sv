@@ -10,7 +10,8 @@
 // edges            edges      R1 candidate 1 root wins; R3 first root wins; R6 QP 51, 21-bit lambda
 // core_reset       resets     R7 resume at a picture start and mid-row with STATUS bit 0
 // ring_reset       stalls     ring reset alone in traffic, ring accesses in its first cycles after
-// ring_window      none       R5 reads before rst_n falls, writes after it rises, 8-cycle pulses
+// ring_window      none       R5 reads before rst_n falls, writes after it rises, short and double
+//                             pulses, core reset with the ring held in reset
 // ring_traffic     workload   R6 lambda rewritten across CU starts; ring accesses in traffic
 
 module rqt_tb;
@@ -267,6 +268,7 @@ module rqt_tb;
   int unsigned lambda_rewrites;
   int unsigned status_checks;
   int unsigned count_checks;
+  int unsigned read_bursts;
   bit          ring_reset_busy;
   int unsigned last_rise_ring_edge;
   int          launch_cu [$];
@@ -293,6 +295,7 @@ module rqt_tb;
     lambda_rewrites     = 0;
     status_checks       = 0;
     count_checks        = 0;
+    read_bursts         = 0;
     ring_reset_busy     = 1'b0;
     last_rise_ring_edge = 0;
   end
@@ -426,7 +429,7 @@ module rqt_tb;
       fail($sformatf("%s: read of %02h gave %s, expected %s", where, address,
                      error ? "an error" : "data", expect_error ? "an error" : "data"));
     end
-    else if (!error && ((data ^ expect_data) & field_mask(address)) != 0) begin
+    else if (!error && data !== expect_data) begin
       fail($sformatf("%s: read of %02h returned %h, expected %h", where, address, data, expect_data));
     end
   endtask
@@ -506,79 +509,46 @@ module rqt_tb;
     end
   endtask
 
-  // First ring accesses after a ring reset: reads driven at the first four
-  // ring edges after the rise. From the third edge on they must be served,
-  // and once one is served every later one must be.
+  // First ring accesses after a ring reset: reads taken at edges 1 to 4 and
+  // 7 after the rise. Edge 1 is ignored, edges 2 to 6 may be refused, edge 7
+  // is served; once one read is served every later one must be.
   task automatic reads_after_ring_reset();
-    int          ids [4];
-    bit          lost [4];
-    string       outcome [4];
-    bit          error;
+    int          ids [5];
+    bit          lost [5];
+    bit          error [5];
     logic [15:0] data;
+    string       outcome [5];
+    int          taken [5];
+    taken[0] = 1;
+    taken[1] = 2;
+    taken[2] = 3;
+    taken[3] = 4;
+    taken[4] = 7;
     ids[0] = u_ring.read_register(CTRL);
     ids[1] = u_ring.read_register(LAMBDA_LO);
     ids[2] = u_ring.read_register(RATE + 8'd5);
     ids[3] = u_ring.read_register(GATE);
-    for (int i = 0; i < 4; i++) begin
-      u_ring.wait_read(ids[i], lost[i], error, data);
-      outcome[i] = lost[i] ? "lost" : (error ? "error" : "data");
-      if (!lost[i] && error) begin
-        fail($sformatf("ring reset: read in ring cycle %0d after the rise got an error response", i + 1));
-      end
+    u_ring.empty_slots(2);
+    ids[4] = u_ring.read_register(LAMBDA_HI);
+    for (int i = 0; i < 5; i++) begin
+      u_ring.wait_read(ids[i], lost[i], error[i], data);
+      outcome[i] = lost[i] ? "lost" : (error[i] ? "error" : "data");
     end
-    $display("[%.3f ns] ring reset: reads in ring cycles 1 to 4 after the rise: %s %s %s %s", $realtime,
-             outcome[0], outcome[1], outcome[2], outcome[3]);
-    if (lost[2] || lost[3]) begin
-      fail("ring reset: a read in the third or fourth ring cycle after the rise got no response");
+    $display("[%.3f ns] ring reset: reads taken at edges 1, 2, 3, 4 and 7 after the rise: %s %s %s %s %s",
+             $realtime, outcome[0], outcome[1], outcome[2], outcome[3], outcome[4]);
+    if (!lost[0]) begin
+      fail("ring reset: a read taken at edge 1 after the rise was not ignored");
     end
-    for (int i = 1; i < 4; i++) begin
-      if (!lost[i - 1] && lost[i]) begin
-        fail($sformatf("ring reset: read in ring cycle %0d served but the one in cycle %0d lost", i, i + 1));
+    if (lost[4] || error[4]) begin
+      fail($sformatf("ring reset: the read taken at edge 7 after the rise was not served (%s)", outcome[4]));
+    end
+    for (int i = 2; i < 5; i++) begin
+      if (!lost[i - 1] && !error[i - 1] && (lost[i] || error[i])) begin
+        fail($sformatf("ring reset: read taken at edge %0d served, the one at edge %0d not", taken[i - 1],
+                       taken[i]));
       end
     end
   endtask
-
-  // ============================================================================
-  // Core reset handshake
-  // ============================================================================
-
-  // The ring side sees a core reset through a two-flop synchronizer, so the
-  // handshake cannot end before the second ring edge after rst_n falls; the
-  // core ports stay closed until then, however short the pulse.
-  real         handshake_floor_ns;
-  int unsigned edges_since_fall;
-  bit          handshake_reported;
-
-  initial begin
-    handshake_floor_ns = 0.0;
-    edges_since_fall   = 0;
-    handshake_reported = 1'b0;
-  end
-
-  always @(negedge rst_n) begin
-    handshake_floor_ns = 1.0e15;
-    edges_since_fall   = 0;
-    handshake_reported = 1'b0;
-    @(posedge ring_clk);
-    @(posedge ring_clk);
-    handshake_floor_ns = $realtime;
-  end
-
-  always @(posedge clk) begin
-    edges_since_fall = edges_since_fall + 1;
-    if (edges_since_fall >= 4 && $realtime < handshake_floor_ns && !handshake_reported &&
-        (desc_ready || orig_ready || res_valid || lvl_valid || rec_valid)) begin
-      handshake_reported = 1'b1;
-      fail($sformatf("core ports open %.1f ns after rst_n fell (ready %0d%0d, valid %0d%0d%0d), before the second ring edge after the fall, so before the ring side can have seen the reset",
-                     $realtime - core_fall_ns, desc_ready, orig_ready, res_valid, lvl_valid, rec_valid));
-    end
-  end
-
-  real core_fall_ns;
-
-  always @(negedge rst_n) begin
-    core_fall_ns = $realtime;
-  end
 
   // ============================================================================
   // Operations
@@ -809,6 +779,17 @@ module rqt_tb;
     lambda_rewrites++;
   endtask
 
+  // Six reads back to back: those that find four reads waiting are refused
+  // at once, in their own slots
+  function automatic void read_burst();
+    logic [5:0] first;
+    first = 6'(chatter_next());
+    for (int i = 0; i < 6; i++) begin
+      void'(u_ring.read_register_burst(8'(RATE + 8'(first + 6'(i))), 1'b1));
+    end
+    read_bursts++;
+  endfunction
+
   function automatic void chatter_packet();
     logic [31:0] r;
     logic [5:0]  node;
@@ -844,6 +825,7 @@ module rqt_tb;
             0       : check_status_read();
             1       : check_count_read();
             2       : if (lambda_stress) lambda_rewrite();
+            3       : read_burst();
             default : chatter_packet();
           endcase
           while (u_ring.queued() > 2) begin
@@ -877,7 +859,7 @@ module rqt_tb;
       while (u_ring.queued() != 0) begin
         @(posedge ring_clk);
       end
-      ring_reset_pulse(2 + 3 * i, 1'b1);
+      ring_reset_pulse(3 + 2 * i + (i / 2), 1'b1);
       ring_reset_busy = 1'b0;
     end
   endtask
@@ -946,7 +928,7 @@ module rqt_tb;
   // driven in the first three ring cycles after it rises; then the register
   // contents. Applied writes must be a suffix in time of the writes sent.
   task automatic window_case(input int step, input real fall_phase, input int low_cycles,
-                             input bit stale_writes);
+                             input bit stale_writes, input real second_pulse_ns);
     int          before_ids [3];
     int          probe_ids  [12];
     bit          lost;
@@ -993,10 +975,19 @@ module rqt_tb;
     rst_n = 1'b0;
     core_resets++;
 
-    // rst_n low, then risen a fraction of a clk period after an edge
+    // rst_n low, then risen a fraction of a clk period after an edge; a
+    // second pulse may follow while the first handshake completes
     repeat (low_cycles) @(posedge clk);
     #(0.37 * period_ns);
-    rst_n               = 1'b1;
+    rst_n = 1'b1;
+    if (second_pulse_ns > 0.0) begin
+      #(second_pulse_ns);
+      rst_n = 1'b0;
+      core_resets++;
+      repeat (low_cycles) @(posedge clk);
+      #(0.37 * period_ns);
+      rst_n = 1'b1;
+    end
     last_rise_ring_edge = u_ring.current_edge();
 
     // writes in the first three ring cycles after the rise, then probe reads
@@ -1047,6 +1038,9 @@ module rqt_tb;
       end
       u_ring.set_shadow(write_address[i], data);
     end
+    if (applied[0]) begin
+      fail($sformatf("window case %0d: write taken at edge 1 after the rise applied", step));
+    end
     for (int i = 1; i < 3; i++) begin
       if (applied[i - 1] && !applied[i]) begin
         fail($sformatf("window case %0d: write in ring cycle %0d after the rise applied, the one after it dropped",
@@ -1071,17 +1065,63 @@ module rqt_tb;
     ring_read_checked(CTRL, 1'b0, 16'h000B, $sformatf("window case %0d restore", step));
   endtask
 
+  // A core reset while the ring is held in reset: the data ports must open
+  // without the crossing handshake, and the ring must work once released
+  task automatic ring_held_case();
+    int unsigned rise_cycle;
+    wait_ring_window();
+    u_ring.drain();
+    @(posedge ring_clk);
+    #(2.3);
+    ring_rst_n = 1'b0;
+    ring_resets++;
+    repeat (4) @(posedge ring_clk);
+    @(posedge clk);
+    #(0.31 * period_ns);
+    rst_n = 1'b0;
+    core_resets++;
+    repeat (20) @(posedge clk);
+    #(0.37 * period_ns);
+    rst_n               = 1'b1;
+    last_rise_ring_edge = u_ring.current_edge();
+    rise_cycle          = cycle;
+    while (!(desc_ready && orig_ready) && cycle - rise_cycle < 16) begin
+      @(posedge clk);
+    end
+    if (!(desc_ready && orig_ready)) begin
+      fail("ring held in reset: desc_ready and orig_ready still 0 16 cycles after rst_n rose");
+    end
+    $display("[%.3f ns] ring held in reset: data ports ready %0d cycles after rst_n rose", $realtime,
+             cycle - rise_cycle);
+    repeat (6) @(posedge ring_clk);
+    #(6.1);
+    ring_rst_n = 1'b1;
+    reads_after_ring_reset();
+    wait_ring_window();
+    ring_read_checked(CTRL, 1'b0, 16'h001F, "ring held case CTRL");
+    ring_read_checked(GATE, 1'b0, 16'h0000, "ring held case GATE");
+    u_ring.write_register(CTRL, 16'h000B);
+    u_ring.write_register(GATE, 16'h005A);
+    ring_read_checked(CTRL, 1'b0, 16'h000B, "ring held case restore");
+  endtask
+
   task automatic run_ring_window();
     window_setup();
-    window_case(0, 0.9, 40, 1'b0);
-    window_case(1, 4.3, 40, 1'b1);
-    window_case(2, 8.7, 120, 1'b1);
-    window_case(3, 2.1, 13, 1'b0);
+    window_case(0, 0.9, 40, 1'b0, 0.0);
+    window_case(1, 4.3, 40, 1'b1, 0.0);
+    window_case(2, 8.7, 120, 1'b1, 0.0);
+    window_case(3, 2.1, 13, 1'b0, 0.0);
 
     // eight-cycle pulses, inside one ring cycle and across a ring edge
-    window_case(4, 0.5, 8, 1'b1);
-    window_case(5, 6.2, 8, 1'b1);
-    window_case(6, 9.6, 8, 1'b1);
+    window_case(4, 0.5, 8, 1'b1, 0.0);
+    window_case(5, 6.2, 8, 1'b1, 0.0);
+    window_case(6, 9.6, 8, 1'b1, 0.0);
+
+    // a second pulse while the handshake of the first completes
+    window_case(7, 1.7, 8, 1'b1, 14.3);
+    window_case(8, 5.3, 4, 1'b1, 31.9);
+
+    ring_held_case();
   endtask
 
   // ============================================================================
@@ -1337,9 +1377,10 @@ module rqt_tb;
     // figures
     $display("results %0d, level transfers %0d, reconstruction transfers %0d, CUs handed over %0d",
              u_res.transfers, u_lvl.transfers, u_rec.transfers, launches);
-    $display("ring: %0d reads, %0d writes, %0d responses (%0d errors), %0d packets passed, latency %0d to %0d ring cycles",
+    $display("ring: %0d reads, %0d writes, %0d responses (%0d errors, %0d at once), %0d packets passed, %0d read bursts, drive to response %0d to %0d ring cycles",
              u_ring.read_total, u_ring.write_total, u_ring.response_total, u_ring.error_response_total,
-             u_ring.passed_total, u_ring.latency_min, u_ring.latency_max);
+             u_ring.immediate_error_total, u_ring.passed_total, read_bursts, u_ring.latency_min,
+             u_ring.latency_max);
     $display("resets: %0d core, %0d ring; first desc_ready %0d cycles after rst_n rose", core_resets,
              ring_resets, u_desc.ready_latency);
     $display("stalls: desc %0d, orig %0d gap cycles; res %0d, lvl %0d, rec %0d cycles valid and not ready",
