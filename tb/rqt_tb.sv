@@ -12,7 +12,8 @@
 // ring_reset       stalls     ring reset alone in traffic, ring accesses in its first cycles after
 // ring_window      none       R5 reads before rst_n falls, writes after it rises, short and double
 //                             pulses, core reset with the ring held in reset
-// ring_traffic     workload   R6 lambda rewritten across CU starts; ring accesses in traffic
+// ring_traffic     traffic    R6 lambda rewritten across CU starts; ring accesses in traffic
+//                  (workload until the traffic vectors with lambda races exist)
 
 module rqt_tb;
 
@@ -225,8 +226,10 @@ module rqt_tb;
     op_count = size_words[0];
     cu_count = size_words[1];
     if (op_count <= 0 || op_count > MAX_OPS || cu_count < 0 || cu_count > MAX_CUS) begin
-      $display("ERROR vectors: %s_size.hex missing or out of range (%0d operations, %0d CUs)", prefix,
-               op_count, cu_count);
+      if (name != "traffic") begin
+        $display("ERROR vectors: %s_size.hex missing or out of range (%0d operations, %0d CUs)", prefix,
+                 op_count, cu_count);
+      end
       return 1'b0;
     end
     $readmemh({prefix, "_ops.hex"}, op_words, 0, op_count - 1);
@@ -727,6 +730,9 @@ module rqt_tb;
       return;
     end
     status_checks++;
+    if (data[15:2] != 14'd0) begin
+      fail($sformatf("STATUS %h: bits 15 to 2 not 0", data));
+    end
     if (data[0]) begin
       fail($sformatf("STATUS %h: bit 0 set with every descriptor since the reset a picture start", data));
     end
@@ -1224,16 +1230,20 @@ module rqt_tb;
         $finish;
       end
     endcase
-    if ($value$plusargs("vectors=%s", vector_set)) begin
-    end
-    $display("run test=%s seed=%0d vectors=%s clk %.3f ns ring_clk %.1f ns", test_name, seed,
-             vector_set == "" ? "none" : vector_set, period_ns, RING_PERIOD_NS);
+    void'($value$plusargs("vectors=%s", vector_set));
 
+    // ring_traffic takes the traffic vectors, which hold the lambda races,
+    // once they exist, and the workload vectors until then
     loaded = 1'b1;
+    if (test_name == "ring_traffic" && vector_set == "workload" && load_vectors("traffic")) begin
+      vector_set = "traffic";
+    end
     if (vector_set != "") begin
       loaded = load_vectors(vector_set);
       $display("vectors %s: %0d operations, %0d CUs", vector_set, op_count, cu_count);
     end
+    $display("run test=%s seed=%0d vectors=%s clk %.3f ns ring_clk %.1f ns", test_name, seed,
+             vector_set == "" ? "none" : vector_set, period_ns, RING_PERIOD_NS);
     if (!loaded) begin
       errors++;
       finish_run();
