@@ -1288,7 +1288,8 @@ module rqt_tb;
     u_desc.enable = 1'b1;
     u_orig.enable = 1'b1;
 
-    // ready must return within the crossing window of 8 ring cycles
+    // The data ports do not wait for the crossing handshake; 8 ring cycles
+    // bound their return loosely
     u_desc.ready_bound = $rtoi(8.0 * RING_PERIOD_NS / period_ns) + 4;
     u_orig.ready_bound = u_desc.ready_bound;
     lambda_stress  = (test_name == "ring_traffic");
