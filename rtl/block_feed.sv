@@ -9,7 +9,7 @@ module block_feed (
   input  logic                 unit_force,
   input  logic                 busy,
 
-  input  logic [15:0][12:0]    tu_info,
+  input  logic [15:0][10:0]    tu_info,
   input  logic [2:0][3:0][4:0] root_slots,
 
   input  logic                 block_issue,

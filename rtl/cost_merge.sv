@@ -15,7 +15,7 @@ module cost_merge (
   input  logic [2:0][5:0]   modes,
   input  logic              depth1,
   input  logic              depth2,
-  input  logic [15:0][12:0] tu_info,
+  input  logic [15:0][10:0] tu_info,
 
   input  logic              rate_valid,
   input  logic [3:0]        rate_handle,
@@ -107,7 +107,7 @@ module cost_merge (
   logic [19:0] operand_rate;
   logic [3:0]  product_handle;
   logic [23:0] product_ssd;
-  logic [33:0] product_low;
+  logic [33:10] product_low;
   logic [33:0] product_high;
   logic        cost_valid;
   logic [3:0]  cost_handle;
@@ -144,16 +144,18 @@ module cost_merge (
   always_ff @(posedge product_clk) begin
     product_handle <= operand_handle;
     product_ssd    <= operand_ssd;
-    product_low    <= lambda_cu * operand_rate[9:0];
+    product_low    <= 24'((34'(lambda_cu) * 34'(operand_rate[9:0])) >> 10);
     product_high   <= lambda_cu * operand_rate[19:10];
   end
 
   // Cost; the distortion joins the product above the rounding bits, so
-  // ((D << 12) + lambda x R + 2048) >> 12 is D + ((lambda x R + 2048) >> 12)
+  // ((D << 12) + lambda x R + 2048) >> 12 is D + ((lambda x R + 2048) >> 12).
+  // The low partial product's bits 9:0 meet only zeros there and never carry,
+  // so they are dropped and the sum is taken from bit 10.
   always_ff @(posedge unit_clk) begin
     if (product_valid) begin
       cost_handle <= product_handle;
-      cost        <= 34'(({10'd0, product_ssd, 12'd0} + {12'd0, product_low} + {2'd0, product_high, 10'd0} + 46'd2048) >> 12);
+      cost        <= 34'(({10'd0, product_ssd, 2'd0} + {12'd0, product_low} + {2'd0, product_high} + 36'd2) >> 2);
     end
   end
 
@@ -185,8 +187,8 @@ module cost_merge (
   logic            kept_split;
   logic [35:0]     kept_cost;
 
-  assign cost_candidate = tu_info[cost_handle][12:11];
-  assign cost_size      = tu_info[cost_handle][10:9];
+  assign cost_candidate = tu_info[cost_handle][10:9];
+  assign cost_size      = tu_info[cost_handle][8:7];
 
   assign check_ready = check_valid & have8[check_candidate] & (~depth2 | (count4[check_candidate] == 3'd4));
   // Compared beside each candidate's registers, then selected

@@ -9,7 +9,7 @@ module pool_access (
   input  logic                 unit_force,
   input  logic                 busy,
 
-  input  logic [15:0][12:0]    tu_info,
+  input  logic [15:0][10:0]    tu_info,
   input  logic [2:0][3:0][4:0] root_slots,
 
   input  logic                 pred_valid,
@@ -93,10 +93,10 @@ module pool_access (
   function automatic logic [4:0] beat_slot(input logic [1:0] size,
                                            input logic [3:0] handle,
                                            input logic [1:0] quadrant,
-                                           input logic [15:0][12:0] info,
+                                           input logic [15:0][10:0] info,
                                            input logic [2:0][3:0][4:0] roots);
     if (size == 2'd2) begin
-      beat_slot = roots[info[handle][12:11]][quadrant];
+      beat_slot = roots[info[handle][10:9]][quadrant];
     end
     else begin
       beat_slot = info[handle][4:0];

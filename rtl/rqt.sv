@@ -328,7 +328,7 @@ module rqt (
   logic [3:0][4:0]      winner_slots;
   logic                 drain_release;
   logic                 drain_busy;
-  logic [15:0][12:0]    tu_info;
+  logic [15:0][10:0]    tu_info;
   logic [2:0][3:0][4:0] root_slots;
   logic [2:0]           pool_write;
   logic [2:0][4:0]      pool_write_slot;
@@ -440,7 +440,7 @@ module rqt (
     .cu_split               (decision_split),
     .capture_valid          (capture_valid),
     .capture_data           (capture_data),
-    .capture_candidate      (tu_info[capture_side[11:8]][12:11]),
+    .capture_candidate      (tu_info[capture_side[11:8]][10:9]),
     .capture_size           (capture_side[13:12]),
     .capture_index          (tu_info[capture_side[11:8]][6:5]),
     .capture_row            (capture_side[7:4]),
@@ -555,7 +555,7 @@ module rqt (
   ) else $error("rqt: leaf references arrived while the builder was full");
 
   assign leaf_first           = leaf_pred_valid & leaf_pred_side[1];
-  assign leaf_first_candidate = tu_info[leaf_pred_side[11:8]][12:11];
+  assign leaf_first_candidate = tu_info[leaf_pred_side[11:8]][10:9];
 
   // ============================================================================
   // Block front: reference builder and predictor

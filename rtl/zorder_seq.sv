@@ -58,7 +58,7 @@ module zorder_seq #(
   output logic [3:0][4:0]   winner_slots,
   input  logic              drain_release,
 
-  output logic [15:0][12:0] tu_info,
+  output logic [15:0][10:0] tu_info,
   output logic [2:0][3:0][4:0] root_slots,
 
   input  logic [2:0]        pool_write,
@@ -547,14 +547,14 @@ module zorder_seq #(
     end
   end
 
-  // Entry: candidate, size, quadrant, 4x4 index, slot
+  // Entry: candidate, size, 4x4 index, slot
   always_ff @(posedge seq_clk) begin
     if (block_handle_take) begin
-      tu_info[handle_low] <= {target_candidate, block_size, block_quadrant, 2'd0,
+      tu_info[handle_low] <= {target_candidate, block_size, 2'd0,
                               target_root ? root_slots[target_candidate][0] : slot8[target_candidate]};
     end
     if (leaf_take) begin
-      tu_info[handle_high] <= {leaf_pick, 2'd0, leaf_quadrant, leaf_index,
+      tu_info[handle_high] <= {leaf_pick, 2'd0, leaf_index,
                                (leaf_index == 2'd0) ? slot_high : slot4[leaf_pick]};
     end
   end
