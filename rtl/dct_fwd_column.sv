@@ -79,12 +79,10 @@ module dct_fwd_column (
   logic        step_clk;
   logic        product_x_clk;
   logic        product_y_clk;
-  logic        hold_clk;
   logic [FIFO_DEPTH-1:0] entry_clk;
 
   logic        control_x_active;
   logic        control_y_active;
-  logic        second_load_hold;
   logic [3:0]  pending_row;
   logic        pending_large;
   logic        pending_pair;
@@ -157,13 +155,6 @@ module dct_fwd_column (
     .enable      ((issue & control_y_active) | core_rst),
     .test_enable (scan_en),
     .gated_clk   (product_y_clk)
-  );
-
-  clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      ((second_valid & second_load_hold) | core_rst),
-    .test_enable (scan_en),
-    .gated_clk   (hold_clk)
   );
 
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry_gate
@@ -302,6 +293,16 @@ module dct_fwd_column (
     end
   end
 
+  logic signed [18:0] fill_even_sum [2][4];
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        fill_even_sum[j][lane] = 19'(second_sum[j][lane]) + 19'(second_sum[3 - j][lane]);
+      end
+    end
+  end
+
   logic signed [16:0] odd_term  [8][4];
   logic signed [17:0] even_odd  [4][4];
   logic signed [18:0] even_even [2][4];
@@ -313,13 +314,13 @@ module dct_fwd_column (
 
   always_ff @(posedge current_clk) begin
     odd_term <= fill_odd;
+    even_sum <= fill_even_sum;
     for (int lane = 0; lane < 4; lane++) begin
       for (int j = 0; j < 4; j++) begin
         even_odd[j][lane] <= 18'(fill_even[j][lane]) - 18'(fill_even[7 - j][lane]);
       end
       for (int j = 0; j < 2; j++) begin
         even_even[j][lane] <= 19'(second_sum[j][lane]) - 19'(second_sum[3 - j][lane]);
-        even_sum[j][lane]  <= 19'(second_sum[j][lane]) + 19'(second_sum[3 - j][lane]);
       end
     end
     compute_large       <= fill_large;
@@ -336,9 +337,9 @@ module dct_fwd_column (
   // One coefficient row v = step leaves each cycle. A 16x16 odd row takes
   // two steps on unit X (its first four terms at step v - 1, the last four at
   // v), a row 2 mod 4 two steps on unit Y (terms 0-1 at v - 1, 2-3 at v), and
-  // rows 0 mod 4 one step on unit Y. The first half waits in the hold
-  // register. An 8x8 group uses one step a row: odd rows on X, even rows on
-  // Y. Every multiplier has fixed constants and selects its operand; a
+  // rows 0 mod 4 one step on unit Y. The second step of a row adds its
+  // products to those of the first, which wait in the product registers. An
+  // 8x8 group uses one step a row: odd rows on X, even rows on Y. Every multiplier has fixed constants and selects its operand; a
   // negated operand is complemented and its constant added back:
   // -k x = k (~x) + k.
   localparam int Y_CONSTANT [4][2] = '{'{89, 75}, '{50, 18}, '{83, 36}, '{64, 64}};
@@ -386,9 +387,6 @@ module dct_fwd_column (
   logic [8:0]  next_x_offset;
   logic [8:0]  next_y_offset;
   logic        next_finish_x;
-  logic        next_with_hold;
-  logic        next_load_hold;
-  logic        next_hold_from_x;
 
   always_comb begin
     next_x_active    = 1'b0;
@@ -398,9 +396,6 @@ module dct_fwd_column (
     next_y_index     = '{3'd6, 3'd7};
     next_y_negate    = 2'b00;
     next_finish_x    = 1'b0;
-    next_with_hold   = 1'b0;
-    next_load_hold   = 1'b0;
-    next_hold_from_x = 1'b0;
     for (int m = 0; m < 4; m++) begin
       next_x_index[m]  = odd_index[m];
       next_x_negate[m] = odd_negate[m];
@@ -412,7 +407,6 @@ module dct_fwd_column (
         // X second half of odd row v = step; Y first half of row step + 1
         next_x_select  = X_SECOND;
         next_finish_x  = 1'b1;
-        next_with_hold = 1'b1;
         for (int m = 0; m < 4; m++) begin
           next_x_index[m]  = odd_index[m + 4];
           next_x_negate[m] = odd_negate[m + 4];
@@ -422,18 +416,14 @@ module dct_fwd_column (
           next_y_select  = Y_EVEN_ODD_LOW;
           next_y_index   = '{{1'b0, eo_index[0]}, {1'b0, eo_index[1]}};
           next_y_negate  = eo_negate[1:0];
-          next_load_hold = 1'b1;
         end
       end else begin
         // X first half of odd row step + 1; Y finishes even row v = step
-        next_load_hold   = 1'b1;
-        next_hold_from_x = 1'b1;
         next_y_active    = 1'b1;
         if (next_step[1]) begin
           next_y_select  = Y_EVEN_ODD_HIGH;
           next_y_index   = '{{1'b0, eo_index[2]}, {1'b0, eo_index[3]}};
           next_y_negate  = eo_negate[3:2];
-          next_with_hold = 1'b1;
         end else if (next_step[2]) begin
           // Rows 4 and 12: 83 EEO0 + 36 EEO1 and 36 EEO0 - 83 EEO1
           next_y_select = Y_EVEN_EVEN;
@@ -475,77 +465,120 @@ module dct_fwd_column (
     end
   end
 
-  logic [1:0]  control_x_select;
-  logic [2:0]  control_x_index  [4];
-  logic [3:0]  control_x_negate;
-  logic [1:0]  control_y_select;
-  logic [2:0]  control_y_index  [2];
-  logic [1:0]  control_y_negate;
+  // ============================================================================
+  // Operand registers
+  // ============================================================================
+
+  // The operands of the next step are selected and complemented a cycle
+  // ahead, so that the multipliers start from registers. A transfer always
+  // starts at step 0, whose operands come straight from the fill bank: the
+  // first four odd terms for X and the two sums for Y.
+  logic signed [16:0] next_x_operand [4][4];
+  logic signed [18:0] next_y_source  [4][8];
+  logic signed [18:0] next_y_operand [4][2];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int j = 0; j < 4; j++) begin
+        next_y_source[lane][j] = 19'(even_odd[j][lane]);
+      end
+      for (int j = 0; j < 2; j++) begin
+        next_y_source[lane][4 + j] = even_even[j][lane];
+        next_y_source[lane][6 + j] = even_sum[j][lane];
+      end
+      for (int m = 0; m < 4; m++) begin
+        next_x_operand[lane][m] = transfer ? fill_odd[m][lane]
+                                           : odd_term[next_x_index[m]][lane] ^ {17{next_x_negate[m]}};
+      end
+      for (int m = 0; m < 2; m++) begin
+        next_y_operand[lane][m] = transfer ? fill_even_sum[m][lane]
+                                           : next_y_source[lane][next_y_index[m]] ^ {19{next_y_negate[m]}};
+      end
+    end
+  end
+
+  logic       x_operand_clk;
+  logic       y_operand_clk;
+
+  clock_gate u_x_operand_gate (
+    .clk         (clk),
+    .enable      (((transfer | issue) & next_x_active) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (x_operand_clk)
+  );
+
+  clock_gate u_y_operand_gate (
+    .clk         (clk),
+    .enable      (((transfer | issue) & next_y_active) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (y_operand_clk)
+  );
+
+  logic signed [16:0] x_operand [4][4];
+  logic signed [18:0] y_operand [4][2];
+
+  always_ff @(posedge x_operand_clk) begin
+    x_operand <= next_x_operand;
+  end
+
+  always_ff @(posedge y_operand_clk) begin
+    y_operand <= next_y_operand;
+  end
+
+  // Each lane has its own copy of the constant sets, which fan out to every
+  // partial product of the lane.
+  logic [1:0]  control_x_select [4];
+  logic [1:0]  control_y_select [4];
   logic [8:0]  control_x_offset;
   logic [8:0]  control_y_offset;
   logic        control_finish_x;
-  logic        control_with_hold;
-  logic        control_load_hold;
-  logic        control_hold_from_x;
+  logic        control_x_accumulate [4];
+  logic        control_y_accumulate [4];
 
   always_ff @(posedge step_clk) begin
     compute_step        <= next_step;
     control_x_active    <= next_x_active;
-    control_x_select    <= next_x_select;
-    control_x_index     <= next_x_index;
-    control_x_negate    <= next_x_negate;
     control_y_active    <= next_y_active;
-    control_y_select    <= next_y_select;
-    control_y_index     <= next_y_index;
-    control_y_negate    <= next_y_negate;
+    control_x_select    <= '{4{next_x_select}};
+    control_y_select    <= '{4{next_y_select}};
     control_x_offset    <= next_x_offset;
     control_y_offset    <= next_y_offset;
     control_finish_x    <= next_finish_x;
-    control_with_hold   <= next_with_hold;
-    control_load_hold   <= next_load_hold;
-    control_hold_from_x <= next_hold_from_x;
+    control_x_accumulate <= '{4{next_x_select == X_SECOND}};
+    control_y_accumulate <= '{4{next_y_select == Y_EVEN_ODD_HIGH}};
   end
 
   // ============================================================================
   // Stage 1: products
   // ============================================================================
 
-  logic signed [16:0] x_operand [4][4];
-  logic signed [25:0] x_sum     [4];
-  logic signed [18:0] y_source  [4][8];
-  logic signed [18:0] y_operand [4][2];
-  logic signed [26:0] y_sum     [4];
+  // Each unit keeps its sum in two halves, which stage 2 adds.
+  logic signed [25:0] product_x_low  [4];
+  logic signed [25:0] product_x_high [4];
+  logic signed [26:0] product_y_low  [4];
+  logic signed [26:0] product_y_high [4];
+  logic signed [25:0] x_low          [4];
+  logic signed [25:0] x_high         [4];
+  logic signed [26:0] y_low          [4];
+  logic signed [26:0] y_high         [4];
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    always_comb begin
-      for (int m = 0; m < 4; m++) begin
-        x_operand[lane][m] = odd_term[control_x_index[m]][lane] ^ {17{control_x_negate[m]}};
-      end
-      for (int j = 0; j < 4; j++) begin
-        y_source[lane][j] = 19'(even_odd[j][lane]);
-      end
-      for (int j = 0; j < 2; j++) begin
-        y_source[lane][4 + j] = even_even[j][lane];
-        y_source[lane][6 + j] = even_sum[j][lane];
-      end
-      for (int m = 0; m < 2; m++) begin
-        y_operand[lane][m] = y_source[lane][control_y_index[m]] ^ {19{control_y_negate[m]}};
-      end
-    end
-
-    logic signed [25:0] x_products;
+    logic signed [25:0] x_products_low;
+    logic signed [25:0] x_products_high;
 
     dct_odd_unit #(.WIDTH(17)) u_x_unit (
-      .operand (x_operand[lane]),
-      .select  (control_x_select),
-      .sum     (x_products)
+      .operand  (x_operand[lane]),
+      .select   (control_x_select[lane]),
+      .sum_low  (x_products_low),
+      .sum_high (x_products_high)
     );
 
     // 89 | 50 | 83 | 64 and 75 | 18 | 36 | 64 as rows of shifts, each row
     // choosing its shift by the constant set
     logic signed [26:0] y0;
     logic signed [26:0] y1;
-    logic signed [26:0] y_products;
+    logic signed [26:0] y_products_low;
+    logic signed [26:0] y_products_high;
     logic               low;
     logic               high;
     logic               even;
@@ -553,37 +586,38 @@ module dct_fwd_column (
     always_comb begin
       y0   = 27'(y_operand[lane][0]);
       y1   = 27'(y_operand[lane][1]);
-      low  = control_y_select == Y_EVEN_ODD_LOW;
-      high = control_y_select == Y_EVEN_ODD_HIGH;
-      even = control_y_select == Y_EVEN_EVEN;
-      y_products = (high ? (y0 <<< 5) : (y0 <<< 6))
-                 + ((low | high | even) ? (y0 <<< 4) : 27'sd0)
-                 + (low ? (y0 <<< 3) : ((high | even) ? (y0 <<< 1) : 27'sd0))
-                 + ((low | even) ? y0 : 27'sd0)
-                 + (high ? (y1 <<< 4) : (even ? (y1 <<< 5) : (y1 <<< 6)))
-                 + (low ? (y1 <<< 3) : (high ? (y1 <<< 1) : (even ? (y1 <<< 2) : 27'sd0)))
-                 + (low ? ((y1 <<< 1) + y1) : 27'sd0);
+      low  = control_y_select[lane] == Y_EVEN_ODD_LOW;
+      high = control_y_select[lane] == Y_EVEN_ODD_HIGH;
+      even = control_y_select[lane] == Y_EVEN_EVEN;
+      y_products_low  = (high ? (y0 <<< 5) : (y0 <<< 6))
+                      + ((low | high | even) ? (y0 <<< 4) : 27'sd0)
+                      + (low ? (y0 <<< 3) : ((high | even) ? (y0 <<< 1) : 27'sd0))
+                      + ((low | even) ? y0 : 27'sd0);
+      y_products_high = (high ? (y1 <<< 4) : (even ? (y1 <<< 5) : (y1 <<< 6)))
+                      + (low ? (y1 <<< 3) : (high ? (y1 <<< 1) : (even ? (y1 <<< 2) : 27'sd0)))
+                      + (low ? ((y1 <<< 1) + y1) : 27'sd0);
     end
 
-    assign x_sum[lane] = x_products + 26'(control_x_offset);
-    assign y_sum[lane] = y_products + 27'(control_y_offset);
+    assign x_low[lane]  = x_products_low + (control_x_accumulate[lane] ? product_x_low[lane] : 26'sd0);
+    assign x_high[lane] = x_products_high + 26'(control_x_offset)
+                        + (control_x_accumulate[lane] ? product_x_high[lane] : 26'sd0);
+    assign y_low[lane]  = y_products_low + 27'(control_y_offset)
+                        + (control_y_accumulate[lane] ? product_y_low[lane] : 27'sd0);
+    assign y_high[lane] = y_products_high + (control_y_accumulate[lane] ? product_y_high[lane] : 27'sd0);
   end
 
-  logic signed [25:0] product_x [4];
-  logic signed [26:0] product_y [4];
-
   always_ff @(posedge product_x_clk) begin
-    product_x <= x_sum;
+    product_x_low  <= x_low;
+    product_x_high <= x_high;
   end
 
   always_ff @(posedge product_y_clk) begin
-    product_y <= y_sum;
+    product_y_low  <= y_low;
+    product_y_high <= y_high;
   end
 
   // Stage 2 tag
   logic        second_finish_x;
-  logic        second_with_hold;
-  logic        second_hold_from_x;
   logic        second_large;
   logic [3:0]  second_row;
   logic [1:0]  second_group;
@@ -593,16 +627,13 @@ module dct_fwd_column (
 
   always_ff @(posedge step_clk) begin
     if (issue) begin
-      second_finish_x    <= control_finish_x;
-      second_with_hold   <= control_with_hold;
-      second_load_hold   <= control_load_hold;
-      second_hold_from_x <= control_hold_from_x;
-      second_large       <= compute_large;
-      second_row         <= compute_step;
-      second_group       <= compute_group;
-      second_handle      <= compute_handle;
-      second_first       <= compute_first_group & (compute_step == 4'd0);
-      second_last        <= compute_last_group & compute_last;
+      second_finish_x <= control_finish_x;
+      second_large    <= compute_large;
+      second_row      <= compute_step;
+      second_group    <= compute_group;
+      second_handle   <= compute_handle;
+      second_first    <= compute_first_group & (compute_step == 4'd0);
+      second_last     <= compute_last_group & compute_last;
     end
   end
 
@@ -610,21 +641,14 @@ module dct_fwd_column (
   // Stage 2: finish, round and shift by log2(N) + 6
   // ============================================================================
 
-  logic signed [26:0] hold [4];
   logic signed [27:0] total [4];
   logic [63:0]        beat_data;
   logic [13:0]        beat_side;
 
-  always_ff @(posedge hold_clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      hold[lane] <= second_hold_from_x ? 27'(product_x[lane]) : product_y[lane];
-    end
-  end
-
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      total[lane] = 28'(second_finish_x ? product_x[lane] : product_y[lane])
-                  + (second_with_hold ? 28'(hold[lane]) : 28'sd0)
+      total[lane] = (second_finish_x ? 28'(product_x_low[lane]) : 28'(product_y_low[lane]))
+                  + (second_finish_x ? 28'(product_x_high[lane]) : 28'(product_y_high[lane]))
                   + (second_large ? 28'sd512 : 28'sd256);
       beat_data[16*lane +: 16] = second_large ? 16'(total[lane] >>> 10) : 16'(total[lane] >>> 9);
     end

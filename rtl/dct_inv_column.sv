@@ -72,7 +72,6 @@ module dct_inv_column (
   logic issue;
   logic second_valid;
   logic second_finish;
-  logic second_load_hold;
   logic pending_second;
 
   logic        control_clk;
@@ -81,7 +80,6 @@ module dct_inv_column (
   logic        current_clk;
   logic        step_clk;
   logic        product_clk;
-  logic        hold_clk;
   logic        result_clk;
   logic        write_clk;
 
@@ -130,13 +128,6 @@ module dct_inv_column (
     .enable      ((issue & control_active) | core_rst),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
-  );
-
-  clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      ((second_valid & second_load_hold) | core_rst),
-    .test_enable (scan_en),
-    .gated_clk   (hold_clk)
   );
 
   clock_gate u_result_gate (
@@ -196,10 +187,12 @@ module dct_inv_column (
   logic [1:0] next_quarter;
   logic [2:0] tu_slot_held;
   logic [2:0] fill_slot;
+  logic       group_ready;
 
   assign compute_last = compute_step == (compute_large ? 4'd15 : 4'd7);
   assign fill_slot    = fill_first_group ? (fill_large ? next_map : {1'b0, next_quarter}) : tu_slot_held;
-  assign transfer     = fill_complete & (~compute_active | (compute_last & issue)) & ~(fill_first_group & tu_full);
+  assign group_ready  = fill_complete & (~compute_active | compute_last) & ~(fill_first_group & tu_full);
+  assign transfer     = group_ready & (~compute_active | issue);
   assign tu_push      = transfer & fill_first_group;
   assign tu_large     = fill_large;
   assign tu_handle    = fill_handle;
@@ -220,10 +213,14 @@ module dct_inv_column (
   // Step schedule
   // ============================================================================
 
+  // The next step is decoded from the group that is ready to move in,
+  // without the claim check: the step registers load only on a transfer or
+  // an issue, and an issue with a ready group is a transfer.
+
   // Pair q of outputs (i, N - 1 - i) takes steps 2q and 2q + 1. For 16x16,
   // unit X sums the odd coefficients for O[i] and unit Y the even ones for
-  // E[i], four terms a step, the first step's sums waiting in the hold
-  // registers. For 8x8 both units take all their terms in the second step,
+  // E[i], four terms a step; the second step adds its products to those of
+  // the first, which wait in the product registers. For 8x8 both units take all their terms in the second step,
   // so that every pair finishes on an odd step and the two writes of one
   // pair never meet those of the next.
   logic [2:0] pair_index;
@@ -248,8 +245,8 @@ module dct_inv_column (
   logic       next_flip;
 
   always_comb begin
-    next_step   = transfer ? 4'd0 : compute_step + 4'd1;
-    next_large  = transfer ? fill_large : compute_large;
+    next_step   = group_ready ? 4'd0 : compute_step + 4'd1;
+    next_large  = group_ready ? fill_large : compute_large;
     next_phase  = next_step[0];
     next_high   = next_large & next_phase;
     next_output = next_large ? PAIR_ORDER[next_step[3:1]] : next_step[3:1];
@@ -335,26 +332,72 @@ module dct_inv_column (
     end
   end
 
+  // ============================================================================
+  // Operand registers
+  // ============================================================================
+
+  // The operands of the next step are selected and complemented a cycle
+  // ahead, so that the multipliers start from registers. A new group always
+  // starts at step 0 of pair 0, whose operands come straight from the fill
+  // bank: d1, d3, d5 and d7 for X, d0, d8, d4 and d12 for Y.
+  logic signed [15:0] next_x_operand [4][4];
+  logic signed [15:0] next_y_operand [4][4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int m = 0; m < 4; m++) begin
+        next_x_operand[lane][m] = coef[{next_x_index[m], 1'b1}][lane] ^ {16{next_x_negate[m]}};
+      end
+      if (next_high) begin
+        for (int m = 0; m < 4; m++) begin
+          next_y_operand[lane][m] = coef[{next_y_index[m], 2'b10}][lane] ^ {16{next_y_negate[m]}};
+        end
+      end else begin
+        next_y_operand[lane][0] = coef[0][lane];
+        next_y_operand[lane][1] = coef[8][lane] ^ {16{next_y_negate[1]}};
+        next_y_operand[lane][2] = (next_y_index[2][0] ? coef[12][lane] : coef[4][lane]) ^ {16{next_y_negate[2]}};
+        next_y_operand[lane][3] = (next_y_index[3][0] ? coef[12][lane] : coef[4][lane]) ^ {16{next_y_negate[3]}};
+      end
+      if (group_ready) begin
+        for (int m = 0; m < 4; m++) begin
+          next_x_operand[lane][m] = fill[2 * m + 1][lane];
+        end
+        next_y_operand[lane] = '{fill[0][lane], fill[8][lane], fill[4][lane], fill[12][lane]};
+      end
+    end
+  end
+
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (((transfer | issue) & (next_large | next_phase)) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  logic signed [15:0] x_operand [4][4];
+  logic signed [15:0] y_operand [4][4];
+
+  always_ff @(posedge operand_clk) begin
+    x_operand <= next_x_operand;
+    y_operand <= next_y_operand;
+  end
+
+  // Each lane has its own copy of the constant sets, which fan out to every
+  // partial product of the lane.
   logic        control_phase;
-  logic        control_high;
-  logic [1:0]  control_x_select;
-  logic [2:0]  control_x_index  [4];
-  logic [3:0]  control_x_negate;
-  logic [1:0]  control_y_index  [4];
-  logic [3:0]  control_y_negate;
+  logic        control_high     [4];
+  logic [1:0]  control_x_select [4];
   logic [8:0]  control_x_offset;
   logic [8:0]  control_y_offset;
 
   always_ff @(posedge step_clk) begin
     compute_step     <= next_step;
     control_phase    <= next_phase;
-    control_high     <= next_high;
+    control_high     <= '{4{next_high}};
     control_active   <= next_large | next_phase;
-    control_x_select <= next_x_select;
-    control_x_index  <= next_x_index;
-    control_x_negate <= next_x_negate;
-    control_y_index  <= next_y_index;
-    control_y_negate <= next_y_negate;
+    control_x_select <= '{4{next_x_select}};
     control_x_offset <= next_x_offset;
     control_y_offset <= next_y_offset;
   end
@@ -363,65 +406,60 @@ module dct_inv_column (
   // Stage 1: products
   // ============================================================================
 
-  logic signed [15:0] x_operand [4][4];
-  logic signed [15:0] y_operand [4][4];
-  logic signed [24:0] x_sum     [4];
-  logic signed [24:0] y_sum     [4];
+  // Each unit keeps its sum in two halves, which stage 2 adds.
+  logic signed [24:0] product_x_low  [4];
+  logic signed [24:0] product_x_high [4];
+  logic signed [24:0] product_y_low  [4];
+  logic signed [24:0] product_y_high [4];
+  logic signed [24:0] x_low          [4];
+  logic signed [24:0] x_high         [4];
+  logic signed [24:0] y_low          [4];
+  logic signed [24:0] y_high         [4];
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    always_comb begin
-      for (int m = 0; m < 4; m++) begin
-        x_operand[lane][m] = coef[{control_x_index[m], 1'b1}][lane] ^ {16{control_x_negate[m]}};
-      end
-      if (control_high) begin
-        for (int m = 0; m < 4; m++) begin
-          y_operand[lane][m] = coef[{control_y_index[m], 2'b10}][lane] ^ {16{control_y_negate[m]}};
-        end
-      end else begin
-        y_operand[lane][0] = coef[0][lane];
-        y_operand[lane][1] = coef[8][lane] ^ {16{control_y_negate[1]}};
-        y_operand[lane][2] = (control_y_index[2][0] ? coef[12][lane] : coef[4][lane]) ^ {16{control_y_negate[2]}};
-        y_operand[lane][3] = (control_y_index[3][0] ? coef[12][lane] : coef[4][lane]) ^ {16{control_y_negate[3]}};
-      end
-    end
-
-    logic signed [24:0] x_products;
+    logic signed [24:0] x_products_low;
+    logic signed [24:0] x_products_high;
 
     dct_odd_unit #(.WIDTH(16)) u_x_unit (
-      .operand (x_operand[lane]),
-      .select  (control_x_select),
-      .sum     (x_products)
+      .operand  (x_operand[lane]),
+      .select   (control_x_select[lane]),
+      .sum_low  (x_products_low),
+      .sum_high (x_products_high)
     );
 
     // 64 | 89, 64 | 75, 83 | 50 and 36 | 18 as rows of shifts
     logic signed [24:0] y [4];
-    logic signed [24:0] y_products;
+    logic signed [24:0] y_products_low;
+    logic signed [24:0] y_products_high;
+    logic               high;
 
     always_comb begin
+      high = control_high[lane];
       for (int m = 0; m < 4; m++) begin
         y[m] = 25'(y_operand[lane][m]);
       end
-      y_products = (y[0] <<< 6) + (control_high ? (y[0] <<< 4) + (y[0] <<< 3) + y[0] : 25'sd0)
-                 + (y[1] <<< 6) + (control_high ? (y[1] <<< 3) + (y[1] <<< 1) + y[1] : 25'sd0)
-                 + (control_high ? (y[2] <<< 5) : (y[2] <<< 6)) + (y[2] <<< 4) + (y[2] <<< 1)
-                 + (control_high ? 25'sd0 : y[2])
-                 + (control_high ? (y[3] <<< 4) : (y[3] <<< 5))
-                 + (control_high ? (y[3] <<< 1) : (y[3] <<< 2));
+      y_products_low  = (y[0] <<< 6) + (high ? (y[0] <<< 4) + (y[0] <<< 3) + y[0] : 25'sd0)
+                      + (y[1] <<< 6) + (high ? (y[1] <<< 3) + (y[1] <<< 1) + y[1] : 25'sd0);
+      y_products_high = (high ? (y[2] <<< 5) : (y[2] <<< 6)) + (y[2] <<< 4) + (y[2] <<< 1)
+                      + (high ? 25'sd0 : y[2])
+                      + (high ? (y[3] <<< 4) : (y[3] <<< 5))
+                      + (high ? (y[3] <<< 1) : (y[3] <<< 2));
     end
 
-    assign x_sum[lane] = x_products + 25'(control_x_offset);
-    assign y_sum[lane] = y_products + 25'(control_y_offset);
+    // The second step of a 16x16 pair adds to the first
+    assign x_low[lane]  = x_products_low + (high ? product_x_low[lane] : 25'sd0);
+    assign x_high[lane] = x_products_high + 25'(control_x_offset) + (high ? product_x_high[lane] : 25'sd0);
+    assign y_low[lane]  = y_products_low + (high ? product_y_low[lane] : 25'sd0);
+    assign y_high[lane] = y_products_high + 25'(control_y_offset) + (high ? product_y_high[lane] : 25'sd0);
   end
-
-  logic signed [24:0] product_x [4];
-  logic signed [24:0] product_y [4];
 
   always_ff @(posedge product_clk) begin
-    product_x <= x_sum;
-    product_y <= y_sum;
+    product_x_low  <= x_low;
+    product_x_high <= x_high;
+    product_y_low  <= y_low;
+    product_y_high <= y_high;
   end
 
-  logic       second_with_hold;
   logic [3:0] second_row_first;
   logic [3:0] second_row_second;
   logic [1:0] second_group;
@@ -431,8 +469,6 @@ module dct_inv_column (
   always_ff @(posedge step_clk) begin
     if (issue) begin
       second_finish     <= control_phase;
-      second_with_hold  <= compute_large & control_phase;
-      second_load_hold  <= compute_large & ~control_phase;
       second_row_first  <= {1'b0, pair_index};
       second_row_second <= (compute_large ? 4'd15 : 4'd7) - {1'b0, pair_index};
       second_group      <= compute_group;
@@ -444,14 +480,6 @@ module dct_inv_column (
   // ============================================================================
   // Stage 2: butterfly, round, shift by 7 and clip
   // ============================================================================
-
-  logic signed [24:0] hold_x [4];
-  logic signed [24:0] hold_y [4];
-
-  always_ff @(posedge hold_clk) begin
-    hold_x <= product_x;
-    hold_y <= product_y;
-  end
 
   function automatic logic [15:0] clip_16(input logic signed [27:0] value);
     logic signed [20:0] shifted;
@@ -472,8 +500,8 @@ module dct_inv_column (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      odd_total[lane]  = 28'(product_x[lane]) + (second_with_hold ? 28'(hold_x[lane]) : 28'sd0);
-      even_total[lane] = 28'(product_y[lane]) + (second_with_hold ? 28'(hold_y[lane]) : 28'sd0);
+      odd_total[lane]  = 28'(product_x_low[lane]) + 28'(product_x_high[lane]);
+      even_total[lane] = 28'(product_y_low[lane]) + 28'(product_y_high[lane]);
       first_word[16*lane +: 16]  = clip_16(even_total[lane] + odd_total[lane]);
       second_word[16*lane +: 16] = clip_16(even_total[lane] - odd_total[lane]);
     end

@@ -1,5 +1,5 @@
 // ==============================================================================
-// dct_odd_unit.sv : four shift-add constant multipliers, summed
+// dct_odd_unit.sv : four shift-add constant multipliers, summed in pairs
 // ==============================================================================
 
 module dct_odd_unit #(
@@ -7,7 +7,8 @@ module dct_odd_unit #(
 ) (
   input  logic signed [WIDTH-1:0] operand [4],
   input  logic [1:0]              select,
-  output logic signed [WIDTH+8:0] sum
+  output logic signed [WIDTH+8:0] sum_low,
+  output logic signed [WIDTH+8:0] sum_high
 );
 
   // Multiplier m scales by the m-th constant of the chosen set:
@@ -51,7 +52,8 @@ module dct_odd_unit #(
                + (first ? (x[3] <<< 2) : (second ? x[3] : W'(0)))
                + (second ? W'(0) : (x[3] <<< 1));
 
-    sum = product[0] + product[1] + product[2] + product[3];
+    sum_low  = product[0] + product[1];
+    sum_high = product[2] + product[3];
   end
 
 endmodule
