@@ -261,6 +261,20 @@ module dct_inv_row (
   assign compute_last = compute_phase == (compute_large ? 2'd3 : 2'd1);
   assign transfer     = fill_complete & (~compute_active | (compute_last & issue));
 
+  logic signed [15:0] fill_odd  [8];
+  logic signed [15:0] fill_eo   [4];
+  logic signed [15:0] fill_ee   [4];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      fill_odd[j] = coefficient(2 * j + 1);
+    end
+    for (int j = 0; j < 4; j++) begin
+      fill_eo[j] = fill_large ? coefficient(4 * j + 2) : coefficient(2 * j + 1);
+      fill_ee[j] = fill_large ? coefficient(4 * j) : coefficient(2 * j);
+    end
+  end
+
   logic signed [15:0] odd_term  [8];
   logic signed [15:0] eo_term   [4];
   logic signed [15:0] ee_term   [4];
@@ -271,13 +285,9 @@ module dct_inv_row (
   logic               compute_parity;
 
   always_ff @(posedge current_clk) begin
-    for (int j = 0; j < 8; j++) begin
-      odd_term[j] <= coefficient(2 * j + 1);
-    end
-    for (int j = 0; j < 4; j++) begin
-      eo_term[j] <= fill_large ? coefficient(4 * j + 2) : coefficient(2 * j + 1);
-      ee_term[j] <= fill_large ? coefficient(4 * j) : coefficient(2 * j);
-    end
+    odd_term       <= fill_odd;
+    eo_term        <= fill_eo;
+    ee_term        <= fill_ee;
     compute_large  <= fill_large;
     compute_handle <= fill_handle;
     compute_row    <= fill_row;
@@ -287,7 +297,7 @@ module dct_inv_row (
   end
 
   // ============================================================================
-  // Stage 1: two output pairs a cycle
+  // Output pairs
   // ============================================================================
 
   // Unit u makes outputs x = 2c + u and 15 - x (8x8: x = 2c + u and 7 - x).
@@ -330,9 +340,9 @@ module dct_inv_row (
 
   // EE[x'] = 64 ee0 + s 64 ee2 + 83 a + 36 b, with (a, b) = (ee1, ee3),
   // (-ee3, ee1), (ee3, -ee1), (-ee1, -ee3) for x' = 0 to 3
-  logic [3:0] next_eo_negate [2];
-  logic       next_ee_swap   [2];
-  logic [1:0] next_ee_negate [2];
+  logic [3:0] next_eo_negate  [2];
+  logic       next_ee_swap    [2];
+  logic [1:0] next_ee_negate  [2];
   logic [8:0] next_odd_offset [2];
   logic [8:0] next_eo_offset  [2];
   logic [8:0] next_ee_offset  [2];
@@ -355,74 +365,133 @@ module dct_inv_row (
       for (int t = 0; t < 4; t++) begin
         next_eo_offset[unit] = next_eo_offset[unit] + (next_eo_negate[unit][t] ? 9'(EO_CONSTANT[t]) : 9'd0);
       end
-      next_ee_offset[unit] = (next_ee_negate[unit][0] ? 9'd83 : 9'd0) + (next_ee_negate[unit][1] ? 9'd36 : 9'd0);
+      // A swapped ee2 enters complemented, and 64 is added back
+      next_ee_offset[unit] = (next_ee_negate[unit][0] ? 9'd83 : 9'd0) + (next_ee_negate[unit][1] ? 9'd36 : 9'd0)
+                           + (next_ee_swap[unit] ? 9'd64 : 9'd0);
     end
   end
 
-  logic [2:0] control_odd_index  [2][8];
-  logic [7:0] control_odd_negate [2];
-  logic [1:0] control_eo_index   [2][4];
-  logic [3:0] control_eo_negate  [2];
-  logic       control_ee_swap    [2];
-  logic [1:0] control_ee_negate  [2];
+  // ============================================================================
+  // Operand registers
+  // ============================================================================
+
+  // The operands of the next cycle are selected and complemented a cycle
+  // ahead, so that the multipliers start from registers. At a transfer they
+  // come from the fill registers.
+  logic signed [15:0] source_odd [8];
+  logic signed [15:0] source_eo  [4];
+  logic signed [15:0] source_ee  [4];
+  logic signed [15:0] next_odd_operand [2][8];
+  logic signed [15:0] next_eo_operand  [2][4];
+  logic signed [15:0] next_ee_operand  [2][3];
+
+  always_comb begin
+    source_odd = transfer ? fill_odd : odd_term;
+    source_eo  = transfer ? fill_eo : eo_term;
+    source_ee  = transfer ? fill_ee : ee_term;
+    for (int unit = 0; unit < 2; unit++) begin
+      for (int t = 0; t < 8; t++) begin
+        next_odd_operand[unit][t] = source_odd[odd_index[unit][t]] ^ {16{odd_negate[unit][t]}};
+      end
+      for (int t = 0; t < 4; t++) begin
+        next_eo_operand[unit][t] = source_eo[eo_index[unit][t]] ^ {16{next_eo_negate[unit][t]}};
+      end
+      next_ee_operand[unit][0] = (next_ee_swap[unit] ? source_ee[3] : source_ee[1]) ^ {16{next_ee_negate[unit][0]}};
+      next_ee_operand[unit][1] = (next_ee_swap[unit] ? source_ee[1] : source_ee[3]) ^ {16{next_ee_negate[unit][1]}};
+      next_ee_operand[unit][2] = source_ee[2] ^ {16{next_ee_swap[unit]}};
+    end
+  end
+
+  logic odd_operand_clk;
+
+  // The odd operands idle on 8x8 rows
+  clock_gate u_odd_operand_gate (
+    .clk         (clk),
+    .enable      (((transfer | issue) & next_large) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (odd_operand_clk)
+  );
+
+  logic signed [15:0] odd_operand [2][8];
+  logic signed [15:0] eo_operand  [2][4];
+  logic signed [15:0] ee_operand  [2][3];
+
+  always_ff @(posedge odd_operand_clk) begin
+    odd_operand <= next_odd_operand;
+  end
+
+  always_ff @(posedge control_step_clk) begin
+    eo_operand <= next_eo_operand;
+    ee_operand <= next_ee_operand;
+  end
+
   logic [8:0] control_odd_offset [2];
   logic [8:0] control_eo_offset  [2];
   logic [8:0] control_ee_offset  [2];
 
   always_ff @(posedge control_step_clk) begin
-    control_odd_index  <= odd_index;
-    control_odd_negate <= odd_negate;
-    control_eo_index   <= eo_index;
-    control_eo_negate  <= next_eo_negate;
-    control_ee_swap    <= next_ee_swap;
-    control_ee_negate  <= next_ee_negate;
     control_odd_offset <= next_odd_offset;
     control_eo_offset  <= next_eo_offset;
     control_ee_offset  <= next_ee_offset;
   end
 
-  logic signed [26:0] odd_sum  [2];
-  logic signed [26:0] eo_sum   [2];
-  logic signed [26:0] ee_sum   [2];
-  logic signed [15:0] ee_a     [2];
-  logic signed [15:0] ee_b     [2];
-  logic signed [26:0] sum_a    [2];
-  logic signed [26:0] sum_b    [2];
+  // ============================================================================
+  // Stage 1: products of two output pairs a cycle
+  // ============================================================================
+
+  // Each unit keeps four partial sums: EE, EO and the two halves of O.
+  // Stage 2 forms sum A (EE + EO for 16x16, EE for 8x8) and sum B (O for
+  // 16x16, EO for 8x8) from them.
+  logic signed [26:0] odd_low_sum  [2];
+  logic signed [26:0] odd_high_sum [2];
+  logic signed [26:0] eo_sum       [2];
+  logic signed [26:0] ee_sum       [2];
 
   always_comb begin
     for (int unit = 0; unit < 2; unit++) begin
-      odd_sum[unit] = 27'(control_odd_offset[unit]);
-      for (int t = 0; t < 8; t++) begin
-        odd_sum[unit] = odd_sum[unit]
-          + 27'(ODD_CONSTANT[t])
-            * 27'($signed(odd_term[control_odd_index[unit][t]] ^ {16{control_odd_negate[unit][t]}}));
+      odd_low_sum[unit] = 27'(control_odd_offset[unit]);
+      for (int t = 0; t < 4; t++) begin
+        odd_low_sum[unit] = odd_low_sum[unit] + 27'(ODD_CONSTANT[t]) * 27'(odd_operand[unit][t]);
+      end
+
+      odd_high_sum[unit] = '0;
+      for (int t = 4; t < 8; t++) begin
+        odd_high_sum[unit] = odd_high_sum[unit] + 27'(ODD_CONSTANT[t]) * 27'(odd_operand[unit][t]);
       end
 
       eo_sum[unit] = 27'(control_eo_offset[unit]);
       for (int t = 0; t < 4; t++) begin
-        eo_sum[unit] = eo_sum[unit]
-          + 27'(EO_CONSTANT[t])
-            * 27'($signed(eo_term[control_eo_index[unit][t]] ^ {16{control_eo_negate[unit][t]}}));
+        eo_sum[unit] = eo_sum[unit] + 27'(EO_CONSTANT[t]) * 27'(eo_operand[unit][t]);
       end
 
-      ee_a[unit]   = (control_ee_swap[unit] ? ee_term[3] : ee_term[1]) ^ {16{control_ee_negate[unit][0]}};
-      ee_b[unit]   = (control_ee_swap[unit] ? ee_term[1] : ee_term[3]) ^ {16{control_ee_negate[unit][1]}};
-      ee_sum[unit] = (27'(ee_term[0]) <<< 6)
-                   + (control_ee_swap[unit] ? -(27'(ee_term[2]) <<< 6) : (27'(ee_term[2]) <<< 6))
-                   + 27'sd83 * 27'(ee_a[unit]) + 27'sd36 * 27'(ee_b[unit])
+      ee_sum[unit] = (27'(ee_term[0]) <<< 6) + (27'(ee_operand[unit][2]) <<< 6)
+                   + 27'sd83 * 27'(ee_operand[unit][0]) + 27'sd36 * 27'(ee_operand[unit][1])
                    + 27'(control_ee_offset[unit]);
-
-      sum_a[unit] = ee_sum[unit] + (compute_large ? eo_sum[unit] : 27'sd0);
-      sum_b[unit] = compute_large ? odd_sum[unit] : eo_sum[unit];
     end
   end
 
-  logic signed [26:0] product_a [2];
-  logic signed [26:0] product_b [2];
+  logic odd_product_clk;
+
+  clock_gate u_odd_product_gate (
+    .clk         (clk),
+    .enable      ((issue & compute_large) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (odd_product_clk)
+  );
+
+  logic signed [26:0] odd_low_product  [2];
+  logic signed [26:0] odd_high_product [2];
+  logic signed [26:0] eo_product       [2];
+  logic signed [26:0] ee_product       [2];
+
+  always_ff @(posedge odd_product_clk) begin
+    odd_low_product  <= odd_low_sum;
+    odd_high_product <= odd_high_sum;
+  end
 
   always_ff @(posedge product_clk) begin
-    product_a <= sum_a;
-    product_b <= sum_b;
+    eo_product <= eo_sum;
+    ee_product <= ee_sum;
   end
 
   // ============================================================================
@@ -473,16 +542,20 @@ module dct_inv_row (
   logic        front_half;
   logic [31:0] front_value;
   logic [31:0] back_value;
-  logic signed [26:0] result_a [2];
-  logic signed [26:0] result_b [2];
+  logic signed [26:0] odd_total [2];
+  logic signed [26:0] eo_signed [2];
+  logic signed [26:0] result_a  [2];
+  logic signed [26:0] result_b  [2];
 
   always_comb begin
     front_slot = (tag_large[0] & tag_phase[0][1]) ? 3'(SLOT_MIDDLE) : 3'(SLOT_FRONT_EVEN) + 3'(tag_parity[0]);
     back_slot  = (tag_large[0] & tag_phase[0][1]) ? 3'(SLOT_LATE) : 3'(SLOT_BACK_EVEN) + 3'(tag_parity[0]);
     front_half = tag_phase[0][0];
     for (int unit = 0; unit < 2; unit++) begin
-      result_a[unit] = (product_a[unit] + product_b[unit] + 27'sd2048) >>> 12;
-      result_b[unit] = (product_a[unit] - product_b[unit] + 27'sd2048) >>> 12;
+      odd_total[unit]   = tag_large[0] ? odd_low_product[unit] + odd_high_product[unit] : 27'sd0;
+      eo_signed[unit]   = tag_large[0] ? eo_product[unit] : -eo_product[unit];
+      result_a[unit]    = (ee_product[unit] + eo_product[unit] + odd_total[unit] + 27'sd2048) >>> 12;
+      result_b[unit]    = (ee_product[unit] + eo_signed[unit] - odd_total[unit] + 27'sd2048) >>> 12;
     end
     // Front lanes 2h and 2h + 1 take a of units 0 and 1; back lanes 3 - 2h
     // and 2 - 2h take b of units 0 and 1.
