@@ -153,50 +153,74 @@ module dst_inv_leaf (
   end
 
   // ============================================================================
+  // Partial sums, one intermediate row ahead
+  // ============================================================================
+
+  // The terms 29 a + 55 b of a row and its third operand c are registered
+  // in the cycle before its column sum. Row 0 takes them straight from the
+  // coefficient rows, rows 1 to 3 from the combinations.
+  //   row 0: 29 (c0 + c2) + 55 (c2 + c3) + 74 c1
+  //   row 1: 29 (-(c2 + c3)) + 55 (c0 - c3) + 74 c1
+  //   row 2: 74 (c0 - c2 + c3)
+  //   row 3: 29 (c0 - c3) + 55 (c0 + c2) + 74 (-c1)
+  logic               partial_load;
+  logic               partial_clk;
+  logic signed [24:0] next_partial [4];
+  logic signed [17:0] next_term    [4];
+
+  assign partial_load = in_valid & (in_row == 2'd3);
+
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (partial_load | (column_active & (column_row != 2'd3)) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      if (partial_load) begin
+        next_partial[u] = 25'sd29 * (25'(coef_reg[0][u]) + 25'(coef_reg[2][u]))
+                        + 25'sd55 * (25'(coef_reg[2][u]) + 25'(last_row[u]));
+        next_term[u]    = 18'(coef_reg[1][u]);
+      end else begin
+        case (column_row)
+          2'd0: begin
+            next_partial[u] = 25'sd55 * 25'(diff_03[u]) - 25'sd29 * 25'(sum_23[u]);
+            next_term[u]    = 18'(odd[u]);
+          end
+          2'd1: begin
+            next_partial[u] = '0;
+            next_term[u]    = alternate[u];
+          end
+          default: begin
+            next_partial[u] = 25'sd29 * 25'(diff_03[u]) + 25'sd55 * 25'(sum_02[u]);
+            next_term[u]    = -18'(odd[u]);
+          end
+        endcase
+      end
+    end
+  end
+
+  logic signed [24:0] partial [4];
+  logic signed [17:0] term    [4];
+
+  always_ff @(posedge partial_clk) begin
+    partial <= next_partial;
+    term    <= next_term;
+  end
+
+  // ============================================================================
   // Column pass, one intermediate row a cycle
   // ============================================================================
 
-  // A negated term uses the complement and adds its constant back:
-  // -k x = k (~x) + k.
-  logic signed [17:0] term_29 [4];
-  logic signed [17:0] term_55 [4];
-  logic signed [17:0] term_74 [4];
-  logic signed [8:0]  offset;
   logic signed [26:0] column_sum  [4];
   logic signed [19:0] column_wide [4];
   logic signed [15:0] column_clip [4];
 
   always_comb begin
-    case (column_row)
-      2'd0:    offset = 9'sd64;
-      2'd1:    offset = 9'sd64 + 9'sd29;
-      2'd2:    offset = 9'sd64;
-      default: offset = 9'sd64 + 9'sd74;
-    endcase
     for (int u = 0; u < 4; u++) begin
-      case (column_row)
-        2'd0: begin
-          term_29[u] = 18'(sum_02[u]);
-          term_55[u] = 18'(sum_23[u]);
-          term_74[u] = 18'(odd[u]);
-        end
-        2'd1: begin
-          term_29[u] = ~18'(sum_23[u]);
-          term_55[u] = 18'(diff_03[u]);
-          term_74[u] = 18'(odd[u]);
-        end
-        2'd2: begin
-          term_29[u] = '0;
-          term_55[u] = '0;
-          term_74[u] = alternate[u];
-        end
-        default: begin
-          term_29[u] = 18'(diff_03[u]);
-          term_55[u] = 18'(sum_02[u]);
-          term_74[u] = ~18'(odd[u]);
-        end
-      endcase
-      column_sum[u]  = 27'sd29 * term_29[u] + 27'sd55 * term_55[u] + 27'sd74 * term_74[u] + 27'(offset);
+      column_sum[u]  = 27'(partial[u]) + 27'sd74 * 27'(term[u]) + 27'sd64;
       column_wide[u] = 20'(column_sum[u] >>> 7);
       if (column_wide[u] > 20'sd32767) begin
         column_clip[u] = 16'sd32767;
