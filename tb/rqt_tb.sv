@@ -451,6 +451,8 @@ module rqt_tb;
     repeat (5) @(posedge clk);
 
     // sources and sinks drop the partial CUs once the reset has acted
+    $display("[%.3f ns] core reset after %0d results; results of CUs%s and levels of CUs%s dropped", $realtime,
+             results_since_reset(), u_res.pending_cus(), u_lvl.pending_cus());
     u_desc.discard();
     u_orig.discard();
     u_res.discard();

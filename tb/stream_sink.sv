@@ -105,6 +105,17 @@ module stream_sink #(
     expected.delete();
   endfunction
 
+  function automatic string pending_cus();
+    string text;
+    text = "";
+    foreach (expected[i]) begin
+      if (i == 0 || expected[i].cu != expected[i - 1].cu) begin
+        text = {text, $sformatf(" %0d", expected[i].cu)};
+      end
+    end
+    return text;
+  endfunction
+
   function automatic int pending();
     return expected.size();
   endfunction
