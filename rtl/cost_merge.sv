@@ -101,17 +101,17 @@ module cost_merge (
   // Cost pipeline
   // ============================================================================
 
-  logic [23:0] lambda_cu;
-  logic [3:0]  operand_handle;
-  logic [23:0] operand_ssd;
-  logic [19:0] operand_rate;
-  logic [3:0]  product_handle;
-  logic [23:0] product_ssd;
+  logic [23:0]  lambda_cu;
+  logic [3:0]   operand_handle;
+  logic [23:0]  operand_ssd;
+  logic [19:0]  operand_rate;
+  logic [3:0]   product_handle;
+  logic [23:0]  product_ssd;
   logic [33:10] product_low;
-  logic [33:0] product_high;
-  logic        cost_valid;
-  logic [3:0]  cost_handle;
-  logic [33:0] cost;
+  logic [33:0]  product_high;
+  logic         cost_valid;
+  logic [3:0]   cost_handle;
+  logic [33:0]  cost;
 
   // Lambda as it stands in the cycle of the CU start
   always_ff @(posedge unit_clk) begin
