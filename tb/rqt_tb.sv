@@ -12,8 +12,7 @@
 // ring_reset       stalls     ring reset alone in traffic, ring accesses in its first cycles after
 // ring_window      none       R5 reads before rst_n falls, writes after it rises, short and double
 //                             pulses, core reset with the ring held in reset
-// ring_traffic     traffic    R6 lambda rewritten across CU starts; ring accesses in traffic
-//                  (workload until the traffic vectors with lambda races exist)
+// ring_traffic     ring_traffic R6 lambda races across CU starts; ring accesses in traffic
 
 module rqt_tb;
 
@@ -226,10 +225,8 @@ module rqt_tb;
     op_count = size_words[0];
     cu_count = size_words[1];
     if (op_count <= 0 || op_count > MAX_OPS || cu_count < 0 || cu_count > MAX_CUS) begin
-      if (name != "traffic") begin
-        $display("ERROR vectors: %s_size.hex missing or out of range (%0d operations, %0d CUs)", prefix,
-                 op_count, cu_count);
-      end
+      $display("ERROR vectors: %s_size.hex missing or out of range (%0d operations, %0d CUs)", prefix,
+               op_count, cu_count);
       return 1'b0;
     end
     $readmemh({prefix, "_ops.hex"}, op_words, 0, op_count - 1);
@@ -1224,7 +1221,7 @@ module rqt_tb;
       "edges"        : vector_set = "edges";
       "core_reset"   : vector_set = "resets";
       "ring_reset"   : vector_set = "stalls";
-      "ring_traffic" : vector_set = "workload";
+      "ring_traffic" : vector_set = "ring_traffic";
       "ring_window"  : vector_set = "";
       default: begin
         $display("ERROR unknown test %s", test_name);
@@ -1234,12 +1231,7 @@ module rqt_tb;
     endcase
     void'($value$plusargs("vectors=%s", vector_set));
 
-    // ring_traffic takes the traffic vectors, which hold the lambda races,
-    // once they exist, and the workload vectors until then
     loaded = 1'b1;
-    if (test_name == "ring_traffic" && vector_set == "workload" && load_vectors("traffic")) begin
-      vector_set = "traffic";
-    end
     if (vector_set != "") begin
       loaded = load_vectors(vector_set);
       $display("vectors %s: %0d operations, %0d CUs", vector_set, op_count, cu_count);
