@@ -341,9 +341,11 @@ module cost_merge (
                             ~check_valid & ~kept_valid;
   assign scan_tree_better = enabled[scan_candidate] & depth1 & (tree_cost[scan_candidate] < best_cost);
 
+  // The decision waits in its done state until a CU starts, so sampled CU
+  // fields of no CU can never look settled.
   always_ff @(posedge unit_clk) begin
     if (core_rst) begin
-      decide_state   <= DECIDE_WAIT;
+      decide_state   <= DECIDE_DONE;
       scan_candidate <= 2'd0;
     end
     else if (cu_start) begin
