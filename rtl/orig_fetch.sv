@@ -3,7 +3,7 @@
 // ==============================================================================
 
 module orig_fetch #(
-  parameter int LEAF_LEAD = 4
+  parameter int LEAF_LEAD = 5
 ) (
   input  logic              clk,
   input  logic              core_rst,

@@ -92,7 +92,7 @@ module zorder_seq #(
   );
 
   // ============================================================================
-  // Find-first helpers
+  // Find-first functions
   // ============================================================================
 
   function automatic logic [4:0] lowest24(input logic [23:0] bits);
