@@ -67,7 +67,10 @@
 #
 # CORE_RESET waits until the given number of results has been received
 # since the start of the run or the previous core reset, then holds rst_n
-# low for the given number of cycles. Every CU handed over before it and
+# low for the given number of cycles. The generator counts the results
+# from the last SYNC: the count covers every CU that had left by then and
+# some but not all of the CUs handed over after it, so the reset lands in
+# output traffic, with CUs in flight. Every CU handed over before it and
 # not received completely is dropped: the sources discard what they have
 # not sent, and the checkers discard a partial CU and skip its expected
 # data. The next operation follows once rst_n is high again. The model
@@ -108,7 +111,8 @@
 #
 #   workload  208x32 picture (four CTU columns), three candidates, all depths,
 #             CUs back to back
-#   partial   the same picture, one candidate a CU, depth 2 off, paced
+#   partial   the same picture, one candidate a CU, depth 2 off, paced at
+#             the workload run's CU interval
 #   idle      no CU, register writes and read-backs, then a quiet interval
 #   stalls    80x80 picture (two CTU rows), for random stalls on every port
 #   edges     picture edges, all 35 modes, QP 0 and 51, ties, chosen trees
@@ -144,8 +148,11 @@ OP_RACE = 0x8
 OP_ALTERNATE = 0x9
 OP_END = 0xF
 
-# workload CU interval from the schedule model (model/schedule.py)
-PARTIAL_PACE = 769
+# Descriptor pace of the partial run: the CU interval that the testbench
+# measures in the workload run (FIGURE cu_cycles of +test=workload), so
+# that the partial run takes CUs at the workload run's rate. The schedule
+# model's 769 cycles are fewer than the RTL takes.
+PARTIAL_PACE = 865
 
 IDLE_CYCLES = 20000
 
@@ -256,7 +263,8 @@ class Run:
         self.records = []
         self.lines = []
         self.in_flight = False
-        self.results_since_reset = 0
+        self.handed_since_reset = 0
+        self.synced_since_reset = 0
         self.shadow = None
 
     def engines(self):
@@ -268,6 +276,7 @@ class Run:
         if self.in_flight:
             self.ops.append(OP_SYNC << 28)
             self.in_flight = False
+            self.synced_since_reset = self.handed_since_reset
 
     def write(self, address, data):
         self.sync()
@@ -317,7 +326,7 @@ class Run:
         self.ops.append((OP_CU << 28) | ((pace & 0xFFF) << 16) | index)
         self.lines.append("cu %3d: %s" % (index, rqt.summary_line(record)))
         self.in_flight = True
-        self.results_since_reset += 1
+        self.handed_since_reset += 1
         return record
 
     def race(self, descriptor, original, lambda_q8, pace=0):
@@ -357,14 +366,21 @@ class Run:
         return records
 
     # resets and waits
-    def core_reset(self, after_results, low_cycles=8):
-        assert after_results <= self.results_since_reset
+    def core_reset(self, into_traffic, low_cycles=8):
+        """Core reset once into_traffic results of the CUs since the last SYNC are in."""
+        in_flight = self.handed_since_reset - self.synced_since_reset
+        if not 0 < into_traffic < in_flight:
+            raise ValueError("%s: a core reset after %d of %d CUs in flight lands outside the traffic"
+                             % (self.name, into_traffic, in_flight))
+        count = self.synced_since_reset + into_traffic
         for engine in self.engines():
             engine.core_reset()
-        self.ops.append((OP_CORE_RESET << 28) | ((low_cycles & 0xFF) << 16) | after_results)
-        self.lines.append("core reset after %d results" % after_results)
+        self.ops.append((OP_CORE_RESET << 28) | ((low_cycles & 0xFF) << 16) | count)
+        self.lines.append("core reset after %d results, %d of the %d CUs since the last sync"
+                          % (count, into_traffic, in_flight))
         self.in_flight = False
-        self.results_since_reset = 0
+        self.handed_since_reset = 0
+        self.synced_since_reset = 0
 
     def ring_reset(self, low_cycles=4):
         self.engine.ring_reset()
@@ -738,7 +754,8 @@ def build_resets():
     run.read(rqt.REG_STATUS)
     run.read(rqt.REG_RATE + 1)
 
-    # reset in traffic again, then resume in the middle of a row
+    # reset in traffic again, two results into the third picture, then
+    # resume in the middle of a row
     third = make_picture(64, 32, 903)
     run.picture(third, lambda i, cu: [int(m) for m in rng.choice(35, 3, replace=False)],
                 lambda i, cu: 32)
