@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import copy
 import os
 import subprocess
 import sys
@@ -19,7 +20,14 @@ import rqt_model as rqt  # noqa: E402
 
 CASES = os.path.join(HERE, "..", "tests", "cases")
 GENERATOR = os.path.join(CASES, "gen_cases.py")
-RUNS = ("workload", "partial", "idle", "stalls", "edges", "resets")
+RUNS = ("workload", "partial", "idle", "stalls", "edges", "resets", "ring_traffic")
+
+OP_CU = 0x1
+OP_SYNC = 0x4
+OP_CORE_RESET = 0x5
+OP_RACE = 0x8
+OP_ALTERNATE = 0x9
+OP_END = 0xF
 
 failures = []
 passes = [0]
@@ -282,7 +290,13 @@ def read_hex(path):
 
 
 def check_vectors(folder, corrupt=False):
-    """Every expected CU of every run decoded as a decoder would."""
+    """Every expected CU of every run decoded as a decoder would.
+
+    A raced CU is decoded twice from the same picture store, once with its
+    own record and once with its alternate record. Each core reset must
+    land in output traffic: its result count covers the CUs that had left
+    at the last SYNC and some but not all of those handed over after it.
+    """
     for name in RUNS:
         def load(suffix):
             return read_hex(os.path.join(folder, "%s_%s.hex" % (name, suffix)))
@@ -291,31 +305,90 @@ def check_vectors(folder, corrupt=False):
         if corrupt and cu_count:
             lvl[5] ^= 1
             corrupt = False
-        check(len(ops) == op_count and ops[-1] >> 28 == 0xF, "%s: operation count and END" % name)
+        check(len(ops) == op_count and ops[-1] >> 28 == OP_END, "%s: operation count and END" % name)
         if cu_count:
             check(len(desc) == cu_count and len(res) == cu_count and len(orig) == 32 * cu_count
                   and len(lvl) == 64 * cu_count and len(rec) == 64 * cu_count, "%s: file lengths" % name)
         decoder = PictureDecoder()
-        seen = 0
-        for op in ops:
+        next_record = 0
+        handed = 0
+        synced = 0
+        race_armed = False
+        picture_start_due = False
+        for position, op in enumerate(ops):
             code = op >> 28
-            if code == 0x5:
+            following = ops[position + 1] >> 28 if position + 1 < len(ops) else None
+
+            # core resets in output traffic
+            if code == OP_CORE_RESET:
+                count = op & 0xFFFF
+                check(synced < count < handed, "%s operation %d: core reset after %d results lands in "
+                      "output traffic (%d CUs had left at the last SYNC, %d handed over)"
+                      % (name, position, count, synced, handed))
                 decoder.reset()
-            if code != 0x1:
+                handed, synced, picture_start_due = 0, 0, False
                 continue
+            if code == OP_SYNC:
+                synced = handed
+                continue
+
+            # races: RACE, CU, ALTERNATE
+            if code == OP_RACE:
+                check(following == OP_CU and position + 2 < len(ops) and ops[position + 2] >> 28 == OP_ALTERNATE,
+                      "%s operation %d: RACE followed by CU and ALTERNATE" % (name, position))
+                race_armed = True
+                continue
+            if code == OP_ALTERNATE:
+                check(ops[position - 1] >> 28 == OP_CU,
+                      "%s operation %d: ALTERNATE right after a CU" % (name, position))
+                continue
+            if code != OP_CU:
+                continue
+
             n = op & 0xFFFF
-            check(n == seen, "%s: CUs handed over in order" % name)
-            seen += 1
-            result = res[n]
-            fields = rqt.parse_result(result)
-            check(result >> 13 == 0 and fields["mode"] <= 34 and fields["candidate"] <= 2
-                  and (fields["split"] or fields["quad_split"] == 0), "%s CU %d: result fields" % (name, n))
-            decoded = decoder.decode(desc[n], result, lvl[64 * n:64 * n + 64])
-            expected = rqt.reconstruction_beats(decoded)
-            mismatches = sum(int(a != b) for a, b in zip(expected, rec[64 * n:64 * n + 64]))
-            check(mismatches == 0, "%s CU %d: decoded levels give the expected reconstruction "
-                  "(%d words differ)" % (name, n, mismatches))
-        check(seen == cu_count, "%s: every CU handed over once" % name)
+            check(n == next_record, "%s: CUs handed over in order (CU %d, record %d due)" % (name, n, next_record))
+            next_record = n + 1
+            handed += 1
+            fields = rqt.parse_descriptor(desc[n])
+            picture_start = fields["zindex"] == 0 and fields["left"] and fields["top"]
+            check(not picture_start_due or picture_start,
+                  "%s CU %d: the CU after a raced CU is a picture start" % (name, n))
+            picture_start_due = False
+
+            records = [n]
+            if following == OP_ALTERNATE:
+                alternate = ops[position + 1] & 0xFFFF
+                check(race_armed, "%s CU %d: an alternate record only for a raced CU" % (name, n))
+                check(alternate == n + 1 and alternate < cu_count,
+                      "%s CU %d: alternate record %d right after it" % (name, n, alternate))
+                alternate = min(alternate, cu_count - 1)
+                check(desc[alternate] == desc[n] and orig[32 * alternate:32 * alternate + 32]
+                      == orig[32 * n:32 * n + 32], "%s CU %d: alternate of the same CU" % (name, n))
+                check(res[alternate] != res[n] and lvl[64 * alternate:64 * alternate + 64] != lvl[64 * n:64 * n + 64]
+                      and rec[64 * alternate:64 * alternate + 64] != rec[64 * n:64 * n + 64],
+                      "%s CU %d: every stream tells the alternate apart" % (name, n))
+                records.append(alternate)
+                next_record = alternate + 1
+                picture_start_due = True
+            else:
+                check(not race_armed, "%s CU %d: a raced CU has an alternate record" % (name, n))
+            race_armed = False
+
+            # decoded from the same picture store, the primary record last
+            before = decoder
+            for m in reversed(records):
+                decoder = copy.deepcopy(before) if m != n else before
+                label = "%s CU %d" % (name, n) if m == n else "%s CU %d alternate record %d" % (name, n, m)
+                result = res[m]
+                r = rqt.parse_result(result)
+                check(result >> 13 == 0 and r["mode"] <= 34 and r["candidate"] <= 2
+                      and (r["split"] or r["quad_split"] == 0), "%s: result fields" % label)
+                decoded = decoder.decode(desc[m], result, lvl[64 * m:64 * m + 64])
+                expected = rqt.reconstruction_beats(decoded)
+                mismatches = sum(int(a != b) for a, b in zip(expected, rec[64 * m:64 * m + 64]))
+                check(mismatches == 0, "%s: decoded levels give the expected reconstruction "
+                      "(%d words differ)" % (label, mismatches))
+        check(next_record == cu_count, "%s: every CU record used once" % name)
 
 
 # ------------------------------------------------------------------------------
