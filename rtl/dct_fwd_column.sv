@@ -79,10 +79,12 @@ module dct_fwd_column (
   logic        step_clk;
   logic        product_x_clk;
   logic        product_y_clk;
+  logic        hold_clk;
   logic [FIFO_DEPTH-1:0] entry_clk;
 
   logic        control_x_active;
   logic        control_y_active;
+  logic        second_load_hold;
   logic [3:0]  pending_row;
   logic        pending_large;
   logic        pending_pair;
@@ -148,6 +150,13 @@ module dct_fwd_column (
     .enable      ((issue & control_x_active) | core_rst),
     .test_enable (scan_en),
     .gated_clk   (product_x_clk)
+  );
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      ((second_valid & second_load_hold) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
   );
 
   clock_gate u_product_y_gate (
@@ -337,9 +346,9 @@ module dct_fwd_column (
   // One coefficient row v = step leaves each cycle. A 16x16 odd row takes
   // two steps on unit X (its first four terms at step v - 1, the last four at
   // v), a row 2 mod 4 two steps on unit Y (terms 0-1 at v - 1, 2-3 at v), and
-  // rows 0 mod 4 one step on unit Y. The second step of a row adds its
-  // products to those of the first, which wait in the product registers. An
-  // 8x8 group uses one step a row: odd rows on X, even rows on Y. Every multiplier has fixed constants and selects its operand; a
+  // rows 0 mod 4 one step on unit Y. The first half waits in the hold
+  // register. An 8x8 group uses one step a row: odd rows on X, even rows on
+  // Y. Every multiplier has fixed constants and selects its operand; a
   // negated operand is complemented and its constant added back:
   // -k x = k (~x) + k.
   localparam int Y_CONSTANT [4][2] = '{'{89, 75}, '{50, 18}, '{83, 36}, '{64, 64}};
@@ -527,25 +536,27 @@ module dct_fwd_column (
 
   // Each lane has its own copy of the constant sets, which fan out to every
   // partial product of the lane.
-  logic [1:0]  control_x_select [4];
-  logic [1:0]  control_y_select [4];
+  logic [1:0]  control_x_select [4][2];
+  logic [1:0]  control_y_select [4][2];
   logic [8:0]  control_x_offset;
   logic [8:0]  control_y_offset;
   logic        control_finish_x;
-  logic        control_x_accumulate [4];
-  logic        control_y_accumulate [4];
+  logic        control_with_hold;
+  logic        control_load_hold;
+  logic        control_hold_from_x;
 
   always_ff @(posedge step_clk) begin
     compute_step        <= next_step;
     control_x_active    <= next_x_active;
     control_y_active    <= next_y_active;
-    control_x_select    <= '{4{next_x_select}};
-    control_y_select    <= '{4{next_y_select}};
+    control_x_select    <= '{4{'{2{next_x_select}}}};
+    control_y_select    <= '{4{'{2{next_y_select}}}};
     control_x_offset    <= next_x_offset;
     control_y_offset    <= next_y_offset;
     control_finish_x    <= next_finish_x;
-    control_x_accumulate <= '{4{next_x_select == X_SECOND}};
-    control_y_accumulate <= '{4{next_y_select == Y_EVEN_ODD_HIGH}};
+    control_with_hold   <= (next_x_select == X_SECOND) | (next_y_select == Y_EVEN_ODD_HIGH);
+    control_load_hold   <= (next_y_select == Y_EVEN_ODD_LOW) | (next_large & ~next_step[0]);
+    control_hold_from_x <= next_large & ~next_step[0];
   end
 
   // ============================================================================
@@ -567,10 +578,11 @@ module dct_fwd_column (
     logic signed [25:0] x_products_high;
 
     dct_odd_unit #(.WIDTH(17)) u_x_unit (
-      .operand  (x_operand[lane]),
-      .select   (control_x_select[lane]),
-      .sum_low  (x_products_low),
-      .sum_high (x_products_high)
+      .operand     (x_operand[lane]),
+      .select_low  (control_x_select[lane][0]),
+      .select_high (control_x_select[lane][1]),
+      .sum_low     (x_products_low),
+      .sum_high    (x_products_high)
     );
 
     // 89 | 50 | 83 | 64 and 75 | 18 | 36 | 64 as rows of shifts, each row
@@ -579,31 +591,32 @@ module dct_fwd_column (
     logic signed [26:0] y1;
     logic signed [26:0] y_products_low;
     logic signed [26:0] y_products_high;
-    logic               low;
-    logic               high;
-    logic               even;
+    logic               low  [2];
+    logic               high [2];
+    logic               even [2];
 
+    // Each half has its own copy of the set
     always_comb begin
-      y0   = 27'(y_operand[lane][0]);
-      y1   = 27'(y_operand[lane][1]);
-      low  = control_y_select[lane] == Y_EVEN_ODD_LOW;
-      high = control_y_select[lane] == Y_EVEN_ODD_HIGH;
-      even = control_y_select[lane] == Y_EVEN_EVEN;
-      y_products_low  = (high ? (y0 <<< 5) : (y0 <<< 6))
-                      + ((low | high | even) ? (y0 <<< 4) : 27'sd0)
-                      + (low ? (y0 <<< 3) : ((high | even) ? (y0 <<< 1) : 27'sd0))
-                      + ((low | even) ? y0 : 27'sd0);
-      y_products_high = (high ? (y1 <<< 4) : (even ? (y1 <<< 5) : (y1 <<< 6)))
-                      + (low ? (y1 <<< 3) : (high ? (y1 <<< 1) : (even ? (y1 <<< 2) : 27'sd0)))
-                      + (low ? ((y1 <<< 1) + y1) : 27'sd0);
+      y0 = 27'(y_operand[lane][0]);
+      y1 = 27'(y_operand[lane][1]);
+      for (int half = 0; half < 2; half++) begin
+        low[half]  = control_y_select[lane][half] == Y_EVEN_ODD_LOW;
+        high[half] = control_y_select[lane][half] == Y_EVEN_ODD_HIGH;
+        even[half] = control_y_select[lane][half] == Y_EVEN_EVEN;
+      end
+      y_products_low  = (high[0] ? (y0 <<< 5) : (y0 <<< 6))
+                      + ((low[0] | high[0] | even[0]) ? (y0 <<< 4) : 27'sd0)
+                      + (low[0] ? (y0 <<< 3) : ((high[0] | even[0]) ? (y0 <<< 1) : 27'sd0))
+                      + ((low[0] | even[0]) ? y0 : 27'sd0);
+      y_products_high = (high[1] ? (y1 <<< 4) : (even[1] ? (y1 <<< 5) : (y1 <<< 6)))
+                      + (low[1] ? (y1 <<< 3) : (high[1] ? (y1 <<< 1) : (even[1] ? (y1 <<< 2) : 27'sd0)))
+                      + (low[1] ? ((y1 <<< 1) + y1) : 27'sd0);
     end
 
-    assign x_low[lane]  = x_products_low + (control_x_accumulate[lane] ? product_x_low[lane] : 26'sd0);
-    assign x_high[lane] = x_products_high + 26'(control_x_offset)
-                        + (control_x_accumulate[lane] ? product_x_high[lane] : 26'sd0);
-    assign y_low[lane]  = y_products_low + 27'(control_y_offset)
-                        + (control_y_accumulate[lane] ? product_y_low[lane] : 27'sd0);
-    assign y_high[lane] = y_products_high + (control_y_accumulate[lane] ? product_y_high[lane] : 27'sd0);
+    assign x_low[lane]  = x_products_low;
+    assign x_high[lane] = x_products_high + 26'(control_x_offset);
+    assign y_low[lane]  = y_products_low + 27'(control_y_offset);
+    assign y_high[lane] = y_products_high;
   end
 
   always_ff @(posedge product_x_clk) begin
@@ -618,6 +631,8 @@ module dct_fwd_column (
 
   // Stage 2 tag
   logic        second_finish_x;
+  logic        second_with_hold;
+  logic        second_hold_from_x;
   logic        second_large;
   logic [3:0]  second_row;
   logic [1:0]  second_group;
@@ -627,7 +642,10 @@ module dct_fwd_column (
 
   always_ff @(posedge step_clk) begin
     if (issue) begin
-      second_finish_x <= control_finish_x;
+      second_finish_x    <= control_finish_x;
+      second_with_hold   <= control_with_hold;
+      second_load_hold   <= control_load_hold;
+      second_hold_from_x <= control_hold_from_x;
       second_large    <= compute_large;
       second_row      <= compute_step;
       second_group    <= compute_group;
@@ -641,14 +659,23 @@ module dct_fwd_column (
   // Stage 2: finish, round and shift by log2(N) + 6
   // ============================================================================
 
+  logic signed [26:0] hold [4];
   logic signed [27:0] total [4];
   logic [63:0]        beat_data;
   logic [13:0]        beat_side;
+
+  always_ff @(posedge hold_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      hold[lane] <= second_hold_from_x ? 27'(product_x_low[lane]) + 27'(product_x_high[lane])
+                                       : product_y_low[lane] + product_y_high[lane];
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       total[lane] = (second_finish_x ? 28'(product_x_low[lane]) : 28'(product_y_low[lane]))
                   + (second_finish_x ? 28'(product_x_high[lane]) : 28'(product_y_high[lane]))
+                  + (second_with_hold ? 28'(hold[lane]) : 28'sd0)
                   + (second_large ? 28'sd512 : 28'sd256);
       beat_data[16*lane +: 16] = second_large ? 16'(total[lane] >>> 10) : 16'(total[lane] >>> 9);
     end

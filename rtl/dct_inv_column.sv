@@ -387,17 +387,19 @@ module dct_inv_column (
   // Each lane has its own copy of the constant sets, which fan out to every
   // partial product of the lane.
   logic        control_phase;
-  logic        control_high     [4];
-  logic [1:0]  control_x_select [4];
+  logic        control_high       [4][2];
+  logic        control_accumulate [4][2];
+  logic [1:0]  control_x_select [4][2];
   logic [8:0]  control_x_offset;
   logic [8:0]  control_y_offset;
 
   always_ff @(posedge step_clk) begin
     compute_step     <= next_step;
     control_phase    <= next_phase;
-    control_high     <= '{4{next_high}};
+    control_high       <= '{4{'{2{next_high}}}};
+    control_accumulate <= '{4{'{2{next_high}}}};
     control_active   <= next_large | next_phase;
-    control_x_select <= '{4{next_x_select}};
+    control_x_select <= '{4{'{2{next_x_select}}}};
     control_x_offset <= next_x_offset;
     control_y_offset <= next_y_offset;
   end
@@ -421,36 +423,45 @@ module dct_inv_column (
     logic signed [24:0] x_products_high;
 
     dct_odd_unit #(.WIDTH(16)) u_x_unit (
-      .operand  (x_operand[lane]),
-      .select   (control_x_select[lane]),
-      .sum_low  (x_products_low),
-      .sum_high (x_products_high)
+      .operand     (x_operand[lane]),
+      .select_low  (control_x_select[lane][0]),
+      .select_high (control_x_select[lane][1]),
+      .sum_low     (x_products_low),
+      .sum_high    (x_products_high)
     );
 
     // 64 | 89, 64 | 75, 83 | 50 and 36 | 18 as rows of shifts
     logic signed [24:0] y [4];
     logic signed [24:0] y_products_low;
     logic signed [24:0] y_products_high;
-    logic               high;
+    logic               low_high;
+    logic               high_high;
+    logic               x_add;
+    logic               y_add;
 
+    // Each half has its own copy of the constant set, and each unit its own
+    // copy of the second-step flag
     always_comb begin
-      high = control_high[lane];
+      low_high  = control_high[lane][0];
+      high_high = control_high[lane][1];
+      x_add     = control_accumulate[lane][0];
+      y_add     = control_accumulate[lane][1];
       for (int m = 0; m < 4; m++) begin
         y[m] = 25'(y_operand[lane][m]);
       end
-      y_products_low  = (y[0] <<< 6) + (high ? (y[0] <<< 4) + (y[0] <<< 3) + y[0] : 25'sd0)
-                      + (y[1] <<< 6) + (high ? (y[1] <<< 3) + (y[1] <<< 1) + y[1] : 25'sd0);
-      y_products_high = (high ? (y[2] <<< 5) : (y[2] <<< 6)) + (y[2] <<< 4) + (y[2] <<< 1)
-                      + (high ? 25'sd0 : y[2])
-                      + (high ? (y[3] <<< 4) : (y[3] <<< 5))
-                      + (high ? (y[3] <<< 1) : (y[3] <<< 2));
+      y_products_low  = (y[0] <<< 6) + (low_high ? (y[0] <<< 4) + (y[0] <<< 3) + y[0] : 25'sd0)
+                      + (y[1] <<< 6) + (low_high ? (y[1] <<< 3) + (y[1] <<< 1) + y[1] : 25'sd0);
+      y_products_high = (high_high ? (y[2] <<< 5) : (y[2] <<< 6)) + (y[2] <<< 4) + (y[2] <<< 1)
+                      + (high_high ? 25'sd0 : y[2])
+                      + (high_high ? (y[3] <<< 4) : (y[3] <<< 5))
+                      + (high_high ? (y[3] <<< 1) : (y[3] <<< 2));
     end
 
     // The second step of a 16x16 pair adds to the first
-    assign x_low[lane]  = x_products_low + (high ? product_x_low[lane] : 25'sd0);
-    assign x_high[lane] = x_products_high + 25'(control_x_offset) + (high ? product_x_high[lane] : 25'sd0);
-    assign y_low[lane]  = y_products_low + (high ? product_y_low[lane] : 25'sd0);
-    assign y_high[lane] = y_products_high + 25'(control_y_offset) + (high ? product_y_high[lane] : 25'sd0);
+    assign x_low[lane]  = x_products_low + (x_add ? product_x_low[lane] : 25'sd0);
+    assign x_high[lane] = x_products_high + 25'(control_x_offset) + (x_add ? product_x_high[lane] : 25'sd0);
+    assign y_low[lane]  = y_products_low + (y_add ? product_y_low[lane] : 25'sd0);
+    assign y_high[lane] = y_products_high + 25'(control_y_offset) + (y_add ? product_y_high[lane] : 25'sd0);
   end
 
   always_ff @(posedge product_clk) begin

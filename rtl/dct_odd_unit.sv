@@ -6,7 +6,8 @@ module dct_odd_unit #(
   parameter int WIDTH = 17
 ) (
   input  logic signed [WIDTH-1:0] operand [4],
-  input  logic [1:0]              select,
+  input  logic [1:0]              select_low,
+  input  logic [1:0]              select_high,
   output logic signed [WIDTH+8:0] sum_low,
   output logic signed [WIDTH+8:0] sum_high
 );
@@ -21,11 +22,14 @@ module dct_odd_unit #(
 
   logic signed [W-1:0] x [4];
   logic signed [W-1:0] product [4];
-  logic                first;
-  logic                second;
+  logic                first  [2];
+  logic                second [2];
 
-  assign first  = select == 2'd0;
-  assign second = select == 2'd1;
+  // Each pair of multipliers has its own copy of the set
+  assign first[0]  = select_low == 2'd0;
+  assign second[0] = select_low == 2'd1;
+  assign first[1]  = select_high == 2'd0;
+  assign second[1] = select_high == 2'd1;
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
@@ -34,23 +38,23 @@ module dct_odd_unit #(
 
     // 90 = 64+16+8+2, 57 = 32+16+8+1, 89 = 64+16+8+1
     product[0] = (x[0] <<< 4) + (x[0] <<< 3)
-               + (second ? (x[0] <<< 5) : (x[0] <<< 6))
-               + (first ? (x[0] <<< 1) : x[0]);
+               + (second[0] ? (x[0] <<< 5) : (x[0] <<< 6))
+               + (first[0] ? (x[0] <<< 1) : x[0]);
 
     // 87 = 64+16+8-1, 43 = 32+4+8-1, 75 = 64+4+8-1
     product[1] = (x[1] <<< 3) - x[1]
-               + (second ? (x[1] <<< 5) : (x[1] <<< 6))
-               + (first ? (x[1] <<< 4) : (x[1] <<< 2));
+               + (second[0] ? (x[1] <<< 5) : (x[1] <<< 6))
+               + (first[0] ? (x[1] <<< 4) : (x[1] <<< 2));
 
     // 80 = 16+64, 25 = 16+8+1, 50 = 16+32+2
     product[2] = (x[2] <<< 4)
-               + (first ? (x[2] <<< 6) : (second ? (x[2] <<< 3) : (x[2] <<< 5)))
-               + (first ? W'(0) : (second ? x[2] : (x[2] <<< 1)));
+               + (first[1] ? (x[2] <<< 6) : (second[1] ? (x[2] <<< 3) : (x[2] <<< 5)))
+               + (first[1] ? W'(0) : (second[1] ? x[2] : (x[2] <<< 1)));
 
     // 70 = 64+4+2, 9 = 8+1, 18 = 16+2
-    product[3] = (first ? (x[3] <<< 6) : (second ? (x[3] <<< 3) : (x[3] <<< 4)))
-               + (first ? (x[3] <<< 2) : (second ? x[3] : W'(0)))
-               + (second ? W'(0) : (x[3] <<< 1));
+    product[3] = (first[1] ? (x[3] <<< 6) : (second[1] ? (x[3] <<< 3) : (x[3] <<< 4)))
+               + (first[1] ? (x[3] <<< 2) : (second[1] ? x[3] : W'(0)))
+               + (second[1] ? W'(0) : (x[3] <<< 1));
 
     sum_low  = product[0] + product[1];
     sum_high = product[2] + product[3];
