@@ -72,6 +72,7 @@ module dct_fwd_row (
   logic odd_low_clk;
   logic odd_high_clk;
   logic current_clk;
+  logic operand_clk;
   logic partial_clk;
   logic word_clk;
 
@@ -225,6 +226,22 @@ module dct_fwd_row (
 
   // An 8x8 row is taken as the even half of a 16-point row, so its even
   // samples enter directly as the second-stage sums.
+  logic signed [10:0] second_sum     [4];
+  logic signed [10:0] fill_even_odd  [4];
+  logic signed [11:0] fill_even_even [2];
+  logic signed [11:0] fill_even_sum  [2];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      second_sum[j]    = fill_large ? 11'(even[j]) + 11'(even[7 - j]) : 11'(even[j]);
+      fill_even_odd[j] = 11'(even[j]) - 11'(even[7 - j]);
+    end
+    for (int j = 0; j < 2; j++) begin
+      fill_even_even[j] = 12'(second_sum[j]) - 12'(second_sum[3 - j]);
+      fill_even_sum[j]  = 12'(second_sum[j]) + 12'(second_sum[3 - j]);
+    end
+  end
+
   logic signed [9:0]  odd_term  [8];
   logic signed [10:0] even_odd  [4];
   logic signed [11:0] even_even [2];
@@ -232,37 +249,39 @@ module dct_fwd_row (
   logic [3:0]         compute_row;
   logic [1:0]         compute_slot;
 
-  logic signed [10:0] second_sum [4];
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      second_sum[j] = fill_large ? 11'(even[j]) + 11'(even[7 - j]) : 11'(even[j]);
-    end
-  end
-
   always_ff @(posedge current_clk) begin
-    odd_term <= odd;
-    for (int j = 0; j < 4; j++) begin
-      even_odd[j] <= 11'(even[j]) - 11'(even[7 - j]);
-    end
-    for (int j = 0; j < 2; j++) begin
-      even_even[j] <= 12'(second_sum[j]) - 12'(second_sum[3 - j]);
-      even_sum[j]  <= 12'(second_sum[j]) + 12'(second_sum[3 - j]);
-    end
+    odd_term      <= odd;
+    even_odd      <= fill_even_odd;
+    even_even     <= fill_even_even;
+    even_sum      <= fill_even_sum;
     compute_large <= fill_large;
     compute_row   <= fill_row;
     compute_slot  <= fill_slot;
   end
 
   // ============================================================================
-  // Compute: four coefficients of the row a cycle
+  // Operand registers
   // ============================================================================
 
   // Lane l makes coefficient u = 4k + l. Lanes 1 and 3 make odd rows of the
   // 16-point part (or the 8-point odd part of an 8x8 row), lane 2 the rows
   // 2 mod 4 (8x8: 2 and 6 from the third butterfly), lane 0 the rows 0 mod 4.
-  // Each constant multiplies a selected operand; a negated operand is
-  // complemented and the constant added back: -k x = k (~x) + k.
+  // The operands of the next column group are selected and complemented a
+  // cycle ahead, from the fill registers at a transfer. A negated operand is
+  // complemented and its constant added back: -k x = k (~x) + k.
+  logic [1:0] next_group;
+  logic       next_large;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (transfer | (compute_active & ~compute_last) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  assign next_group = transfer ? 2'd0 : compute_group + 2'd1;
+  assign next_large = transfer ? fill_large : compute_large;
+
   logic [2:0] odd_index [2][8];
   logic [7:0] odd_negate [2];
   logic [1:0] eo_index  [3][4];
@@ -270,7 +289,7 @@ module dct_fwd_row (
 
   for (genvar side = 0; side < 2; side++) begin : g_odd_table
     dct_odd_table u_table (
-      .row    ({compute_group, 1'(side)}),
+      .row    ({next_group, 1'(side)}),
       .index  (odd_index[side]),
       .negate (odd_negate[side])
     );
@@ -280,74 +299,158 @@ module dct_fwd_row (
   // rows 2k and 2k + 1.
   for (genvar side = 0; side < 3; side++) begin : g_eo_table
     dct_eo_table u_table (
-      .row    (side == 2 ? compute_group : {compute_group[0], 1'(side)}),
+      .row    (side == 2 ? next_group : {next_group[0], 1'(side)}),
       .index  (eo_index[side]),
       .negate (eo_negate[side])
     );
   end
 
-  logic signed [20:0] partial_low  [4];
-  logic signed [20:0] partial_high [4];
-  logic signed [20:0] sum_low      [4];
-  logic signed [20:0] sum_high     [4];
-  logic signed [11:0] third_a;
-  logic signed [11:0] third_b;
-  logic               third_negate;
+  logic signed [9:0]  source_odd       [8];
+  logic signed [10:0] source_even_odd  [4];
+  logic signed [11:0] source_even_even [2];
+  logic signed [11:0] source_even_sum  [2];
+  logic signed [9:0]  next_odd_operand [2][8];
+  logic signed [10:0] next_eo_operand  [4];
+  logic               next_third_negate;
+  logic signed [11:0] next_third_a;
+  logic signed [11:0] next_third_b;
+  logic signed [12:0] next_sum_value;
+  logic [8:0]         next_odd_low_offset  [2];
+  logic [8:0]         next_odd_high_offset [2];
+  logic [8:0]         next_eo_offset;
+  logic               next_third_lane_0;
+  logic               next_third_lane_2;
 
   always_comb begin
-    // Odd lanes 1 and 3
+    source_odd       = transfer ? odd : odd_term;
+    source_even_odd  = transfer ? fill_even_odd : even_odd;
+    source_even_even = transfer ? fill_even_even : even_even;
+    source_even_sum  = transfer ? fill_even_sum : even_sum;
+
+    // Odd lanes 1 and 3; an 8x8 row uses the first four with the 8-point
+    // odd constants
     for (int side = 0; side < 2; side++) begin
-      sum_low[2*side + 1]  = '0;
-      sum_high[2*side + 1] = '0;
-      if (compute_large) begin
-        for (int t = 0; t < 4; t++) begin
-          sum_low[2*side + 1] = sum_low[2*side + 1]
-            + 21'(ODD_CONSTANT[t]) * 21'($signed(odd_term[odd_index[side][t]] ^ {10{odd_negate[side][t]}}))
-            + (odd_negate[side][t] ? 21'(ODD_CONSTANT[t]) : 21'd0);
-        end
-        for (int t = 4; t < 8; t++) begin
-          sum_high[2*side + 1] = sum_high[2*side + 1]
-            + 21'(ODD_CONSTANT[t]) * 21'($signed(odd_term[odd_index[side][t]] ^ {10{odd_negate[side][t]}}))
-            + (odd_negate[side][t] ? 21'(ODD_CONSTANT[t]) : 21'd0);
-        end
-      end else begin
-        for (int t = 0; t < 4; t++) begin
-          sum_low[2*side + 1] = sum_low[2*side + 1]
-            + 21'(EO_CONSTANT[t]) * 21'($signed(odd_term[{1'b0, eo_index[side][t]}] ^ {10{eo_negate[side][t]}}))
-            + (eo_negate[side][t] ? 21'(EO_CONSTANT[t]) : 21'd0);
+      next_odd_low_offset[side]  = '0;
+      next_odd_high_offset[side] = '0;
+      for (int t = 0; t < 8; t++) begin
+        if (next_large) begin
+          next_odd_operand[side][t] = source_odd[odd_index[side][t]] ^ {10{odd_negate[side][t]}};
+          if (t < 4) begin
+            next_odd_low_offset[side] = next_odd_low_offset[side] + (odd_negate[side][t] ? 9'(ODD_CONSTANT[t]) : 9'd0);
+          end else begin
+            next_odd_high_offset[side] = next_odd_high_offset[side] + (odd_negate[side][t] ? 9'(ODD_CONSTANT[t]) : 9'd0);
+          end
+        end else if (t < 4) begin
+          next_odd_operand[side][t] = source_odd[{1'b0, eo_index[side][t]}] ^ {10{eo_negate[side][t]}};
+          next_odd_low_offset[side] = next_odd_low_offset[side] + (eo_negate[side][t] ? 9'(EO_CONSTANT[t]) : 9'd0);
+        end else begin
+          next_odd_operand[side][t] = '0;
         end
       end
+    end
+
+    // Lane 2 of a 16x16 row
+    next_eo_offset = '0;
+    for (int t = 0; t < 4; t++) begin
+      next_eo_operand[t] = source_even_odd[eo_index[2][t]] ^ {11{eo_negate[2][t]}};
+      next_eo_offset     = next_eo_offset + (eo_negate[2][t] ? 9'(EO_CONSTANT[t]) : 9'd0);
     end
 
     // Third butterfly terms: 83 a + 36 b, with a = -EEO1 and b = EEO0 for
     // the second of the two rows
-    third_negate = compute_large ? compute_group[1] : compute_group[0];
-    third_a      = third_negate ? ~even_even[1] : even_even[0];
-    third_b      = third_negate ? even_even[0] : even_even[1];
+    next_third_negate = next_large ? next_group[1] : next_group[0];
+    next_third_a      = next_third_negate ? ~source_even_even[1] : source_even_even[0];
+    next_third_b      = next_third_negate ? source_even_even[0] : source_even_even[1];
+    next_third_lane_0 = next_large & next_group[0];
+    next_third_lane_2 = ~next_large;
+
+    // Lane 0: rows 0 and 8 (8x8: 0 and 4) from the sums
+    next_sum_value = next_third_negate ? 13'(source_even_sum[0]) - 13'(source_even_sum[1])
+                                       : 13'(source_even_sum[0]) + 13'(source_even_sum[1]);
+  end
+
+  logic signed [9:0]  odd_operand [2][8];
+  logic signed [10:0] eo_operand  [4];
+  logic signed [11:0] third_a;
+  logic signed [11:0] third_b;
+  logic signed [12:0] sum_value;
+  logic               third_negate;
+  logic               third_lane_0;
+  logic               third_lane_2;
+  logic [8:0]         odd_low_offset  [2];
+  logic [8:0]         odd_high_offset [2];
+  logic [8:0]         eo_offset;
+  logic               operand_large [4];
+
+  always_ff @(posedge operand_clk) begin
+    odd_operand     <= next_odd_operand;
+    eo_operand      <= next_eo_operand;
+    third_a         <= next_third_a;
+    third_b         <= next_third_b;
+    sum_value       <= next_sum_value;
+    third_negate    <= next_third_negate;
+    third_lane_0    <= next_third_lane_0;
+    third_lane_2    <= next_third_lane_2;
+    odd_low_offset  <= next_odd_low_offset;
+    odd_high_offset <= next_odd_high_offset;
+    eo_offset       <= next_eo_offset;
+    operand_large   <= '{4{next_large}};
+  end
+
+  // ============================================================================
+  // Compute: four coefficients of the row a cycle
+  // ============================================================================
+
+  logic signed [20:0] partial_low  [4];
+  logic signed [20:0] partial_high [4];
+  logic signed [20:0] sum_low      [4];
+  logic signed [20:0] sum_high     [4];
+  logic signed [20:0] third_sum;
+  logic signed [18:0] first_low    [2];
+  logic signed [18:0] first_high   [2];
+
+  // The first four terms of the odd lanes take 90 87 80 70, or 89 75 50 18
+  // for an 8x8 row, from shared shift rows.
+  for (genvar side = 0; side < 2; side++) begin : g_first_terms
+    logic [1:0] constant_set;
+
+    assign constant_set = operand_large[2*side + 1] ? 2'd0 : 2'd2;
+
+    dct_odd_unit #(.WIDTH(10)) u_first_terms (
+      .operand     (odd_operand[side][0:3]),
+      .select_low  (constant_set),
+      .select_high (constant_set),
+      .sum_low     (first_low[side]),
+      .sum_high    (first_high[side])
+    );
+  end
+
+  always_comb begin
+    // Odd lanes 1 and 3
+    for (int side = 0; side < 2; side++) begin
+      sum_low[2*side + 1]  = 21'(first_low[side]) + 21'(first_high[side]) + 21'(odd_low_offset[side]);
+      sum_high[2*side + 1] = 21'(odd_high_offset[side]);
+      for (int t = 4; t < 8; t++) begin
+        sum_high[2*side + 1] = sum_high[2*side + 1] + 21'(ODD_CONSTANT[t]) * 21'(odd_operand[side][t]);
+      end
+    end
+
+    third_sum = 21'sd83 * 21'(third_a) + 21'sd36 * 21'(third_b) + (third_negate ? 21'sd83 : 21'sd0);
 
     // Lane 2
     sum_high[2] = '0;
-    if (compute_large) begin
-      sum_low[2] = '0;
-      for (int t = 0; t < 4; t++) begin
-        sum_low[2] = sum_low[2]
-          + 21'(EO_CONSTANT[t]) * 21'($signed(even_odd[eo_index[2][t]] ^ {11{eo_negate[2][t]}}))
-          + (eo_negate[2][t] ? 21'(EO_CONSTANT[t]) : 21'd0);
-      end
+    if (third_lane_2) begin
+      sum_low[2] = third_sum;
     end else begin
-      sum_low[2] = 21'sd83 * 21'(third_a) + 21'sd36 * 21'(third_b) + (third_negate ? 21'sd83 : 21'sd0);
+      sum_low[2] = 21'(eo_offset);
+      for (int t = 0; t < 4; t++) begin
+        sum_low[2] = sum_low[2] + 21'(EO_CONSTANT[t]) * 21'(eo_operand[t]);
+      end
     end
 
-    // Lane 0: rows 0 and 8 (8x8: 0 and 4) from the sums, rows 4 and 12 from
-    // the third butterfly
+    // Lane 0: rows 4 and 12 from the third butterfly
     sum_high[0] = '0;
-    if (compute_large & compute_group[0]) begin
-      sum_low[0] = 21'sd83 * 21'(third_a) + 21'sd36 * 21'(third_b) + (third_negate ? 21'sd83 : 21'sd0);
-    end else if (compute_large ? compute_group[1] : compute_group[0]) begin
-      sum_low[0] = (21'(even_sum[0]) - 21'(even_sum[1])) <<< 6;
-    end else begin
-      sum_low[0] = (21'(even_sum[0]) + 21'(even_sum[1])) <<< 6;
-    end
+    sum_low[0]  = third_lane_0 ? third_sum : 21'(sum_value) <<< 6;
   end
 
   logic       partial_large;
