@@ -156,48 +156,69 @@ module dst_fwd_leaf (
   end
 
   // ============================================================================
+  // Partial sums, one coefficient row ahead
+  // ============================================================================
+
+  // The terms 29 a + 55 b of a row and its third operand c are registered
+  // in the cycle before its column sum. Row 0 takes them straight from the
+  // row registers, rows 1 to 3 from the combinations.
+  //   row 0: 29 (r0 + r3) + 55 (r1 + r3) + 74 r2
+  //   row 1: 74 (r0 + r1 - r3)
+  //   row 2: 29 (r0 - r1) + 55 (r0 + r3) + 74 (-r2)
+  //   row 3: 29 (-(r1 + r3)) + 55 (r0 - r1) + 74 r2
+  logic               partial_clk;
+  logic signed [24:0] next_partial [4];
+  logic signed [17:0] next_term    [4];
+
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (rows_complete | (column_active & (column_row != 2'd3)) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      if (rows_complete) begin
+        next_partial[u] = 25'sd29 * (25'(row_reg[0][u]) + 25'(row_reg[3][u]))
+                        + 25'sd55 * (25'(row_reg[1][u]) + 25'(row_reg[3][u]));
+        next_term[u]    = 18'(row_reg[2][u]);
+      end else begin
+        case (column_row)
+          2'd0: begin
+            next_partial[u] = '0;
+            next_term[u]    = alternate[u];
+          end
+          2'd1: begin
+            next_partial[u] = 25'sd29 * 25'(diff_01[u]) + 25'sd55 * 25'(sum_03[u]);
+            next_term[u]    = -18'(middle[u]);
+          end
+          default: begin
+            next_partial[u] = 25'sd55 * 25'(diff_01[u]) - 25'sd29 * 25'(sum_13[u]);
+            next_term[u]    = 18'(middle[u]);
+          end
+        endcase
+      end
+    end
+  end
+
+  logic signed [24:0] partial [4];
+  logic signed [17:0] term    [4];
+
+  always_ff @(posedge partial_clk) begin
+    partial <= next_partial;
+    term    <= next_term;
+  end
+
+  // ============================================================================
   // Column pass, one coefficient row a cycle
   // ============================================================================
 
-  // A negated term uses the complement and adds its constant back:
-  // -k x = k (~x) + k.
-  logic signed [17:0] term_29 [4];
-  logic signed [17:0] term_55 [4];
-  logic signed [17:0] term_74 [4];
-  logic signed [9:0]  offset;
   logic signed [26:0] column_sum [4];
 
   always_comb begin
-    case (column_row)
-      2'd0:    offset = 10'sd128;
-      2'd1:    offset = 10'sd128;
-      2'd2:    offset = 10'sd128 + 10'sd74;
-      default: offset = 10'sd128 + 10'sd29;
-    endcase
     for (int u = 0; u < 4; u++) begin
-      case (column_row)
-        2'd0: begin
-          term_29[u] = 18'(sum_03[u]);
-          term_55[u] = 18'(sum_13[u]);
-          term_74[u] = 18'(middle[u]);
-        end
-        2'd1: begin
-          term_29[u] = '0;
-          term_55[u] = '0;
-          term_74[u] = alternate[u];
-        end
-        2'd2: begin
-          term_29[u] = 18'(diff_01[u]);
-          term_55[u] = 18'(sum_03[u]);
-          term_74[u] = ~18'(middle[u]);
-        end
-        default: begin
-          term_29[u] = ~18'(sum_13[u]);
-          term_55[u] = 18'(diff_01[u]);
-          term_74[u] = 18'(middle[u]);
-        end
-      endcase
-      column_sum[u] = 27'sd29 * term_29[u] + 27'sd55 * term_55[u] + 27'sd74 * term_74[u] + 27'(offset);
+      column_sum[u] = 27'(partial[u]) + 27'sd74 * 27'(term[u]) + 27'sd128;
     end
   end
 
