@@ -91,15 +91,16 @@ signoff-bench:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Every step runs; the target fails if any of them failed.
-CI_STEPS = signoff-bench place report floorplan-check equiv signoff-early
-
+# Every step runs; the target fails if any of them failed. The equivalence check
+# and the early sign-off run side by side, each on $(THREADS) threads.
 ci:
 	@failed=""; \
-	for step in $(CI_STEPS); do \
+	for step in signoff-bench place report floorplan-check; do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	echo "=== equiv signoff-early"; \
+	$(MAKE) --no-print-directory -j2 -k -O equiv signoff-early || failed="$$failed equiv/signoff-early"; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: passed"
 

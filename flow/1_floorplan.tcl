@@ -34,6 +34,7 @@ proc snap_up {value step} { expr {ceil(double($value) / $step - 1e-9) * $step} }
 set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [snap [expr {sqrt($core_area / $core_aspect)}] $grid_y]
 set core_width  [snap [expr {$core_area / $core_height}] $grid_x]
+if {[llength $core_fixed]} { lassign $core_fixed core_width core_height }
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f%%, %.3f:1)" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \

@@ -37,9 +37,12 @@ foreach vt $vt_flavours {
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Outline: width over height, and cells plus macros over the core
+# Outline: width over height, and cells plus macros over the core. The core is
+# sized from the measured areas until RTL freeze, when its size in um is fixed
+# here as {width height}.
 set core_aspect      1.6
 set core_utilization 0.53
+set core_fixed       {}
 
 # Core and die snap to this grid: 8 rows of 0.27 um and 45 M4 tracks of 0.048 um
 # high, 8 sites of 0.054 um and 9 M5 tracks of 0.048 um wide.
