@@ -6,9 +6,9 @@ include = "signoff/rqt.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/rqt/synth/rqt.v"
-def   = "build/rqt/final/rqt.def"
-gds   = "build/rqt/final/rqt.gds"
+synth = "build/flow/synth/rqt.v"
+def   = "build/flow/final/rqt.def"
+gds   = "build/flow/final/rqt.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
