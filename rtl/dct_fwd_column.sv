@@ -536,8 +536,11 @@ module dct_fwd_column (
 
   // Each lane has its own copy of the constant sets, which fan out to every
   // partial product of the lane.
-  logic [1:0]  control_x_select [4][2];
-  logic [1:0]  control_y_select [4][2];
+  logic        control_x_first  [4][2];
+  logic        control_x_second [4][2];
+  logic        control_y_low    [4][2];
+  logic        control_y_high   [4][2];
+  logic        control_y_even   [4][2];
   logic [8:0]  control_x_offset;
   logic [8:0]  control_y_offset;
   logic        control_finish_x;
@@ -549,8 +552,11 @@ module dct_fwd_column (
     compute_step        <= next_step;
     control_x_active    <= next_x_active;
     control_y_active    <= next_y_active;
-    control_x_select    <= '{4{'{2{next_x_select}}}};
-    control_y_select    <= '{4{'{2{next_y_select}}}};
+    control_x_first     <= '{4{'{2{next_x_select == X_FIRST}}}};
+    control_x_second    <= '{4{'{2{next_x_select == X_SECOND}}}};
+    control_y_low       <= '{4{'{2{next_y_select == Y_EVEN_ODD_LOW}}}};
+    control_y_high      <= '{4{'{2{next_y_select == Y_EVEN_ODD_HIGH}}}};
+    control_y_even      <= '{4{'{2{next_y_select == Y_EVEN_EVEN}}}};
     control_x_offset    <= next_x_offset;
     control_y_offset    <= next_y_offset;
     control_finish_x    <= next_finish_x;
@@ -579,8 +585,8 @@ module dct_fwd_column (
 
     dct_odd_unit #(.WIDTH(17)) u_x_unit (
       .operand     (x_operand[lane]),
-      .select_low  (control_x_select[lane][0]),
-      .select_high (control_x_select[lane][1]),
+      .first       (control_x_first[lane]),
+      .second      (control_x_second[lane]),
       .sum_low     (x_products_low),
       .sum_high    (x_products_high)
     );
@@ -597,13 +603,11 @@ module dct_fwd_column (
 
     // Each half has its own copy of the set
     always_comb begin
-      y0 = 27'(y_operand[lane][0]);
-      y1 = 27'(y_operand[lane][1]);
-      for (int half = 0; half < 2; half++) begin
-        low[half]  = control_y_select[lane][half] == Y_EVEN_ODD_LOW;
-        high[half] = control_y_select[lane][half] == Y_EVEN_ODD_HIGH;
-        even[half] = control_y_select[lane][half] == Y_EVEN_EVEN;
-      end
+      y0   = 27'(y_operand[lane][0]);
+      y1   = 27'(y_operand[lane][1]);
+      low  = control_y_low[lane];
+      high = control_y_high[lane];
+      even = control_y_even[lane];
       y_products_low  = (high[0] ? (y0 <<< 5) : (y0 <<< 6))
                       + ((low[0] | high[0] | even[0]) ? (y0 <<< 4) : 27'sd0)
                       + (low[0] ? (y0 <<< 3) : ((high[0] | even[0]) ? (y0 <<< 1) : 27'sd0))

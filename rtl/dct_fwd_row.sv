@@ -412,14 +412,10 @@ module dct_fwd_row (
   // The first four terms of the odd lanes take 90 87 80 70, or 89 75 50 18
   // for an 8x8 row, from shared shift rows.
   for (genvar side = 0; side < 2; side++) begin : g_first_terms
-    logic [1:0] constant_set;
-
-    assign constant_set = operand_large[2*side + 1] ? 2'd0 : 2'd2;
-
     dct_odd_unit #(.WIDTH(10)) u_first_terms (
       .operand     (odd_operand[side][0:3]),
-      .select_low  (constant_set),
-      .select_high (constant_set),
+      .first       ('{2{operand_large[2*side + 1]}}),
+      .second      ('{1'b0, 1'b0}),
       .sum_low     (first_low[side]),
       .sum_high    (first_high[side])
     );

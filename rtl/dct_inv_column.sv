@@ -389,7 +389,8 @@ module dct_inv_column (
   logic        control_phase;
   logic        control_high       [4][2];
   logic        control_accumulate [4][2];
-  logic [1:0]  control_x_select [4][2];
+  logic        control_x_first    [4][2];
+  logic        control_x_second   [4][2];
   logic [8:0]  control_x_offset;
   logic [8:0]  control_y_offset;
 
@@ -399,7 +400,8 @@ module dct_inv_column (
     control_high       <= '{4{'{2{next_high}}}};
     control_accumulate <= '{4{'{2{next_high}}}};
     control_active   <= next_large | next_phase;
-    control_x_select <= '{4{'{2{next_x_select}}}};
+    control_x_first    <= '{4{'{2{next_x_select == X_FIRST}}}};
+    control_x_second   <= '{4{'{2{next_x_select == X_SECOND}}}};
     control_x_offset <= next_x_offset;
     control_y_offset <= next_y_offset;
   end
@@ -424,8 +426,8 @@ module dct_inv_column (
 
     dct_odd_unit #(.WIDTH(16)) u_x_unit (
       .operand     (x_operand[lane]),
-      .select_low  (control_x_select[lane][0]),
-      .select_high (control_x_select[lane][1]),
+      .first       (control_x_first[lane]),
+      .second      (control_x_second[lane]),
       .sum_low     (x_products_low),
       .sum_high    (x_products_high)
     );

@@ -6,30 +6,23 @@ module dct_odd_unit #(
   parameter int WIDTH = 17
 ) (
   input  logic signed [WIDTH-1:0] operand [4],
-  input  logic [1:0]              select_low,
-  input  logic [1:0]              select_high,
+  input  logic                    first  [2],
+  input  logic                    second [2],
   output logic signed [WIDTH+8:0] sum_low,
   output logic signed [WIDTH+8:0] sum_high
 );
 
-  // Multiplier m scales by the m-th constant of the chosen set:
-  //   select 0: 90 87 80 70   (16-point odd rows, first four terms)
-  //   select 1: 57 43 25 9    (16-point odd rows, last four terms)
-  //   select 2: 89 75 50 18   (8-point odd rows)
+  // Multiplier m scales by the m-th constant of the chosen set, given per
+  // pair of multipliers (0: multipliers 0 and 1, 1: multipliers 2 and 3):
+  //   first:   90 87 80 70   (16-point odd rows, first four terms)
+  //   second:  57 43 25 9    (16-point odd rows, last four terms)
+  //   neither: 89 75 50 18   (8-point odd rows)
   // Each constant is a sum of shifts, and the three constants of one
   // multiplier share the shifts they have in common.
   localparam int W = WIDTH + 9;
 
   logic signed [W-1:0] x [4];
   logic signed [W-1:0] product [4];
-  logic                first  [2];
-  logic                second [2];
-
-  // Each pair of multipliers has its own copy of the set
-  assign first[0]  = select_low == 2'd0;
-  assign second[0] = select_low == 2'd1;
-  assign first[1]  = select_high == 2'd0;
-  assign second[1] = select_high == 2'd1;
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
