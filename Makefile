@@ -9,7 +9,8 @@ RTL          = $(sort $(wildcard rtl/*.sv))
 RTL_INCLUDES =
 BUILD        = build
 
-.PHONY: all synth floorplan place report equiv floorplan-check signoff-early signoff-bench ci clean-flow
+.PHONY: all synth floorplan place report picture equiv floorplan-check signoff-early signoff-bench signoff-mutants \
+        model-check ci-layout ci clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -60,6 +61,13 @@ report: $(FLOW)/reports/8_place_global.rpt $(FLOW)/reports/9_place_detail.rpt
 $(FLOW)/reports/%.rpt: $(FLOW)/%.odb flow/report.tcl
 	$(RUN_REPORT)
 
+# Picture of the placed layout, drawn by OpenROAD from the DEF
+picture: $(FLOW)/rqt_placed.jpg
+
+$(FLOW)/rqt_placed.jpg: $(FLOW)/9_place_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW)/9_place_detail.def) PICTURE_PNG=$(abspath $@) \
+	  openroad -exit -no_splash flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -79,28 +87,46 @@ floorplan-check: $(FLOW)/9_place_detail.odb
 signoff-early: $(FLOW)/9_place_detail.odb
 	signoff run signoff/rqt.toml -j $(THREADS) --early $(FLOW)/9_place_detail.def --out $(BUILD)/signoff-ci-early
 
-# Design and bench by the sign-off command. From the first landing whose bench
-# passes, mutants join: set SIGNOFF_CI_MUTANTS = ,mutants.
-SIGNOFF_CI_MUTANTS =
-SIGNOFF_CI_CHECKS  = lock,design,bench$(SIGNOFF_CI_MUTANTS)
-
+# Design and bench by the sign-off command
 signoff-bench:
-	signoff run signoff/rqt.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci-func
+	signoff run signoff/rqt.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-func
+
+# Mutants of the RTL against the bench, on their own threads
+MUTANT_THREADS ?= 6
+
+signoff-mutants:
+	signoff run signoff/rqt.toml -j $(MUTANT_THREADS) --only mutants --out $(BUILD)/signoff-ci-mutants
+
+# Reference model self-test and freshness of the committed vectors
+model-check:
+	python3 model/selftest.py
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Every step runs; the target fails if any of them failed. The equivalence check
-# and the early sign-off run side by side, each on $(THREADS) threads.
-ci:
+# The layout steps of CI, in order; the equivalence check and the early sign-off
+# run side by side, each on $(THREADS) threads.
+ci-layout:
 	@failed=""; \
-	for step in signoff-bench place report floorplan-check; do \
+	for step in place report floorplan-check; do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	echo "=== equiv signoff-early"; \
 	$(MAKE) --no-print-directory -j2 -k -O equiv signoff-early || failed="$$failed equiv/signoff-early"; \
+	if [ -n "$$failed" ]; then echo "ci-layout: failed:$$failed"; exit 1; fi
+
+# Every step runs; the target fails if any of them failed. The mutants run
+# beside the layout steps.
+ci:
+	@failed=""; \
+	for step in model-check signoff-bench; do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "=== signoff-mutants ci-layout"; \
+	$(MAKE) --no-print-directory -j2 -k -O signoff-mutants ci-layout || failed="$$failed mutants/layout"; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: passed"
 
