@@ -4,3 +4,4 @@ synth_port_edge,3cf9281 (working tree),synthesis,21,0,,,,7091
 place_trial_1,b991252 or later (working tree),detailed placement,-6.2,-16.6,29.2,,,7966
 place_trial_2,6182d31 (working tree),detailed placement,17.1,0.0,21.5,5,,11604
 place_full_1,3e4305b,detailed placement,-60.9,-10598.0,20.4,2,,19996
+place_full_2,fe40da4,detailed placement,-20.3,-72.2,21.0,3,,21429
