@@ -42,7 +42,6 @@ module rqt_input (
   logic       entry_clk [2];
   logic       fill_gate_enable;
   logic       fill_clk;
-  logic [1:0] desc_count;
   logic [1:0] entry_full;
 
   // Entries open on an offered descriptor, the fill on offered samples
@@ -148,8 +147,6 @@ module rqt_input (
     end
   end
 
-  assign desc_count = {1'b0, entry_full[0]} + {1'b0, entry_full[1]};
-
   // ============================================================================
   // Original fill
   // ============================================================================
@@ -217,6 +214,6 @@ module rqt_input (
   assign cu_edges  = head_fields[39:36];
   assign cu_half   = head_half;
 
-  assign pending = (desc_count != 2'd0) | (fill_beat != 5'd0) | half_full[0] | half_full[1];
+  assign pending = (entry_full != 2'b00) | (fill_beat != 5'd0) | (half_full != 2'b00);
 
 endmodule
