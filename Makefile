@@ -9,7 +9,7 @@ RTL          = $(sort $(wildcard rtl/*.sv))
 RTL_INCLUDES =
 BUILD        = build
 
-.PHONY: all synth floorplan place report picture equiv floorplan-check signoff-early signoff-bench signoff-mutants \
+.PHONY: all synth floorplan place report picture equiv floorplan-check signoff-early gating-check signoff-bench signoff-mutants \
         model-check ci-layout ci clean-flow
 .DELETE_ON_ERROR:
 
@@ -83,6 +83,10 @@ equiv: $(FLOW)/9_place_detail.odb
 floorplan-check: $(FLOW)/9_place_detail.odb
 	python3 checks/floorplan_check.py $(FLOW)/1_floorplan.def $(FLOW)/9_place_detail.def
 
+# Share of flops behind clock gates in the placed netlist, at least 92%
+gating-check: $(FLOW)/9_place_detail.odb
+	python3 checks/gating_share.py --least 92 $(FLOW)/9_place_detail.v
+
 # Constraints and taps of the placed layout, by the sign-off command
 signoff-early: $(FLOW)/9_place_detail.odb
 	signoff run signoff/rqt.toml -j $(THREADS) --early $(FLOW)/9_place_detail.def --out $(BUILD)/signoff-ci-early
@@ -109,7 +113,7 @@ model-check:
 # run side by side, each on $(THREADS) threads.
 ci-layout:
 	@failed=""; \
-	for step in place report floorplan-check; do \
+	for step in place report floorplan-check gating-check; do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
