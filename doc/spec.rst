@@ -305,7 +305,8 @@ a block prediction write, which waits. Two readers share its read port, and the 
 feeder wins over the drain. A quantizer write to a level memory wins over a drain read of it.
 
 The original buffer's read port serves the leaf front, the block reconstruction feeder and the block front,
-with priority in that order. The leaf front reads the four words of a 4x4 TU before the TU issues.
+with priority in that order. The leaf front reads the original words of a 4x4 TU as its rows are
+predicted, and two 4x4 TUs side by side in a quadrant share the words that they read.
 
 5.3 Neighbours
 --------------
@@ -362,3 +363,118 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and 
 replaces every flop by an SDFH scan flop after the floorplan and stitches 16 chains by location after the
 first global placement: chains 0 to 14 hold the ``clk`` flops, balanced within 1%, and chain 15 the
 ``ring_clk`` flops. No chain ends on a synchronizer's first stage.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The core is a rectangle of about 1.6:1, wider than high, sized so that the synthesized cells and the macros
+fill 53% of it at the start of placement. The floorplan script measures both areas from the netlist and snaps
+the core to a grid of 0.432 um across (8 sites, 9 M5 tracks) and 2.16 um up (8 rows, 45 M4 tracks). The die
+adds a margin of 2.16 um on every side. The outline is fixed at RTL freeze from the frozen netlist's area.
+
+7.2 Macros
+----------
+
+The macros are placed by the floorplan script, which finds each one by the wrapper instance that holds it.
+Every fake memory has its pins on one vertical edge on M4, so each is turned to face the logic that uses it.
+The table below gives the placement by role.
+
+=================== ============================================================================
+Macro               Place
+=================== ============================================================================
+``u_line_buf``      West edge, above the south band, pins east towards the neighbour store
+``u_orig_buf``      East of the line buffer across a pin channel, pins east towards the residual
+``u_fwd_tp``        North edge at the centre, pins west towards the forward transform
+``u_inv_tp``        North edge at the centre, back to back with ``u_fwd_tp``, pins east
+``u_rec_mem0..2``   Stacked on the east edge above the south band, pins west
+``u_lvl_mem0..2``   Stacked west of the reconstruction memories across a pin channel, pins west
+=================== ============================================================================
+
+A band 20 um deep along the south edge holds no macro, because every data pin sits there. Logic may be placed
+in the band. Each macro has a halo of 1.08 um free of rows, and a channel of 16.2 um of rows is left in front of
+pins that face another macro.
+
+7.3 Pins
+--------
+
+The data pins are on M5 along the south edge and the west-edge pins on M6, in the orders of the interface
+specification, section 1.2. Pins are 0.192 um deep and keep 4.32 um from the corners.
+
+7.4 Power grid
+--------------
+
+The grid is listed below. Straps run over the whole core, and the memories get a finer M5 grid over their M4
+rails. Vias above M6 use cut pitches of 0.078 um (M6 to M7 and M7 to M8) and 0.114 um (M8 to M9) to keep the
+cut spacing rules. The supply pins of ``VDD`` and ``VSS`` are the M9 straps.
+
+====== ========= =========== ========= ==========================================
+Layer  Width um  Spacing um  Pitch um  Use
+====== ========= =========== ========= ==========================================
+M1     rails     -           1.08      Followpins of the rows, with M2
+M5     0.120     0.072       5.40      Lower mesh, crossing the macros' M4 rails
+M6     0.288     0.096       5.40      Lower mesh
+M7     0.544     0.160       21.60     Upper mesh
+M8     1.600     1.000       21.60     Straps across the block
+M9     1.600     1.000       21.60     Straps across the block, supply pins
+====== ========= =========== ========= ==========================================
+
+7.5 Routing
+-----------
+
+Signals route on M2 to M7, with M1 left to the cells' pins and rails. The clock routes on M4 to M7. M8 and M9
+carry only the power straps.
+
+8 Cycle budget
+==============
+
+A CU with three candidates and all depths runs its TUs as listed in section 4. The figures below come from
+the reference model's cycle-level schedule (``model/schedule.py``), which has the planned stage counts and no
+memory port conflicts, and from the RTL in the bench's sustained workload (run ``test=workload`` of the sign-off
+bench check at commit 4c12ced), with sources and sinks never stalling.
+
+============================================= ============== =========
+Phase                                         Model          RTL
+============================================= ============== =========
+Neighbour fetch and reference build           8              -
+Root phase issue, 3 x 64 beats                192            -
+Quadrant 0, overlapping the root tail         221            -
+Quadrants 1, 2 and 3                          120, 110, 110  -
+Final decision, line and column buffer update 8              -
+Interval between results                      769            865
+============================================= ============== =========
+
+The bound is 1,024 cycles (265 Msamples/s), so the RTL keeps 15% in hand. The difference from the model comes
+mostly from the original buffer's read port, which the model leaves out: the leaf front, the block feeder and
+the block front share it, and the block sides wait for the leaf. The partial load (one candidate, depth 2 off)
+takes 771 cycles in the RTL when fed back to back, and its run takes CUs at the workload's interval.
+
+9 Sizes and margins
+===================
+
+The main sizes follow from the function and the rate, as the table below derives.
+
+============================== ===================================================================
+Size                           Derivation
+============================== ===================================================================
+Lanes                          4, one 64-bit memory word of 16-bit coefficients a cycle
+Original buffer, 64 words      2 CUs x 16 rows x 2 half rows of 8 samples
+Line buffer, 256 words         4,096 samples of frame width / 16 samples a word
+Transpose memory, 64 words     One 16x16 TU of 16-bit intermediates, 4 a word
+Pool, 24 slots                 23 needed (section 5.2): the drain's 4, the best 16x16 TU's 4, and
+                               5 for each candidate's split tree in quadrant 3
+TU handles, 16                 At most 6 block TUs and the 4x4 TUs of three candidates in flight
+Lambda, 24 bits                Lambda at QP 51 is about 4,669, or 1,195,300 in Q8, which needs 21 bits
+Rate sum, 20 bits              256 levels x 4,095 < 2^20
+SSD, 24 bits                   256 x 255^2 = 16,646,400 < 2^24
+Leaf loop, 26 cycles           Section 4.2, stage by stage
+============================== ===================================================================
+
+The plan sized the block at about 52,000 placed cells at four lanes. The first synthesis of the full RTL (run
+place_full_1, commit 3e4305b) gave 120,388 cells, 23,118 of them registers. The two transforms hold about half
+of them, because each column pass holds two column groups of 16-bit values and each path keeps its own
+pipeline. Moving the transforms' operand selection a stage ahead for timing (run place_full_2, commit fe40da4)
+brought synthesis to 131,232 cells and placement to 138,856. The planned size is corrected to about 140,000
+placed cells. Nothing was padded or cut to move the count.
