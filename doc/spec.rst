@@ -276,6 +276,14 @@ Instance          Macro             Words x bits Ports    Contents
 
 Original buffer word ``32 h + 2 y + x / 8`` holds row ``y``, samples ``x`` to ``x + 7`` of CU buffer ``h``.
 
+Each transpose memory is written in the order in which the previous TU reads it, so back-to-back TUs overlap
+without overwriting an unread word. In the forward transform each new 16x16 TU rotates the 6-bit word address
+of its row pass by 2 bits, which gives three address maps in turn, and 8x8 TUs take the four quarters of the
+memory in turn. The inverse transform's column stage writes its output pairs in the order 0, 3, 5, 6, 7, 4, 2,
+1, which repeats after six TUs and so needs six address maps. In both, a tracker keeps a claimed bit and an
+unread bit for every word, a writer enters only once its words are free, and an assertion checks that no
+unread word is overwritten. An 8x8 TU that follows a 16x16 TU waits until the words of its quarter are read.
+
 5.2 Slots
 ---------
 
