@@ -176,3 +176,43 @@ z-indices, the edge registers against every reference inside the CU, the arithme
 count (at most 6 block TUs and the leaves in flight), the level memory's single writer, the line buffer's
 three accesses a CU, the original double buffer's lifetime, the modes with one candidate and with depth 2
 off, and the pin counts of the south (218) and west (103) edges.
+
+3 Results
+=========
+
+The table below gives what each test or run has shown so far. Bench figures are from the sign-off bench check
+at commit d5d4ad2, in which all 11 bench runs passed. Layout figures name their run in ``runs/``. An item
+marked not run has no result yet.
+
+====== =================================================================================================
+Item   Result
+====== =================================================================================================
+R1     ``test=edges`` passes bit for bit, with the CU whose candidate 1 root wins; the sequencer's slot
+       assertion held in every run
+R2     ``FIGURE cu_cycles 865`` in ``test=workload``, against 1,024; the schedule model gives 769
+R3     The transpose assertions held in every run, including back-to-back 16x16 TUs in ``test=workload``
+R4     ``test=idle`` passes with all 64 rate entries written and read back; gate-level simulation from
+       random starts and the four-state reset check not run
+R5     ``test=ring_window`` passes, and the crossing's unit test passes over 4 seeds of 40 trials
+R6     ``test=edges`` passes at QP 51 with a 21-bit lambda; ``test=ring_traffic`` passes with six lambda
+       races across CU starts, each CU matching the old or the new lambda
+R7     ``test=core_reset`` passes: a reset that resumes at a picture start compares bit for bit, and one
+       that resumes mid-row reads back ``STATUS`` bit 0 set
+R8     The floorplan check passes the starting utilization (53%) and the macro-free south band on the
+       scan netlist placed in run place_full_2; density by region is not reported yet
+R9     Not run; needs the routed database
+R10    ``test=partial`` takes CUs at the workload's interval (867 cycles); the power figures are not run
+R11    Not run; needs the routed database
+R12    First synthesis of the full RTL: 120,388 cells (232% of 52,000, run place_full_1); the planned size
+       is corrected in the specification, section 9
+R13    The slot assertion held in every run, including ``test=stalls`` with each sink held alone
+R14    ``test=stalls`` passes on three seeds; original samples ahead of their descriptor and a sink released
+       after the last CU are not yet a separate check
+R15    The leaf-loop assertion held in every run
+R16    ``test=workload`` and ``test=edges`` pass bit for bit, and the model rebuilds every vector CU
+       decoder-side
+R17    Specification section 5.1 states the addressing; the transforms' assertions held in every run
+R18    865 cycles measured, 15% under the bound
+R19    The memory wrappers' same-address assertion held in every run
+R20    ``test=ring_window`` and ``test=ring_reset`` pass with the corrected windows
+====== =================================================================================================
