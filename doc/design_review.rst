@@ -198,8 +198,8 @@ R6     ``test=edges`` passes at QP 51 with a 21-bit lambda; ``test=ring_traffic`
        races across CU starts, each CU matching the old or the new lambda
 R7     ``test=core_reset`` passes: a reset that resumes at a picture start compares bit for bit, and one
        that resumes mid-row reads back ``STATUS`` bit 0 set
-R8     The floorplan check passes the starting utilization (53%) and the macro-free south band on the
-       scan netlist placed in run place_full_2; density by region is not reported yet
+R8     The floorplan check on the scan netlist placed at commit 4c12ced: starting utilization 53.0%,
+       placed 59.0%, density 44 to 57% in the south band and 43 to 61% elsewhere, no macro in the band
 R9     Not run; needs the routed database
 R10    ``test=partial`` takes CUs at the workload's interval (867 cycles); the power figures are not run
 R11    Not run; needs the routed database
