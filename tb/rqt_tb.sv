@@ -96,6 +96,16 @@ module rqt_tb;
     clk_low_ns  = period_ns - clk_high_ns;
     forever begin
       #(clk_low_ns);
+
+      // A time precision coarser than the half period rounds the delay to 0,
+      // and the clock would then toggle at time 0 without end
+      if ($realtime == 0.0) begin
+        $display("ERROR clock: a half period of %.3f ns rounds to 0; the bench needs a 1ns/1ps timescale",
+                 clk_low_ns);
+        $display("BENCH FAIL");
+        $finish;
+      end
+
       clk = 1'b1;
       #(clk_high_ns);
       clk = 1'b0;
@@ -248,57 +258,33 @@ module rqt_tb;
   // Bookkeeping
   // ============================================================================
 
-  int unsigned errors;
-  int unsigned cycle;
-  int unsigned launches;
-  int unsigned results_at_reset;
-  int unsigned levels_at_reset;
-  int unsigned recons_at_reset;
-  int unsigned descs_at_reset;
-  int unsigned launches_at_reset;
-  int unsigned races;
-  int unsigned core_resets;
-  int unsigned ring_resets;
-  real         window_start_ns;
-  real         window_end_ns;
-  bit          chatter_enable;
-  bit          chatter_busy;
-  bit          lambda_stress;
-  bit          chatter_wanted;
-  int unsigned lambda_rewrites;
-  int unsigned status_checks;
-  int unsigned count_checks;
-  int unsigned read_bursts;
-  bit          ring_reset_busy;
-  int unsigned last_rise_ring_edge;
+  // Initial values sit in the declarations, which act before any process
+  // starts, because the run sets some of these variables at time 0
+  int unsigned errors              = 0;
+  int unsigned cycle               = 0;
+  int unsigned launches            = 0;
+  int unsigned results_at_reset    = 0;
+  int unsigned levels_at_reset     = 0;
+  int unsigned recons_at_reset     = 0;
+  int unsigned descs_at_reset      = 0;
+  int unsigned launches_at_reset   = 0;
+  int unsigned races               = 0;
+  int unsigned core_resets         = 0;
+  int unsigned ring_resets         = 0;
+  real         window_start_ns     = 0.0;
+  real         window_end_ns       = 0.0;
+  bit          chatter_enable      = 1'b0;
+  bit          chatter_busy        = 1'b0;
+  bit          lambda_stress       = 1'b0;
+  bit          chatter_wanted      = 1'b0;
+  int unsigned lambda_rewrites     = 0;
+  int unsigned status_checks       = 0;
+  int unsigned count_checks        = 0;
+  int unsigned read_bursts         = 0;
+  bit          ring_reset_busy     = 1'b0;
+  int unsigned last_rise_ring_edge = 0;
   int          launch_cu [$];
   bit          launch_has_alternate [$];
-
-  initial begin
-    errors              = 0;
-    cycle               = 0;
-    launches            = 0;
-    results_at_reset    = 0;
-    levels_at_reset     = 0;
-    recons_at_reset     = 0;
-    descs_at_reset      = 0;
-    launches_at_reset   = 0;
-    races               = 0;
-    core_resets         = 0;
-    ring_resets         = 0;
-    window_start_ns     = 0.0;
-    window_end_ns       = 0.0;
-    chatter_enable      = 1'b0;
-    chatter_busy        = 1'b0;
-    lambda_stress       = 1'b0;
-    chatter_wanted      = 1'b0;
-    lambda_rewrites     = 0;
-    status_checks       = 0;
-    count_checks        = 0;
-    read_bursts         = 0;
-    ring_reset_busy     = 1'b0;
-    last_rise_ring_edge = 0;
-  end
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -1199,6 +1185,9 @@ module rqt_tb;
 
   initial begin : main
     bit loaded;
+
+    // the clock process reads the period at time 0, perhaps after this one
+    wait (period_ns > 0.0);
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";

@@ -32,22 +32,24 @@ module stream_sink #(
   // Value sets still matching each launched CU, bit 0 primary, bit 1 alternate
   bit [1:0] launch_match [int];
 
-  int unsigned errors;
-  int unsigned transfers;
-  int unsigned stall_cycles;
-  int unsigned mismatches;
-  int unsigned printed;
-  int unsigned cycle;
-  int unsigned last_transfer_cycle;
-  real         first_timed_ns;
-  real         last_timed_ns;
-  int unsigned first_transfer_cycle;
-  int unsigned largest_gap;
-  int unsigned gap_sum;
-  int unsigned gap_count;
-  int unsigned timed_count;
+  // Initial values sit in the declarations, which act before any process
+  // starts, because the test sets the stalls at time 0
+  int unsigned errors               = 0;
+  int unsigned transfers            = 0;
+  int unsigned stall_cycles         = 0;
+  int unsigned mismatches           = 0;
+  int unsigned printed              = 0;
+  int unsigned cycle                = 0;
+  int unsigned last_transfer_cycle  = 0;
+  real         first_timed_ns       = 0.0;
+  real         last_timed_ns        = 0.0;
+  int unsigned first_transfer_cycle = 0;
+  int unsigned largest_gap          = 0;
+  int unsigned gap_sum              = 0;
+  int unsigned gap_count            = 0;
+  int unsigned timed_count          = 0;
   int unsigned timed_cycles[$];
-  bit          timing_on;
+  bit          timing_on            = 1'b0;
 
   localparam int PRINT_LIMIT = 6;
 
@@ -55,12 +57,12 @@ module stream_sink #(
   // Stall pattern
   // ============================================================================
 
-  int unsigned stall_percent;
-  int unsigned burst_permille;
-  int unsigned burst_length;
-  int unsigned stall_left;
-  bit          hold_off;
-  logic [31:0] random_state;
+  int unsigned stall_percent  = 0;
+  int unsigned burst_permille = 0;
+  int unsigned burst_length   = 0;
+  int unsigned stall_left     = 0;
+  bit          hold_off       = 1'b0;
+  logic [31:0] random_state   = 32'h1234_5679;
 
   function automatic logic [31:0] next_random();
     logic [31:0] x;
@@ -132,25 +134,17 @@ module stream_sink #(
     gap_count   = 0;
   endfunction
 
-  function automatic void fail(input string message);
-    errors++;
-    if (printed < PRINT_LIMIT) begin
-      $display("[%.3f ns] ERROR %s: %s (rst_n low %0d, high %0d edges)", $realtime, NAME, message, low_edges, high_edges);
-      printed++;
-    end
-  endfunction
-
   // ============================================================================
   // Reset view
   // ============================================================================
 
   // The port reset is synchronized by two flops, so outputs must be quiet from
   // the fourth edge after rst_n falls through the second edge after it rises.
-  int unsigned low_edges;
-  int unsigned high_edges;
-  int unsigned last_low_run;
-  bit          reset_seen;
-  bit          quiet_required;
+  int unsigned low_edges      = 0;
+  int unsigned high_edges     = 0;
+  int unsigned last_low_run   = 0;
+  bit          reset_seen     = 1'b0;
+  bit          quiet_required = 1'b0;
 
   function automatic void update_reset_view();
     if (!rst_n) begin
@@ -176,33 +170,7 @@ module stream_sink #(
   // ============================================================================
 
   initial begin
-    ready          = 1'b0;
-    stall_percent  = 0;
-    burst_permille = 0;
-    burst_length   = 0;
-    stall_left     = 0;
-    hold_off       = 1'b0;
-    random_state   = 32'h1234_5679;
-    errors         = 0;
-    transfers      = 0;
-    stall_cycles   = 0;
-    mismatches     = 0;
-    printed        = 0;
-    cycle          = 0;
-    timing_on      = 1'b0;
-    timed_count    = 0;
-    first_timed_ns = 0.0;
-    last_timed_ns  = 0.0;
-    largest_gap    = 0;
-    gap_sum        = 0;
-    gap_count      = 0;
-    low_edges      = 0;
-    high_edges     = 0;
-    last_low_run   = 0;
-    reset_seen     = 1'b0;
-    quiet_required = 1'b0;
-    last_transfer_cycle  = 0;
-    first_transfer_cycle = 0;
+    ready = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -228,6 +196,14 @@ module stream_sink #(
   // ============================================================================
   // Checks
   // ============================================================================
+
+  function automatic void fail(input string message);
+    errors++;
+    if (printed < PRINT_LIMIT) begin
+      $display("[%.3f ns] ERROR %s: %s (rst_n low %0d, high %0d edges)", $realtime, NAME, message, low_edges, high_edges);
+      printed++;
+    end
+  endfunction
 
   logic             previous_valid;
   logic             previous_ready;

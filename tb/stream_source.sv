@@ -16,27 +16,29 @@ module stream_source #(
   logic [WIDTH-1:0] queue[$];
   int unsigned      pace_queue[$];
 
-  int unsigned errors;
-  int unsigned transfers;
-  int unsigned gap_cycles;
-  int unsigned cycle;
-  int unsigned ready_latency;
-  int unsigned ready_bound;
-  bit          waiting_ready;
-  int unsigned first_transfer_cycle;
+  // Initial values sit in the declarations, which act before any process
+  // starts, because the test sets enable, bound and gaps at time 0
+  int unsigned errors               = 0;
+  int unsigned transfers            = 0;
+  int unsigned gap_cycles           = 0;
+  int unsigned cycle                = 0;
+  int unsigned ready_latency        = 0;
+  int unsigned ready_bound          = 0;
+  bit          waiting_ready        = 1'b0;
+  int unsigned first_transfer_cycle = 0;
   int unsigned transfer_cycles[$];
-  int unsigned last_transfer_cycle;
-  bit          enable;
+  int unsigned last_transfer_cycle  = 0;
+  bit          enable               = 1'b0;
 
   // ============================================================================
   // Gap pattern
   // ============================================================================
 
-  int unsigned gap_percent;
-  int unsigned burst_permille;
-  int unsigned burst_length;
-  int unsigned gap_left;
-  logic [31:0] random_state;
+  int unsigned gap_percent    = 0;
+  int unsigned burst_permille = 0;
+  int unsigned burst_length   = 0;
+  int unsigned gap_left       = 0;
+  logic [31:0] random_state   = 32'h0BAD_5EED;
 
   function automatic logic [31:0] next_random();
     logic [31:0] x;
@@ -85,11 +87,11 @@ module stream_source #(
   // Reset view
   // ============================================================================
 
-  int unsigned low_edges;
-  int unsigned high_edges;
-  int unsigned last_low_run;
-  bit          reset_seen;
-  bit          quiet_required;
+  int unsigned low_edges      = 0;
+  int unsigned high_edges     = 0;
+  int unsigned last_low_run   = 0;
+  bit          reset_seen     = 1'b0;
+  bit          quiet_required = 1'b0;
 
   function automatic void update_reset_view();
     if (!rst_n) begin
@@ -115,28 +117,8 @@ module stream_source #(
   // ============================================================================
 
   initial begin
-    valid          = 1'b0;
-    data           = '0;
-    errors         = 0;
-    transfers      = 0;
-    gap_cycles     = 0;
-    cycle          = 0;
-    enable         = 1'b0;
-    gap_percent    = 0;
-    burst_permille = 0;
-    burst_length   = 0;
-    gap_left       = 0;
-    random_state   = 32'h0BAD_5EED;
-    low_edges      = 0;
-    high_edges     = 0;
-    last_low_run   = 0;
-    reset_seen     = 1'b0;
-    quiet_required = 1'b0;
-    ready_latency       = 0;
-    ready_bound         = 0;
-    first_transfer_cycle = 0;
-    waiting_ready       = 1'b0;
-    last_transfer_cycle = 0;
+    valid = 1'b0;
+    data  = '0;
   end
 
   always @(posedge clk) begin
