@@ -9,7 +9,7 @@ RTL          = $(sort $(wildcard rtl/*.sv))
 RTL_INCLUDES =
 BUILD        = build
 
-.PHONY: all synth floorplan place report picture equiv floorplan-check signoff-early gating-check signoff-bench signoff-mutants \
+.PHONY: all synth floorplan place report picture equiv floorplan-check signoff-early gating-check signoff-bench bench-4state signoff-mutants \
         model-check ci-layout ci clean-flow
 .DELETE_ON_ERROR:
 
@@ -94,6 +94,11 @@ signoff-early: $(FLOW)/9_place_detail.odb
 # Design and bench by the sign-off command
 signoff-bench:
 	signoff run signoff/rqt.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-func
+
+# Every bench run in the four-state simulator, from an all-X start; not part of
+# CI. One line a run, and the target fails on any run without BENCH PASS.
+bench-4state:
+	$(RUN_BENCH_4STATE)
 
 # Mutants of the RTL against the bench, on their own threads
 MUTANT_THREADS ?= 6

@@ -103,3 +103,55 @@ endef
 
 space := $(subst ,, )
 comma := ,
+
+# ------------------------------------------------------------------------------
+# Four-state bench
+# ------------------------------------------------------------------------------
+
+# Every bench run that design.json lists, in poppy from an all-X start, one
+# thread each and $(THREADS) runs at a time. The bench files carry no time
+# unit, so design.json's bench timescale is passed with --timescale: poppy's
+# default of 1ns/1ns rounds the 0.472 ns half period of clk to 0, and the clock
+# then toggles at time 0 without end. The only kit cell in the RTL, the clock
+# gate, takes the kit's own model. A run passes when poppy exits 0 (no $error
+# and no failed assertion), no line says BENCH FAIL, and the last line of the
+# bench, after poppy's own notes, is BENCH PASS. A time-out is a failure.
+# BENCH_4STATE_FLAGS adds options to every run, for instance
+#   --two-state=random:1 --two-state-module reset_bridge
+# which starts that module from random ones and zeros instead of X.
+BENCH_4STATE_DIR      = $(BUILD)/bench-4state
+BENCH_4STATE_CELLS    = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_4STATE_FLAGS   ?=
+BENCH_4STATE_TIMEOUT ?= 600
+
+# RUN_BENCH_4STATE: runs, logs and results in $(BENCH_4STATE_DIR), a line a run
+define RUN_BENCH_4STATE
+	@rm -rf $(BENCH_4STATE_DIR) && mkdir -p $(BENCH_4STATE_DIR)
+	@python3 -c 'import glob, json; \
+	  d = json.load(open("design.json")); b = d["bench"]; \
+	  files = [f for p in d["files"] + b["files"] for f in sorted(glob.glob(p))]; \
+	  dirs = ["+incdir+" + i for i in d["inc"] + b["inc"]]; \
+	  defs = ["+define+" + m for m in d.get("defines", []) + b.get("defines", [])]; \
+	  open("$(BENCH_4STATE_DIR)/files.f", "w").write("\n".join(dirs + defs + files + ["-v $(BENCH_4STATE_CELLS)"]) + "\n"); \
+	  open("$(BENCH_4STATE_DIR)/runs.txt", "w").write("\n".join(b["plusargs"]) + "\n"); \
+	  open("$(BENCH_4STATE_DIR)/settings.sh", "w").write("TOP=%s\nTIMESCALE=%s\nPERIOD=%s\n" % \
+	    (b["top"], b.get("timescale") or "1ns/1ps", d["clocks"][0]["period_ns"]))'
+	@start=$$(date +%s); \
+	. $(BENCH_4STATE_DIR)/settings.sh; \
+	export TOP TIMESCALE PERIOD DIR=$(BENCH_4STATE_DIR) FLAGS="$(BENCH_4STATE_FLAGS)" LIMIT=$(BENCH_4STATE_TIMEOUT); \
+	tr '\n' '\0' < $(BENCH_4STATE_DIR)/runs.txt | xargs -0 -P $(THREADS) -n 1 sh -c ' \
+	  name=$$(echo "$$1" | sed "s/^+//; s/ +/,/g"); log="$$DIR/$$name.log"; \
+	  t0=$$(date +%s%N); \
+	  timeout $$LIMIT $(SIMULATOR) sim -f $$DIR/files.f --top $$TOP --timescale $$TIMESCALE \
+	    --threads 1 --build-threads 1 $$FLAGS $$1 +period_ns=$$PERIOD > "$$log" 2>&1; status=$$?; \
+	  tenths=$$(( ($$(date +%s%N) - t0) / 100000000 )); \
+	  last=$$(grep -v "^poppy: " "$$log" | tail -n 1); \
+	  verdict=FAIL; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$$log"; then verdict=PASS; fi; \
+	  printf "%-5s %-22s %4d.%d s  exit %d\n" $$verdict "$$name" $$((tenths / 10)) $$((tenths % 10)) $$status \
+	    | tee "$$log.result"' sh; \
+	runs=$$(grep -c . $(BENCH_4STATE_DIR)/runs.txt); \
+	passed=$$(cat $(BENCH_4STATE_DIR)/*.result 2>/dev/null | grep -c "^PASS"); \
+	echo "bench-4state: $$passed of $$runs runs passed in $$(( $$(date +%s) - start )) s"; \
+	[ "$$passed" -eq "$$runs" ]
+endef
