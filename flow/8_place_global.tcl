@@ -14,6 +14,12 @@ global_placement -timing_driven -routability_driven -skip_initial_place -density
 estimate_parasitics -placement
 repair_design
 
+# Setup repair by sizing and buffering at placement, so that the clock tree and
+# the router start from a met clock. The margin covers the spread of placement
+# between small netlist changes, about 25 ps.
+set setup_margin 25
+repair_timing -setup -setup_margin $setup_margin
+
 set scan_fanout [llength [get_pins -quiet -of_objects [get_nets $scan_enable] -filter "direction == input"]]
 puts "place: $scan_enable drives $scan_fanout pins after repair"
 if {$scan_fanout > $max_fanout} { error "place: $scan_enable has no buffer tree" }
