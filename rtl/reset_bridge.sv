@@ -17,6 +17,7 @@ module reset_bridge (
   logic core_request;
   logic core_acknowledge;
   logic core_start;
+  logic core_hold;
   logic ring_request_seen;
   logic ring_acknowledge_seen;
 
@@ -24,6 +25,7 @@ module reset_bridge (
   logic ring_request;
   logic ring_acknowledge;
   logic ring_start;
+  logic ring_hold;
   logic core_request_seen;
   logic core_acknowledge_seen;
 
@@ -34,21 +36,23 @@ module reset_bridge (
   // Core reset request
   // A reset that arrives while the previous handshake is still returning to
   // zero is kept pending, so a pulse of any length starts its own handshake.
-  assign core_start = (core_rst || core_pending) && !core_request && !ring_acknowledge_seen;
+  // The request rises in the reset whatever its old value once the ring
+  // acknowledge is seen low, which the ring reset forces, so the loop
+  // through both domains leaves an unknown start.
+  assign core_start = (core_rst || core_pending) && !ring_acknowledge_seen;
+  assign core_hold  = core_request && !(ring_acknowledge_seen && !core_rst);
 
   always_ff @(posedge clk) begin
     core_pending <= core_rst || (core_pending && !core_request);
-    if (core_request) begin
-      core_request <= !(ring_acknowledge_seen && !core_rst);
-    end
-    else begin
-      core_request <= core_start;
-    end
+    core_request <= core_start || core_hold;
   end
 
   // Ring reset acknowledge
+  // The core reset holds the acknowledge low, so a ring handshake that meets
+  // it waits for the core to leave reset. The acknowledge never rises
+  // without the ring request seen.
   always_ff @(posedge clk) begin
-    core_acknowledge <= ring_request_seen;
+    core_acknowledge <= ring_request_seen && !core_rst;
   end
 
   synchronizer u_ring_request_sync (
@@ -74,21 +78,17 @@ module reset_bridge (
   // ============================================================================
 
   // Ring reset request
-  assign ring_start = (ring_rst || ring_pending) && !ring_request && !core_acknowledge_seen;
+  assign ring_start = (ring_rst || ring_pending) && !core_acknowledge_seen;
+  assign ring_hold  = ring_request && !(core_acknowledge_seen && !ring_rst);
 
   always_ff @(posedge ring_clk) begin
     ring_pending <= ring_rst || (ring_pending && !ring_request);
-    if (ring_request) begin
-      ring_request <= !(core_acknowledge_seen && !ring_rst);
-    end
-    else begin
-      ring_request <= ring_start;
-    end
+    ring_request <= ring_start || ring_hold;
   end
 
   // Core reset acknowledge
   always_ff @(posedge ring_clk) begin
-    ring_acknowledge <= core_request_seen;
+    ring_acknowledge <= core_request_seen && !ring_rst;
   end
 
   synchronizer u_core_request_sync (
