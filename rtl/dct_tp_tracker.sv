@@ -50,24 +50,31 @@ module dct_tp_tracker (
   // ============================================================================
 
 `ifndef SYNTHESIS
+  // Checks arm once the synchronized reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || (core_rst === 1'b1);
+  end
+
   no_unread_overwrite : assert property (
-    @(posedge clk) disable iff (core_rst) write_enable |-> !written[write_address]
+    @(posedge clk) disable iff (!reset_seen || core_rst !== 1'b0) write_enable |-> !written[write_address]
   ) else $error("dct_tp_tracker: word %0d overwritten before it was read", write_address);
 
   write_reserved : assert property (
-    @(posedge clk) disable iff (core_rst) write_enable |-> reserved[write_address]
+    @(posedge clk) disable iff (!reset_seen || core_rst !== 1'b0) write_enable |-> reserved[write_address]
   ) else $error("dct_tp_tracker: word %0d written without a reservation", write_address);
 
   read_written : assert property (
-    @(posedge clk) disable iff (core_rst) read_enable |-> written[read_address]
+    @(posedge clk) disable iff (!reset_seen || core_rst !== 1'b0) read_enable |-> written[read_address]
   ) else $error("dct_tp_tracker: word %0d read before it was written", read_address);
 
   reserve_free : assert property (
-    @(posedge clk) disable iff (core_rst) (reserve_mask & reserved) == 64'd0
+    @(posedge clk) disable iff (!reset_seen || core_rst !== 1'b0) (reserve_mask & reserved) == 64'd0
   ) else $error("dct_tp_tracker: reservation of a word already claimed");
 
   gate_open : assert property (
-    @(posedge clk) disable iff (core_rst) (reserve_mask != 64'd0 || write_enable || read_enable) |-> active
+    @(posedge clk) disable iff (!reset_seen || core_rst !== 1'b0) (reserve_mask != 64'd0 || write_enable || read_enable) |-> active
   ) else $error("dct_tp_tracker: update while the tracker clock is gated");
 `endif
 

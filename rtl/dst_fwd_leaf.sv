@@ -234,6 +234,13 @@ module dst_fwd_leaf (
   // ============================================================================
 
 `ifndef SYNTHESIS
+  // Checks arm once the synchronized reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || (core_rst === 1'b1);
+  end
+
   logic [LATENCY-1:0] first_delay;
 
   always_ff @(posedge clk) begin
@@ -241,7 +248,7 @@ module dst_fwd_leaf (
   end
 
   fixed_latency : assert property (
-    @(posedge clk) disable iff (core_rst) first_delay[LATENCY-1] |-> (out_valid & out_side[1])
+    @(posedge clk) disable iff (!reset_seen || core_rst !== 1'b0) first_delay[LATENCY-1] |-> (out_valid & out_side[1])
   ) else $error("dst_fwd_leaf: first coefficient row not %0d cycles after the first residual row", LATENCY);
 `endif
 

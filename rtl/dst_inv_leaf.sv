@@ -265,6 +265,13 @@ module dst_inv_leaf (
   // ============================================================================
 
 `ifndef SYNTHESIS
+  // Checks arm once the synchronized reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || (core_rst === 1'b1);
+  end
+
   logic [LATENCY-1:0] first_delay;
 
   always_ff @(posedge clk) begin
@@ -272,7 +279,7 @@ module dst_inv_leaf (
   end
 
   fixed_latency : assert property (
-    @(posedge clk) disable iff (core_rst) first_delay[LATENCY-1] |-> (out_valid & out_side[1])
+    @(posedge clk) disable iff (!reset_seen || core_rst !== 1'b0) first_delay[LATENCY-1] |-> (out_valid & out_side[1])
   ) else $error("dst_inv_leaf: first residual row not %0d cycles after the first coefficient row", LATENCY);
 `endif
 

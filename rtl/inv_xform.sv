@@ -331,8 +331,15 @@ module inv_xform #(
   // ============================================================================
 
 `ifndef SYNTHESIS
+  // Checks arm once the synchronized reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || (core_rst === 1'b1);
+  end
+
   credit_overflow : assert property (
-    @(posedge clk) disable iff (core_rst) block_in_valid |-> (buffer_count < (INDEX_BITS + 1)'(BLOCK_CREDITS) || buffer_pop)
+    @(posedge clk) disable iff (!reset_seen || core_rst !== 1'b0) block_in_valid |-> (buffer_count < (INDEX_BITS + 1)'(BLOCK_CREDITS) || buffer_pop)
   ) else $error("inv_xform: block beat without a credit");
 `endif
 
