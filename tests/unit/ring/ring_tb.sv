@@ -1011,6 +1011,96 @@ module ring_tb;
     end
   endtask
 
+  // Core and ring resets that overlap, each falling while the other's
+  // handshake is in flight; afterwards both FIFOs must be empty and aligned
+  task automatic crossed_reset_trial();
+    logic [15:0] write_value [int];
+    logic [7:0]  write_target[int];
+    logic [15:0] old_rate    [int];
+    int          core_lead;
+    int          ring_lead;
+    int          core_low;
+    int          ring_low;
+    int          phase;
+    int          entry;
+    int          id;
+    int          targets;
+    logic [7:0]  readback [$];
+
+    targets   = 0;
+    core_lead = $urandom_range(20000, 80000);
+    ring_lead = $urandom_range(20000, 80000);
+    core_low  = $urandom_range(0, 1) ? $urandom_range(3, 12) * (CORE_HIGH + CORE_LOW)
+                                     : $urandom_range(10000, 60000);
+    ring_low  = $urandom_range(10000, 60000);
+    phase     = $urandom_range(0, 3);
+    send_write(CTRL, 16'h000A, 1'b1, entry);
+    idle(8);
+    possible[CTRL].push_back(16'h001F);
+
+    fork
+      begin
+        #(core_lead);
+        rst_n = 1'b0;
+        #(core_low);
+        rst_n = 1'b1;
+      end
+      begin
+        #(ring_lead);
+        ring_rst_n = 1'b0;
+        #(ring_low);
+        ring_rst_n = 1'b1;
+      end
+    join_none
+
+    // Back-to-back requests through both resets
+    for (int slot = phase; slot < phase + 40; slot++) begin
+      case (slot % 4)
+        0 : begin
+          logic [7:0] target;
+          target = RATE + 8'(targets % 64);
+          old_rate[targets] = possible[target][0];
+          write_value[targets] = (16'($urandom) & 16'h0FFF) ^ 16'h0400;
+          if (write_value[targets] == old_rate[targets]) begin
+            write_value[targets] = write_value[targets] ^ 16'h0001;
+          end
+          write_target[targets] = target;
+          drive_slot(1'b1, request_packet(1'b1, 6'd0, target, write_value[targets]), entry);
+          possible[target].push_back(write_value[targets]);
+          targets++;
+        end
+        1 : begin
+          send_read(CTRL, 1'b1, id);
+        end
+        2 : send_pass(random_pass());
+        default : idle(1);
+      endcase
+    end
+    wait (rst_n && ring_rst_n);
+    model_core_reset();
+    drain(30);
+
+    // Core registers reset, rate entries old or new
+    readback = '{CTRL};
+    for (int index = 0; index < targets; index++) begin
+      readback.push_back(write_target[index]);
+    end
+    read_back(readback);
+    if (possible[CTRL][0] != 16'h001F) begin
+      fail($sformatf("CTRL %04x after crossed resets", possible[CTRL][0]));
+    end
+    for (int index = 0; index < targets; index++) begin
+      if ((possible[write_target[index]][0] != write_value[index])
+          && (possible[write_target[index]][0] != old_rate[index])) begin
+        fail($sformatf("rate entry %02x holds %04x after crossed resets, neither old nor new",
+                       write_target[index], possible[write_target[index]][0]));
+      end
+    end
+
+    // Full service afterwards
+    ring_traffic(60);
+  endtask
+
   // ============================================================================
   // Report
   // ============================================================================
@@ -1075,6 +1165,8 @@ module ring_tb;
       core_reset_trial(8, 1'b1);
       ring_reset_trial();
       ring_traffic(30);
+      crossed_reset_trial();
+      crossed_reset_trial();
     end
 
     report_windows();
