@@ -249,6 +249,9 @@ slot after that. A synchronizer that resolves late can add one ring cycle.
 5 Resets
 ========
 
+At power-up both resets must be asserted together for at least three ``ring_clk`` periods, so that the
+crossing's handshake flops of each domain take their reset values from the other domain.
+
 5.1 Core reset
 --------------
 
