@@ -130,7 +130,7 @@ ci-layout:
 # beside the layout steps.
 ci:
 	@failed=""; \
-	for step in model-check signoff-bench; do \
+	for step in model-check signoff-bench bench-4state; do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
