@@ -62,6 +62,15 @@ define RUN_REPORT
 	@grep '^summary:' $(FLOW)/logs/report_$*.log
 endef
 
+# RUN_CLOCK_REPORT: clock latency and skew at the port registers of the stage $*
+define RUN_CLOCK_REPORT
+	@mkdir -p $(FLOW)/logs
+	@FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(FLOW_SDC) FLOW_REPORT_STAGE=$* \
+	$(ROUTER) -exit -no_splash -threads $(THREADS) flow/clock_report.tcl > $(FLOW)/logs/clock_report_$*.log 2>&1 \
+	  || { tail -20 $(FLOW)/logs/clock_report_$*.log; exit 1; }
+	@grep -E '^(port registers|memory clock):' $(FLOW)/logs/clock_report_$*.log
+endef
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
