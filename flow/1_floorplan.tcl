@@ -111,12 +111,14 @@ set transpose_y [expr {floor(($core_uy - $transpose_height) / $track_m4) * $trac
 put_macro $forward_transpose [expr {$core_cx - $transpose_width}] $transpose_y R0
 put_macro $inverse_transpose $core_cx $transpose_y MY
 
-# Reconstruction memories: stacked on the east edge, pins west into a channel
+# Reconstruction memories: stacked on the east edge, pins west into a channel.
+# Stacked memories keep both halos between them, since their M4 obstructions
+# and the pins at their corners break the spacing rules when they abut.
 set column_y $band_top
 foreach name [find_macros *u_rec_mem*] {
     lassign [macro_size $name fakeregfile_64x64] reconstruction_width height
     put_macro $name [expr {$core_ux - $reconstruction_width}] $column_y R0
-    set column_y [snap_up [expr {$column_y + $height}] $track_m4]
+    set column_y [snap_up [expr {$column_y + $height + 2 * $macro_halo}] $track_m4]
 }
 if {$column_y > $core_uy} { error "floorplan: the reconstruction memories do not fit on the east edge" }
 
@@ -127,7 +129,7 @@ foreach name [find_macros *u_lvl_mem*] {
     lassign [macro_size $name fakeram7_128x64] level_width height
     set level_x [expr {$core_ux - $reconstruction_width - 2 * $macro_halo - $pin_channel - $level_width}]
     put_macro $name [snap $level_x $grid_x] $column_y R0
-    set column_y [snap_up [expr {$column_y + $height}] $track_m4]
+    set column_y [snap_up [expr {$column_y + $height + 2 * $macro_halo}] $track_m4]
 }
 
 check_macros
