@@ -9,7 +9,7 @@ RTL          = $(sort $(wildcard rtl/*.sv))
 RTL_INCLUDES =
 BUILD        = build
 
-.PHONY: all synth floorplan place report picture equiv floorplan-check signoff-early gating-check signoff-bench bench-4state signoff-mutants \
+.PHONY: all synth floorplan place route gds report clock-report picture picture-routed equiv floorplan-check signoff-early gating-check signoff-bench bench-4state signoff-mutants \
         model-check ci-layout ci clean-flow
 .DELETE_ON_ERROR:
 
@@ -28,7 +28,7 @@ $(SYNTH_DIR)/$(TOP).v: $(RTL) $(FLOW_SDC) tools/synth.tcl
 	$(RUN_SYNTHESIS)
 
 # ------------------------------------------------------------------------------
-# Layout, through detailed placement
+# Layout, through the GDS
 # ------------------------------------------------------------------------------
 
 # FLOW_TRIAL=1 in the environment lets the floorplan place an unfinished netlist
@@ -37,10 +37,12 @@ $(SYNTH_DIR)/$(TOP).v: $(RTL) $(FLOW_SDC) tools/synth.tcl
 FLOW         = $(BUILD)/flow
 FLOW_SCRIPTS = flow/settings.tcl flow/procs.tcl
 STAGES       = 1_floorplan 2_scan_swap 3_pins 4_taps 5_power 6_place_initial \
-               7_scan_stitch 8_place_global 9_place_detail
+               7_scan_stitch 8_place_global 9_place_detail 10_cts 11_route_global 12_route_detail
 
 floorplan: $(FLOW)/5_power.odb
 place: $(FLOW)/9_place_detail.odb
+route: $(FLOW)/12_route_detail.odb
+gds: $(FLOW)/final/$(TOP).gds
 
 $(FLOW)/1_floorplan.odb: $(SYNTH_DIR)/$(TOP).v
 $(FLOW)/2_scan_swap.odb: $(FLOW)/1_floorplan.odb
@@ -51,9 +53,21 @@ $(FLOW)/6_place_initial.odb: $(FLOW)/5_power.odb
 $(FLOW)/7_scan_stitch.odb: $(FLOW)/6_place_initial.odb
 $(FLOW)/8_place_global.odb: $(FLOW)/7_scan_stitch.odb
 $(FLOW)/9_place_detail.odb: $(FLOW)/8_place_global.odb
+$(FLOW)/10_cts.odb: $(FLOW)/9_place_detail.odb
+$(FLOW)/11_route_global.odb: $(FLOW)/10_cts.odb
+$(FLOW)/12_route_detail.odb: $(FLOW)/11_route_global.odb
 
 $(FLOW)/%.odb: flow/%.tcl $(FLOW_SCRIPTS) $(FLOW_SDC)
 	$(RUN_STAGE)
+
+# The final DEF, streamed with the kit's cell layouts into the GDS. The fake
+# memories have no layout and stay empty cells.
+$(FLOW)/final/$(TOP).gds: $(FLOW)/12_route_detail.odb flow/13_gds.py
+	@mkdir -p $(FLOW)/logs
+	@start=$$(date +%s); \
+	GDS_DEF=$(FLOW)/final/$(TOP).def GDS_OUT=$@ GDS_ALLOW_EMPTY='fake.*' \
+	klayout -zz -r flow/13_gds.py > $(FLOW)/logs/13_gds.log 2>&1 || { tail -20 $(FLOW)/logs/13_gds.log; exit 1; }; \
+	echo "13_gds $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/logs/times.txt
 
 # Timing at the slow corner and area, after global and detailed placement
 report: $(FLOW)/reports/8_place_global.rpt $(FLOW)/reports/9_place_detail.rpt
@@ -61,12 +75,26 @@ report: $(FLOW)/reports/8_place_global.rpt $(FLOW)/reports/9_place_detail.rpt
 $(FLOW)/reports/%.rpt: $(FLOW)/%.odb flow/report.tcl
 	$(RUN_REPORT)
 
+# Clock latency and skew at the port registers, and at the memories, behind
+# the clock tree
+clock-report: $(FLOW)/reports/10_cts_clocks.rpt
+
+$(FLOW)/reports/%_clocks.rpt: $(FLOW)/%.odb flow/clock_report.tcl
+	$(RUN_CLOCK_REPORT)
+
 # Picture of the placed layout, drawn by OpenROAD from the DEF
 picture: $(FLOW)/rqt_placed.jpg
 
 $(FLOW)/rqt_placed.jpg: $(FLOW)/9_place_detail.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW)/9_place_detail.def) PICTURE_PNG=$(abspath $@) \
 	  openroad -exit -no_splash flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1
+
+# Picture of the routed layout, with its signal and clock wires
+picture-routed: $(FLOW)/rqt_routed.jpg
+
+$(FLOW)/rqt_routed.jpg: $(FLOW)/12_route_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW)/final/$(TOP).def) PICTURE_PNG=$(abspath $@) PICTURE_WIRES=1 \
+	  openroad -exit -no_splash flow/picture.tcl > $(FLOW)/logs/picture_routed.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Checks

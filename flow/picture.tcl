@@ -15,9 +15,16 @@ foreach memory {fakeram_256x128 fakeregfile_64x64 fakeram7_128x64} {
 }
 read_def $layout
 
-# Cells and macros, without the power straps that would hide them
+# Cells and macros, without the power straps that would hide them. With
+# PICTURE_WIRES=1 the signal and clock wires of a routed layout are drawn too.
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
 set hidden {}
-foreach control {"Nets/Power" "Nets/Ground" "Nets/Signal" "Nets/Clock"} {
+foreach control {"Nets/Power" "Nets/Ground"} {
     lappend hidden -display_option [list $control false]
+}
+if {!$wires} {
+    foreach control {"Nets/Signal" "Nets/Clock"} {
+        lappend hidden -display_option [list $control false]
+    }
 }
 save_image -resolution 0.25 {*}$hidden $image

@@ -8,8 +8,16 @@ source [file join [file dirname [info script]] settings.tcl]
 # Loading and saving
 # ------------------------------------------------------------------------------
 
-proc read_libraries {} {
-    foreach lib [concat $::cell_libs $::memory_libs] { read_liberty $lib }
+# One corner, slow, through placement; slow and fast from the clock tree on.
+# The memories have one view, which both corners read.
+proc read_libraries {{corners slow}} {
+    if {[llength $corners] == 1} {
+        foreach lib [concat $::cell_libs $::memory_libs] { read_liberty $lib }
+        return
+    }
+    define_corners {*}$corners
+    foreach lib [concat $::cell_libs $::memory_libs] { read_liberty -corner slow $lib }
+    foreach lib [concat $::fast_cell_libs $::memory_libs] { read_liberty -corner fast $lib }
 }
 
 # Every query of the constraints must match, name by name, so that a renamed
@@ -38,9 +46,12 @@ proc read_constraints {} {
     if {$failed} { error $message }
 }
 
-proc read_stage {stage} {
-    read_libraries
+# Behind the clock tree the clocks are propagated, and the port delays count
+# from the mean clock arrival at the registers.
+proc read_stage {stage {corners slow} {clock_tree 0}} {
+    read_libraries $corners
     read_db $::results/$stage.odb
+    set ::clock_tree_built $clock_tree
     read_constraints
     source $::platform/setRC.tcl
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
@@ -129,4 +140,19 @@ proc check_endpoints {} {
     }
     if {[llength $open]} { error "unconstrained endpoints: [llength $open], such as [lrange $open 0 4]" }
     puts "check: every endpoint constrained"
+}
+
+# ------------------------------------------------------------------------------
+# Timing summary
+# ------------------------------------------------------------------------------
+
+# Setup at the slow corner and hold at both, in ps, on one line of the log
+proc report_stage_timing {stage step} {
+    set line [format "timing: %s %s setup wns %.1f tns %.1f" $stage $step \
+        [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+    foreach corner {slow fast} {
+        append line [format " hold_%s %.1f tns %.1f" $corner \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+    puts $line
 }

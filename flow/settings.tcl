@@ -124,3 +124,51 @@ set dont_use_cells   {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
 
 # Share of each routing layer's tracks held back in global routing
 set route_adjustment 0.25
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+# From the clock tree on, the stages time and repair at the slow corner for
+# setup and at the fast one (FF, 0.77 V, 0 C) for hold as well.
+set corners        {slow fast}
+set fast_cell_libs [string map {_SS_ _FF_} $cell_libs]
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Clock wires are estimated with M5's values, the middle of the clock layers.
+set clock_wire_layer M5
+
+# Trunk from the west clock pin to the centre of the logic: one strong buffer
+# there, on a net of double width and spacing.
+set trunk_buffer       BUFx16f_ASAP7_75t_L
+set trunk_pin_distance 2.0
+set trunk_ndr_layers   M4:M7
+set trunk_ndr          {*2}
+
+# Memory clock pins and their clock gates: a strong one beside each pin,
+# across the macro halo
+set memory_clock_pins    {clk wclk rclk}
+set memory_clock_gate    ICGx4_ASAP7_75t_L
+set memory_gate_distance 1.5
+
+# Hold repair aims past the fast corner's hold by this much, in ps.
+set hold_margin 15
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+
+# The detailed router runs on at most eight threads.
+set route_threads 8
+
+# Fill of every row gap, decaps first where they fit, in each threshold
+# flavour, since a gap takes the implant of the cells beside it
+set fill_cells {}
+foreach vt $vt_flavours {
+    foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${fill}_ASAP7_75t_$vt
+    }
+}
