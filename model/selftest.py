@@ -23,10 +23,12 @@ GENERATOR = os.path.join(CASES, "gen_cases.py")
 RUNS = ("workload", "partial", "idle", "stalls", "edges", "resets", "ring_traffic")
 
 OP_CU = 0x1
+OP_READ = 0x3
 OP_SYNC = 0x4
 OP_CORE_RESET = 0x5
 OP_RACE = 0x8
 OP_ALTERNATE = 0x9
+OP_HOLD = 0xA
 OP_END = 0xF
 
 failures = []
@@ -296,6 +298,10 @@ def check_vectors(folder, corrupt=False):
     own record and once with its alternate record. Each core reset must
     land in output traffic: its result count covers the CUs that had left
     at the last SYNC and some but not all of those handed over after it.
+    A hold of the original transfers comes after the SYNC that follows the
+    last CU handed over, and is released before the next SYNC, core reset
+    or END, with a CU handed over and a READ of STATUS that expects bit 1
+    in between.
     """
     for name in RUNS:
         def load(suffix):
@@ -315,9 +321,29 @@ def check_vectors(folder, corrupt=False):
         synced = 0
         race_armed = False
         picture_start_due = False
+        held = None
         for position, op in enumerate(ops):
             code = op >> 28
             following = ops[position + 1] >> 28 if position + 1 < len(ops) else None
+
+            # original transfers held around a STATUS read
+            if code == OP_HOLD:
+                if op & 1:
+                    check(held is None and handed == synced,
+                          "%s operation %d: a hold with every CU handed over left by a SYNC" % (name, position))
+                    held = {"cu": False, "status": False}
+                else:
+                    check(held is not None and held["cu"] and held["status"],
+                          "%s operation %d: a release ends a hold with a CU and a STATUS read that "
+                          "expects bit 1" % (name, position))
+                    held = None
+                continue
+            if held is not None:
+                check(code not in (OP_SYNC, OP_CORE_RESET, OP_END),
+                      "%s operation %d: no SYNC, core reset or END while the samples are held"
+                      % (name, position))
+                if code == OP_READ and (op >> 16) & 0xFF == rqt.REG_STATUS and op & 0x0002 and held["cu"]:
+                    held["status"] = True
 
             # core resets in output traffic
             if code == OP_CORE_RESET:
@@ -346,6 +372,8 @@ def check_vectors(folder, corrupt=False):
                 continue
 
             n = op & 0xFFFF
+            if held is not None:
+                held["cu"] = True
             check(n == next_record, "%s: CUs handed over in order (CU %d, record %d due)" % (name, n, next_record))
             next_record = n + 1
             handed += 1
@@ -389,6 +417,7 @@ def check_vectors(folder, corrupt=False):
                 check(mismatches == 0, "%s: decoded levels give the expected reconstruction "
                       "(%d words differ)" % (label, mismatches))
         check(next_record == cu_count, "%s: every CU record used once" % name)
+        check(held is None, "%s: every hold of the original transfers released" % name)
 
 
 # ------------------------------------------------------------------------------
@@ -481,6 +510,27 @@ def test_engine():
 
 
 # ------------------------------------------------------------------------------
+# 4x4 TUs of large squared error
+# ------------------------------------------------------------------------------
+
+def test_leaf_error():
+    """The generator's 4x4 blocks: levels 0 at QP 51 and a running error past 2^18."""
+    sys.path.insert(0, CASES)
+    import gen_cases
+    for number, block in enumerate(gen_cases.LEAF_ERROR_BLOCKS):
+        prediction = hevc.predict(gen_cases.LEAF_ERROR_MODE, 4, gen_cases.LEAF_ERROR_CORNER,
+                                  gen_cases.LEAF_ERROR_TOP, gen_cases.LEAF_ERROR_LEFT)
+        check(prediction == gen_cases.LEAF_ERROR_PREDICTION, "leaf error block %d: prediction" % number)
+        tu = hevc.code_tu(block, prediction, 4, 51, 1 << 16, [8] * 64)
+        sums = gen_cases.running_error(block, tu["reconstruction"])
+        check(not tu["levels"].any() and sums[3] == tu["ssd"] < 1 << 24,
+              "leaf error block %d: levels 0, error %d within 24 bits" % (number, tu["ssd"]))
+        check(any(total & gen_cases.LEAF_ERROR_BIT for total in sums[1:3])
+              and gen_cases.error_without_bit(block, tu["reconstruction"]) < tu["ssd"],
+              "leaf error block %d: running error %s has bit 18 set before the last row" % (number, sums))
+
+
+# ------------------------------------------------------------------------------
 # Schedule model
 # ------------------------------------------------------------------------------
 
@@ -529,6 +579,7 @@ def main():
     test_prediction()
     test_availability()
     test_engine()
+    test_leaf_error()
     test_schedule()
     check_vectors(args.vectors, args.corrupt)
     if not args.quick and os.path.abspath(args.vectors) == os.path.abspath(CASES):

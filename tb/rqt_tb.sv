@@ -7,8 +7,10 @@
 // partial          partial    R10 one candidate, depth 2 off, descriptors paced to the CU rate
 // idle             idle       R4 all 64 RATE entries written and read back; quiet interval
 // stalls +seed=N   stalls     random stalls on all five ports; seed 1 also holds each sink alone
-// edges            edges      R1 candidate 1 root wins; R3 first root wins; R6 QP 51, 21-bit lambda
-// core_reset       resets     R7 resume at a picture start and mid-row with STATUS bit 0
+// edges            edges      R1 candidate 1 root wins; R3 first root wins; R6 QP 51, 21-bit lambda;
+//                             4x4 TUs whose squared error passes 2^18 before their last row
+// core_reset       resets     R7 resume at a picture start and mid-row with STATUS bit 0; STATUS
+//                             bit 1 with a descriptor in either queue entry waiting for its samples
 // ring_reset       stalls     ring reset alone in traffic, ring accesses in its first cycles after
 // ring_window      none       R5 reads before rst_n falls, writes after it rises, short and double
 //                             pulses, core reset with the ring held in reset
@@ -44,6 +46,7 @@ module rqt_tb;
   localparam logic [3:0] OP_WAIT       = 4'h7;
   localparam logic [3:0] OP_RACE       = 4'h8;
   localparam logic [3:0] OP_ALTERNATE  = 4'h9;
+  localparam logic [3:0] OP_HOLD       = 4'hA;
   localparam logic [3:0] OP_END        = 4'hF;
 
   // ============================================================================
@@ -584,6 +587,12 @@ module rqt_tb;
         end
 
         OP_ALTERNATE: begin
+        end
+
+        // The original source stops offering while held, so the descriptors
+        // handed over meanwhile wait for their samples
+        OP_HOLD: begin
+          u_orig.enable = !op[0];
         end
 
         OP_WRITE: begin

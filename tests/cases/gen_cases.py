@@ -47,6 +47,7 @@
 #   0x7   WAIT        [23:0] clk cycles
 #   0x8   RACE        [23:0] lambda in Q8
 #   0x9   ALTERNATE   [15:0] CU record index
+#   0xA   HOLD        [0] 1 holds the original transfers, 0 releases them
 #   0xF   END         -
 #
 # CU hands the CU's descriptor and its 32 original transfers to the two
@@ -90,6 +91,12 @@
 # sample either value, while every later CU samples the new one. A RACE is
 # always followed by a CU and an ALTERNATE.
 #
+# HOLD with bit 0 set stops the original source: it offers no transfer
+# until a HOLD with bit 0 clear. The descriptors of the CUs handed over
+# meanwhile still go out, so those CUs wait in the descriptor queue for
+# their samples. The generator holds only after a SYNC and releases before
+# the next SYNC; a READ of STATUS in between expects bit 1 set.
+#
 # ALTERNATE, right after a CU operation, names a second record that the
 # checkers also accept for that CU: the record of the same CU computed
 # with the lambda of the race. The CU's result, levels and reconstruction
@@ -115,8 +122,10 @@
 #             the workload run's CU interval
 #   idle      no CU, register writes and read-backs, then a quiet interval
 #   stalls    80x80 picture (two CTU rows), for random stalls on every port
-#   edges     picture edges, all 35 modes, QP 0 and 51, ties, chosen trees
-#   resets    core resets in mid-traffic, a ring reset, the STATUS flag
+#   edges     picture edges, all 35 modes, QP 0 and 51, ties, chosen trees,
+#             4x4 TUs of squared error above 2^18
+#   resets    core resets in mid-traffic, a ring reset, the STATUS flag,
+#             CUs whose descriptors wait for their samples
 #   ring_traffic
 #             small pictures of three candidates, each ending with a lambda
 #             race, for the run with background ring traffic
@@ -146,6 +155,7 @@ OP_RING_RESET = 0x6
 OP_WAIT = 0x7
 OP_RACE = 0x8
 OP_ALTERNATE = 0x9
+OP_HOLD = 0xA
 OP_END = 0xF
 
 # Descriptor pace of the partial run: the CU interval that the testbench
@@ -266,6 +276,7 @@ class Run:
         self.handed_since_reset = 0
         self.synced_since_reset = 0
         self.shadow = None
+        self.held = False
 
     def engines(self):
         """The model engine, and from the first race on its shadow."""
@@ -273,6 +284,8 @@ class Run:
 
     # registers
     def sync(self):
+        if self.held:
+            raise RuntimeError("%s: SYNC while the original transfers are held" % self.name)
         if self.in_flight:
             self.ops.append(OP_SYNC << 28)
             self.in_flight = False
@@ -292,6 +305,25 @@ class Run:
             raise ValueError("read of a register with no defined value")
         self.ops.append((OP_READ << 28) | (int(error) << 24) | ((address & 0xFF) << 16) | (data & 0xFFFF))
         self.lines.append("read 0x%02x -> %s" % (address, "error" if error else "0x%04x" % data))
+
+    def hold_samples(self, hold):
+        """Original source held (after a SYNC) or released."""
+        if hold:
+            self.sync()
+        elif not self.held:
+            raise RuntimeError("%s: release without a hold" % self.name)
+        self.held = hold
+        self.ops.append((OP_HOLD << 28) | int(hold))
+        self.lines.append("hold original transfers" if hold else "release original transfers")
+
+    def read_status_waiting(self):
+        """STATUS with a CU handed over and waiting for its samples: bit 1 set."""
+        if not (self.held and self.in_flight):
+            raise RuntimeError("%s: no CU waits for its samples" % self.name)
+        _, data = self.engine.read(rqt.REG_STATUS)
+        data |= 0x0002
+        self.ops.append((OP_READ << 28) | (rqt.REG_STATUS << 16) | data)
+        self.lines.append("read 0x%02x -> 0x%04x (CU waiting)" % (rqt.REG_STATUS, data))
 
     def set_registers(self, ctrl=None, lambda_q8=None, rate_table=None):
         """Register changes before the next CU, confirmed by a read."""
@@ -393,6 +425,8 @@ class Run:
 
     # files
     def save(self, folder):
+        if self.held:
+            raise RuntimeError("%s: ends with the original transfers held" % self.name)
         self.ops.append(OP_END << 28)
         count = len(self.records)
 
@@ -680,6 +714,10 @@ def build_edges(seen):
     # chosen 8x8 and 4x4 TUs of every mode not yet seen in any run
     cover_modes(run, seen)
 
+    # 4x4 TUs whose squared error passes 2^18 before their last row
+    for block in LEAF_ERROR_BLOCKS:
+        add_leaf_error_picture(run, block)
+
     run.sync()
     run.read(rqt.REG_CU_COUNT)
     run.read(rqt.REG_STATUS)
@@ -708,6 +746,97 @@ def cover_modes(run, seen, tries=300):
             add_found(run, best[0])
             wanted -= best[1]
             seen |= {(mode, size) for size in best[1]}
+
+
+# ------------------------------------------------------------------------------
+# edges: 4x4 TUs of large squared error
+# ------------------------------------------------------------------------------
+
+# The CU at z-order 3 of a 32x32 picture predicts its first 4x4 TU in mode 2
+# from neighbours coded at QP 0, whose edge samples are 0 or 255. Its original
+# samples (found by search) give levels that are all 0 at QP 51 and a squared
+# error whose running sum over the TU's rows passes 2^18 before the last row:
+# after row 2 in the first block, after row 1 in the second. The search below
+# then finds the rest of the CU and a lambda with which the CU's outputs
+# would change if that running sum lost its bit 18.
+LEAF_ERROR_MODE = 2
+LEAF_ERROR_CORNER = 0
+LEAF_ERROR_TOP = [0, 0, 0, 0, 0, 0, 255, 0]
+LEAF_ERROR_LEFT = [0, 255, 0, 0, 0, 255, 0, 0]
+LEAF_ERROR_PREDICTION = [[255, 0, 0, 0], [0, 0, 0, 255], [0, 0, 255, 0], [0, 255, 0, 0]]
+LEAF_ERROR_BLOCKS = [
+    [[202, 169, 159, 188], [72, 241, 10, 91], [125, 194, 11, 173], [90, 188, 24, 55]],
+    [[184, 255, 6, 255], [0, 223, 140, 0], [18, 128, 255, 0], [0, 255, 0, 31]],
+]
+LEAF_ERROR_BIT = 1 << 18
+
+
+def running_error(original, reconstruction):
+    """Squared error summed row by row, as each row of a TU comes in."""
+    d = np.asarray(original, dtype=np.int64) - np.asarray(reconstruction, dtype=np.int64)
+    return [int(v) for v in np.cumsum((d * d).sum(axis=1))]
+
+
+def error_without_bit(original, reconstruction):
+    """TU squared error of an accumulator that drops bit 18 of each 4x4 running sum."""
+    d = np.asarray(original, dtype=np.int64) - np.asarray(reconstruction, dtype=np.int64)
+    rows = (d * d).sum(axis=1)
+    if d.shape != (4, 4):
+        return int(rows.sum())
+    total = int(rows[0])
+    for row in rows[1:]:
+        total = (total & ~LEAF_ERROR_BIT) + int(row)
+    return total
+
+
+def add_leaf_error_picture(run, block):
+    picture = make_picture(32, 32, 4242, noise=3.0)
+    picture[15, 16:24] = LEAF_ERROR_TOP
+    picture[16:24, 15] = LEAF_ERROR_LEFT
+    picture[15, 15] = LEAF_ERROR_CORNER
+    cus = picture_cus(32, 32)
+
+    def descriptor(i, modes, qp):
+        cu = cus[i]
+        return rqt.make_descriptor(modes, qp, cu["zindex"], cu["left"], cu["top"], cu["right"], cu["bottom"])
+
+    # neighbours at QP 0 under the current lambda
+    for i in range(3):
+        cu = cus[i]
+        run.cu(descriptor(i, [0, 1, 26], 0), picture[cu["y"]:cu["y"] + 16, cu["x"]:cu["x"] + 16])
+
+    # rest of the CU and lambda, first that tells the two sums apart
+    target = descriptor(3, [LEAF_ERROR_MODE, 63, 63], 51)
+    for seed in range(200):
+        rng = np.random.default_rng(12000 + seed)
+        original = make_picture(16, 16, 12500 + seed, noise=float(rng.uniform(2, 40)),
+                                edge_count=int(rng.integers(0, 5)))
+        original[0:4, 0:4] = block
+        lambda_q8 = int(hevc.lambda_from_qp(51) * 2 ** rng.uniform(-6, 3))
+        outcomes = []
+        for squared_error in (hevc.ssd, error_without_bit):
+            engine = copy.deepcopy(run.engine)
+            engine.write(rqt.REG_LAMBDA_LO, lambda_q8 & 0xFFFF)
+            engine.write(rqt.REG_LAMBDA_HI, lambda_q8 >> 16)
+            saved = hevc.ssd
+            hevc.ssd = squared_error
+            try:
+                outcomes.append(engine.process_cu(target, original))
+            finally:
+                hevc.ssd = saved
+        if outputs(outcomes[0]) != outputs(outcomes[1]):
+            break
+    else:
+        raise RuntimeError("no CU turns on bit 18 of the 4x4 running error")
+
+    # the first 4x4 TU as designed
+    leaf = outcomes[0]["outcomes"][0]["split"]["quadrants"][0]["leaves"][0]
+    sums = running_error(block, leaf["reconstruction"])
+    assert leaf["prediction"].tolist() == LEAF_ERROR_PREDICTION and not leaf["levels"].any()
+    assert any(total & LEAF_ERROR_BIT for total in sums[1:3]) and sums[3] == leaf["ssd"]
+    run.set_registers(lambda_q8=lambda_q8)
+    run.cu(target, original)
+    run.lines.append("      first 4x4 TU: squared error %s by rows" % sums)
 
 
 def single_maker(mode):
@@ -773,6 +902,22 @@ def build_resets():
     run.picture(fourth, lambda i, cu: mode_decision(fourth, cu), lambda i, cu: 30)
     run.sync()
     run.read(rqt.REG_STATUS)
+    run.read(rqt.REG_CU_COUNT)
+
+    # an idle engine with one descriptor waiting for its samples, in each of
+    # the two queue entries in turn (six descriptors since the reset, so the
+    # first goes to entry 0): STATUS bit 1 reads 1, then 0 once it has left
+    fifth = make_picture(32, 16, 906)
+    assert run.handed_since_reset == 6
+    for i, cu in enumerate(picture_cus(32, 16)):
+        run.hold_samples(True)
+        descriptor = rqt.make_descriptor(mode_decision(fifth, cu), 30, cu["zindex"], cu["left"], cu["top"],
+                                         cu["right"], cu["bottom"])
+        run.cu(descriptor, fifth[cu["y"]:cu["y"] + 16, cu["x"]:cu["x"] + 16])
+        run.wait(64)
+        run.read_status_waiting()
+        run.hold_samples(False)
+        run.read(rqt.REG_STATUS)
     run.read(rqt.REG_CU_COUNT)
     return run
 
