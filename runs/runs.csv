@@ -5,3 +5,5 @@ place_trial_1,b991252 or later (working tree),detailed placement,-6.2,-16.6,29.2
 place_trial_2,6182d31 (working tree),detailed placement,17.1,0.0,21.5,5,,11604
 place_full_1,3e4305b,detailed placement,-60.9,-10598.0,20.4,2,,19996
 place_full_2,fe40da4,detailed placement,-20.3,-72.2,21.0,3,,21429
+ci_fbdb53e,fbdb53e,detailed placement,-47.7,-1242.9,18.9,4,,21338
+place_full_3,b746d71,detailed placement,35.4,0.0,18.9,8,,21356
