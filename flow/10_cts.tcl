@@ -54,8 +54,8 @@ set centre [list [microns [expr {$sum_x / [llength $registers]}]] [microns [expr
 puts [format "cts: centre of %d registers at %.1f %.1f um" [llength $registers] {*}$centre]
 
 # One buffer at the centre takes every load of the clock pin, and one beside
-# the pin drives the trunk between them: double width and spacing on the clock
-# layers, left alone by the tree builder and the repairs.
+# the pin drives the trunk between them, which keeps double spacing and is left
+# alone by the tree builder and the repairs.
 insert_buffer -net clk -buffer_cell $trunk_buffer -location $centre \
     -buffer_name clock_root_buffer -net_name clock_root
 set clock_pin [[$block findBTerm clk] getBBox]
@@ -64,7 +64,7 @@ insert_buffer -net clk -buffer_cell $trunk_buffer -location $pin_side \
     -buffer_name clock_pin_buffer -net_name clock_trunk
 set trunk_cells [get_cells {clock_root_buffer* clock_pin_buffer*}]
 set trunk_net [get_nets -of_objects [get_pins -of_objects [get_cells clock_pin_buffer*] -filter {direction == output}]]
-create_ndr -name clock_trunk -width [list $trunk_ndr_layers $trunk_ndr] -spacing [list $trunk_ndr_layers $trunk_ndr]
+create_ndr -name clock_trunk -width [list $trunk_ndr_layers $trunk_width] -spacing [list $trunk_ndr_layers $trunk_spacing]
 assign_ndr -ndr clock_trunk -net [get_full_name $trunk_net]
 set_dont_touch $trunk_cells
 set_dont_touch $trunk_net

@@ -142,11 +142,14 @@ set fast_cell_libs [string map {_SS_ _FF_} $cell_libs]
 set clock_wire_layer M5
 
 # Trunk from the west clock pin to the centre of the logic: one strong buffer
-# there, on a net of double width and spacing.
+# at each end, on a net of double spacing on the clock layers. Its width stays
+# the least, because the layers' width tables allow no double width (M4 and M5
+# take 0.024 um, then 0.120 um) and the router uses no generated wide vias.
 set trunk_buffer       BUFx16f_ASAP7_75t_L
 set trunk_pin_distance 2.0
 set trunk_ndr_layers   M4:M7
-set trunk_ndr          {*2}
+set trunk_width        {*1}
+set trunk_spacing      {*2}
 
 # Memory clock pins and their clock gates: a strong one beside each pin,
 # across the macro halo
