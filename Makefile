@@ -76,8 +76,8 @@ $(FLOW)/reports/%.rpt: $(FLOW)/%.odb flow/report.tcl
 	$(RUN_REPORT)
 
 # Clock latency and skew at the port registers, and at the memories, behind
-# the clock tree
-clock-report: $(FLOW)/reports/10_cts_clocks.rpt
+# the clock tree and on the routed layout
+clock-report: $(FLOW)/reports/10_cts_clocks.rpt $(FLOW)/reports/12_route_detail_clocks.rpt
 
 $(FLOW)/reports/%_clocks.rpt: $(FLOW)/%.odb flow/clock_report.tcl
 	$(RUN_CLOCK_REPORT)

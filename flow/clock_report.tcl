@@ -5,7 +5,16 @@
 source [file join [file dirname [info script]] procs.tcl]
 set stage $::env(FLOW_REPORT_STAGE)
 read_stage $stage $corners 1
-estimate_parasitics -placement
+
+# Extracted wires on the routed stage, estimates before it
+file mkdir $results/reports
+if {[scan $stage %d] >= 12} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/reports/${stage}_clocks.spef
+    foreach corner $corners { read_spef -corner $corner $results/reports/${stage}_clocks.spef }
+} else {
+    estimate_parasitics -placement
+}
 
 # Latency of a rising clock at a register clock pin, midway between early and
 # late, in ps
@@ -38,7 +47,6 @@ proc port_registers {ports} {
     dict values $cells
 }
 
-file mkdir $results/reports
 set file [open $results/reports/${stage}_clocks.rpt w]
 set groups {
     clk      {desc_valid desc_data[*] orig_valid orig_data[*] res_ready lvl_ready rec_ready
