@@ -486,3 +486,45 @@ of them, because each column pass holds two column groups of 16-bit values and e
 pipeline. Moving the transforms' operand selection a stage ahead for timing (run place_full_2, commit fe40da4)
 brought synthesis to 131,232 cells and placement to 138,856. The planned size is corrected to about 140,000
 placed cells. Nothing was padded or cut to move the count.
+
+10 Verification
+===============
+
+10.1 Reference model and vectors
+--------------------------------
+
+The Python reference model in ``model/`` implements section 3 and the interface specification, and
+``tests/cases/gen_cases.py`` writes the testbench's vectors from it. ``model/selftest.py`` checks the model's
+arithmetic against typed-in HEVC values, rebuilds every vector CU decoder-side from its own picture store, and
+checks that the committed vectors equal a fresh run of the generator.
+
+10.2 Testbench runs
+-------------------
+
+The self-checking testbench ``tb/rqt_tb.sv`` compares every output transfer with the vectors and checks the
+ring protocol and the stream rules of the interface specification. Its runs are listed below. Each runs in
+Verilator through the sign-off command and in the four-state simulator from an all-unknown start
+(``make bench-4state``).
+
+================ =====================================================================================
+Run              Contents
+================ =====================================================================================
+workload         Sustained CUs with three candidates and all depths; prints ``FIGURE cu_cycles``
+partial          One candidate a CU, depth 2 off, CUs at the workload's interval
+idle             No CU pending; all 64 rate entries written and read back
+stalls           Random stalls on every port, three seeds; one seed holds each sink alone
+edges            Picture edges, all 35 modes, QP 0 and 51, tie cases, TUs with large distortion
+core_reset       Core resets in mid-traffic, resuming at a picture start and mid-row
+ring_reset       Ring reset alone in traffic, accesses in its first cycles after
+ring_window      Ring accesses around core resets of several lengths
+ring_traffic     Ring accesses in traffic and lambda rewritten across CU starts
+================ =====================================================================================
+
+10.3 Mutants
+------------
+
+The sign-off mutants check catches 30 of 30 drawn mutants and 18 of 20 in control logic. The two survivors
+change nothing at the ports. One is the low bit of the sequencer's allocation count, which acts only when no
+TU handle or no slot is free at an odd count, and no run comes within five slots or seven handles of that.
+The other holds the read enable of reconstruction memory 2 on, which adds reads whose data no unit takes,
+since both readers take data only in the cycle after their own read.
