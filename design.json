@@ -47,6 +47,8 @@
       "+test=partial",
       "+test=idle",
       "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=stalls +seed=3",
       "+test=edges",
       "+test=core_reset",
       "+test=ring_reset",
