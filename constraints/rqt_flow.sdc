@@ -74,8 +74,18 @@ set async_outputs [get_ports {scan_out[*]}]
 # Resets and scan inputs: two-flop synchronizers or static in this mode
 set_max_delay 943 -ignore_clock_latency -from $async_inputs
 
-# Resets and scan inputs: no hold relation to any clock
-set_false_path -hold -from $async_inputs
+# Scan enable: no hold relation to any clock
+set_false_path -hold -from [get_ports scan_en]
+
+# Resets and scan inputs: hold from the mean clock arrival, as the shift mode
+# times them against their own clock's registers, so that the flow pads it.
+# Left free, the first flops of the chains missed hold there by up to 95 ps.
+set core_held_inputs [get_ports {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+                                 scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+                                 scan_in[12] scan_in[13] scan_in[14]}]
+set ring_held_inputs [get_ports {ring_rst_n scan_in[15]}]
+set_input_delay {*}$core_edge -min 0 $core_held_inputs
+set_input_delay {*}$ring_edge -min 0 $ring_held_inputs
 
 # Scan outputs: static in this mode
 set_max_delay 943 -ignore_clock_latency -to $async_outputs
