@@ -11,6 +11,10 @@ set_max_fanout $max_fanout [current_design]
 
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
 
+# Every data, reset and scan port gets a buffer of its own beside its pin, so
+# that no port meets logic directly. The clock ports get theirs with the tree.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 
