@@ -7,3 +7,6 @@ place_full_1,3e4305b,detailed placement,-60.9,-10598.0,20.4,2,,19996
 place_full_2,fe40da4,detailed placement,-20.3,-72.2,21.0,3,,21429
 ci_fbdb53e,fbdb53e,detailed placement,-47.7,-1242.9,18.9,4,,21338
 place_full_3,b746d71,detailed placement,35.4,0.0,18.9,8,,21356
+cts_memory_clocks,435d87e (working tree),clock tree,16.3,0.0,15.0,,,
+route_full_1,435d87e (working tree),detailed route (timing at global route),11.4,0.0,15.0,3,8,
+route_full_2,ea72f09,detailed route and sign-off timing,23.7,0.0,-94.9,2,0,22721
