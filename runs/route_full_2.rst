@@ -76,5 +76,13 @@ passed. The fix runs ``buffer_ports`` on every input and output before the
 electrical repair after global placement. The clock ports have the trunk's
 buffer and the ring tree's first buffer.
 
-Not checked in this run: the clocks item's result, power, IR drop, DRC and
-LVS of the GDS.
+The clocks check passed all 16 items. The port registers of ``clk`` lie
+within 14.2 ps of their mean arrival at every corner (at most 47.2 ps, 5% of
+the period), those of ``ring_clk`` within 2.2 ps, and the worst clock slew at
+a register is 32.1 ps at the typical corner (at most 60 ps). The tree's mean
+latency is 357 ps at the slow corner and its skew 35 ps. The run took 51
+minutes on four threads: 25 for the slack and electrical checks, and all 51
+for the clocks check.
+
+Not checked in this run: power, IR drop, the layout checks, DRC and LVS of the
+GDS.
