@@ -13,7 +13,13 @@ global_placement -timing_driven -routability_driven -skip_initial_place -density
 
 # Every data, reset and scan port gets a buffer of its own beside its pin, so
 # that no port meets logic directly. The clock ports get theirs with the tree.
+# The nets between the ports and these buffers are kept as they are, because
+# setup repair would otherwise hang some loads on the port again.
 buffer_ports -inputs -outputs
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk ring_clk}} continue
+    set_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
+}
 
 estimate_parasitics -placement
 repair_design
