@@ -75,9 +75,9 @@ puts "cts: trunk [get_full_name $trunk_net] from [join $pin_side { }] to [join $
 # Trees
 # ------------------------------------------------------------------------------
 
-# The register tree of clk grows from the root buffer at the centre, with the branches
-# behind the clock gates balanced against the free ones; ring_clk gets a small
-# tree of its own.
+# The register tree of clk grows from the root buffer at the centre, with the
+# branches behind the clock gates balanced against the free ones. ring_clk gets
+# a small tree of its own.
 clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets
 
 # Port budgets now count from the mean clock arrival at the registers.
