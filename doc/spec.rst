@@ -484,8 +484,9 @@ The plan sized the block at about 52,000 placed cells at four lanes. The first s
 place_full_1, commit 3e4305b) gave 120,388 cells, 23,118 of them registers. The two transforms hold about half
 of them, because each column pass holds two column groups of 16-bit values and each path keeps its own
 pipeline. Moving the transforms' operand selection a stage ahead for timing (run place_full_2, commit fe40da4)
-brought synthesis to 131,232 cells and placement to 138,856. The planned size is corrected to about 140,000
-placed cells. Nothing was padded or cut to move the count.
+brought synthesis to 131,232 cells and placement to 138,856. After the clock tree, hold repair and routing,
+run route_full_4 (commit 8f35859) holds 156,312 cells, 15,807 of them hold buffers. The planned size is
+corrected to about 140,000 placed cells before the clock tree. Nothing was padded or cut to move the count.
 
 10 Verification
 ===============
