@@ -181,7 +181,7 @@ off, and the pin counts of the south (218) and west (103) edges.
 =========
 
 The table below gives what each test or run has shown so far. Bench figures are from the sign-off bench check
-at commit d5d4ad2, in which all 11 bench runs passed. Layout figures name their run in ``runs/``. An item
+at commit d5d4ad2, and again in CI at commit b91acd4, in which all bench runs passed. Layout figures name their run in ``runs/``. An item
 marked not run has no result yet.
 
 ====== =================================================================================================
@@ -202,7 +202,9 @@ R8     The floorplan check on the scan netlist placed at commit 4c12ced: startin
        placed 59.0%, density 44 to 57% in the south band and 43 to 61% elsewhere, no macro in the band
 R9     Not run; needs the routed database
 R10    ``test=partial`` takes CUs at the workload's interval (867 cycles); the power figures are not run
-R11    Not run; needs the routed database
+R11    Run route_full_2 missed shift hold by 94.9 ps at the scan inputs, which the flow's constraints had
+       left free of hold; with their minimum delays added, run route_full_4 meets shift hold with +8.5 ps
+       at the fast corner at sign-off
 R12    First synthesis of the full RTL: 120,388 cells (232% of 52,000, run place_full_1); the planned size
        is corrected in the specification, section 9
 R13    The slot assertion held in every run, including ``test=stalls`` with each sink held alone
