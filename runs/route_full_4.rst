@@ -59,3 +59,9 @@ The worst hold path in both modes is a level memory's write data
 (``u_pool.level_write_data[50]`` to ``u_lvl_mem0.u_ram``), within 0.4 ps of
 the flow's, on a memory view that is typical only, so that figure is an
 estimate.
+
+The clocks check was still running after 70 minutes when this record was
+written, so its result for this layout is not recorded here. It passed all 16
+items on route_full_2 and route_full_3, whose trees were built by the same
+script. Not checked in this run: power, IR drop, the layout checks, DRC and LVS
+of the GDS.
