@@ -403,7 +403,8 @@ Macro               Place
 
 A band 20 um deep along the south edge holds no macro, because every data pin sits there. Logic may be placed
 in the band. Each macro has a halo of 1.08 um free of rows, and a channel of 16.2 um of rows is left in front of
-pins that face another macro.
+pins that face another macro. Stacked memories keep 2.16 um between them, because memories that touched left
+router violations at their seam (run route_full_1).
 
 7.3 Pins
 --------
@@ -429,7 +430,18 @@ M8     1.600     1.000       21.60     Straps across the block
 M9     1.600     1.000       21.60     Straps across the block, supply pins
 ====== ========= =========== ========= ==========================================
 
-7.5 Routing
+7.5 Clock tree
+--------------
+
+A strong buffer beside the west clock pin drives a trunk to a root buffer at the mean position of the ``clk``
+registers. The trunk has its own routing rule of double spacing on M4 to M7 at the least width, because the
+width tables of those layers allow no double width, and the tree builder and the repairs leave it alone. The
+trees below the root balance the branches behind clock gates. Each memory keeps its own access clock gate on
+the register tree, which placed the memories' clock pins within 8 ps of the port registers' mean arrival
+(run cts_memory_clocks). ``ring_clk`` has its own small tree. After the tree the constraints are read again,
+so that port budgets count from the mean arrival, and setup and hold are repaired at the slow and fast corners.
+
+7.6 Routing
 -----------
 
 Signals route on M2 to M7, with M1 left to the cells' pins and rails. The clock routes on M4 to M7. M8 and M9
