@@ -13,3 +13,4 @@ route_full_2,ea72f09,detailed route and sign-off timing,23.7,0.0,-94.9,2,0,22721
 trunk_rule,ea72f09 (working tree),detailed route (timing at global route),10.4,0.0,15.0,1,0,
 route_full_3,671c190,detailed route and sign-off timing,22.2,0.0,11.0,1,0,22825
 route_full_4,8f35859,detailed route and sign-off timing,22.6,0.0,8.5,5,0,23168
+ci_b91acd4,b91acd4,detailed placement,34.1,0.0,19.9,2,,21316
