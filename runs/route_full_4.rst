@@ -60,6 +60,14 @@ The worst hold path in both modes is a level memory's write data
 the flow's, on a memory view that is typical only, so that figure is an
 estimate.
 
+The sign-off command printed these lines for the two checks that finished::
+
+    PASS  electrical   13 of 13 items passed, 1569 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  slack        36 of 36 items passed, 1575 s
+            note: paths that touch fakeram7_128x64, fakeram_256x128, fakeregfile_64x64
+            are estimates: the timing views are typical only
+
 The clocks check was still running after 70 minutes when this record was
 written, so its result for this layout is not recorded here. It passed all 16
 items on route_full_2 and route_full_3, whose trees were built by the same
