@@ -6,7 +6,7 @@ TUs) for each, and returns the cheapest tree and mode with its quantized levels 
 bit-exact to HEVC Main 8-bit decoding. It is one flat block, `rqt`, implemented on ASAP7 for 943 ps
 (1.06 GHz) at SS, 0.63 V, 100 C, with ten SRAM macros.
 
-![Routed layout, run route_full_4](doc/images/rqt_routed.jpg)
+![Routed layout, run route_full_4 at commit 8f35859](doc/images/rqt_routed.jpg)
 
 ## Status
 
@@ -53,7 +53,7 @@ Layout runs are recorded in [runs/](runs/).
 | Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +22.6 ps on the routed layout at sign-off; +34.1 ps after detailed placement | route_full_4; CI at b91acd4 |
 | Hold at SS, TT and FF | 8 ps uncertainty | +8.5 ps at FF in both modes at sign-off | route_full_4 |
 | Port budgets | 377 ps in, 425 ps out, ring 5,000 ps | met at sign-off; the constraints pass the early sign-off | route_full_4; CI at b91acd4 |
-| Port registers' clock arrival | within 5% or 30 ps of the mean | port skew 15.0 ps; clocks check passed, 16 of 16 | route_full_3 |
+| Port registers' clock arrival | within 5% or 30 ps of the mean | port skew 15.0 ps; clocks check passed, 16 of 16 | route_full_3, commit 671c190 |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | electrical check passed, 13 of 13 | route_full_4 |
 | CU interval, three candidates | 1,024 cycles at most | 865 cycles | bench `test=workload`, CI at b91acd4 |
 | Partial-load pace | the workload's CU rate | 867 cycles | bench `test=partial`, CI at b91acd4 |
