@@ -13,13 +13,15 @@ module reset_bridge (
   output logic ring_zero
 );
 
-  logic core_pending;
-  logic core_request;
-  logic core_acknowledge;
-  logic core_start;
-  logic core_hold;
-  logic ring_request_seen;
-  logic ring_acknowledge_seen;
+  logic       core_pending;
+  logic       core_request;
+  logic       core_clear_handshake;
+  logic [2:0] core_settle;
+  logic       core_acknowledge;
+  logic       core_start;
+  logic       core_hold;
+  logic       ring_request_seen;
+  logic       ring_acknowledge_seen;
 
   logic ring_pending;
   logic ring_request;
@@ -69,9 +71,21 @@ module reset_bridge (
 
   // Core side state
   // Pointers return to zero only while the other side is known to be cleared.
-  assign core_clear = core_rst || core_pending || core_request || ring_acknowledge_seen
-                      || ring_request_seen || core_acknowledge;
-  assign core_zero  = (core_request && ring_acknowledge_seen) || ring_request_seen;
+  assign core_clear_handshake = core_rst || core_pending || core_request || ring_acknowledge_seen
+                                || ring_request_seen || core_acknowledge;
+  assign core_zero            = (core_request && ring_acknowledge_seen) || ring_request_seen;
+
+  // Core clear settling
+  // The ring write pointer returns to zero on the ring edge that drops the
+  // ring request, and its synchronizer may show the zero up to two core
+  // cycles after the request's own, one for the path difference and one for a
+  // late resolving first stage. The core side stays cleared three cycles
+  // longer, so it never compares its zeroed read pointer with the old one.
+  always_ff @(posedge clk) begin
+    core_settle <= {core_settle[1:0], core_clear_handshake};
+  end
+
+  assign core_clear = core_clear_handshake || (core_settle != 3'd0);
 
   // ============================================================================
   // Ring domain
@@ -104,6 +118,8 @@ module reset_bridge (
   );
 
   // Ring side state
+  // A core pointer's zero reaches the ring at most one core cycle after the
+  // core request falls, well inside the ring cycle that the acknowledge adds.
   assign ring_clear = ring_rst || ring_pending || ring_request || core_acknowledge_seen
                       || core_request_seen || ring_acknowledge;
   assign ring_zero  = (ring_request && core_acknowledge_seen) || core_request_seen;

@@ -588,6 +588,12 @@ module zorder_seq #(
     ) else $error("zorder_seq: pool write %0d to slot %0d that no live TU owns", w, pool_write_slot[w]);
   end
 
+  // Pool peak: slots held by live TUs and the drain, returning slots aside
+  slot_peak : assert property (
+    @(posedge clk) disable iff (core_rst)
+    $countones(~(slot_free | slot_returned)) <= 23
+  ) else $error("zorder_seq: %0d slots held, above the peak of 23", $countones(~(slot_free | slot_returned)));
+
   // Leaf loop: from a 4x4 TU's first predicted beat to the next 4x4 TU of the
   // same candidate being able to issue, plus that TU's lead from issue to its
   // first predicted beat
