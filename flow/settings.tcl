@@ -37,12 +37,13 @@ foreach vt $vt_flavours {
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Outline: width over height, and cells plus macros over the core. The core is
-# sized from the measured areas until RTL freeze, when its size in um is fixed
-# here as {width height}.
+# Outline: width over height, and cells plus macros over the core. The core was
+# sized from the measured areas until RTL freeze, and is now fixed in um as
+# {width height}: 18,898.9 um2 of cells and 3,892.4 um2 of macros at 53% give
+# 43,002 um2, or 261.792 x 164.160 um on the grid below at 1.595:1.
 set core_aspect      1.6
 set core_utilization 0.53
-set core_fixed       {}
+set core_fixed       {261.792 164.160}
 
 # Core and die snap to this grid: 8 rows of 0.27 um and 45 M4 tracks of 0.048 um
 # high, 8 sites of 0.054 um and 9 M5 tracks of 0.048 um wide.
