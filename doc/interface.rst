@@ -277,8 +277,10 @@ still in either FIFO are dropped, and reads among them get no response. The core
 
 A reset of either domain clears both sides of the two crossing FIFOs. Each side stays cleared until the other
 side has seen the reset through a four-phase handshake, so a reset pulse of any length that its own
-synchronizer captures clears both sides together. A reset that arrives while the previous handshake is still
-completing starts a handshake of its own after it.
+synchronizer captures clears both sides together. The core side stays cleared for three more ``clk`` cycles
+after the handshake, until the ring side's zeroed pointers are certain to have crossed, so no request or
+response that was in a FIFO before the reset is executed or sent after it. A reset that arrives while the
+previous handshake is still completing starts a handshake of its own after it.
 
 The ring cycles below are counted by the rising edge of ``ring_clk`` at which the ring node takes a request.
 Edge 0 is the first rising edge after the reset port changes, and edge -1 the last one before. The bounds hold

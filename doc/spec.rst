@@ -351,6 +351,13 @@ Each reset is synchronized in its own domain by two flops and used synchronously
 cleared by a reset of either domain through the four-phase handshake of the interface specification, section
 5.3.
 
+A side's pointers return to zero on the same edge that ends its part of the handshake, and the pointer bits
+and the handshake flag cross through separate synchronizers. Seen from ``clk``, the two can differ by one cycle
+of path delay and one more for a first stage that resolves late. The core side therefore stays cleared for
+three ``clk`` cycles after its handshake signals fall, so it never compares its zeroed read pointer with an
+old write pointer and takes a stale request. Seen from ``ring_clk``, the core's pointers arrive within the
+ring cycle that the acknowledge adds, and the ring side needs no extra cycles.
+
 6.3 Clock gating
 ----------------
 
