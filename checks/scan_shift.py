@@ -12,7 +12,7 @@ once in the simulator, each on its own clock, with the ports that the shift
 constraints hold at their values, and checks that each scan output shows the
 pattern after exactly the chain's length with the chain's inversion. Prints
 one line a chain and a verdict line. Exits 0 on PASS, 1 when a chain fails,
-2 when the check cannot run.
+2 when the check cannot run or the simulation does not complete.
 
 --break cut|swap writes a copy of the netlist with one chain broken (a scan
 input left open, or the scan inputs of two flops of one chain exchanged) and
@@ -391,7 +391,10 @@ def run(arguments):
         print(f"scan shift: {problem}")
 
     elapsed = time.monotonic() - started
-    if failed or faults or problems:
+    if problems:
+        print(f"scan shift: FAIL, the simulation did not complete ({problems[0]}) in {elapsed:.0f} s")
+        return 2
+    if failed or faults:
         print(f"scan shift: FAIL, {failed} of {count} chains failed in {elapsed:.0f} s")
         return 1
     print(f"scan shift: PASS, {count} of {count} chains shift with their length and inversion in {elapsed:.0f} s")

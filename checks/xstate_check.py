@@ -12,7 +12,7 @@ simulation goes on with idle inputs. Checks that every control output is 0
 when the reset ends and is never X or Z after it, and that no valid is offered
 while the inputs are idle. Lists the data outputs that are unknown. Prints one
 line an output and a verdict line. Exits 0 on PASS, 1 on a failure, 2 when the
-check cannot run.
+check cannot run or the simulation does not complete.
 
 --break-output PORT writes a copy of the netlist in which the flop that drives
 PORT takes its own output as data, so that reset never reaches it, and checks
@@ -306,7 +306,10 @@ def run(arguments):
         print(f"xstate check: {problem}")
 
     elapsed = time.monotonic() - started
-    if failed or problems:
+    if problems:
+        print(f"xstate check: FAIL, the simulation did not complete ({problems[0]}) in {elapsed:.0f} s")
+        return 2
+    if failed:
         print(f"xstate check: FAIL, {failed} of {len(CONTROL_OUTPUTS)} control outputs failed in {elapsed:.0f} s")
         return 1
     print(f"xstate check: PASS, {len(CONTROL_OUTPUTS)} control outputs known and idle after reset, "
