@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include tools/tools.mk
+include tools/gatesim.mk
 
 TOP          = rqt
 RTL          = $(sort $(wildcard rtl/*.sv))
@@ -10,7 +11,7 @@ RTL_INCLUDES =
 BUILD        = build
 
 .PHONY: all synth floorplan place route gds report clock-report picture picture-routed equiv floorplan-check signoff-early gating-check signoff-bench bench-4state signoff-mutants \
-        model-check ci-layout ci clean-flow
+        model-check ci-layout ci clean-flow scan-shift xstate-check scan-shift-faults xstate-faults
 .DELETE_ON_ERROR:
 
 all: place
@@ -118,6 +119,22 @@ gating-check: $(FLOW)/9_place_detail.odb
 # Constraints and taps of the placed layout, by the sign-off command
 signoff-early: $(FLOW)/9_place_detail.odb
 	signoff run signoff/rqt.toml -j $(THREADS) --early $(FLOW)/9_place_detail.def --out $(BUILD)/signoff-ci-early
+
+# Scan shift through every chain of the routed netlist; GATE_NETLIST=path for
+# another netlist, whose scan_chains.rpt beside it is read
+scan-shift: $(FLOW)/12_route_detail.odb
+	$(RUN_SCAN_SHIFT)
+
+# Control outputs known after reset, from an all-X start
+xstate-check: $(FLOW)/12_route_detail.odb
+	$(RUN_XSTATE_CHECK)
+
+# Broken copies of the netlist, each of which must fail its check
+scan-shift-faults: $(FLOW)/12_route_detail.odb
+	$(RUN_SCAN_SHIFT_FAULTS)
+
+xstate-faults: $(FLOW)/12_route_detail.odb
+	$(RUN_XSTATE_FAULTS)
 
 # Design and bench by the sign-off command
 signoff-bench:
