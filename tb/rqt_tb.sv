@@ -6,11 +6,14 @@
 // workload         workload   R2 FIGURE cu_cycles against 1,024; R3 sustained back-to-back TUs
 // partial          partial    R10 one candidate, depth 2 off, descriptors paced to the CU rate
 // idle             idle       R4 all 64 RATE entries written and read back; quiet interval
-// stalls +seed=N   stalls     random stalls on all five ports; seed 1 also holds each sink alone
+// stalls +seed=N   stalls     random stalls on all five ports; seed 1 also holds each sink alone,
+//                             then res, lvl, rec and all three for 2,500 cycles in traffic
 // edges            edges      R1 candidate 1 root wins; R3 first root wins; R6 QP 51, 21-bit lambda;
-//                             4x4 TUs whose squared error passes 2^18 before their last row
+//                             4x4 TUs whose squared error passes 2^18 before their last row; no
+//                             candidate left under each of the eight candidate enable patterns
 // core_reset       resets     R7 resume at a picture start and mid-row with STATUS bit 0; STATUS
-//                             bit 1 with a descriptor in either queue entry waiting for its samples
+//                             bit 1 with a descriptor in either queue entry waiting for its samples;
+//                             CUs after a core reset run under CTRL's reset value, not the old one
 // ring_reset       stalls     ring reset alone in traffic, ring accesses in its first cycles after
 // ring_window      none       R5 reads before rst_n falls, writes after it rises, short and double
 //                             pulses, core reset with the ring held in reset
@@ -25,6 +28,13 @@ module rqt_tb;
   localparam int MAX_OPS      = 4096;
   localparam int MAX_CUS      = 512;
   localparam int STUCK_CYCLES = 60000;
+
+  // Long sink holds: more than two CU intervals of the workload (865 cycles)
+  localparam int LONG_HOLD_CYCLES = 2500;
+  localparam int CATCH_UP_CYCLES  = 12000;
+
+  // Half the bound of 1,024 cycles between results
+  localparam int NEXT_RESULT_CYCLES = 512;
 
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_PHASE_NS  = 3.217;
@@ -274,6 +284,7 @@ module rqt_tb;
   int unsigned races               = 0;
   int unsigned core_resets         = 0;
   int unsigned ring_resets         = 0;
+  int unsigned long_holds          = 0;
   real         window_start_ns     = 0.0;
   real         window_end_ns       = 0.0;
   bit          chatter_enable      = 1'b0;
@@ -898,11 +909,105 @@ module rqt_tb;
     u_rec.hold_off = 1'b0;
   endtask
 
+  // CUs begun on the furthest stream
+  function automatic int unsigned cus_begun();
+    int unsigned most;
+    most = u_res.transfers;
+    if ((u_lvl.transfers + 63) / 64 > most) most = (u_lvl.transfers + 63) / 64;
+    if ((u_rec.transfers + 63) / 64 > most) most = (u_rec.transfers + 63) / 64;
+    return most;
+  endfunction
+
+  // Sinks held for more than two CU times while descriptors and samples keep
+  // coming. The drain keeps one decided CU and the next CU is decided behind
+  // it, so the CU after that must wait for slots rather than overfill the
+  // pool. Each held stream must have a transfer waiting when it is released,
+  // and every stream must then catch up with the CUs that any stream began.
+  task automatic long_hold(input bit [2:0] held, input string label);
+    int unsigned release_cycle;
+    int unsigned descs_before;
+    int unsigned results_before;
+    int unsigned levels_before;
+    int unsigned recons_before;
+    int unsigned results_at_release;
+    int unsigned levels_at_release;
+    int unsigned recons_at_release;
+    int unsigned target;
+    int          result_delay [2];
+    string       delay_text [2];
+    if (u_desc.pending() < 2 || u_orig.pending() < 64) begin
+      fail($sformatf("hold of %s: traffic ends before the hold (%0d descriptors and %0d original transfers unsent)",
+                     label, u_desc.pending(), u_orig.pending()));
+      return;
+    end
+    descs_before   = u_desc.transfers;
+    results_before = u_res.transfers;
+    levels_before  = u_lvl.transfers;
+    recons_before  = u_rec.transfers;
+    u_res.hold_off = held[0];
+    u_lvl.hold_off = held[1];
+    u_rec.hold_off = held[2];
+    repeat (LONG_HOLD_CYCLES) @(posedge clk);
+    @(negedge clk);
+    if ((held[0] && !res_valid) || (held[1] && !lvl_valid) || (held[2] && !rec_valid)) begin
+      fail($sformatf("hold of %s: after %0d cycles a held stream has no transfer waiting (res %0d, lvl %0d, rec %0d valid)",
+                     label, LONG_HOLD_CYCLES, res_valid, lvl_valid, rec_valid));
+    end
+
+    // release, then every stream through the CU after the furthest one begun
+    u_res.hold_off = 1'b0;
+    u_lvl.hold_off = 1'b0;
+    u_rec.hold_off = 1'b0;
+    release_cycle      = cycle;
+    results_at_release = u_res.transfers;
+    levels_at_release  = u_lvl.transfers;
+    recons_at_release  = u_rec.transfers;
+    target             = cus_begun() + 1;
+    if (target > launches) begin
+      target = launches;
+    end
+    result_delay[0] = -1;
+    result_delay[1] = -1;
+    while (u_res.transfers < target || u_lvl.transfers < 64 * target || u_rec.transfers < 64 * target) begin
+      @(posedge clk);
+      for (int i = 0; i < 2; i++) begin
+        if (result_delay[i] < 0 && u_res.transfers > results_at_release + i) begin
+          result_delay[i] = cycle - release_cycle;
+        end
+      end
+      if (cycle - release_cycle > CATCH_UP_CYCLES) begin
+        fail($sformatf("hold of %s: %0d cycles after the release the streams are not through CU %0d (res %0d, lvl %0d, rec %0d)",
+                       label, CATCH_UP_CYCLES, target - 1, u_res.transfers, u_lvl.transfers, u_rec.transfers));
+        port_state();
+        return;
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      delay_text[i] = (result_delay[i] < 0) ? "none" : $sformatf("%0d", result_delay[i]);
+    end
+    $display("[%.3f ns] hold of %s for %0d cycles: %0d descriptors taken, res %0d, lvl %0d, rec %0d transfers during it; first two results %s and %s cycles after the release; every stream through CU %0d after %0d cycles",
+             $realtime, label, LONG_HOLD_CYCLES, u_desc.transfers - descs_before, results_at_release - results_before,
+             levels_at_release - levels_before, recons_at_release - recons_before, delay_text[0], delay_text[1],
+             target - 1, cycle - release_cycle);
+
+    // With every sink held, the CU behind the held one must have gone on to
+    // its decision, so its result follows well within a CU time
+    if (held == 3'b111 && (result_delay[1] < 0 || result_delay[1] > NEXT_RESULT_CYCLES)) begin
+      fail($sformatf("hold of %s: the result of the CU behind the held one came %s cycles after the release, not within %0d, so that CU did not go on to its decision during the hold",
+                     label, delay_text[1], NEXT_RESULT_CYCLES));
+    end
+    long_holds++;
+  endtask
+
   task automatic stream_independence();
     wait (launches != 0);
     hold_one_sink(0, 1);
     hold_one_sink(1, 2);
     hold_one_sink(2, 3);
+    long_hold(3'b001, "res");
+    long_hold(3'b010, "lvl");
+    long_hold(3'b100, "rec");
+    long_hold(3'b111, "res, lvl and rec");
   endtask
 
   // ============================================================================
@@ -1128,6 +1233,61 @@ module rqt_tb;
   // Coverage of the findings in the vectors
   // ============================================================================
 
+  // No candidate of the descriptor has a mode of 34 or less and its enable set
+  function automatic bit no_candidate(input logic [31:0] descriptor, input logic [4:0] ctrl_value);
+    for (int c = 0; c < 3; c++) begin
+      if (descriptor[6 * c +: 6] <= 6'd34 && ctrl_value[2 + c]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // CUs left with no candidate, by the CTRL in force: bit e of the result is
+  // set by such a CU under candidate enables e. A CU after a core reset with
+  // no CTRL write since, which the CTRL before the reset would leave with no
+  // candidate and the reset value would not, sets bit 8.
+  function automatic logic [8:0] fallback_coverage();
+    logic [8:0]  seen;
+    logic [4:0]  ctrl_now;
+    logic [4:0]  ctrl_before;
+    bit          unwritten;
+    logic [31:0] descriptor;
+    seen        = '0;
+    ctrl_now    = 5'h1F;
+    ctrl_before = 5'h1F;
+    unwritten   = 1'b0;
+    for (int n = 0; n < op_count; n++) begin
+      case (op_words[n][31:28])
+        OP_WRITE: begin
+          if (op_words[n][23:16] == CTRL) begin
+            ctrl_now  = op_words[n][4:0];
+            unwritten = 1'b0;
+          end
+        end
+        OP_CORE_RESET: begin
+          ctrl_before = ctrl_now;
+          ctrl_now    = 5'h1F;
+          unwritten   = 1'b1;
+        end
+        OP_CU: begin
+          if (op_words[n][15:0] < cu_count) begin
+            descriptor = desc_words[op_words[n][15:0]];
+            if (no_candidate(descriptor, ctrl_now)) begin
+              seen[ctrl_now[4:2]] = 1'b1;
+            end
+            if (unwritten && no_candidate(descriptor, ctrl_before) && !no_candidate(descriptor, ctrl_now)) begin
+              seen[8] = 1'b1;
+            end
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+    return seen;
+  endfunction
+
   // The runs that cover R1, R3 and R6 must hold the CUs that show them
   function automatic void check_vector_coverage();
     bit        candidate1_root;
@@ -1139,6 +1299,8 @@ module rqt_tb;
     bit [3:0]  edge_flags;
     bit        interior;
     bit        full_lambda;
+    logic [8:0] fallback;
+    fallback        = fallback_coverage();
     edge_flags      = 4'b0000;
     interior        = 1'b0;
     full_lambda     = 1'b0;
@@ -1183,6 +1345,14 @@ module rqt_tb;
       if (!candidate0_root) fail("vectors: no CU in which the first root wins (R3)");
       if (!qp0 || !qp51)    fail("vectors: QP 0 or QP 51 missing (R6)");
       if (modes != '1)      fail($sformatf("vectors: candidate modes cover %b, not all 35", modes));
+      if (fallback[7:0] != 8'hFF) begin
+        fail($sformatf("vectors: CUs left with no candidate under candidate enables %b (bit e for enables e), not all eight",
+                       fallback[7:0]));
+      end
+    end
+    if (test_name == "core_reset" && !fallback[8]) begin
+      fail({"vectors: no CU after a core reset that the CTRL before the reset would leave with no candidate, ",
+            "with no CTRL write between"});
     end
   endfunction
 
@@ -1376,6 +1546,9 @@ module rqt_tb;
       end
     end
     u_ring.final_check();
+    if (test_name == "stalls" && seed % 3 == 1 && long_holds != 4) begin
+      fail($sformatf("stalls: %0d of the 4 long sink holds completed", long_holds));
+    end
 
     // figures
     $display("results %0d, level transfers %0d, reconstruction transfers %0d, CUs handed over %0d",

@@ -123,9 +123,11 @@
 #   idle      no CU, register writes and read-backs, then a quiet interval
 #   stalls    80x80 picture (two CTU rows), for random stalls on every port
 #   edges     picture edges, all 35 modes, QP 0 and 51, ties, chosen trees,
-#             4x4 TUs of squared error above 2^18
+#             4x4 TUs of squared error above 2^18, CUs left with no enabled
+#             candidate of a usable mode
 #   resets    core resets in mid-traffic, a ring reset, the STATUS flag,
-#             CUs whose descriptors wait for their samples
+#             CUs whose descriptors wait for their samples, core resets
+#             under a CTRL that leaves the next CUs no candidate
 #   ring_traffic
 #             small pictures of three candidates, each ending with a lambda
 #             race, for the run with background ring traffic
@@ -718,6 +720,11 @@ def build_edges(seen):
     for block in LEAF_ERROR_BLOCKS:
         add_leaf_error_picture(run, block)
 
+    # no candidate left under CTRL's enables, with modes in the disabled slots
+    run.set_registers(lambda_q8=lambda_30)
+    for number, (ctrl, size, modes_of) in enumerate(NO_CANDIDATE_CASES):
+        add_no_candidate_picture(run, number, ctrl, size, modes_of)
+
     run.sync()
     run.read(rqt.REG_CU_COUNT)
     run.read(rqt.REG_STATUS)
@@ -839,6 +846,50 @@ def add_leaf_error_picture(run, block):
     run.lines.append("      first 4x4 TU: squared error %s by rows" % sums)
 
 
+# ------------------------------------------------------------------------------
+# edges: no candidate left
+# ------------------------------------------------------------------------------
+
+def usable_mode(picture, cu, rank=0):
+    """A mode of least SAD other than DC, so that a fallback to DC shows."""
+    modes = [mode for mode in mode_decision(picture, cu, 4) if mode != hevc.DC]
+    return modes[rank]
+
+
+# CTRL, picture size and the descriptor modes of each CU. Every enabled
+# candidate carries a mode of 35 to 63 and some disabled one a usable mode, so
+# candidate 0 is evaluated in DC whether or not CTRL enables it. The cases
+# cover all eight patterns of candidate enables.
+NO_CANDIDATE_CASES = [
+    (0x08, (32, 16), lambda p, cu: [usable_mode(p, cu), 63, 63]),
+    (0x0B, (32, 32), lambda p, cu: [usable_mode(p, cu), 35, 63]),
+    (0x09, (32, 16), lambda p, cu: [usable_mode(p, cu), 62, usable_mode(p, cu, 1)]),
+    (0x10, (32, 16), lambda p, cu: [63, usable_mode(p, cu), 63]),
+    (0x13, (32, 32), lambda p, cu: [usable_mode(p, cu), usable_mode(p, cu, 1), 47]),
+    (0x07, (32, 16), lambda p, cu: [63, usable_mode(p, cu), usable_mode(p, cu, 1)]),
+    (0x0F, (32, 32), lambda p, cu: [40, 63, usable_mode(p, cu)]),
+    (0x1A, (32, 16), lambda p, cu: [usable_mode(p, cu), 63, 50]),
+    (0x17, (32, 16), lambda p, cu: [63, usable_mode(p, cu), 36]),
+    (0x03, (32, 16), lambda p, cu: [usable_mode(p, cu, r) for r in range(3)]),
+    (0x00, (32, 16), lambda p, cu: [usable_mode(p, cu, r) for r in range(3)]),
+    (0x1F, (32, 16), lambda p, cu: [63, 35, 48]),
+]
+
+
+def add_no_candidate_picture(run, number, ctrl, size, modes_of):
+    width, height = size
+    picture = make_picture(width, height, 610 + number, noise=6.0 + number % 4)
+    run.set_registers(ctrl=ctrl)
+    records = run.picture(picture, lambda i, cu: modes_of(picture, cu), lambda i, cu: 24 + number % 8)
+    for record in records:
+        modes = record["fields"]["modes"]
+        assert all(mode > 34 or not (ctrl >> (2 + c)) & 1 for c, mode in enumerate(modes))
+        assert ctrl & 0x1C == 0x1C or any(mode <= 34 and mode != hevc.DC for mode in modes)
+        assert record["candidates"] == [(0, hevc.DC)]
+        assert winner(record)["mode"] == hevc.DC and winner(record)["candidate"] == 0
+    run.lines.append("      no candidate left under CTRL 0x%02x: candidate 0 in DC" % ctrl)
+
+
 def single_maker(mode):
     def make(seed):
         rng = np.random.default_rng(7000 + 100 * mode + seed)
@@ -919,7 +970,41 @@ def build_resets():
         run.hold_samples(False)
         run.read(rqt.REG_STATUS)
     run.read(rqt.REG_CU_COUNT)
+
+    # core resets in traffic under a CTRL that leaves none of the next CUs'
+    # candidates; no CTRL write follows, so those CUs run under CTRL's reset
+    # value and each would give another result under the value before
+    for number, (ctrl, modes_of) in enumerate(STALE_CTRL_CASES):
+        run.set_registers(ctrl=ctrl)
+        before = make_picture(64, 16, 907 + 2 * number)
+        run.picture(before, lambda i, cu: modes_of(before, cu), lambda i, cu: 29)
+        run.core_reset(2)
+        after = make_picture(32, 32, 908 + 2 * number)
+        for cu in picture_cus(32, 32):
+            descriptor = rqt.make_descriptor(modes_of(after, cu), 29, cu["zindex"], cu["left"], cu["top"],
+                                             cu["right"], cu["bottom"])
+            block = after[cu["y"]:cu["y"] + 16, cu["x"]:cu["x"] + 16]
+            stale = copy.deepcopy(run.engine)
+            stale.write(rqt.REG_CTRL, ctrl)
+            stale_record = stale.process_cu(descriptor, block)
+            record = run.cu(descriptor, block)
+            assert record["ctrl"] == rqt.CTRL_RESET and stale_record["candidates"] == [(0, hevc.DC)]
+            if stale_record["result"] == record["result"]:
+                raise RuntimeError("resets: a CU after the reset under CTRL 0x%02x gives the same result "
+                                   "under the CTRL before it" % ctrl)
+        run.sync()
+        run.read(rqt.REG_CTRL)
+        run.read(rqt.REG_STATUS)
+        run.read(rqt.REG_CU_COUNT)
     return run
+
+
+# CTRL before a core reset, and the modes of the CUs on both sides of it:
+# under that CTRL every enabled candidate carries a mode of 35 to 63
+STALE_CTRL_CASES = [
+    (0x08, lambda p, cu: [usable_mode(p, cu), 63, 63]),
+    (0x13, lambda p, cu: [usable_mode(p, cu), usable_mode(p, cu, 1), 63]),
+]
 
 
 # ------------------------------------------------------------------------------
