@@ -11,7 +11,7 @@ RTL_INCLUDES =
 BUILD        = build
 
 .PHONY: all synth floorplan place route gds report clock-report picture picture-routed equiv floorplan-check signoff-early gating-check signoff-bench bench-4state signoff-mutants \
-        model-check ci-layout ci clean-flow scan-shift xstate-check scan-shift-faults xstate-faults
+        model-check ci-layout ci clean-flow scan-shift xstate-check scan-shift-faults xstate-faults unit-ring unit-ring-jitter
 .DELETE_ON_ERROR:
 
 all: place
@@ -135,6 +135,14 @@ scan-shift-faults: $(FLOW)/12_route_detail.odb
 
 xstate-faults: $(FLOW)/12_route_detail.odb
 	$(RUN_XSTATE_FAULTS)
+
+# Unit benches of the ring node and crossing: windows with equal synchronizer
+# delays, and resets of one domain with unequal crossing delays
+unit-ring:
+	sh tests/unit/ring/run.sh
+
+unit-ring-jitter:
+	sh tests/unit/ring/run_jitter.sh
 
 # Design and bench by the sign-off command
 signoff-bench:

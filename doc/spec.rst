@@ -304,9 +304,11 @@ leaf path carries its prediction and original samples in registers.
 Slots are freed at three points. At each quadrant decision the losing side, the 8x8 TU's slot or the 4x4
 TUs' slot, is freed. Once the costs of two 16x16 TUs are known, the one that loses on cost or on the tie
 rule is freed. At the CU decision every slot of the losing trees is freed, and the winner's slots are freed as
-the drain finishes reading them. With these rules the pool never needs more than 23 slots: in quadrant 3
-with the previous CU's drain held by its sinks, 4 for that drain, 4 for the best 16x16 TU and 5 for each
-candidate's split tree.
+the drain finishes reading them. A CU's decision waits until the drain has read the previous winner, and the
+next CU starts only after that decision, so at most one decided CU holds slots however long the sinks wait.
+With these rules the pool never needs more than 23 slots: in quadrant 3 with the previous CU's drain held by
+its sinks, 4 for that drain, 4 for the best 16x16 TU and 5 for each candidate's split tree. The sequencer
+also waits for a free slot before each allocation, and an assertion holds the peak at 23.
 
 Two writers share the write port of each reconstruction memory, and a reconstruction write always wins over
 a block prediction write, which waits. Two readers share its read port, and the block reconstruction
@@ -532,9 +534,12 @@ Run              Contents
 workload         Sustained CUs with three candidates and all depths; prints ``FIGURE cu_cycles``
 partial          One candidate a CU, depth 2 off, CUs at the workload's interval
 idle             No CU pending; all 64 rate entries written and read back
-stalls           Random stalls on every port, three seeds; one seed holds each sink alone
-edges            Picture edges, all 35 modes, QP 0 and 51, tie cases, TUs with large distortion
-core_reset       Core resets in mid-traffic, resuming at a picture start and mid-row
+stalls           Random stalls on every port, three seeds; seed 1 also holds each sink alone, then each
+                 sink and all three for 2,500 cycles with CUs waiting
+edges            Picture edges, all 35 modes, QP 0 and 51, tie cases, TUs with large distortion, and CUs
+                 whose candidate enables and modes leave no candidate
+core_reset       Core resets in mid-traffic, resuming at a picture start and mid-row, and CUs after a
+                 reset that depend on ``CTRL`` returning to its reset value
 ring_reset       Ring reset alone in traffic, accesses in its first cycles after
 ring_window      Ring accesses around core resets of several lengths
 ring_traffic     Ring accesses in traffic and lambda rewritten across CU starts
