@@ -7,7 +7,7 @@ Feodosia-RQT design review of the plan
 
 The architecture plan was reviewed before any design work against ordinary operation, limits, errors and mode
 changes, and the budgets. Each finding was worked through a concrete case. The table below gives each failing
-case, its severity, the fix now in the specification, and the test or run that covers it. Section 3 gives the
+case, its severity, the fix now in the specification, and the test or run that covers it. Section 4 gives the
 result of each test or run so far.
 
 .. list-table::
@@ -177,7 +177,53 @@ count (at most 6 block TUs and the leaves in flight), the level memory's single 
 three accesses a CU, the original double buffer's lifetime, the modes with one candidate and with depth 2
 off, and the pin counts of the south (218) and west (103) edges.
 
-3 Results
+3 Findings of a second review of the plan
+==========================================
+
+A second reading of the plan against the requirements worked three more cases through it. Each was then
+tested on the design as it stood. The table below gives them in the same form as sections 1 and 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R21
+     - A ring reset alone returns the ring's request pointer to zero on the same ring edge that drops its
+       handshake flag. The two cross through separate synchronizers, and the core can see the old pointer
+       for up to two cycles after the flag. If the core side reopens in that time, it takes the FIFO as
+       non-empty and executes old requests again, such as an old ``RATE`` write, which no reset repairs.
+     - High
+     - The core side stays cleared for three ``clk`` cycles after the handshake (specification, section
+       6.2). The ring side needs no change, since the core's pointers reach it within the ring cycle that
+       its acknowledge adds.
+     - Crossing unit bench with synchronizers that add 0 to 2 cycles to each bit's change (``make
+       unit-ring-jitter``): ring resets alone at every pointer value, with old and new values of one rate
+       entry, and core resets with reads in flight.
+   * - R22
+     - With one sink held for more than two CU times, a sequencer built to the plan's bound of 22 slots can
+       start a third CU while one decided CU waits in the drain and another waits for it, which needs 26 of
+       24 slots.
+     - High
+     - A decision waits until the drain has read the previous winner, and the next CU starts only after
+       the decision. The bound is 23, and each allocation waits for a free slot (section 5.2).
+     - ``test=stalls`` seed 1 holds each sink and all three for 2,500 cycles with CUs waiting; the sequencer
+       asserts the peak of 23 slots.
+   * - R23
+     - Candidate enables in ``CTRL`` and the unused mode values of a descriptor can together leave a CU
+       with no candidate. The final decision then never comes, or the CU is dropped, and the output streams
+       lose alignment.
+     - Medium
+     - Candidate 0 is evaluated in DC when no candidate is left, and ``CTRL`` returns to 0x001F at a core
+       reset (interface specification, sections 2.1 and 5.1).
+     - ``test=edges`` with every pattern of enables against descriptors whose modes sit only in disabled
+       slots; ``test=core_reset`` with CUs after a reset that depend on the reset value of ``CTRL``.
+
+4 Results
 =========
 
 The table below gives what each test or run has shown so far. Bench figures are from the sign-off bench check
@@ -217,4 +263,11 @@ R17    Specification section 5.1 states the addressing; the transforms' assertio
 R18    865 cycles measured, 15% under the bound
 R19    The memory wrappers' same-address assertion held in every run
 R20    ``test=ring_window`` and ``test=ring_reset`` pass with the corrected windows
+R21    The jitter bench failed on all 16 seeds with the bridge of commit 04047f6 (seed 7: pointer at 5,
+       four requests executed twice and the rate entry left at its old value) and passes on all 16 with the
+       fix of commit 7b047e7. Core resets gave no stale response with either bridge
+R22    Passed at commit fc72400 with no assertion fired; after the hold of all three sinks the next result
+       came 94 cycles after release, so the following CU was decided during the hold
+R23    Passed at commit fc72400: every such CU gives candidate 0 in DC, bit for bit with the model, and the
+       CUs after a core reset follow ``CTRL`` at 0x001F
 ====== =================================================================================================
