@@ -8,9 +8,8 @@ source [file join [file dirname [info script]] procs.tcl]
 # Corner
 # ------------------------------------------------------------------------------
 
-# Each corner's view is written in a session of its own. With several corners
-# loaded, the model takes the slow corner's clock-to-output at the fast one too,
-# which hides hold misses in the parent.
+# Each corner's view is written in a session of its own. With the slow corner
+# loaded beside it, the fast model took the slow corner's least period.
 set corner $::env(VIEW_CORNER)
 set corner_libs [dict create \
     slow    $cell_libs \
@@ -27,9 +26,9 @@ read_db $results/final/$design.odb
 # Constraints
 # ------------------------------------------------------------------------------
 
-# The functional constraints without set_driving_cell. The model counts the
-# clock port's driving cell into every arc, about 25 ps, which makes hold in the
-# parent look better than flat timing; the parent sets its own drivers.
+# The functional constraints without set_driving_cell. A timer that counts the
+# clock port's driver into every arc of the model shows the parent better hold
+# than flat timing does, and the parent sets its own drivers.
 set views    $results/views
 set func_sdc [file normalize [file join [file dirname [info script]] .. constraints ${design}_func.sdc]]
 set view_sdc $views/${design}_view.sdc
