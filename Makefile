@@ -4,6 +4,8 @@
 
 include tools/tools.mk
 include tools/gatesim.mk
+include tools/power.mk
+include tools/views.mk
 
 TOP          = rqt
 RTL          = $(sort $(wildcard rtl/*.sv))
@@ -11,7 +13,8 @@ RTL_INCLUDES =
 BUILD        = build
 
 .PHONY: all synth floorplan place route gds report clock-report picture picture-routed equiv floorplan-check signoff-early gating-check signoff-bench bench-4state signoff-mutants \
-        model-check ci-layout ci clean-flow scan-shift xstate-check scan-shift-faults xstate-faults unit-ring unit-ring-jitter
+        model-check ci-layout ci clean-flow scan-shift xstate-check scan-shift-faults xstate-faults unit-ring unit-ring-jitter \
+        extract power-loads vt-share views views-check
 .DELETE_ON_ERROR:
 
 all: place
@@ -96,6 +99,74 @@ picture-routed: $(FLOW)/rqt_routed.jpg
 $(FLOW)/rqt_routed.jpg: $(FLOW)/12_route_detail.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW)/final/$(TOP).def) PICTURE_PNG=$(abspath $@) PICTURE_WIRES=1 \
 	  openroad -exit -no_splash flow/picture.tcl > $(FLOW)/logs/picture_routed.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Extraction, power and hand-off views
+# ------------------------------------------------------------------------------
+
+# Extracted wires of the routed layout, one SPEF a corner
+SPEF_FILES = $(foreach corner,slow typical fast,$(FLOW)/final/$(TOP)_$(corner).spef)
+
+extract: $(SPEF_FILES)
+
+$(SPEF_FILES) &: $(FLOW)/12_route_detail.odb flow/14_extract.tcl $(FLOW_SCRIPTS)
+	$(RUN_EXTRACT)
+
+# Standard-cell power at full, partial and idle load, from gate-level runs of
+# the final netlist; the three loads run side by side on one thread each.
+POWER_LOADS   = workload partial idle
+POWER_REPORTS = $(foreach load,$(POWER_LOADS),$(POWER)/$(load)/power.rpt)
+
+.PRECIOUS: $(POWER)/%/bench.log $(POWER)/%/window.saif $(POWER)/%/pins.saif
+
+$(POWER)/files.f: design.json $(FLOW)/12_route_detail.odb
+	$(RUN_POWER_FILES)
+
+$(POWER)/%/bench.log: $(POWER)/files.f $(wildcard tb/*.sv models/*.v tests/cases/*.hex)
+	$(RUN_POWER_BENCH)
+
+$(POWER)/%/window.saif: $(POWER)/%/bench.log checks/power_loads.py
+	$(RUN_POWER_WINDOW)
+
+$(POWER)/%/pins.saif: $(POWER)/%/window.saif flow/activity_pins.py
+	python3 flow/activity_pins.py $(POWER_NETLIST) $< $(POWER_SCOPE) $@ > $(POWER)/$*/pins.log \
+	  || { tail -12 $(POWER)/$*/pins.log; exit 1; }
+
+$(POWER)/%/power.rpt: $(POWER)/%/pins.saif $(FLOW)/final/$(TOP)_typical.spef flow/power.tcl $(FLOW_SCRIPTS) $(POWER_SDC)
+	$(RUN_POWER_REPORT)
+
+power-loads: $(SPEF_FILES)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(THREADS) $(POWER_REPORTS)
+	@python3 checks/power_loads.py check --full $(POWER)/workload --partial $(POWER)/partial --idle $(POWER)/idle \
+	  --sdc $(POWER_SDC) > $(POWER)/power_loads.txt; status=$$?; cat $(POWER)/power_loads.txt; exit $$status
+
+# Share of SLVT cells in the final netlist, at most 35%
+vt-share: $(FLOW)/12_route_detail.odb
+	python3 checks/vt_share.py --most 35 $(FLOW)/12_route_detail.v
+
+# Hand-off views: abstract, netlists, constraints, and a timing view for each
+# corner, written one corner a session and one after another
+VIEWS        = $(FLOW)/views
+VIEW_CORNERS = slow fast typical
+VIEW_SDCS    = constraints/rqt_func.sdc constraints/rqt_shift.sdc
+
+views: $(VIEWS)/MANIFEST
+
+$(VIEWS)/$(TOP).lef: $(FLOW)/final/$(TOP).gds flow/15_views.tcl $(FLOW_SCRIPTS) $(VIEW_SDCS)
+	$(call RUN_VIEW_STAGE,15_views)
+
+$(VIEWS)/$(TOP)_slow.lib:    $(FLOW)/final/$(TOP)_slow.spef
+$(VIEWS)/$(TOP)_fast.lib:    $(FLOW)/final/$(TOP)_fast.spef | $(VIEWS)/$(TOP)_slow.lib
+$(VIEWS)/$(TOP)_typical.lib: $(FLOW)/final/$(TOP)_typical.spef | $(VIEWS)/$(TOP)_fast.lib
+
+$(VIEWS)/$(TOP)_%.lib: $(FLOW)/12_route_detail.odb flow/15_views_timing.tcl $(FLOW_SCRIPTS) constraints/rqt_func.sdc
+	$(call RUN_VIEW_STAGE,15_views_timing,$*)
+
+$(VIEWS)/MANIFEST: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) flow/15_views_manifest.tcl
+	tclsh flow/15_views_manifest.tcl $(FLOW) $(VIEW_CORNERS)
+
+views-check: views
+	python3 checks/views_check.py $(VIEWS) $(FLOW)/final/$(TOP).def
 
 # ------------------------------------------------------------------------------
 # Checks
