@@ -14,7 +14,7 @@ BUILD        = build
 
 .PHONY: all synth floorplan place route gds report clock-report picture picture-routed equiv floorplan-check signoff-early gating-check signoff-bench bench-4state signoff-mutants \
         model-check ci-layout ci clean-flow scan-shift xstate-check scan-shift-faults xstate-faults unit-ring unit-ring-jitter \
-        extract power-loads vt-share views views-check
+        extract power-loads vt-share views views-check signoff signoff-coverage
 .DELETE_ON_ERROR:
 
 all: place
@@ -214,6 +214,29 @@ unit-ring:
 
 unit-ring-jitter:
 	sh tests/unit/ring/run_jitter.sh
+
+# Coverage of the RTL by every bench run, by the sign-off command
+signoff-coverage:
+	signoff run signoff/rqt.toml -j $(THREADS) --only coverage --out $(BUILD)/signoff-ci-coverage
+
+# The whole sign-off from the sources: the layout to the GDS, the extracted
+# wires, the project's own checks, then every check of the sign-off command in
+# both modes at every corner. Each step runs; the target fails if any failed.
+SIGNOFF_THREADS ?= 8
+OWN_CHECKS       = floorplan-check gating-check clock-report scan-shift xstate-check vt-share power-loads views-check \
+                   unit-ring unit-ring-jitter
+
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory gds picture-routed extract || failed="$$failed layout"; \
+	for step in $(OWN_CHECKS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "=== signoff run"; \
+	signoff run signoff/rqt.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: passed"
 
 # Design and bench by the sign-off command
 signoff-bench:
