@@ -14,7 +14,7 @@ BUILD        = build
 
 .PHONY: all synth floorplan place route gds report clock-report picture picture-routed equiv floorplan-check signoff-early gating-check signoff-bench bench-4state signoff-mutants \
         model-check ci-layout ci clean-flow scan-shift xstate-check scan-shift-faults xstate-faults unit-ring unit-ring-jitter \
-        extract power-loads vt-share views views-check signoff signoff-coverage
+        extract power-loads vt-share views views-check signoff signoff-coverage equiv-routed
 .DELETE_ON_ERROR:
 
 all: place
@@ -179,6 +179,11 @@ EQUIV_DIR     = $(FLOW)/equivalence
 equiv: $(FLOW)/9_place_detail.odb
 	$(RUN_EQUIVALENCE)
 
+# The same proof for the routed netlist, which stands in for the sign-off
+# command's comparison with the RTL (README, open items)
+equiv-routed: $(FLOW)/12_route_detail.odb
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW)/12_route_detail.v EQUIV_DIR=$(FLOW)/equivalence-routed
+
 # Floorplan, pins, macros, layers and scan chains of the placed layout
 floorplan-check: $(FLOW)/9_place_detail.odb
 	python3 checks/floorplan_check.py $(FLOW)/1_floorplan.def $(FLOW)/9_place_detail.def
@@ -223,7 +228,7 @@ signoff-coverage:
 # wires, the project's own checks, then every check of the sign-off command in
 # both modes at every corner. Each step runs; the target fails if any failed.
 SIGNOFF_THREADS ?= 8
-OWN_CHECKS       = floorplan-check gating-check clock-report scan-shift xstate-check vt-share power-loads views-check \
+OWN_CHECKS       = floorplan-check gating-check clock-report equiv-routed scan-shift xstate-check vt-share power-loads views-check \
                    unit-ring unit-ring-jitter
 
 signoff:
