@@ -282,7 +282,7 @@ ci-layout:
 # beside the layout steps.
 ci:
 	@failed=""; \
-	for step in model-check signoff-bench bench-4state; do \
+	for step in model-check signoff-bench signoff-coverage bench-4state unit-ring unit-ring-jitter; do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
