@@ -2,8 +2,11 @@
 # rqt.toml : sign-off configuration of the rqt block
 # ==============================================================================
 
-include = "signoff/rqt.limits.toml"
-design  = "design.json"
+include  = "signoff/rqt.limits.toml"
+design   = "design.json"
+
+# The tools' time-outs, scaled for a block of 150,000 cells
+patience = 4
 
 [files]
 synth = "build/flow/synth/rqt.v"
@@ -48,3 +51,66 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_rst_sync.first_stage"]
+modes  = ["func"]
+reason = "rst_n is asynchronous at the port and reaches only its two-flop synchronizer on clk, whose output is used synchronously (Feodosia-RQT interface specification, section 5.1, and Feodosia-RQT specification, section 6.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_rst_sync.first_stage"]
+modes  = ["func"]
+reason = "ring_rst_n is asynchronous at the port and reaches only its two-flop synchronizer on ring_clk, whose output is used synchronously (Feodosia-RQT interface specification, section 5.2, and Feodosia-RQT specification, section 6.2)"
+
+# Scan enable
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+modes  = ["func"]
+reason = "scan_en is held at 0 in functional mode (Feodosia-RQT interface specification, section 1.1, and Feodosia-RQT specification, section 6.4)"
+
+# Reset handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.u_bridge.core_request", "u_ring_node.u_bridge.core_acknowledge",
+          "u_ring_node.u_bridge.ring_request", "u_ring_node.u_bridge.ring_acknowledge"]
+reason = "the four-phase reset handshake between the domains, in which each request and acknowledge is a register output held until the other side answers and enters the other domain through a two-flop synchronizer (Feodosia-RQT interface specification, section 5.3, and Feodosia-RQT specification, section 6.2)"
+
+# FIFO pointers
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.u_request_fifo.write_gray", "u_ring_node.u_request_fifo.read_gray",
+          "u_ring_node.u_response_fifo.write_gray", "u_ring_node.u_response_fifo.read_gray"]
+reason = "Gray-coded pointers of the two four-entry crossing FIFOs, one bit changing at each push or pop, each bit through a two-flop synchronizer. A pointer returns to zero only while the reset handshake holds the other side cleared (Feodosia-RQT interface specification, sections 4.2 and 5.3)"
+
+# FIFO words
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_request_fifo.g_entry[*].stored"]
+to     = ["u_cfg_regs.*"]
+reason = "request words are written on ring_clk and read on clk only while the synchronized write pointer shows the entry full, and that valid enables every register and clock gate of the configuration registers that they reach (Feodosia-RQT interface specification, section 4.2)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_response_fifo.g_entry[*].stored"]
+to     = ["u_ring_node.ring_out_data"]
+reason = "response words are written on clk and read on ring_clk at the read pointer, and a response leaves with ring_out_valid only while the synchronized write pointer shows the entry full. In an empty slot ring_out_data also loads the head word with ring_out_valid at 0, and no reader takes it then (Feodosia-RQT interface specification, section 4.2)"
+
+# ------------------------------------------------------------------------------
+# Power and IR drop
+# ------------------------------------------------------------------------------
+
+# The memory figures stand in the limits, the line buffer's fakeram_256x128 at
+# 3 mW and every other memory at 1.5 mW. VDD and VSS are fed over their M9
+# block pins, and the corner is the command's typical one.
+[power]
+mode = "func"
