@@ -390,7 +390,22 @@ first global placement: chains 0 to 14 hold the ``clk`` flops, balanced within 1
 The core is a rectangle of about 1.6:1, wider than high, sized so that the synthesized cells and the macros
 fill 53% of it at the start of placement. The floorplan script measures both areas from the netlist and snaps
 the core to a grid of 0.432 um across (8 sites, 9 M5 tracks) and 2.16 um up (8 rows, 45 M4 tracks). The die
-adds a margin of 2.16 um on every side. The outline is fixed at RTL freeze from the frozen netlist's area.
+adds a margin of 2.16 um on every side.
+
+The outline was fixed at RTL freeze (commit 7b047e7) from the measured areas of the synthesized netlist of
+commit 8f35859, whose RTL differs from the frozen RTL by three flops of the reset bridge. The table below gives
+the derivation and the fixed outline, which ``flow/settings.tcl`` holds as the core's size.
+
+============================================ ===================================
+Quantity                                     Value
+============================================ ===================================
+Standard cells after synthesis               18,898.9 um2
+Ten macros                                   3,892.4 um2
+Core area at 53%                             43,002 um2
+Core, width x height                         261.792 x 164.160 um (1.595:1)
+Die, width x height                          266.112 x 168.480 um
+Frozen netlist's cells, starting utilization 18,996.8 um2, 53.3%
+============================================ ===================================
 
 7.2 Macros
 ----------
@@ -553,3 +568,14 @@ change nothing at the ports. One is the low bit of the sequencer's allocation co
 TU handle or no slot is free at an odd count, and no run comes within five slots or seven handles of that.
 The other holds the read enable of reconstruction memory 2 on, which adds reads whose data no unit takes,
 since both readers take data only in the cycle after their own read.
+
+10.4 Coverage and RTL freeze
+----------------------------
+
+The bench runs together reach 99.6% of the RTL's lines and 98.9% of its branches (sign-off coverage check at
+commit fc72400), with no exclusion. What is not reached is the clamping of the dequantizer and of the inverse
+4x4 DST at the 16-bit limits, which the bench's levels never drive, one clip of the predictor, the neighbour
+store's wait for a CU start in its ready state, and the idle arms of the memory models.
+
+The RTL is frozen at commit 7b047e7. From freeze on, CI also runs the coverage check and the crossing's unit
+benches, and every later change of the RTL names its reason: a report, a review finding or a failing test.
