@@ -14,7 +14,7 @@ BUILD        = build
 
 .PHONY: all synth floorplan place route gds report clock-report picture picture-routed equiv floorplan-check signoff-early gating-check signoff-bench bench-4state signoff-mutants \
         model-check ci-layout ci clean-flow scan-shift xstate-check scan-shift-faults xstate-faults unit-ring unit-ring-jitter \
-        extract power-loads vt-share views views-check signoff signoff-coverage equiv-routed
+        extract power-loads vt-share views views-check signoff signoff-coverage equiv-routed check-faults
 .DELETE_ON_ERROR:
 
 all: place
@@ -229,7 +229,7 @@ signoff-coverage:
 # both modes at every corner. Each step runs; the target fails if any failed.
 SIGNOFF_THREADS ?= 8
 OWN_CHECKS       = floorplan-check gating-check clock-report equiv-routed scan-shift xstate-check vt-share power-loads views-check \
-                   unit-ring unit-ring-jitter
+                   unit-ring unit-ring-jitter check-faults scan-shift-faults xstate-faults
 
 signoff:
 	@failed=""; \
@@ -242,6 +242,24 @@ signoff:
 	signoff run signoff/rqt.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: passed"
+
+# Faulty copies that the floorplan, gating and SLVT checks must each fail: two
+# pins exchanged, every flop clocked straight from clk, and every RVT cell
+# renamed to SLVT
+FAULTS = $(BUILD)/faults
+
+check-faults: $(FLOW)/9_place_detail.odb $(FLOW)/12_route_detail.odb
+	@mkdir -p $(FAULTS); failed=""; \
+	python3 checks/broken_copy.py pin_swap $(FLOW)/9_place_detail.def $(FAULTS)/pin_swap.def 'desc_data[0]' 'desc_data[1]' \
+	  && { python3 checks/floorplan_check.py $(FLOW)/1_floorplan.def $(FAULTS)/pin_swap.def > $(FAULTS)/floorplan.txt \
+	       && failed="$$failed floorplan"; grep FAIL $(FAULTS)/floorplan.txt; } || failed="$$failed floorplan-copy"; \
+	python3 checks/broken_copy.py ungated $(FLOW)/9_place_detail.v $(FAULTS)/ungated.v \
+	  && { python3 checks/gating_share.py --least 92 $(FAULTS)/ungated.v > $(FAULTS)/gating.txt \
+	       && failed="$$failed gating"; grep 'gating share:' $(FAULTS)/gating.txt; } || failed="$$failed gating-copy"; \
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(FLOW)/12_route_detail.v > $(FAULTS)/slvt.v; \
+	python3 checks/vt_share.py --most 35 $(FAULTS)/slvt.v > $(FAULTS)/vt.txt && failed="$$failed vt-share"; tail -1 $(FAULTS)/vt.txt; \
+	if [ -n "$$failed" ]; then echo "check-faults: not detected:$$failed"; exit 1; fi; \
+	echo "check-faults: every faulty copy failed its check"
 
 # Design and bench by the sign-off command
 signoff-bench:
