@@ -226,9 +226,8 @@ tested on the design as it stood. The table below gives them in the same form as
 4 Results
 =========
 
-The table below gives what each test or run has shown so far. Bench figures are from the sign-off bench check
-at commit d5d4ad2, and again in CI at commit b91acd4, in which all bench runs passed. Layout figures name their run in ``runs/``. An item
-marked not run has no result yet.
+The table below gives what each test or run has shown so far. Bench figures are from the whole sign-off run
+signoff_full_1, in which all bench runs passed. Layout figures name their run in ``runs/``.
 
 ====== =================================================================================================
 Item   Result
@@ -237,20 +236,25 @@ R1     ``test=edges`` passes bit for bit, with the CU whose candidate 1 root win
        assertion held in every run
 R2     ``FIGURE cu_cycles 865`` in ``test=workload``, against 1,024; the schedule model gives 769
 R3     The transpose assertions held in every run, including back-to-back 16x16 TUs in ``test=workload``
-R4     ``test=idle`` passes with all 64 rate entries written and read back; gate-level simulation from
-       random starts and the four-state reset check not run
+R4     ``test=idle`` passes with all 64 rate entries written and read back. Every bench run passes on the
+       synthesized and the final netlist from three random starts and from all ones (gatesim, run
+       signoff_full_1), and the four-state check of the final netlist finds no control output unknown
+       after reset (``make xstate-check``, route_full_5)
 R5     ``test=ring_window`` passes, and the crossing's unit test passes over 4 seeds of 40 trials
 R6     ``test=edges`` passes at QP 51 with a 21-bit lambda; ``test=ring_traffic`` passes with six lambda
        races across CU starts, each CU matching the old or the new lambda
 R7     ``test=core_reset`` passes: a reset that resumes at a picture start compares bit for bit, and one
        that resumes mid-row reads back ``STATUS`` bit 0 set
-R8     The floorplan check on the scan netlist placed at commit 4c12ced: starting utilization 53.0%,
-       placed 59.0%, density 44 to 57% in the south band and 43 to 61% elsewhere, no macro in the band
-R9     Not run; needs the routed database
-R10    ``test=partial`` takes CUs at the workload's interval (867 cycles); the power figures are not run
+R8     The floorplan check of route_full_5 at the fixed outline: starting utilization 53.3%, placed 59.3%,
+       density 45 to 58% in the south band and 45 to 61% elsewhere, no macro in the band
+R9     Run signoff_full_1: static drop 2.858% (20.0 mV) on VDD, worst at the east memory stack, with the
+       memories at 28.7 mW of which the stated figures give 16.5 mW; power and IR checks pass
+R10    ``test=partial`` takes CUs at the workload's interval (867 cycles). Standard-cell power of the final
+       netlist at the typical corner: 26.27 mW at full load, 11.13 mW (42.4%) at partial load and 2.44 mW
+       (9.3%) idle (``make power-loads``, route_full_5)
 R11    Run route_full_2 missed shift hold by 94.9 ps at the scan inputs, which the flow's constraints had
-       left free of hold; with their minimum delays added, run route_full_4 meets shift hold with +8.5 ps
-       at the fast corner at sign-off
+       left free of hold; with their minimum delays added, shift hold at the fast corner is met at
+       sign-off with +8.5 ps in route_full_4 and +4.8 ps in signoff_full_1
 R12    First synthesis of the full RTL: 120,388 cells (232% of 52,000, run place_full_1); the planned size
        is corrected in the specification, section 9
 R13    The slot assertion held in every run, including ``test=stalls`` with each sink held alone
