@@ -17,7 +17,10 @@ The open item is the rtl check, whose reading of the RTL grew past the
 machine's memory and was stopped by the kernel (``signoff/pending``, and run
 route_full_5). The routed netlist's equivalence with the RTL by the project's
 own job stands in for it (``make equiv-routed``: EQUIVALENT). The run wrote
-its figures to ``runs/signoff.csv``.
+its figures to ``runs/signoff.csv``. ``signoff_full_1.json`` beside this record
+holds an excerpt of its report.json, and ``signoff_full_1_paths.txt`` the path
+to the worst setup and hold endpoint of each mode and corner, both written by
+``checks/report_excerpt.py``.
 
 1 Checks
 ========

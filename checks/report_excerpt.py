@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# report_excerpt.py : short excerpt of a sign-off report.json
+# ==============================================================================
+"""report_excerpt.py REPORT RUN OUT: write the verdict, each check's status,
+item count and figures, and the items that did not pass, of a sign-off
+report.json as a short JSON file for runs/.
+
+report_excerpt.py --paths TIMING RUN OUT: write the path to the worst setup
+and hold endpoint of each mode and corner, from the timing folder of the same
+run, as a text file for runs/."""
+
+import json
+import sys
+from pathlib import Path
+
+
+def worst_paths(timing, run, target):
+    lines = [f"Worst setup and hold paths of each mode and corner, run {run}.",
+             "Written by checks/report_excerpt.py from the sign-off command's timing reports."]
+    for mode in ("func", "shift"):
+        for corner in ("SS", "TT", "FF"):
+            folder = Path(timing) / mode / corner
+            rows = [line.rstrip("\n").split("\t") for line in open(folder / "sta.tsv") if line.startswith("slack\t")]
+            for check, kind in (("setup", "max"), ("hold", "min")):
+                candidates = [row for row in rows if row[1] == kind]
+                if not candidates:
+                    sys.exit(f"report_excerpt: no {check} slack in {folder}/sta.tsv")
+                worst = min(candidates, key=lambda row: float(row[4]))
+                endpoint = "Endpoint: " + worst[5].rsplit("/", 1)[0]
+                paths = ("\n" + open(folder / f"{check}.rpt").read()).split("\nStartpoint: ")[1:]
+                found = [path for path in paths if endpoint in path]
+                if not found:
+                    sys.exit(f"report_excerpt: {endpoint} not in {folder}/{check}.rpt")
+                lines += ["", f"===== {mode} {corner} {check}", "Startpoint: " + found[0].rstrip()]
+    Path(target).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    if len(sys.argv) == 5 and sys.argv[1] == "--paths":
+        worst_paths(*sys.argv[2:])
+        return
+    if len(sys.argv) != 4:
+        sys.exit(__doc__)
+    report = json.load(open(sys.argv[1]))
+    excerpt = {
+        "generated_by": "checks/report_excerpt.py from the sign-off command's report.json",
+        "run": sys.argv[2],
+        "version": report["version"],
+        "verdict": report["verdict"],
+        "checks": {},
+    }
+    for name, check in report["checks"].items():
+        items = check.get("items", [])
+        entry = {
+            "status": check["status"],
+            "items_passed": sum(item["status"] == "pass" for item in items),
+            "items": len(items),
+            "figures": {figure: value["value"] for figure, value in check.get("figures", {}).items()},
+        }
+        missed = [f"{item['name']}: {item['text']}" for item in items if item["status"] not in ("pass", "n/a")]
+        if missed:
+            entry["not_passed"] = missed
+        excerpt["checks"][name] = entry
+    with open(sys.argv[3], "w") as out:
+        json.dump(excerpt, out, indent=1)
+        out.write("\n")
+
+
+if __name__ == "__main__":
+    main()
