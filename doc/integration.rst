@@ -52,7 +52,7 @@ view. The LVS netlist keeps every cell and names the supply pins of each instanc
 
 Each corner's view is written by the router in a session that loads only that corner's cell libraries and
 parasitics. With the slow and fast corners loaded together, the fast view took the slow corner's least clock
-period (931.5 ps in place of 584.1 ps on the last routed run), so one shared session would give wrong figures.
+period (931.5 ps in place of 584.1 ps on run route_full_5), so one shared session would give wrong figures.
 
 The views are written from the functional constraints without their ``set_driving_cell`` line. A timer that
 counts the clock port's driver into every arc of the model would otherwise show the parent better hold at the
@@ -76,7 +76,7 @@ typical  0.70 V  25 C        TT
 fast     0.77 V  0 C         FF, the sign-off corner for hold
 ======== ======= =========== ============================================
 
-The table below gives the main figures of ``clk`` in the views of the last routed run, as ``make views-check``
+The table below gives the main figures of ``clk`` in the views of run route_full_5, as ``make views-check``
 prints them, read at a clock transition of 20 ps and an output load of 5 fF. Latency is the clock tree delay
 from the pin to the registers, early and late. Setup and hold are the largest requirements at any input,
 measured from the clock pin.
