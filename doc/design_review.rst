@@ -180,8 +180,9 @@ off, and the pin counts of the south (218) and west (103) edges.
 3 Findings of a second review of the plan
 ==========================================
 
-A second reading of the plan against the requirements worked three more cases through it. Each was then
-tested on the design as it stood. The table below gives them in the same form as sections 1 and 2.
+A second reading of the plan against the requirements worked three more cases through it (R21 to R23). Each
+was then tested on the design as it stood. Two more cases (R24, R25) were found in the RTL while the
+crossings were listed for sign-off. The table below gives them in the same form as sections 1 and 2.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +223,20 @@ tested on the design as it stood. The table below gives them in the same form as
        reset (interface specification, sections 2.1 and 5.1).
      - ``test=edges`` with every pattern of enables against descriptors whose modes sit only in disabled
        slots; ``test=core_reset`` with CUs after a reset that depend on the reset value of ``CTRL``.
+   * - R24
+     - Found while listing the crossings. The ring node loads ``ring_out_data`` from the response FIFO's head
+       word in every empty ring slot, also while the core writes that word on ``clk``, so the register can
+       sample a changing word. ``ring_out_valid`` is 0 then and no reader takes the data, but the load is
+       not qualified by the synchronized pointer.
+     - Low
+     - None yet; the RTL was frozen. Loading the register only when a response leaves removes it.
+     - None; the crossings check passes it as qualified, since the read pointer follows the synchronizer.
+   * - R25
+     - Found in the same way. The configuration registers' clock gates take their enables from the request
+       word in the cycle that the request is taken, not from a register a cycle ahead as section 6.3 asks.
+     - Low
+     - None yet; the paths meet timing at sign-off (run signoff_full_1).
+     - Slack check of the sign-off command.
 
 4 Results
 =========
@@ -274,4 +289,6 @@ R22    Passed at commit fc72400 with no assertion fired; after the hold of all t
        came 94 cycles after release, so the following CU was decided during the hold
 R23    Passed at commit fc72400: every such CU gives candidate 0 in DC, bit for bit with the model, and the
        CUs after a core reset follow ``CTRL`` at 0x001F
+R24    Open
+R25    Open; the gated paths meet timing in signoff_full_1
 ====== =================================================================================================
