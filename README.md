@@ -24,7 +24,8 @@ The design is one flat level, so the flat timing of the sign-off command is the 
 Closed:
 
 - Specification, interface, and design review of the plan, of the specification's changes and of a second
-  reading of the plan (R1 to R23), each with its test or run.
+  reading of the plan (R1 to R23), each with its test or run. R24 and R25, found while the crossings were
+  listed, are open (below).
 - Reference model, full RTL at four lanes, and the self-checking testbench (11 runs), which passes in
   Verilator, in the four-state simulator from an all-unknown start, and on the synthesized and final netlists
   from random starts. Coverage 99.6% of lines and 98.9% of branches; mutants 30 of 30 and 18 of 20 caught.
@@ -48,8 +49,8 @@ Open:
   edges over the adjusted capacity before the detailed router clears them.
 - The ring node loads `ring_out_data` from the response FIFO's head word in every empty ring slot, also when
   that word is being written on `clk`, so the register can sample a changing word while `ring_out_valid` is
-  0. No reader takes it then, but the load is not qualified. The configuration registers' clock gates take
-  their enables from the request word in the same cycle rather than from a register a cycle ahead.
+  0. No reader takes it then, but the load is not qualified (R24). The configuration registers' clock gates
+  take their enables from the request word in the same cycle rather than from a register a cycle ahead (R25).
 - The memories have typical-only timing views, so their paths, power and drop are estimates; one set of RC
   rules serves every corner; IR drop is judged at the typical corner only.
 
