@@ -241,7 +241,7 @@ signoff:
 	echo "=== signoff run"; \
 	signoff run signoff/rqt.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: passed"
+	echo "signoff: every step ran; the sign-off verdict is the line SIGNOFF above"
 
 # Faulty copies that the floorplan, gating and SLVT checks must each fail: two
 # pins exchanged, every flop clocked straight from clk, and every RVT cell

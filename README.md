@@ -19,6 +19,7 @@ frozen at commit 7b047e7, and the outline is fixed (core 261.792 x 164.160 um).
 The figures come from run route_full_5 (flow at commit d7b76de, RTL of commit 7b047e7), the whole sign-off
 run signoff_full_1 on it (configuration of commit 51670f1), and the project's own checks on the same layout.
 The runs are recorded in [runs/](runs/), and the sign-off figures in [runs/signoff.csv](runs/signoff.csv).
+`make signoff` at commit 9a16c99 (run signoff_full_2) ran every step and gave the same verdict and figures.
 The design is one flat level, so the flat timing of the sign-off command is the design's own timing.
 
 Closed:
