@@ -20,3 +20,25 @@ check passed 19 of 19 items against ``runs/signoff.csv``. The rtl check ran out
 of memory again, as the pending row states. The timing checks took 1,728 s,
 against 1,082 s in signoff_full_1, because the project's own checks ran
 beside them at the start.
+
+The project's own checks in the same run gave the figures below, on the
+routed netlist of route_full_5.
+
+=================================== ===============================================================
+Check                               Result
+=================================== ===============================================================
+Floorplan                           0 failed: core 261.792 x 164.160 um, 1.595:1, starting
+                                    utilization 53.3%, placed 59.3%, density at most 61% a region
+Gating share                        99.50% (25,265 of 25,393 flops)
+Clock report                        ``clk`` port registers within 12.2 ps of their mean at SS
+Routed netlist against the RTL      EQUIVALENT
+Scan shift                          PASS, 16 of 16 chains with their length and inversion
+Four-state reset                    PASS, 6 control outputs known and idle after reset
+SLVT share                          0% (RVT 65.13%, LVT 34.87% of 152,871 logic cells)
+Power at three loads, TT            PASS: 26.27 mW full, 11.13 mW partial (42.4%), 2.44 mW idle
+                                    (9.3%); memories 12.81 mW at full load
+Hand-off views                      PASS
+Ring unit benches                   PASS, 4 seeds with equal delays and 16 with unequal ones
+Faulty copies                       each one failed its check (floorplan, gating, SLVT, two scan
+                                    and two four-state copies)
+=================================== ===============================================================

@@ -57,31 +57,33 @@ Open:
 
 ## Targets and measured results
 
-The table gives each target of the specification with the figure measured and the run that gave it.
+The table gives each target of the specification with the figure measured and the run that gave it, with the
+commit of the run. The layout of every run here is route_full_5; signoff_full_2 repeated every figure of
+signoff_full_1 exactly. CI from a clean clone passed at commit 87e7627 in 1,206 s.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +17.6 ps in func, +256.0 ps in shift | signoff_full_1 |
-| Hold at SS, TT and FF | 8 ps uncertainty | +6.2 ps in func and +4.8 ps in shift, both at FF | signoff_full_1 |
-| Port budgets | 377 ps in, 425 ps out, ring 5,000 ps | met; sdc 23 of 23, constrained 19 of 19 | signoff_full_1 |
-| Port registers' clock arrival | within 5% or 30 ps of the mean | port skew 16.6 ps, clock skew 32.9 ps; clocks 16 of 16 | signoff_full_1 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | electrical 13 of 13 | signoff_full_1 |
-| CU interval, three candidates | 1,024 cycles at most | 865 cycles | signoff_full_1, `test=workload` |
-| Partial-load pace | the workload's CU rate | 867 cycles | signoff_full_1, `test=partial` |
-| Cells | about 52,000 placed | 131,158 synthesized, 138,655 placed, 152,871 after routing | signoff_full_1; route_full_5 |
-| Outline | about 1.6:1 from 53% | core 261.792 x 164.160 um, 1.595:1; 53.3% at the start, 59.3% placed | route_full_5, floorplan check |
-| Pin order and sides | interface specification | 218 pins south and 103 west in order; floorplan check passes | route_full_5 |
-| Scan | 16 chains, shift through each | 15 of 1,679 or 1,680 `clk` flops and 1 of 204 `ring_clk` flops; all 16 shift with their length | route_full_5, `make scan-shift` |
-| Control outputs after reset | none unknown | all six known from the end of reset | route_full_5, `make xstate-check` |
-| Flops behind clock gates | 92% at least | 99.50% | route_full_5, gating check |
-| SLVT cells | 35% at most | 0% (RVT 65.1%, LVT 34.9%) | route_full_5, `make vt-share` |
-| Signal layers | M1 to M7; M8 and M9 for power | 860 mm on M2 to M7, 0 router violations | signoff_full_1 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond the stock rules; LVS 7 of 7 | signoff_full_1 |
-| Static IR drop | 3% per rail, memories at 1.5 and 3 mW | 2.858% on VDD, 2.759% on VSS | signoff_full_1 |
-| Standard-cell power | idle 15% and partial 45% of full load at most | 26.27 mW full, 11.13 mW partial (42.4%), 2.44 mW idle (9.3%) | route_full_5, `make power-loads` |
-| Coverage | 90% of lines and branches | 99.60% and 98.94% | signoff_full_1 |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | signoff_full_1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, rtl open (`tool:`) | signoff_full_1 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +17.6 ps in func, +256.0 ps in shift | signoff_full_1 (51670f1) |
+| Hold at SS, TT and FF | 8 ps uncertainty | +6.2 ps in func and +4.8 ps in shift, both at FF | signoff_full_1 (51670f1) |
+| Port budgets | 377 ps in, 425 ps out, ring 5,000 ps | met; sdc 23 of 23, constrained 19 of 19 | signoff_full_1 (51670f1) |
+| Port registers' clock arrival | within 5% or 30 ps of the mean | port skew 16.6 ps, clock skew 32.9 ps; clocks 16 of 16 | signoff_full_1 (51670f1) |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | electrical 13 of 13 | signoff_full_1 (51670f1) |
+| CU interval, three candidates | 1,024 cycles at most | 865 cycles | signoff_full_1 (51670f1), `test=workload` |
+| Partial-load pace | the workload's CU rate | 867 cycles | signoff_full_1 (51670f1), `test=partial` |
+| Cells | about 52,000 placed | 131,158 synthesized, 138,655 placed, 152,871 after routing | signoff_full_1 (51670f1); route_full_5 (d7b76de) |
+| Outline | about 1.6:1 from 53% | core 261.792 x 164.160 um, 1.595:1; 53.3% at the start, 59.3% placed | route_full_5 (d7b76de), floorplan check in signoff_full_2 (9a16c99) |
+| Pin order and sides | interface specification | 218 pins south and 103 west in order; floorplan check passes | route_full_5 (d7b76de), signoff_full_2 (9a16c99) |
+| Scan | 16 chains, shift through each | 15 of 1,679 or 1,680 `clk` flops and 1 of 204 `ring_clk` flops; all 16 shift with their length | route_full_5 (d7b76de), `make scan-shift` in signoff_full_2 (9a16c99) |
+| Control outputs after reset | none unknown | all six known from the end of reset | route_full_5 (d7b76de), `make xstate-check` in signoff_full_2 (9a16c99) |
+| Flops behind clock gates | 92% at least | 99.50% | route_full_5 (d7b76de), gating check in signoff_full_2 (9a16c99) |
+| SLVT cells | 35% at most | 0% (RVT 65.1%, LVT 34.9%) | route_full_5 (d7b76de), `make vt-share` in signoff_full_2 (9a16c99) |
+| Signal layers | M1 to M7; M8 and M9 for power | 860 mm on M2 to M7, 0 router violations | signoff_full_1 (51670f1) |
+| DRC, LVS | no error beyond a stock block's | 0 beyond the stock rules; LVS 7 of 7 | signoff_full_1 (51670f1) |
+| Static IR drop | 3% per rail, memories at 1.5 and 3 mW | 2.858% on VDD, 2.759% on VSS | signoff_full_1 (51670f1) |
+| Standard-cell power | idle 15% and partial 45% of full load at most | 26.27 mW full, 11.13 mW partial (42.4%), 2.44 mW idle (9.3%) | route_full_5 (d7b76de), `make power-loads` in signoff_full_2 (9a16c99) |
+| Coverage | 90% of lines and branches | 99.60% and 98.94% | signoff_full_1 (51670f1) |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | signoff_full_1 (51670f1) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, rtl open (`tool:`) | signoff_full_1 (51670f1) |
 
 ## Documents
 
