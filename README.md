@@ -59,8 +59,9 @@ Open and weaknesses:
 - Size: 153,275 placed cells against the planned 52,000 (specification, section 9). The locked `cells`
   figure of 104,000 is the planned size of the size check, which lets synthesis hold 1.5 times it
   (131,892 synthesized).
-- The rtl check rests 2,217 of 25,789 registers (the block predictor's output buffer) on 64 random runs, not
-  on a proof. The project's equivalence job of the routed netlist proves the whole block (EQUIVALENT).
+- The rtl check of signoff_release_1 proved the next states of 23,501 of 25,722 registers. The other 2,221
+  (1,673 of them in the forward and inverse transforms) rest on 64 random runs of 20,000 cycles, not on a
+  proof. The project's equivalence job of the routed netlist proves the whole block (EQUIVALENT).
 - Two control mutants survive, neither proved equivalent (specification, section 10.3).
 - A RATE write while a CU is costed gives a tree that neither table alone picks, and CTRL and lambda are
   sampled at a CU's start, which no port shows (interface specification, section 6; design review,
