@@ -72,6 +72,20 @@ define RUN_CLOCK_REPORT
 	@grep -E '^(port registers|memory clock):' $(FLOW)/logs/clock_report_$*.log
 endef
 
+# RUN_HOLD_BUFFERS: the hold buffer chains of the stage $(1) from the database
+# $(2) and the SPEF $(3) (none: estimates), written to $@; with pairs of load
+# and activity file in $(4), their power at the typical corner instead
+define RUN_HOLD_BUFFERS
+	@mkdir -p $(FLOW)/logs $(dir $@)
+	@start=$$(date +%s); log=$(FLOW)/logs/$(basename $(notdir $@)).log; \
+	FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(HOLD_SDC) POWER_SCOPE=$(POWER_SCOPE) \
+	HOLD_STAGE=$(1) HOLD_DATABASE=$(2) HOLD_SPEF="$(3)" HOLD_ACTIVITY="$(4)" HOLD_OUTPUT=$@ \
+	$(ROUTER) -exit -no_splash -threads $(THREADS) flow/hold_buffers.tcl > $$log 2>&1 \
+	  || { grep -E 'Error|ERROR' $$log | tail -5; rm -f $@; exit 1; }; \
+	grep '^hold buffers:' $$log; \
+	echo "hold_buffers $(notdir $@) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/logs/times.txt
+endef
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
