@@ -15,7 +15,7 @@ BUILD        = build
 .PHONY: all synth floorplan place route gds report clock-report picture picture-routed equiv floorplan-check signoff-early gating-check signoff-bench bench-4state signoff-mutants \
         model-check ci-layout ci clean-flow eco unit-ring-faults scan-shift xstate-check scan-shift-faults xstate-faults unit-ring unit-ring-jitter \
         extract power-loads power-report operand-toggles vt-share views views-check signoff signoff-coverage equiv-routed check-faults \
-        bench-faults
+        bench-faults hold-buffers
 .DELETE_ON_ERROR:
 
 all: place
@@ -254,6 +254,58 @@ floorplan-check: $(FLOW)/9_place_detail.odb
 # Share of flops behind clock gates in the placed netlist, at least 92%
 gating-check: $(FLOW)/9_place_detail.odb
 	python3 checks/gating_share.py --least 92 $(FLOW)/9_place_detail.v
+
+# Hold buffer chains of one stage database at the fast corner, classed by the
+# pin that each pads, with their power at the three loads on the final layout.
+# HOLD_STAGE names another stage (10_cts and 11_route_global are timed on
+# estimates) and HOLD_FLOW a folder of another build. Copies of the chain table
+# with a chain of an unknown class, a chain that pads no pin and a column left
+# out must each fail the check.
+HOLD_STAGE    ?= 12_route_eco
+HOLD_FLOW     ?= $(FLOW)
+HOLD_ACTIVITY ?= $(POWER)
+HOLD_SDC       = constraints/rqt_func.sdc
+HOLD_DATABASE  = $(HOLD_FLOW)/$(HOLD_STAGE).odb
+HOLD_SPEF_12_route_eco    = $(HOLD_FLOW)/final/$(TOP)_fast.spef
+HOLD_SPEF_12_route_detail = $(HOLD_FLOW)/12_route_detail_fast.spef
+HOLD_SPEF     ?= $(HOLD_SPEF_$(HOLD_STAGE))
+HOLD_TABLE     = $(FLOW)/reports/hold_buffers_$(HOLD_STAGE).tsv
+HOLD_POWER     = $(FLOW)/reports/hold_buffers_power.tsv
+HOLD_SAIFS     = $(foreach load,$(POWER_LOADS),$(HOLD_ACTIVITY)/$(load)/pins.saif)
+HOLD_FAULTS    = $(FAULTS)/hold_buffers
+
+$(HOLD_TABLE): $(HOLD_DATABASE) $(HOLD_SPEF) flow/hold_buffers.tcl $(FLOW_SCRIPTS) $(HOLD_SDC)
+	$(call RUN_HOLD_BUFFERS,$(HOLD_STAGE),$(HOLD_DATABASE),$(HOLD_SPEF))
+
+$(HOLD_POWER): $(HOLD_FLOW)/12_route_eco.odb $(HOLD_FLOW)/final/$(TOP)_typical.spef $(HOLD_SAIFS) \
+               flow/hold_buffers.tcl $(FLOW_SCRIPTS) $(HOLD_SDC)
+	$(call RUN_HOLD_BUFFERS,12_route_eco,$(HOLD_FLOW)/12_route_eco.odb,$(HOLD_FLOW)/final/$(TOP)_typical.spef,\
+	  $(foreach load,$(POWER_LOADS),$(load) $(HOLD_ACTIVITY)/$(load)/pins.saif))
+
+# The activity belongs to the final layout, so only its table carries power.
+HOLD_POWER_ARGS = $(if $(filter 12_route_eco,$(HOLD_STAGE)),--power $(HOLD_POWER))
+
+hold-buffers: $(HOLD_TABLE) $(if $(HOLD_POWER_ARGS),$(HOLD_POWER)) checks/hold_buffers.py
+	@python3 checks/hold_buffers.py $(HOLD_TABLE) $(HOLD_POWER_ARGS) --out $(FLOW)/reports/hold_buffers_$(HOLD_STAGE).txt; \
+	status=$$?; rm -rf $(HOLD_FAULTS) && mkdir -p $(HOLD_FAULTS); failed=""; \
+	for fault in class:6:unknown:"unknown class" pin:7:-:"no padded pin" column:18::"missing columns shared"; do \
+	  name=$${fault%%:*}; rest=$${fault#*:}; column=$${rest%%:*}; rest=$${rest#*:}; value=$${rest%%:*}; expect=$${rest#*:}; \
+	  if [ -n "$$value" ]; then \
+	    awk -F'\t' -v OFS='\t' -v column=$$column -v value="$$value" 'NR == 2 { $$column = value } { print }' \
+	      $(HOLD_TABLE) > $(HOLD_FAULTS)/$$name.tsv; \
+	  else \
+	    cut --complement -f$$column $(HOLD_TABLE) > $(HOLD_FAULTS)/$$name.tsv; \
+	  fi; \
+	  python3 checks/hold_buffers.py $(HOLD_FAULTS)/$$name.tsv --design $(HOLD_TABLE:.tsv=_design.tsv) \
+	    > $(HOLD_FAULTS)/$$name.txt; faulty=$$?; \
+	  if [ $$faulty -eq 1 ] && grep -qF "$$expect" $(HOLD_FAULTS)/$$name.txt; then \
+	    grep FAIL $(HOLD_FAULTS)/$$name.txt; \
+	  else \
+	    failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "hold-buffers: faulty copies not caught:$$failed"; exit 1; fi; \
+	echo "hold-buffers: every faulty copy fails the check"; exit $$status
 
 # Constraints and taps of the placed layout, by the sign-off command
 signoff-early: $(FLOW)/9_place_detail.odb
