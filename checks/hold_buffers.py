@@ -16,6 +16,7 @@ empty table."""
 import argparse
 import math
 import os
+import re
 import sys
 
 CLASSES = ["scan", "data", "memory", "port", "other"]
@@ -107,7 +108,7 @@ def read_chains(path):
         if count < 1 or len(buffers) != count or len(masters) != count:
             raise Fault(f"{where}: {count} buffers, {len(buffers)} names and {len(masters)} masters")
         for name in buffers:
-            if not name.startswith("hold"):
+            if not re.fullmatch(r"hold\d+", name):
                 raise Fault(f"{where}: '{name}' is not a hold buffer")
             if name in seen:
                 raise Fault(f"{where}: '{name}' is in two chains")

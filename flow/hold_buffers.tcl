@@ -15,7 +15,9 @@ file mkdir [file dirname $output]
 # Netlist queries
 # ------------------------------------------------------------------------------
 
-proc is_hold {inst} { string match hold* [$inst getName] }
+# Hold repair names its buffers holdN; registers of the RTL may also be named
+# hold, but carry a hierarchy or a suffix.
+proc is_hold {inst} { regexp {^hold\d+$} [$inst getName] }
 proc master_name {inst} { [$inst getMaster] getName }
 proc is_flop {inst} { regexp {^(S?DFF|SDF|ASYNC_DFF)} [master_name $inst] }
 proc is_repeater {inst} { regexp {^(BUF|INV|HB)} [master_name $inst] }
@@ -127,7 +129,7 @@ if {$activity ne ""} {
     read_constraints
     read_spef $spef
 
-    set hold_cells [get_cells hold*]
+    set hold_cells [get_cells -regexp {hold[0-9]+}]
     set instances [open [file rootname $output]_instances.tsv w]
     puts $instances [join {load instance internal_w switching_w leakage_w total_w} \t]
     set file [open $output w]
