@@ -30,3 +30,4 @@ operand_isolation_1,23f1868,RTL runs of the three loads (no layout),,,,,,
 power_report_1,bf96851 (layout of 5f90bd6 after the ECO),power report at three loads,,,,,,22813
 ci_95bbc37,95bbc37,detailed placement (CI from a clean clone; 1512 s),,,,,,
 ci_fde5d5f,fde5d5f,detailed placement (CI from a clean clone; 1702 s),,,,,,
+hold_buffers_1,fd0706a,hold buffer classes of release 1.0 (15a1c46): final database on fast SPEF and 10_cts on estimates,,,,,,22818
