@@ -10,3 +10,8 @@
 # and hold repair to the endpoints under the margin (six buffers there).
 set eco_setup_options {-skip_remap -skip_cell_moves -skip_placing_again}
 set eco_hold_options  {-hold_missed_only -skip_cell_moves -skip_placing_again}
+
+# Hold repair at the tree and global-route stages, whose margins are derived
+# from the flow-against-sign-off correlation, pads the endpoints under the
+# margin only.
+set stage_hold_options {-hold_missed_only}

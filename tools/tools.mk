@@ -86,6 +86,18 @@ define RUN_HOLD_BUFFERS
 	echo "hold_buffers $(notdir $@) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/logs/times.txt
 endef
 
+# RUN_HOLD_SLACKS: hold slack of every endpoint of the stage $(1) at the fast
+# corner, with wires $(2) (placement, global or a SPEF), written to $@
+define RUN_HOLD_SLACKS
+	@mkdir -p $(FLOW)/logs $(dir $@)
+	@log=$(FLOW)/logs/hold_slacks_$(1).log; \
+	FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(FLOW_SDC) \
+	SLACK_STAGE=$(1) SLACK_WIRES=$(2) SLACK_OUT=$@ \
+	$(ROUTER) -exit -no_splash -threads $(THREADS) flow/hold_slacks.tcl > $$log 2>&1 \
+	  || { grep -E 'Error|ERROR' $$log | tail -5; rm -f $@; exit 1; }; \
+	grep '^hold slacks:' $$log
+endef
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
