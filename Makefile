@@ -15,7 +15,7 @@ BUILD        = build
 .PHONY: all synth floorplan place route gds report clock-report picture picture-routed equiv floorplan-check signoff-early gating-check signoff-bench bench-4state signoff-mutants \
         model-check ci-layout ci clean-flow eco unit-ring-faults scan-shift xstate-check scan-shift-faults xstate-faults unit-ring unit-ring-jitter \
         extract power-loads power-report operand-toggles vt-share views views-check signoff signoff-coverage equiv-routed check-faults \
-        bench-faults hold-buffers
+        bench-faults hold-buffers hold-correlation
 .DELETE_ON_ERROR:
 
 all: place
@@ -59,8 +59,8 @@ $(FLOW)/6_place_initial.odb: $(FLOW)/5_power.odb
 $(FLOW)/7_scan_stitch.odb: $(FLOW)/6_place_initial.odb
 $(FLOW)/8_place_global.odb: $(FLOW)/7_scan_stitch.odb
 $(FLOW)/9_place_detail.odb: $(FLOW)/8_place_global.odb
-$(FLOW)/10_cts.odb: $(FLOW)/9_place_detail.odb
-$(FLOW)/11_route_global.odb: $(FLOW)/10_cts.odb
+$(FLOW)/10_cts.odb: $(FLOW)/9_place_detail.odb flow/scan_order.tcl tools/router_options.tcl
+$(FLOW)/11_route_global.odb: $(FLOW)/10_cts.odb tools/router_options.tcl
 $(FLOW)/12_route_detail.odb: $(FLOW)/11_route_global.odb
 
 # The ECO times both modes on the extracted wires of the detailed route and
@@ -306,6 +306,30 @@ hold-buffers: $(HOLD_TABLE) $(if $(HOLD_POWER_ARGS),$(HOLD_POWER)) checks/hold_b
 	done; \
 	if [ -n "$$failed" ]; then echo "hold-buffers: faulty copies not caught:$$failed"; exit 1; fi; \
 	echo "hold-buffers: every faulty copy fails the check"; exit $$status
+
+# Hold slack at the fast corner as the tree and global-route stages estimate
+# it, against the extracted wires of the detailed route: the stages' hold
+# margins in flow/settings.tcl come from this. A copy of a list with one
+# unreadable line must fail the comparison.
+SLACKS = $(FLOW)/reports/hold_slacks
+
+$(SLACKS)/10_cts.txt: $(FLOW)/10_cts.odb flow/hold_slacks.tcl $(FLOW_SCRIPTS)
+	$(call RUN_HOLD_SLACKS,10_cts,placement)
+
+$(SLACKS)/11_route_global.txt: $(FLOW)/11_route_global.odb flow/hold_slacks.tcl $(FLOW_SCRIPTS)
+	$(call RUN_HOLD_SLACKS,11_route_global,global)
+
+$(SLACKS)/12_route_detail.txt: $(FLOW)/12_route_detail.odb $(FLOW)/12_route_detail_fast.spef flow/hold_slacks.tcl $(FLOW_SCRIPTS)
+	$(call RUN_HOLD_SLACKS,12_route_detail,$(FLOW)/12_route_detail_fast.spef)
+
+hold-correlation: $(foreach stage,10_cts 11_route_global 12_route_detail,$(SLACKS)/$(stage).txt) checks/hold_correlation.py
+	@python3 checks/hold_correlation.py $(SLACKS)/10_cts.txt $(SLACKS)/12_route_detail.txt \
+	  && python3 checks/hold_correlation.py $(SLACKS)/11_route_global.txt $(SLACKS)/12_route_detail.txt \
+	  || exit 1; \
+	sed '2s/ [-0-9.]*$$/ unread/' $(SLACKS)/10_cts.txt > $(SLACKS)/faulty.txt; \
+	if python3 checks/hold_correlation.py $(SLACKS)/faulty.txt $(SLACKS)/12_route_detail.txt > /dev/null 2>&1; then \
+	  echo "hold-correlation: the faulty list was not caught"; exit 1; \
+	fi; echo "hold-correlation: the faulty list fails the comparison"
 
 # Constraints and taps of the placed layout, by the sign-off command
 signoff-early: $(FLOW)/9_place_detail.odb

@@ -86,15 +86,27 @@ set ::clock_tree_built 1
 read_constraints
 
 # ------------------------------------------------------------------------------
+# Scan chains along the tree
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_order.tcl]
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
 report_stage_timing 10_cts before_repair
 
+# Hold repair pads only the endpoints under the margin. A router whose repair
+# keeps more in hand by default names its own options in FLOW_ROUTER_OPTIONS.
+set stage_hold_options {}
+if {[info exists ::env(FLOW_ROUTER_OPTIONS)]} { source $::env(FLOW_ROUTER_OPTIONS) }
+
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin_cts {*}$stage_hold_options
 detailed_placement
 check_placement -verbose
 

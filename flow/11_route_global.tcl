@@ -33,9 +33,14 @@ if {$antenna_nets > 0} { repair_antennas }
 # Cells that the repairs add or move are legalized and their nets routed again
 # within the same session.
 global_route -start_incremental
+# Hold repair pads only the endpoints under the margin. A router whose repair
+# keeps more in hand by default names its own options in FLOW_ROUTER_OPTIONS.
+set stage_hold_options {}
+if {[info exists ::env(FLOW_ROUTER_OPTIONS)]} { source $::env(FLOW_ROUTER_OPTIONS) }
+
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin_route {*}$stage_hold_options
 detailed_placement
 
 # Detailed routing starts only from a global route without overflow. The

@@ -114,6 +114,12 @@ set scan_out_buffer  BUFx2_ASAP7_75t_R
 # First flop of each synchronizer: a chain never ends on one.
 set sync_first_stage {*.first_stage*}
 
+# Once the clock tree is built the chains are stitched again along it. A chain
+# steps from one leaf of the tree to another only where the next leaf's clock
+# arrives at most this much later at the fast corner, in ps, so that the shift
+# path's own clock-to-output covers the hold check.
+set scan_branch_skew 10
+
 # ------------------------------------------------------------------------------
 # Placement and repair
 # ------------------------------------------------------------------------------
@@ -168,8 +174,15 @@ set memory_clock_pins    {clk wclk rclk}
 set memory_clock_gate    ICGx4_ASAP7_75t_L
 set memory_gate_distance 1.5
 
-# Hold repair aims past the fast corner's hold by this much, in ps.
-set hold_margin 15
+# Hold repair aims past the fast corner's hold by a margin, in ps, that covers
+# what the later stages lose. On the layout of release 1.0, 99% of the hold
+# endpoints lost at most 4.9 ps from the tree stage's placement estimate to
+# the extracted routed wires, and 5.2 ps from the global routes' estimate,
+# and the sign-off command read hold at most 5.4 ps worse than the flow's
+# extracted timing. The tree stage therefore aims at 10 ps and global routing
+# at 11 ps, and the ECO stage mends the rest on extracted wires.
+set hold_margin_cts   10
+set hold_margin_route 11
 
 # ------------------------------------------------------------------------------
 # Routing and fill
