@@ -299,6 +299,7 @@ foreach chain $old_chains {
     }
 }
 
+file mkdir $results/reports
 set report [open $results/scan_chains.rpt w]
 puts $report "# chain clock flops first last"
 set order_report [open $results/reports/10_cts_scan_order.rpt w]
