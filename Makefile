@@ -372,6 +372,7 @@ signoff-coverage:
 # both modes at every corner. Each step runs; the target fails if any failed.
 SIGNOFF_THREADS ?= 8
 OWN_CHECKS       = floorplan-check gating-check clock-report equiv-routed scan-shift xstate-check vt-share power-loads power-report \
+                   hold-buffers hold-correlation \
                    operand-toggles views-check unit-ring unit-ring-jitter unit-ring-faults check-faults scan-shift-faults xstate-faults
 
 signoff:
