@@ -424,8 +424,14 @@ gates on.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. The flow
 replaces every flop by an SDFH scan flop after the floorplan and stitches 16 chains by location after the
-first global placement: chains 0 to 14 hold the ``clk`` flops, balanced within 1%, and chain 15 the
-``ring_clk`` flops. No chain ends on a synchronizer's first stage.
+first global placement: chains 0 to 14 hold the ``clk`` flops, balanced within one flop, and chain 15 the
+``ring_clk`` flops. Once the clock tree is built the chains are stitched again along it. Each chain takes the
+flops of whole leaves of the tree (all but the leaves at its two ends), nearest flop first within a leaf, and
+runs from leaf to leaf east along the lower half of its band and back west along the upper half, so that both
+ends stay at the west scan pins. A step to another leaf is only taken where that leaf's clock arrives at most
+10 ps later at the fast corner, so that the shift path's own clock-to-output covers its hold check without a
+lock-up latch. No chain ends on a synchronizer's first stage. This cut the hold buffers before scan inputs
+from 10,610 to 415 (run route_full_8).
 
 6.5 Power loads and operand isolation
 -------------------------------------
@@ -688,6 +694,10 @@ trees below the root balance the branches behind clock gates. Each memory keeps 
 the register tree, which placed the memories' clock pins within 8 ps of the port registers' mean arrival
 (run cts_memory_clocks). ``ring_clk`` has its own small tree. After the tree the constraints are read again,
 so that port budgets count from the mean arrival, and setup and hold are repaired at the slow and fast corners.
+Hold repair aims 10 ps past the fast corner's check at this stage and 11 ps on the global routes, and pads only
+the endpoints under that margin. Each margin covers the hold slack that 99% of the endpoints lose between the
+stage's wire estimate and the extracted wires, plus the 5.4 ps by which the sign-off command reads hold worse
+than the flow's extracted timing (runs hold_margins_1 and eco_stage_1).
 
 7.6 Routing
 -----------
