@@ -15,7 +15,7 @@ The sign-off command ended::
 
 The record check wrote 17 figures to ``runs/signoff.csv`` and compared none, since this run recorded them.
 The pending list still held the rtl row at this commit; the rtl check passed 7 of 7, and the row was removed
-at commit 6163564. ``runs/signoff_full_4.json`` holds the verdict, each check's items and figures, and
+at commit 6163564. ``runs/signoff_full_4.json`` holds the verdict, each check's items, figures and notes, and
 ``runs/signoff_full_4_paths.txt`` the worst setup and hold path of each mode and corner, both written by
 ``checks/report_excerpt.py``.
 

@@ -16,7 +16,7 @@ The sign-off command ended::
 The layout equals that of route_full_7: the final DEF of this run has the same SHA-256 as that of run
 signoff_full_4 (02f413f6...). The record check compared the run's figures with ``runs/signoff.csv``, written by
 signoff_full_4, and all 19 items passed; every figure is the same as in that run. ``runs/signoff_release_1.json``
-holds the verdict and each check's items and figures, and ``runs/signoff_release_1_paths.txt`` the worst setup
+holds the verdict and each check's items, figures and notes (what the command estimated or left out), and ``runs/signoff_release_1_paths.txt`` the worst setup
 and hold path of each mode and corner, both written by ``checks/report_excerpt.py``.
 
 The main figures are those of signoff_full_4: setup +15.9 ps in func and +226.1 ps in shift at SS, hold
