@@ -8,8 +8,12 @@ is 266.112 x 168.480 um, with the core 2.16 um inside it on every side (route_fu
 the south or the west edge, and the supply pins are straps on M9. The block has two clocks, ``clk`` at 943 ps
 and ``ring_clk`` at 10 ns, and two modes, ``func`` and ``shift``.
 
-Each figure below names the run that gave it. The final layout is run route_full_7, and its sign-off run is
-signoff_full_4.
+Each figure below names the run that gave it. The final layout of release 1.1 is run route_full_8, and its
+sign-off run is signoff_full_5. Release 1.1 changes the layout only from the clock tree on, where the scan chains
+are stitched again along the tree (section 6) and hold is repaired to smaller margins. Its stages up to detailed
+placement are identical to those of route_full_7, the layout of release 1.0, and both final layouts have the
+same die, signal pins and M9 straps. Figures of the outline, pins and power grid therefore still name
+route_full_7.
 
 1 Hand-off
 ==========
@@ -69,7 +73,7 @@ parent that derates the model's delays again counts the derate twice, which is p
 out path exceptions that have ``-to`` or ``-through``, so the scan outputs carry clock-to-output arcs although
 the functional mode does not time them.
 
-The Liberty area is the die area, 44,834.6 um2 (route_full_7), as in the abstract, in place of the model's sum
+The Liberty area is the die area, 44,834.6 um2 (signoff_full_5), as in the abstract, in place of the model's sum
 of cell areas. The corners are those of the cell libraries, as given below.
 
 ======== ======= =========== ============================================
@@ -80,25 +84,28 @@ typical  0.70 V  25 C        TT, the corner of power and IR drop
 fast     0.77 V  0 C         FF, the sign-off corner for hold
 ======== ======= =========== ============================================
 
-The table below gives the main figures of ``clk`` in the views of route_full_7, as ``make views-check`` prints
-them, read at a clock transition of 20 ps and an output load of 5 fF. Latency is the clock tree delay from the
-pin to the registers, early and late. Setup and hold are the largest requirements at any input, measured from
-the clock pin.
+The table below gives the main figures of ``clk`` in the views of route_full_8, as ``make views-check`` printed
+them in signoff_full_5, read at a clock transition of 20 ps and an output load of 5 fF. Latency is the clock tree
+delay from the pin to the registers, early and late. Setup and hold are the largest requirements at any input,
+measured from the clock pin. The largest clock to output at the slow corner is that of ``scan_out[14]``, which
+the functional mode does not time.
 
 ======== ============== ================= ========== ========= =============
 Corner   Latency (ps)   Clock to output   Setup (ps) Hold (ps) Least period
                         (ps)                                   (ps)
 ======== ============== ================= ========== ========= =============
-slow     316.5 to 385.6 466.7 to 691.9    437.6      258.8     935.4
-typical  235.5 to 289.4 340.7 to 488.8    283.8      201.7     668.8
-fast     188.2 to 238.5 268.2 to 374.0    206.0      169.5     583.1
+slow     317.7 to 388.8 473.1 to 780.8    431.4      289.1     933.9
+typical  236.4 to 291.3 345.0 to 551.0    284.3      220.7     675.6
+fast     189.1 to 240.4 271.7 to 424.7    225.2      180.9     592.6
 ======== ============== ================= ========== ========= =============
 
 The hold requirements follow from the clock latency inside the block, so the parent's clock tree must reach
 ``clk`` about that much earlier than its own registers (section 3). The block's own port hold at the fast
 corner depends on the driver, and the model's hold arcs carry this requirement to the parent. At the fast
-corner the worst input has 14.7 ps of hold slack with the driver of the functional constraints and 7.9 ps with
-an ideal input (route_full_7, timing query on the fast parasitics).
+corner the worst input has 13.0 ps of hold slack with the driver of the functional constraints, and with an
+ideal input ``desc_data[13]`` misses hold by 1.4 ps (route_full_8, timing query on the fast parasitics; 14.7 ps
+and 7.9 ps on route_full_7). The block's input hold therefore relies on a driver no faster than a
+``BUFx2_ASAP7_75t_R``, and a parent with a faster driver must add the delay that the model's hold arcs ask for.
 
 1.4 Checks
 ----------
@@ -179,30 +186,34 @@ Clock           Pin          Func         Shift         Uncertainty   Domain
 
 The insertion delay of a register is the delay of the clock from the block's clock pin to the register's clock
 pin, midway between its early and late arrival. The table below gives it for the port registers, the registers
-that the data or ring ports reach or that reach them, on the extracted wires of route_full_7. The slow and fast
+that the data or ring ports reach or that reach them, on the extracted wires of route_full_8. The slow and fast
 figures are the flow's clock report. That report covers no other corner, so the typical figures come from a
-timing query on the typical libraries and parasitics, which finds the same port registers. The last column,
-from the same query at each corner, is the mean insertion delay of all the clock's registers (memories and
-clock gates left out), which is the edge that the port budgets of section 4 count from. At the slow corner the
-query and the clock report agree within 0.1 ps on the port registers.
+timing query on the typical libraries and parasitics. The last column, from the same query at each corner, is
+the mean insertion delay of all the clock's registers (memories and clock gates left out), which is the edge
+that the port budgets of section 4 count from. At the slow and fast corners the query and the clock report
+agree within 0.1 ps on the port registers.
 
 ============ ======== ========== ============================= ==========================
 Clock        Corner   Port       Insertion delay, mean         Mean of all registers,
                       registers  (min to max), ps              ps
 ============ ======== ========== ============================= ==========================
-``clk``      slow     182        353.7 (337.6 to 362.6)        348.9
-``clk``      typical  182        263.9 (250.9 to 267.8)        259.4
-``clk``      fast     182        212.6 (201.8 to 215.8)        208.5
-``ring_clk`` slow     39         180.3 (178.1 to 181.9)        180.0
-``ring_clk`` typical  39         132.2 (130.6 to 133.4)        131.9
-``ring_clk`` fast     39         104.2 (102.5 to 105.4)        104.0
+``clk``      slow     183        354.4 (339.4 to 364.2)        350.2
+``clk``      typical  182        264.7 (252.6 to 268.9)        260.6
+``clk``      fast     183        213.4 (203.3 to 216.0)        209.6
+``ring_clk`` slow     39         182.7 (180.4 to 184.3)        182.4
+``ring_clk`` typical  39         133.9 (132.1 to 134.9)        133.6
+``ring_clk`` fast     39         105.6 (103.7 to 106.6)        105.5
 ============ ======== ========== ============================= ==========================
+
+The port registers are found from the worst path of each port, so the set can differ between corners. At the
+typical corner the worst path to ``rec_data[26]`` starts at ``u_drain.rec_read_pointer[1]`` in place of
+``u_drain.rec_queue[58]``, which leaves that register out of the typical row.
 
 The clock tree starts at a strong buffer beside the ``clk`` pin, which drives a trunk to the root at the mean
 position of the registers (Feodosia-RQT specification, section 7.5). The port registers of ``clk`` lie within
-16.1 ps of their own mean at the slow corner and 10.9 ps at the fast corner, and those of ``ring_clk`` within
-2.2 ps and 1.7 ps (route_full_7). The memories' clock pins arrive 339.4 to 357.6 ps after the ``clk`` pin at the
-slow corner and 203.3 to 212.0 ps at the fast corner (route_full_7).
+15.0 ps of their own mean at the slow corner and 10.1 ps at the fast corner, and those of ``ring_clk`` within
+2.3 ps and 1.9 ps (route_full_8). The memories' clock pins arrive 340.4 to 359.7 ps after the ``clk`` pin at the
+slow corner and 203.8 to 213.0 ps at the fast corner (route_full_8).
 
 The sign-off command holds every port register within 5% of the period or 30 ps of the mean arrival, which
 allows 47.2 ps for ``clk`` and 500 ps for ``ring_clk`` in the functional mode. It counts its own set of port
@@ -328,24 +339,52 @@ given by the interface specification, sections 5.1 to 5.3.
 6 Scan
 ======
 
-The block holds 16 scan chains, stitched by location after the first global placement. Chains 0 to 14 hold the
-``clk`` flops, balanced within one flop, and chain 15 the ``ring_clk`` flops. No chain crosses between the clocks,
-and no chain ends on the first stage of a synchronizer. Chain ``n`` runs from ``scan_in[n]`` to
-``scan_out[n]``, and the scan output is driven by a buffer from the last flop. The layout flow writes the chains'
-lengths and end flops to ``build/flow/scan_chains.rpt``. The chains are given below.
+The block holds 16 scan chains. Chains 0 to 14 hold the ``clk`` flops, balanced within one flop, and chain 15 the
+``ring_clk`` flops. No chain crosses between the clocks, and no chain ends on the first stage of a synchronizer.
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and the scan output is driven by a buffer from the last
+flop.
+
+The chains are first stitched by location after the first global placement. Once the clock tree is built, they
+are stitched again along it (Feodosia-RQT specification, section 6.4). Each chain takes whole leaves of the tree,
+apart from those at its two ends, and runs east along the lower half of its band and back west along the upper
+half, taking the flops of each leaf nearest first. It steps to another leaf only where that leaf's clock arrives
+at most 10 ps later at the fast corner, so that the clock-to-output of the shift path itself covers the hold
+check and no lock-up latch is needed. The block holds none. The order of the flops differs from that of release
+1.0, so test patterns must be generated again on the netlist of release 1.1.
+
+The layout flow writes the chains' lengths and end flops to ``build/flow/scan_chains.rpt``. The chains are given
+below, with the inversion that the scan shift check (``make scan-shift``) found when it shifted through every
+chain of the routed netlist.
 
 ================================== ============ ======= ================= ==================================
 Chain numbers                      Clock        Count   Flops, each       Output against input,
-                                                        route_full_7      route_full_7
+                                                        route_full_8      route_full_8
 ================================== ============ ======= ================= ==================================
 0, 1, 3, 4, 6, 7, 9, 10, 12, 13    ``clk``      10      1,679             Inverted
 2, 5, 8, 11, 14                    ``clk``      5       1,680             Not inverted
 15                                 ``ring_clk`` 1       204               Not inverted
 ================================== ============ ======= ================= ==================================
 
-The chains hold all 25,394 flops of the block (route_full_7). The scan flops have only an inverted output, so a
+The chains hold all 25,394 flops of the block (route_full_8). The scan flops have only an inverted output, so a
 chain inverts its data once for every flop, and a chain of odd length delivers the complement of what was
 shifted in.
+
+The clock tree stage writes the figures of the order to ``build/flow/reports/10_cts_scan_order.rpt``. A leaf step
+joins consecutive flops on different leaves of the tree, and a gate step joins flops under different clock gates.
+The scan wire is an estimate, the sum of the Manhattan distances from each flop of a chain to the next, with the
+scan pins at both ends. The figures of all 16 chains are given below (route_full_8).
+
+===================================================== ============
+Figure                                                Value
+===================================================== ============
+Leaf steps                                            1,233
+Gate steps among them                                 1,095
+Steps to a leaf whose clock arrives over 10 ps later  0
+Largest arrival step to the next leaf, fast corner    10.0 ps
+Lock-up latches                                       0
+Scan wire, order by location (release 1.0)            62.3 mm
+Scan wire, order along the tree                       77.1 mm
+===================================================== ============
 
 In the shift mode both clocks run at 10 ns and ``scan_en`` is 1, and every clock gate passes its clock because
 its test enable is ``scan_en``. The ports then have the budgets of section 4. The constraints time no other
@@ -398,17 +437,18 @@ layout of the frozen RTL, with 53.78 mW drawn at the typical corner on the workl
 and signoff_full_4 read 53.31 mW on route_full_7. The chip's grid must feed every M9 pin, because the drop
 above was measured with all of them ideal.
 
-The power report of route_full_7 gives the block's own draw at the typical corner, on the activity of the
-final netlist's testbench runs, as below. The memories' figures come from their typical-only views and leave
-out the memory figures of the limits, which the drop adds. The last column is the sign-off command's power,
-which it reads on the workload run alone, so the partial and idle loads have no sign-off figure.
+The power report that signoff_full_5 wrote for route_full_8 gives the block's own draw at the typical corner, on
+the activity of the final netlist's testbench runs, as below. The memories' figures come from their typical-only
+views and leave out the memory figures of the limits, which the drop adds. The last column is the sign-off
+command's power, which it reads on the workload run alone, so the partial and idle loads have no sign-off
+figure.
 
 ======== ==================== ================ ================================================
 Load     Standard cells (mW)  Memories (mW)    Sign-off power with the memory figures (mW)
 ======== ==================== ================ ================================================
-Full     25.879               12.822           53.31, of which 28.73 memories (signoff_full_4)
-Partial  10.776               5.067            Not measured
-Idle     1.994                1.289            Not measured
+Full     25.787               12.822           53.31, of which 28.73 memories (signoff_full_4)
+Partial  10.759               5.067            Not measured
+Idle     1.997                1.289            Not measured
 ======== ==================== ================ ================================================
 
 8 Abutment and keep-outs
