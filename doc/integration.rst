@@ -13,7 +13,9 @@ sign-off run is signoff_full_5. Release 1.1 changes the layout only from the clo
 are stitched again along the tree (section 6) and hold is repaired to smaller margins. Its stages up to detailed
 placement are identical to those of route_full_7, the layout of release 1.0, and both final layouts have the
 same die, signal pins and M9 straps. Figures of the outline, pins and power grid therefore still name
-route_full_7.
+route_full_7. Run signoff_full_5 had not ended when these notes were last brought up to date, so the figures that
+the sign-off command reads (port skew, port slacks, IR drop and sign-off power) are still those of
+signoff_full_4 on route_full_7.
 
 1 Hand-off
 ==========
@@ -420,7 +422,7 @@ The limit of static IR drop, 3% per rail, holds for the whole path from the chip
 block's own drop and that of the chip's grid above its pins must add up to no more than 3%. The block's own
 drop is measured by the sign-off command at the typical corner (0.70 V) with ideal supplies on every M9 pin
 shape, on the workload's power, with each memory counted at 1.5 mW and the line buffer at 3 mW besides what its
-Liberty view gives. The table gives the block's drop on the final layout, route_full_7, as sign-off run
+Liberty view gives. The table gives the block's drop on the layout of release 1.0, route_full_7, as sign-off run
 signoff_full_4 read it, and the share of the limit that is left to the chip's grid.
 
 =========== ============================= ============================= ==================================
