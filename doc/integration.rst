@@ -232,8 +232,8 @@ fast     8.4             1.7
 
 In the shift mode, with both clocks at 10 ns, the largest is 14.8 ps, on ``clk`` at the slow corner. The mean
 that the command measures from is 354.3, 264.3 and 213.0 ps for ``clk`` and 182.4, 133.8 and 105.7 ps for
-``ring_clk`` at the slow, typical and fast corners. These are 1.7 to 5.4 ps later than the mean of all
-registers in the table above, and the difference was not traced.
+``ring_clk`` at the slow, typical and fast corners. These are 1.7 to 5.4 ps later than the timing query's mean
+of all registers on the same layout, route_full_7, and the difference was not traced.
 
 The parent must treat the ``clk`` pin as a sink of its own clock tree, with the block's registers the mean
 insertion delay behind the pin. A parent register that launches into the block or captures from it is then
