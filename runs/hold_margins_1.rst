@@ -52,8 +52,14 @@ memory inputs ("other"), falls to the global-route stage and the ECO stage, whic
 The stock repair of the router also pads endpoints that meet the margin narrowly; both stages now pad only
 the endpoints under it, as the ECO stage already did.
 
+On the layout that these margins gave, route_full_8, the same comparison (``make hold-correlation`` in the
+closure run signoff_full_5) read a loss of 6.0 ps at the 99th percentile from the tree stage and 4.5 ps from
+the global routes. The tree stage's figure is 1.1 ps over the one it was set from; the global-route stage and
+the ECO stage repaired the endpoints that it left (234 and 44 buffers), and the margins were left as they
+are.
+
 Open
 ====
 
-The figures come from one layout. The shift mode was not compared (its hold paths are the same scan
+The margins come from one layout. The shift mode was not compared (its hold paths are the same scan
 paths, timed from the same clocks), nor the slow corner, whose hold met by over 20 ps at every stage.

@@ -33,3 +33,4 @@ ci_fde5d5f,fde5d5f,detailed placement (CI from a clean clone; 1702 s),,,,,,
 hold_buffers_1,fd0706a,hold buffer classes of release 1.0 (15a1c46): final database on fast SPEF and 10_cts on estimates,,,,,,22818
 hold_margins_1,6a73528,hold slack of release 1.0's tree and global-route estimates against its extracted routed wires (fast corner),,,,,,
 route_full_8,6a73528,detailed route and ECO (scan order along the tree; hold margins 10/11 ps),17.7,0,8.6,0,0,21968
+signoff_full_5,c8d3c8b,make signoff --record from a clean clone: SIGNOFF PASS 28 (layout route_full_8; 131 min),17.7,0,8.6,0,0,21968
