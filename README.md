@@ -130,6 +130,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME`). `build/` holds every result an
 | `make equiv-routed` | Equivalence of the routed netlist with the RTL |
 | `make scan-shift`, `make xstate-check` | Scan shift through every chain; control outputs known after reset from all-unknown |
 | `make power-loads`, `make power-report`, `make vt-share` | Standard-cell power at full, partial and idle load, and its report; SLVT share |
+| `make hold-buffers`, `make hold-correlation` | Hold buffers of the final layout (or `HOLD_STAGE`) by the pin they pad, with their area and power share; hold slack of the tree and global-route stages against the extracted wires |
 | `make operand-toggles` | Multiplier operands that move while their unit is unused, from RTL runs of the three loads |
 | `make equiv-rtl` | Equivalence of the recoded RTL files with those of the frozen RTL |
 | `make check-faults`, `make scan-shift-faults`, `make xstate-faults` | Faulty copies that each of the project's checks must fail |
