@@ -12,10 +12,8 @@ Each figure below names the run that gave it. The final layout of release 1.1 is
 sign-off run is signoff_full_5. Release 1.1 changes the layout only from the clock tree on, where the scan chains
 are stitched again along the tree (section 6) and hold is repaired to smaller margins. Its stages up to detailed
 placement are identical to those of route_full_7, the layout of release 1.0, and both final layouts have the
-same die, signal pins and M9 straps. Figures of the outline, pins and power grid therefore still name
-route_full_7. Run signoff_full_5 had not ended when these notes were last brought up to date, so the figures that
-the sign-off command reads (port skew, port slacks, IR drop and sign-off power) are still those of
-signoff_full_4 on route_full_7.
+same die, signal pins and M9 straps. Figures of the die, the pin spans and the M9 straps therefore still name
+route_full_7.
 
 1 Hand-off
 ==========
@@ -220,20 +218,21 @@ slow corner and 203.8 to 213.0 ps at the fast corner (route_full_8).
 The sign-off command holds every port register within 5% of the period or 30 ps of the mean arrival, which
 allows 47.2 ps for ``clk`` and 500 ps for ``ring_clk`` in the functional mode. It counts its own set of port
 registers, 478 of ``clk`` and 39 of ``ring_clk`` in this mode, on its own extraction of the layout. The table
-below gives the largest distance from the mean that it read at each corner (signoff_full_4).
+below gives the largest distance from the mean that it read at each corner (signoff_full_5).
 
 ======== =============== =================
 Corner   ``clk`` (ps)    ``ring_clk`` (ps)
 ======== =============== =================
-slow     14.3            1.9
-typical  9.5             1.6
-fast     8.4             1.7
+slow     15.3            2.0
+typical  9.5             1.5
+fast     7.4             1.7
 ======== =============== =================
 
-In the shift mode, with both clocks at 10 ns, the largest is 14.8 ps, on ``clk`` at the slow corner. The mean
-that the command measures from is 354.3, 264.3 and 213.0 ps for ``clk`` and 182.4, 133.8 and 105.7 ps for
-``ring_clk`` at the slow, typical and fast corners. These are 1.7 to 5.4 ps later than the timing query's mean
-of all registers on the same layout, route_full_7, and the difference was not traced.
+In the shift mode, with both clocks at 10 ns, the largest is also 15.3 ps, on ``clk`` at the slow corner. The
+mean that the command measures from is 356.4, 266.0 and 214.5 ps for ``clk`` and 183.8, 135.0 and 106.7 ps for
+``ring_clk`` at the slow, typical and fast corners (signoff_full_5). These are 1.2 to 6.2 ps later than the
+timing query's mean of all registers on the same layout, the last column of the insertion delay table, and the
+difference was not traced.
 
 The parent must treat the ``clk`` pin as a sink of its own clock tree, with the block's registers the mean
 insertion delay behind the pin. A parent register that launches into the block or captures from it is then
@@ -281,17 +280,20 @@ last register of each chain to ``scan_out`` likewise, with clock latency ignored
 times nothing on these pins in this mode.
 
 The sign-off command checks the delays above against the limits of the specification and times every port
-path in both modes at all three corners. In signoff_full_4 the sdc check passed 23 of 23 items, the constrained
-check 19 of 19 and the slack check 36 of 36. The worst slacks of the functional mode are given below. The
-worst setup paths at the typical and fast corners start at the input ``orig_valid``, and the worst output paths
-end at ``orig_ready`` for setup and at ``res_data[8]`` for hold.
+path in both modes at all three corners. In signoff_full_5 the sdc check passed 23 of 23 items, the constrained
+check 19 of 19 and the slack check 36 of 36. The worst slacks of the functional mode in that run are given
+below. The worst setup path starts at the input ``orig_valid`` at the typical corner and at ``desc_data[24]`` at
+the fast corner. The worst output setup path ends at ``orig_ready`` at the slow and typical corners and at
+``lvl_data[14]`` at the fast corner, and the worst output hold path at ``res_data[6]``. The worst hold path at
+the fast corner ends at the write data of the memory ``u_lvl_mem2.u_ram``, whose timing is an estimate
+(section 9).
 
 ======== ============ =========== =================== ==================
 Corner   Setup (ps)   Hold (ps)   Output setup (ps)   Output hold (ps)
 ======== ============ =========== =================== ==================
-slow     15.9         29.8        132.8               123.4
-typical  205.7        20.0        253.1               81.7
-fast     295.8        10.1        319.8               57.3
+slow     17.7         26.9        129.0               129.3
+typical  247.2        17.4        249.7               85.6
+fast     314.7        8.6         308.3               59.6
 ======== ============ =========== =================== ==================
 
 5 Resets and power-up
@@ -422,22 +424,22 @@ The limit of static IR drop, 3% per rail, holds for the whole path from the chip
 block's own drop and that of the chip's grid above its pins must add up to no more than 3%. The block's own
 drop is measured by the sign-off command at the typical corner (0.70 V) with ideal supplies on every M9 pin
 shape, on the workload's power, with each memory counted at 1.5 mW and the line buffer at 3 mW besides what its
-Liberty view gives. The table gives the block's drop on the layout of release 1.0, route_full_7, as sign-off run
-signoff_full_4 read it, and the share of the limit that is left to the chip's grid.
+Liberty view gives. The table gives the block's drop on the final layout, route_full_8, as sign-off run
+signoff_full_5 read it, and the share of the limit that is left to the chip's grid.
 
 =========== ============================= ============================= ==================================
-Rail        Block's drop, ir_straps_1     Block's drop, route_full_7    Left to the chip's grid,
-                                                                        route_full_7
+Rail        Block's drop, ir_straps_1     Block's drop, route_full_8    Left to the chip's grid,
+                                                                        route_full_8
 =========== ============================= ============================= ==================================
 ``VDD``     1.03% (7.2 mV)                0.95% (6.7 mV)                2.05% (14.3 mV)
 ``VSS``     1.05% (7.3 mV)                1.12% (7.8 mV)                1.88% (13.2 mV)
 =========== ============================= ============================= ==================================
 
-On both rails the worst point of route_full_7 is the supply of the inverse transpose memory
-(``u_inv_xform.u_inv_tp.u_ram``) at x = 137.236 um, y = 152.208 um. Run ir_straps_1 measured the same grid on a
-layout of the frozen RTL, with 53.78 mW drawn at the typical corner on the workload, memory figures included,
-and signoff_full_4 read 53.31 mW on route_full_7. The chip's grid must feed every M9 pin, because the drop
-above was measured with all of them ideal.
+On both rails the worst point of route_full_8 is the supply of the inverse transpose memory
+(``u_inv_xform.u_inv_tp.u_ram``) at x = 137.236 um, y = 152.208 um, as it was on route_full_7. Run ir_straps_1
+measured the same grid on a layout of the frozen RTL, with 53.78 mW drawn at the typical corner on the workload,
+memory figures included, and signoff_full_5 read 53.21 mW on route_full_8. The chip's grid must feed every M9
+pin, because the drop above was measured with all of them ideal.
 
 The power report that signoff_full_5 wrote for route_full_8 gives the block's own draw at the typical corner, on
 the activity of the final netlist's testbench runs, as below. The memories' figures come from their typical-only
@@ -448,7 +450,7 @@ figure.
 ======== ==================== ================ ================================================
 Load     Standard cells (mW)  Memories (mW)    Sign-off power with the memory figures (mW)
 ======== ==================== ================ ================================================
-Full     25.787               12.822           53.31, of which 28.73 memories (signoff_full_4)
+Full     25.787               12.822           53.21, of which 28.73 memories (signoff_full_5)
 Partial  10.759               5.067            Not measured
 Idle     1.997                1.289            Not measured
 ======== ==================== ================ ================================================
