@@ -244,8 +244,8 @@ clocked at the block's mean arrival, which is the edge that the port budgets ass
 
 Every port delay of the constraints counts from the clock edge as it arrives at the block's registers, not at
 the clock pin. The constraints set each delay against the register whose clock arrives nearest the clock's mean
-arrival at every corner (``at_mean_arrival``), so the reference edge is the last column of the table in
-section 3.
+arrival at every corner (``at_mean_arrival``), so the reference edge is the last column of the insertion delay
+table in section 3.
 
 The data inputs are ``desc_valid``, ``desc_data``, ``orig_valid``, ``orig_data``, ``res_ready``, ``lvl_ready``
 and ``rec_ready``, and the data outputs are the other pins of the five data interfaces. The ring inputs are
