@@ -26,12 +26,14 @@ Leaf order, nearest flop within a leaf, as 1.0       2,426        77.1 mm     +6
 Band order, margins 10 and 11 ps, no padding over    5,871        62.3 mm     +19.8
 Leaf order and the new margins (this run)            1,400        77.1 mm     +8.0
 The same without the 10 ps arrival limit             1,402        76.8 mm     +20.6
+The same with a limit of 0 ps (520 steps over it)    1,386        84.0 mm     +20.8
 ==================================================== ============ =========== ============
 
 Both changes count. The leaf order alone cuts the tree stage's buffers by about four fifths, and the margins
 alone by two fifths. The limit on the arrival of the next leaf costs no wire and changes nothing here,
 because neighbouring leaves arrive within a few ps of each other at the fast corner. It stays as a guard
-for trees that differ more. Taking the flops of a leaf nearest first, in place of along the line between the
+for trees that differ more. A limit of 0 ps could not be kept at 520 steps within the order's window of six
+leaves, took 7 mm more wire and saved 14 buffers. Taking the flops of a leaf nearest first, in place of along the line between the
 leaves before and after, halved the extra wire.
 
 The whole layout then ran from a clean build folder with ``make gds THREADS=8`` at commit 6a73528 (the
@@ -71,8 +73,10 @@ Cell area, um2   22,818.2     21,968.1
 
 The hold buffers on scan paths fell by 96% and all hold buffers by 87%. The tree stage placed 1,400, global
 routing 234 and the ECO stage 44 (one resized). The scan chains that are still padded step between leaves of
-different clock gates whose arrivals differ by 1.9 ps on average (at most 13.4 ps); their padding was not
-analysed further.
+different clock gates whose arrivals differ by 1.9 ps on average (at most 13.4 ps), over a median of 3.0 um
+(17 of 355 steps over 20 um). Neither a long step nor the arrival explains their padding, and a stricter
+arrival limit did not remove it (the 0 ps row above, run after the closure on the closure's placement at
+commit f35cd12); the cause was not analysed further.
 
 The 1,255 buffers before functional D pins of release 1.0 were read the same way. 795 of their chains run
 from flop to flop, always between registers under different clock gates, but with arrivals only 0.8 ps
