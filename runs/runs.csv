@@ -34,3 +34,4 @@ hold_buffers_1,fd0706a,hold buffer classes of release 1.0 (15a1c46): final datab
 hold_margins_1,6a73528,hold slack of release 1.0's tree and global-route estimates against its extracted routed wires (fast corner),,,,,,
 route_full_8,6a73528,detailed route and ECO (scan order along the tree; hold margins 10/11 ps),17.7,0,8.6,0,0,21968
 signoff_full_5,c8d3c8b,make signoff --record from a clean clone: SIGNOFF PASS 28 (layout route_full_8; 131 min),17.7,0,8.6,0,0,21968
+signoff_release_2,675ec19,make signoff --release from a clean clone: SIGNOFF PASS 29 and record 19 of 19 (layout route_full_8; 132 min),17.7,0,8.6,0,0,21968
