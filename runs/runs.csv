@@ -35,3 +35,4 @@ hold_margins_1,6a73528,hold slack of release 1.0's tree and global-route estimat
 route_full_8,6a73528,detailed route and ECO (scan order along the tree; hold margins 10/11 ps),17.7,0,8.6,0,0,21968
 signoff_full_5,c8d3c8b,make signoff --record from a clean clone: SIGNOFF PASS 28 (layout route_full_8; 131 min),17.7,0,8.6,0,0,21968
 signoff_release_2,675ec19,make signoff --release from a clean clone: SIGNOFF PASS 29 and record 19 of 19 (layout route_full_8; 132 min),17.7,0,8.6,0,0,21968
+ci_5da7b71,5da7b71,detailed placement (CI from a clean clone; 1808 s),,,,,,
