@@ -115,8 +115,8 @@ Open and weaknesses:
 - Size: 141,738 placed cells against the planned 52,000 (specification, section 9). The locked `cells`
   figure of 104,000 is the planned size of the size check, which lets synthesis hold 1.5 times it
   (131,892 synthesized).
-- The rtl check of signoff_full_5 proved the next states of 23,457 of 25,789 registers. The other compare
-  points (2,332) rest on 64 random runs of 20,000 cycles, not on a proof. The project's equivalence job of
+- The rtl check of signoff_release_2, as of signoff_full_5, proved the next states of 23,457 of 25,789
+  registers. The other compare points (2,332) rest on 64 random runs of 20,000 cycles, not on a proof. The project's equivalence job of
   the routed netlist proves the whole block (EQUIVALENT).
 - Two control mutants survive, neither proved equivalent (specification, section 10.3).
 - A RATE write while a CU is costed gives a tree that neither table alone picks, and CTRL and lambda are
