@@ -88,7 +88,7 @@ proc scan_successor {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
         set next [output_net $inst]
         if {$next eq "NULL"} continue
         set found [scan_successor $next]
