@@ -98,6 +98,18 @@ define RUN_HOLD_SLACKS
 	grep '^hold slacks:' $$log
 endef
 
+# RUN_SETUP_PATHS: worst setup path of each endpoint of the stage $(1) under
+# $(2) ps at the slow corner, written to $@
+define RUN_SETUP_PATHS
+	@mkdir -p $(FLOW)/logs $(dir $@)
+	@log=$(FLOW)/logs/setup_paths_$(1).log; \
+	FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(FLOW_SDC) \
+	PATHS_STAGE=$(1) PATHS_SLACK_BELOW=$(2) PATHS_OUT=$@ \
+	$(ROUTER) -exit -no_splash -threads $(THREADS) flow/setup_paths.tcl > $$log 2>&1 \
+	  || { grep -E 'Error|ERROR' $$log | tail -5; rm -f $@; exit 1; }; \
+	grep '^setup paths:' $$log
+endef
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
