@@ -15,7 +15,7 @@ BUILD        = build
 .PHONY: all synth floorplan place route gds report clock-report picture picture-routed equiv floorplan-check signoff-early gating-check signoff-bench bench-4state signoff-mutants \
         model-check ci-layout ci clean-flow eco unit-ring-faults scan-shift xstate-check scan-shift-faults xstate-faults unit-ring unit-ring-jitter \
         extract power-loads power-report operand-toggles vt-share views views-check signoff signoff-coverage equiv-routed check-faults \
-        bench-faults hold-buffers hold-correlation
+        bench-faults hold-buffers hold-correlation setup-paths
 .DELETE_ON_ERROR:
 
 all: place
@@ -330,6 +330,25 @@ hold-correlation: $(foreach stage,10_cts 11_route_global 12_route_detail,$(SLACK
 	if python3 checks/hold_correlation.py $(SLACKS)/faulty.txt $(SLACKS)/12_route_detail.txt > /dev/null 2>&1; then \
 	  echo "hold-correlation: the faulty list was not caught"; exit 1; \
 	fi; echo "hold-correlation: the faulty list fails the comparison"
+
+# Setup endpoints of one stage under PATHS_BELOW ps at the slow corner, tabled
+# by unit, kind and register pair against PATHS_TARGET; a faulty copy of the
+# list must fail the table
+PATHS_STAGE  ?= 10_cts
+PATHS_BELOW  ?= 40
+PATHS_TARGET ?= 0
+PATHS = $(FLOW)/reports/setup_paths
+
+$(PATHS)/%.txt: $(FLOW)/%.odb flow/setup_paths.tcl $(FLOW_SCRIPTS)
+	$(call RUN_SETUP_PATHS,$*,$(PATHS_BELOW))
+
+setup-paths: $(PATHS)/$(PATHS_STAGE).txt checks/setup_paths.py
+	@python3 checks/setup_paths.py --target $(PATHS_TARGET) $< > $(PATHS)/$(PATHS_STAGE).table; \
+	status=$$?; cat $(PATHS)/$(PATHS_STAGE).table; exit $$status
+	@sed '/^# worst slack/d' $< > $(PATHS)/faulty.txt; \
+	if python3 checks/setup_paths.py $(PATHS)/faulty.txt > /dev/null 2>&1; then \
+	  echo "setup-paths: the faulty list was not caught"; exit 1; \
+	fi; echo "setup-paths: the faulty list fails the table"
 
 # Constraints and taps of the placed layout, by the sign-off command
 signoff-early: $(FLOW)/9_place_detail.odb
