@@ -4,7 +4,7 @@
 #
 # Run by tools/tools.mk as: gatesyn tools/synth.tcl
 # Settings come from the environment: SYNTH_TOP, SYNTH_FILES, SYNTH_INCLUDES,
-# SYNTH_SDC, SYNTH_OUT, SYNTH_THREADS and PLATFORM_DIR.
+# SYNTH_SDC, SYNTH_PERIOD, SYNTH_OUT, SYNTH_THREADS and PLATFORM_DIR.
 
 set top      $env(SYNTH_TOP)
 set out      $env(SYNTH_OUT)
@@ -62,7 +62,9 @@ set include_args {}
 foreach dir $env(SYNTH_INCLUDES) { lappend include_args -include $dir }
 read_rtl -top $top {*}$include_args {*}$env(SYNTH_FILES)
 
-# The constraints read the port budget procedures of the sign-off command.
+# The constraints read the port budget procedures of the sign-off command, and
+# take the clock period that synthesis maps for from SYNTH_PERIOD.
+set synthesis_period $env(SYNTH_PERIOD)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # Sign-off counts port budgets from the registers' mean clock arrival, so the

@@ -17,7 +17,7 @@ SIMULATOR    = poppy
 EQUIVALENCE  = eqcheck
 
 # Slow-corner views that the reference and the equivalence job read
-CELL_LIBS    = $(foreach vt,RVT LVT, \
+CELL_LIBS    = $(foreach vt,RVT LVT SLVT, \
                  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -33,7 +33,7 @@ MEMORY_LIBS  = $(foreach m,fakeram_256x128 fakeregfile_64x64 fakeram7_128x64,$(P
 define RUN_SYNTHESIS
 	@mkdir -p $(SYNTH_DIR)
 	@SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=$(FLOW_SDC) \
-	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_PERIOD=$(SYNTH_PERIOD) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
 	$(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|clock gates kept' $(SYNTH_DIR)/synth.log
