@@ -27,6 +27,11 @@ all: place
 FLOW_SDC  = constraints/rqt_flow.sdc
 SYNTH_DIR = $(BUILD)/flow/synth
 
+# Synthesis maps for the 943 ps clock of release 1.1, in ps. Mapped for 833 ps
+# the netlist grew by 842 um2 (3.7%), past the floorplan's utilization window;
+# threshold swaps in the layout close the 833 ps clock instead.
+SYNTH_PERIOD = 943
+
 synth: $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/$(TOP).v: $(RTL) $(FLOW_SDC) tools/synth.tcl

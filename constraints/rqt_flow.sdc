@@ -6,7 +6,9 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk      -period 943   [get_ports clk]
+# Synthesis maps for a period of its own, synthesis_period, where it sets one
+if {![info exists synthesis_period]} { set synthesis_period 833 }
+create_clock -name clk      -period $synthesis_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 28 [all_clocks]
@@ -72,7 +74,7 @@ set async_inputs  [get_ports {rst_n ring_rst_n scan_en scan_in[*]}]
 set async_outputs [get_ports {scan_out[*]}]
 
 # Resets and scan inputs: two-flop synchronizers or static in this mode
-set_max_delay 943 -ignore_clock_latency -from $async_inputs
+set_max_delay 833 -ignore_clock_latency -from $async_inputs
 
 # Scan enable: no hold relation to any clock
 set_false_path -hold -from [get_ports scan_en]
@@ -88,7 +90,7 @@ set_input_delay {*}$core_edge -min 0 $core_held_inputs
 set_input_delay {*}$ring_edge -min 0 $ring_held_inputs
 
 # Scan outputs: static in this mode
-set_max_delay 943 -ignore_clock_latency -to $async_outputs
+set_max_delay 833 -ignore_clock_latency -to $async_outputs
 
 # Scan outputs: no hold relation to any clock
 set_false_path -hold -to $async_outputs
@@ -102,10 +104,10 @@ set_false_path -hold -to $async_outputs
 # one core period and its hold check has no meaning.
 
 # Core to ring: bounded by one core period
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Ring to core: bounded by one core period
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Core to ring: asynchronous, no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

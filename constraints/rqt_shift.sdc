@@ -85,10 +85,10 @@ set_output_delay {*}$ring_edge -min 0    $ring_outputs
 # between them. The functional crossings keep the bound of the functional mode.
 
 # Core to ring: bounded by one core period
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Ring to core: bounded by one core period
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Core to ring: asynchronous, no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

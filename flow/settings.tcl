@@ -16,9 +16,11 @@ set constraints $::env(FLOW_SDC)
 # Libraries
 # ------------------------------------------------------------------------------
 
-# Layout runs at the slow corner (SS, 0.63 V, 100 C), on the threshold flavours
-# that synthesis maps to.
-set vt_flavours {R L}
+# Layout runs at the slow corner (SS, 0.63 V, 100 C). Synthesis maps to RVT and
+# LVT, and timing repair may also swap cells to SLVT, which is about 16% faster
+# than LVT and 34% faster than RVT there. At 833 ps without SLVT the tree stage
+# ended 66 ps short; with it, the placed worst slack was above +20 ps.
+set vt_flavours {R L SL}
 set tech_lef    $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs   [lmap vt $vt_flavours { string cat $platform/lef/asap7sc7p5t_28_ ${vt} _1x_220121a.lef }]
 set memories    {fakeram_256x128 fakeregfile_64x64 fakeram7_128x64}

@@ -18,7 +18,7 @@ module synchronizer #(
 );
 
   // Path difference between crossing bits, one core period, in ps
-  localparam longint PATH_DIFFERENCE = 943;
+  localparam longint PATH_DIFFERENCE = 833;
 
   // Changes on their way to the first stage, per bit
   localparam int     SLOTS           = 8;
