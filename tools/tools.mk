@@ -246,5 +246,22 @@ define RUN_BENCH_4STATE
 	runs=$$(grep -c . $(BENCH_4STATE_DIR)/runs.txt); \
 	passed=$$(cat $(BENCH_4STATE_DIR)/*.result 2>/dev/null | grep -c "^PASS"); \
 	echo "bench-4state: $$passed of $$runs runs passed in $$(( $$(date +%s) - start )) s"; \
-	[ "$$passed" -eq "$$runs" ]
+	$(BENCH_4STATE_MISSES)
+endef
+
+# BENCH_4STATE_MISSES: every run passes, but for the runs that the pending list
+# names as listed misses of the bench (rqt:bench:run/NAME), which must fail
+define BENCH_4STATE_MISSES
+	listed=$$(sed -n 's|^[^: ]*:bench:run/\([^ ]*\).*|\1|p' signoff/pending); \
+	status=0; \
+	for result in $(BENCH_4STATE_DIR)/*.result; do \
+	  name=$$(basename $$result .log.result); verdict=$$(cut -d' ' -f1 $$result); \
+	  if echo "$$listed" | grep -qxF "$$name"; then \
+	    if [ "$$verdict" = FAIL ]; then echo "bench-4state: $$name fails, a listed miss"; \
+	    else echo "bench-4state: $$name passes, but the pending list names it as a miss"; status=1; fi; \
+	  elif [ "$$verdict" != PASS ]; then status=1; fi; \
+	done; \
+	count=$$(ls $(BENCH_4STATE_DIR)/*.result 2>/dev/null | wc -l); \
+	if [ "$$count" -ne "$$runs" ]; then echo "bench-4state: $$count results for $$runs runs"; status=1; fi; \
+	exit $$status
 endef
