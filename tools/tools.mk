@@ -265,3 +265,39 @@ define BENCH_4STATE_MISSES
 	if [ "$$count" -ne "$$runs" ]; then echo "bench-4state: $$count results for $$runs runs"; status=1; fi; \
 	exit $$status
 endef
+
+# ------------------------------------------------------------------------------
+# Result delays after a hold of every sink
+# ------------------------------------------------------------------------------
+
+# The stalls runs of design.json in poppy with the monitor of tests/hold bound
+# into the bench, one thread each and $(THREADS) runs at a time, at the period
+# and bench timescale of design.json as in RUN_BENCH_4STATE, which gives the
+# reason for --timescale. checks/hold_release.py fills in {files}, {top},
+# {timescale} and {plusargs}, and the monitor's $error ends a failing run with
+# exit status 1.
+HOLD_RELEASE_DIR      = $(BUILD)/hold-release
+HOLD_RELEASE_SIMULATE = $(SIMULATOR) sim -f {files} --top {top} --timescale {timescale} \
+                        --threads 1 --build-threads 1 {plusargs}
+HOLD_RELEASE_TIMEOUT ?= 600
+HOLD_RELEASE_CHECK    = python3 checks/hold_release.py --simulate '$(HOLD_RELEASE_SIMULATE)' \
+                        --cells $(BENCH_4STATE_CELLS) --jobs $(THREADS) --timeout $(HOLD_RELEASE_TIMEOUT)
+
+# RUN_HOLD_RELEASE: the check with $(HOLD_RELEASE_OPTIONS), then each variant
+# NAME|OPTIONS|MESSAGE of $(HOLD_RELEASE_FAULTS), which must end with exit
+# status 1 and a FAIL line that holds MESSAGE; reports in $(HOLD_RELEASE_DIR)
+define RUN_HOLD_RELEASE
+	@mkdir -p $(HOLD_RELEASE_DIR)
+	@$(HOLD_RELEASE_CHECK) --out $(HOLD_RELEASE_DIR)/check $(HOLD_RELEASE_OPTIONS) > $(HOLD_RELEASE_DIR)/check.txt 2>&1; \
+	  status=$$?; cat $(HOLD_RELEASE_DIR)/check.txt; exit $$status
+	@for entry in $(HOLD_RELEASE_FAULTS); do \
+	  name=$${entry%%|*}; rest=$${entry#*|}; options=$${rest%%|*}; expect=$${rest#*|}; \
+	  $(HOLD_RELEASE_CHECK) --out $(HOLD_RELEASE_DIR)/$$name $$options > $(HOLD_RELEASE_DIR)/$$name.txt 2>&1; \
+	  status=$$?; \
+	  grep -E '^hold release: (FAIL|PASS)|FAIL  \(' $(HOLD_RELEASE_DIR)/$$name.txt | sed "s/^/$$name: /"; \
+	  if [ $$status -ne 1 ] || ! grep 'FAIL  (' $(HOLD_RELEASE_DIR)/$$name.txt | grep -qF "$$expect"; then \
+	    echo "hold-release: the $$name variant ended with $$status, 1 and '$$expect' expected"; exit 1; \
+	  fi; \
+	done; \
+	echo "hold-release: every faulty variant fails the check"
+endef
