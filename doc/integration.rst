@@ -5,7 +5,7 @@ Feodosia-RQT integration notes
 The block ``rqt`` is delivered as a hard macro for the encoder core. Each encoder core holds one copy, and the
 eight copies of the transcoder are identical, so nothing in the block depends on its place in the chip. The die
 is 266.112 x 168.480 um, with the core 2.16 um inside it on every side (route_full_7). Every signal pin lies on
-the south or the west edge, and the supply pins are straps on M9. The block has two clocks, ``clk`` at 943 ps
+the south or the west edge, and the supply pins are straps on M9. The block has two clocks, ``clk`` at 833 ps
 and ``ring_clk`` at 10 ns, and two modes, ``func`` and ``shift``.
 
 Each figure below names the run that gave it. The final layout of release 1.1 is run route_full_8, and its
@@ -173,12 +173,12 @@ Order Group                                        Side   Layer Pins Span, route
 ========
 
 The two clocks are listed below. They are asynchronous to each other, and every path between them is bounded
-by one ``clk`` period (943 ps, clock latency ignored) without a hold check.
+by one ``clk`` period (833 ps, clock latency ignored) without a hold check.
 
 =============== ============ ============ ============= ============= =========================================
 Clock           Pin          Func         Shift         Uncertainty   Domain
 =============== ============ ============ ============= ============= =========================================
-``clk``         west, M6     943 ps       10 ns         28 ps setup,  Datapath, memories, configuration
+``clk``         west, M6     833 ps       10 ns         28 ps setup,  Datapath, memories, configuration
                                                         8 ps hold     registers, scan chains 0 to 14
 ``ring_clk``    west, M6     10 ns        10 ns         28 ps setup,  Ring node, scan chain 15
                                                         8 ps hold
@@ -275,7 +275,7 @@ uncertainty inside. The budgets hold for a ``BUFx2_ASAP7_75t_R`` driving every i
 every output. A weaker driver or a larger load must be counted in the parent's share.
 
 In the functional mode ``rst_n``, ``ring_rst_n``, ``scan_en`` and ``scan_in`` are asynchronous or static. The
-constraints bound the path from each of these pins to its first register by 943 ps, and the path from the
+constraints bound the path from each of these pins to its first register by 833 ps, and the path from the
 last register of each chain to ``scan_out`` likewise, with clock latency ignored and no hold check. The parent
 times nothing on these pins in this mode.
 

@@ -19,7 +19,7 @@ rising edge of ``clk`` at which both ``_valid`` and ``_ready`` are 1.
 =================== ===== ====== ============== ==================================================
 Port                Dir   Width  Clock          Use
 =================== ===== ====== ============== ==================================================
-``clk``             in    1      -              Core clock, 943 ps
+``clk``             in    1      -              Core clock, 833 ps
 ``rst_n``           in    1      -              Core reset, active low, asynchronous at the port
 ``ring_clk``        in    1      -              Register ring clock, 10 ns, asynchronous to ``clk``
 ``ring_rst_n``      in    1      -              Ring reset, active low, asynchronous at the port
