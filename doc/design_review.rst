@@ -522,3 +522,62 @@ the first message of the check. Each run failed, and the same three runs on the 
 The fall test's own bound on a read response, edge 2, cannot fail by itself. The ring model stops waiting for
 reads at the fourth ring edge of a reset and fails any response that leaves from edge 2 on, so a late response
 is caught by the ring model's check first, as in the first row.
+
+6 Findings for the 1.20 GHz speed grade
+=======================================
+
+The 833 ps grade keeps the RTL of release 1.1: every path that failed at 833 ps closes by threshold voltage
+and sizing (run study_833_1), so no register stage was added, no logic moved between stages and no loop got a
+cycle. The cases below were worked through the plan at the new clock ratio, 12.0 ``clk`` cycles to a ring
+cycle against 10.6 at 943 ps, and one finding (R30) came from the bench at the new period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R26
+     - A CU that starts while the leaf loop of the CU before it is still in flight, if a stage were added in
+       the loop or logic moved across its registers.
+     - None
+     - No stage added or moved. The loop keeps its 26 cycles and the RTL assertion that holds them, and its
+       paths close at 833 ps by threshold voltage (383 of the 1,259 failing endpoints lay in it).
+     - Every bench run at 833 ps with the loop assertion; ``test=workload`` gives the interval in cycles.
+   * - R27
+     - Back-pressure at a merge point (quantizer or reconstruction input) whose stages changed.
+     - None
+     - No merge point changed.
+     - ``test=stalls`` seeds 1 to 3 at 833 ps, with random stalls on every port and each sink held.
+   * - R28
+     - A ``RATE``, ``CTRL`` or ``LAMBDA_HI`` write executed in a CU's start cycle, now that a ring cycle is
+       12 ``clk`` cycles and a write lands on other core cycles than at 943 ps.
+     - None
+     - None. Lambda, ``CTRL`` and the rate table are sampled at a CU's start in any clock ratio
+       (interface specification, section 6).
+     - ``test=ring_traffic`` (lambda rewritten across CU starts), ``test=core_reset`` (``CTRL`` and lambda
+       between a descriptor and its CU's start) and ``test=idle`` (``RATE`` written and read back to back),
+       at 833 ps.
+   * - R29
+     - The ring crossing at the new ratio: a request word that reaches the configuration gates late, or a
+       request FIFO that fills while ``clk`` runs.
+     - None
+     - The crossing bound is one ``clk`` period, now 833 ps, and the first ``clk`` edge that can take a
+       word comes more than two cycles (1,666 ps) after its write (specification, section 6.2). Four
+       request entries cover a ring cycle of 12 ``clk`` cycles with more room than at 943 ps.
+     - ``make unit-ring`` and ``make unit-ring-jitter`` (path difference of one 833 ps period); the ring
+       runs of the bench; the crossing paths' slack in the sign-off run.
+   * - R30
+     - Found by the bench at 833 ps. In ``test=stalls`` seed 1 the hold of all three sinks starts with every
+       stream on a CU boundary. The bench's loop after the release then ends when the held CU is out on
+       every stream, and the result of the CU behind it, which can leave only after the held CU's last
+       words, is never sampled, so the run fails although that result comes 479 cycles after the release.
+     - Low
+     - None in the RTL, which keeps the drain rule of the interface specification, section 2.6. The run,
+       its gate-level runs and the mutants check stay listed misses until the locked bench samples the
+       result after its loop (run bench_hold_1).
+     - ``make hold-release``: a monitor bound into the bench measures the second result after each hold of
+       every sink, within 512 cycles.
