@@ -39,7 +39,8 @@ loop ends once CU 9 is out on every stream, and a result of CU 10 that leaves af
 sampled. The stall pattern, and so the outcome, changes with the clock ratio, because the ring model's
 accesses on ``ring_clk`` move the bench's random draws. The failure is a weakness of the locked bench's check,
 not of the RTL, and the run stays in the sign-off as a listed miss (``signoff/pending``), with the gate-level
-runs of the same test and the mutants check, which needs every run to pass unmutated.
+runs of the same test and the coverage and mutants checks, which need every run to pass (unmutated, for the
+mutants). Those two checks therefore measure nothing at 833 ps.
 
 Own check
 =========
