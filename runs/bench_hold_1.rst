@@ -36,8 +36,9 @@ The bench's check cannot see that result. Its loop after the release (``tb/rqt_t
 waits until every stream is through ``target = cus_begun() + 1`` and samples the result delays only inside
 the loop. When the hold starts with every stream on a CU boundary, ``cus_begun()`` is 9 at the release, so the
 loop ends once CU 9 is out on every stream, and a result of CU 10 that leaves after CU 9's last word is never
-sampled. The stall pattern, and so the outcome, changes with the clock ratio, because the ring model's
-accesses on ``ring_clk`` move the bench's random draws. The failure is a weakness of the locked bench's check,
+sampled. The state at the hold's start is the same at both periods, and only the sinks' stalls after the
+release differ (296 against 30 cycles of level stalls); why the clock ratio changes the stall pattern was not
+traced. The failure is a weakness of the locked bench's check,
 not of the RTL, and the run stays in the sign-off as a listed miss (``signoff/pending``), with the gate-level
 runs of the same test and the coverage and mutants checks, which need every run to pass (unmutated, for the
 mutants). Those two checks therefore measure nothing at 833 ps.
