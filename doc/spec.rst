@@ -713,8 +713,9 @@ Synthesis maps to RVT and LVT for a 943 ps clock, which keeps the starting utili
 mapped for 833 ps the netlist grew by 842 um2 (3.7%) past it. The layout's timing repairs may swap any cell to
 SLVT, which switches in 0.66 of the RVT delay and 0.84 of the LVT delay at SS. Without SLVT the clock tree
 stage ended 66 ps short of 833 ps over 1,259 endpoints in every datapath unit; with it the placed worst slack
-was +32.4 ps (run study_833_1). The swaps go only where slack is short, so SLVT stays far below its cap of 35%
-of the cells, and its leakage keeps the idle load under 15% of full-load power.
+was +32.4 ps (run study_833_1). The swaps go only where slack is short. On the layout of run route_833_2, SLVT
+holds 14.5% of the logic cells against its cap of 35%, and leakage is 0.27 mW of the 2.55 mW idle load
+(8.6% of full load against 15%), from 0.06 mW with RVT and LVT alone.
 
 8 Cycle budget
 ==============

@@ -38,7 +38,8 @@ logic cells (13.0%).
    idle     test=idle            12033-28693   20000    0.207    0.151    2.408    2.765    1.289    9.2%    15%
 
 Against release 1.1 at 943 ps (25.79, 10.76 and 2.00 mW), full-load power rose by 17%, of which 13% is the
-clock's rate, and idle power by 0.77 mW, mostly the SLVT cells' leakage. Both shares stay under their limits,
+clock's rate, and idle power by 0.77 mW; the split between the clock network and the SLVT cells' leakage was
+not read on this run (on route_833_2 it was 0.34 and 0.21 mW of a 0.55 mW rise). Both shares stay under their limits,
 the partial load with 2.3 points in hand.
 
 Decision
