@@ -429,9 +429,11 @@ first global placement: chains 0 to 14 hold the ``clk`` flops, balanced within o
 ``ring_clk`` flops. Once the clock tree is built the chains are stitched again along it. Each chain takes the
 flops of whole leaves of the tree (all but the leaves at its two ends), nearest flop first within a leaf, and
 runs from leaf to leaf east along the lower half of its band and back west along the upper half, so that both
-ends stay at the west scan pins. A step to another leaf is only taken where that leaf's clock arrives at most
-10 ps later at the fast corner, so that the shift path's own clock-to-output covers its hold check without a
-lock-up latch. No chain ends on a synchronizer's first stage. This cut the hold buffers before scan inputs
+ends stay at the west scan pins. A step to another leaf is taken where that leaf's clock arrives at most 10 ps
+later at the fast corner, so that the shift path's own clock-to-output covers its hold check without a
+lock-up latch. Where no leaf within the order's window of six leaves meets that, the step goes to the nearest
+one and is reported; on the 833 ps layout two steps arrive 19.5 and 20.9 ps later, and their hold is padded
+like any other (run route_833_2). No chain ends on a synchronizer's first stage. This cut the hold buffers before scan inputs
 from 10,610 to 415 (run route_full_8).
 
 6.5 Power loads and operand isolation
