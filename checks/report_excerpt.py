@@ -40,6 +40,7 @@ def worst_paths(timing, run, target):
 REPORT_KEYS = {"version", "name", "top", "verdict", "release", "early", "not_run", "figures", "checks", "inputs"}
 CHECK_KEYS = {"status", "items", "figures", "notes", "seconds"}
 ITEM_KEYS = {"name", "status", "text"}
+ITEM_OPTIONAL_KEYS = {"pending"}
 FIGURE_KEYS = {"value", "recorded", "scale"}
 
 
@@ -64,7 +65,7 @@ def excerpt_check(name, check):
     if not isinstance(items, list) or not isinstance(check["figures"], dict):
         sys.exit(f"report_excerpt: check {name} has items that are not a list or figures that are not an object")
     for index, item in enumerate(items):
-        require(f"item {index} of check {name}", item, ITEM_KEYS, ITEM_KEYS)
+        require(f"item {index} of check {name}", item, ITEM_KEYS, ITEM_KEYS | ITEM_OPTIONAL_KEYS)
     figures = {}
     for figure, value in check["figures"].items():
         require(f"figure {figure} of check {name}", value, {"value"}, FIGURE_KEYS)
@@ -77,7 +78,8 @@ def excerpt_check(name, check):
         "figures": figures,
         "notes": notes,
     }
-    missed = [f"{item['name']}: {item['text']}" for item in items if item["status"] not in ("pass", "n/a")]
+    missed = [f"{item['name']}: {item['text']}" + (f" [open: {item['pending']}]" if "pending" in item else "")
+              for item in items if item["status"] not in ("pass", "n/a")]
     if missed:
         entry["not_passed"] = missed
     return entry
