@@ -36,3 +36,8 @@ route_full_8,6a73528,detailed route and ECO (scan order along the tree; hold mar
 signoff_full_5,c8d3c8b,make signoff --record from a clean clone: SIGNOFF PASS 28 (layout route_full_8; 131 min),17.7,0,8.6,0,0,21968
 signoff_release_2,675ec19,make signoff --release from a clean clone: SIGNOFF PASS 29 and record 19 of 19 (layout route_full_8; 132 min),17.7,0,8.6,0,0,21968
 ci_5da7b71,5da7b71,detailed placement (CI from a clean clone; 1808 s),,,,,,
+study_833_1,7d102a2 (working tree),tree stage at 833 ps: release 1.1 as it stands (clone C; SLVT in clone B: -65.8 -> +5.1 ps),-65.8,-19846,3.7,,,
+route_833_1,7d102a2 (working tree),detailed route and ECO at 833 ps on release 1.1's netlist with SLVT; sign-off slack check +13.4 ps,13.4,0,7.1,0,0,
+ci_7c43a60,7c43a60,detailed placement (CI from a clean clone at 833 ps; 1642 s),34.0,0,,0,,21377.9
+route_833_2,645173a,detailed route and ECO at 833 ps (synthesis at 943 ps; SLVT 14.5%),14.9,0,8.7,0,0,21867
+signoff_full_6,7c43a60,make signoff --record from a clean clone: SIGNOFF FAIL (rtl; open bench/coverage/mutants/gatesim from the locked bench; 114 min),14.9,0,8.7,0,0,21867
