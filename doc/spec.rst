@@ -811,10 +811,18 @@ ring_window      Ring accesses around core resets of several lengths
 ring_traffic     Ring accesses in traffic and lambda rewritten across CU starts
 ================ =====================================================================================
 
+At 833 ps ten runs pass. Run ``stalls`` with seed 1 fails the bench's check of the result behind a CU held by
+every sink, because the bench's loop ends before that result is sampled; the result comes 479 cycles after
+the release, within the bench's 512 (design review R30, run bench_hold_1). The run stays in as a listed miss,
+and ``make hold-release`` measures the delay with a monitor bound into the bench.
+
 10.3 Mutants
 ------------
 
-The sign-off mutants check catches 30 of 30 drawn mutants and 18 of 20 in control logic. Neither of the two
+The sign-off mutants check catches 30 of 30 drawn mutants and 18 of 20 in control logic. These are the
+figures of the bench at 943 ps (release 1.1's run signoff_release_2, and a probe of the same RTL and bench in
+run signoff_full_6). At 833 ps the check judges no mutant, since it needs every bench run to pass unmutated
+and run ``stalls`` with seed 1 fails (section 10.2). Neither of the two
 survivors is proved equivalent, so both stay survivors. Each was put into a scratch copy of the RTL of commit
 189961d and proved against that RTL by the equivalence tool (``make equiv-rtl`` with the copy as
 ``EQUIV_RTL_SOURCE``, the mutated file as ``EQUIV_RTL_FILES``, ``RTL_FREEZE=HEAD``, two threads and a 16 GB
@@ -869,7 +877,8 @@ memory 2 at the drain's read address, but only in a simulation that keeps assert
 ----------------------------
 
 The bench runs together reach 99.6% of the RTL's lines and 98.9% of its branches (sign-off coverage check at
-commit fc72400), with no exclusion. What is not reached is the clamping of the dequantizer and of the inverse
+commit fc72400), with no exclusion; at 943 ps on the RTL of release 1.1 the figures are 99.61% and 98.74%
+(signoff_release_2). At 833 ps the check measures nothing while run ``stalls`` with seed 1 fails. What is not reached is the clamping of the dequantizer and of the inverse
 4x4 DST at the 16-bit limits, which the bench's levels never drive, one clip of the predictor, the neighbour
 store's wait for a CU start in its ready state, and the idle arms of the memory models.
 
