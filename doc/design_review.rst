@@ -581,3 +581,20 @@ cycle against 10.6 at 943 ps, and one finding (R30) came from the bench at the n
        result after its loop (run bench_hold_1).
      - ``make hold-release``: a monitor bound into the bench measures the second result after each hold of
        every sink, within 512 cycles.
+
+The results below are from the closure run signoff_full_6 at commit 7c43a60, with ``clk`` at 833 ps.
+
+====== =================================================================================================
+Item   Result
+====== =================================================================================================
+R26    Every bench run but the listed miss of R30 passes with the loop assertion, and
+       ``test=workload`` gives 865 cycles a CU, as at 943 ps
+R27    ``test=stalls`` seeds 2 and 3 pass; seed 1 passes every check but the one of R30
+R28    ``test=ring_traffic``, ``test=core_reset`` and ``test=idle`` pass bit for bit
+R29    ``make unit-ring`` (4 seeds) and ``make unit-ring-jitter`` (16 seeds) pass; the ring runs of the
+       bench pass with no error response but those the tests provoke (reads in a reset, reads beyond the
+       four that may wait); the crossings check passes 9 of 9 and the slack check 36 of 36
+R30    The bench check fails run ``test=stalls,seed=1``, and its gate-level runs fail from all four starts.
+       ``make hold-release`` passes: the second result comes 479 cycles after the release (limit 512), and
+       both faulty variants fail it
+====== =================================================================================================
