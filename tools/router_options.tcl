@@ -15,3 +15,9 @@ set eco_hold_options  {-hold_missed_only -skip_cell_moves -skip_placing_again}
 # from the flow-against-sign-off correlation, pads the endpoints under the
 # margin only.
 set stage_hold_options {-hold_missed_only}
+
+# Setup repair at placement, behind the tree and on the global routes rebuilds
+# no cones of logic. At 833 ps laypnr's repair rebuilt 1,647 cones (route_833_2),
+# and the sign-off comparison with the RTL then paired only half the registers;
+# without it the layout ended 9.4 ps better (route_833_3).
+set stage_setup_options {-skip_remap}
