@@ -62,7 +62,7 @@ $(FLOW)/4_taps.odb: $(FLOW)/3_pins.odb
 $(FLOW)/5_power.odb: $(FLOW)/4_taps.odb
 $(FLOW)/6_place_initial.odb: $(FLOW)/5_power.odb
 $(FLOW)/7_scan_stitch.odb: $(FLOW)/6_place_initial.odb
-$(FLOW)/8_place_global.odb: $(FLOW)/7_scan_stitch.odb
+$(FLOW)/8_place_global.odb: $(FLOW)/7_scan_stitch.odb tools/router_options.tcl
 $(FLOW)/9_place_detail.odb: $(FLOW)/8_place_global.odb
 $(FLOW)/10_cts.odb: $(FLOW)/9_place_detail.odb flow/scan_order.tcl tools/router_options.tcl
 $(FLOW)/11_route_global.odb: $(FLOW)/10_cts.odb tools/router_options.tcl

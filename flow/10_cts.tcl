@@ -102,10 +102,11 @@ report_stage_timing 10_cts before_repair
 # Hold repair pads only the endpoints under the margin. A router whose repair
 # keeps more in hand by default names its own options in FLOW_ROUTER_OPTIONS.
 set stage_hold_options {}
+set stage_setup_options {}
 if {[info exists ::env(FLOW_ROUTER_OPTIONS)]} { source $::env(FLOW_ROUTER_OPTIONS) }
 
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 {*}$stage_setup_options
 repair_timing -hold -hold_margin $hold_margin_cts {*}$stage_hold_options
 detailed_placement
 check_placement -verbose

@@ -36,18 +36,25 @@ global_route -start_incremental
 # Hold repair pads only the endpoints under the margin. A router whose repair
 # keeps more in hand by default names its own options in FLOW_ROUTER_OPTIONS.
 set stage_hold_options {}
+set stage_setup_options {}
 if {[info exists ::env(FLOW_ROUTER_OPTIONS)]} { source $::env(FLOW_ROUTER_OPTIONS) }
 
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 {*}$stage_setup_options
 repair_timing -hold -hold_margin $hold_margin_route {*}$stage_hold_options
 detailed_placement
 
 # Detailed routing starts only from a global route without overflow. The
 # router writes the congestion report only when an edge overflows, listing
-# each one, so the report of the first route is cleared first.
+# each one, so the report of the first route is cleared first. It writes the
+# markers stored in the database, and an incremental route that finds no
+# overflow stores none, so the first route's markers are removed as well;
+# left in, they came back as the final route's (GRT-1279).
 set congestion_report $results/reports/11_route_global_congestion.rpt
 file delete -force $congestion_report
+foreach category [[ord::get_db_block] getMarkerCategories] {
+    if {[$category getName] eq "Global route"} { odb::dbMarkerCategory_destroy $category }
+}
 global_route -end_incremental -congestion_report_file $congestion_report
 check_placement -verbose
 

@@ -33,7 +33,9 @@ repair_design
 # the router start from a met clock. The margin covers the spread of placement
 # between small netlist changes, about 25 ps.
 set setup_margin 25
-repair_timing -setup -setup_margin $setup_margin
+set stage_setup_options {}
+if {[info exists ::env(FLOW_ROUTER_OPTIONS)]} { source $::env(FLOW_ROUTER_OPTIONS) }
+repair_timing -setup -setup_margin $setup_margin {*}$stage_setup_options
 
 set scan_fanout [llength [get_pins -quiet -of_objects [get_nets $scan_enable] -filter "direction == input"]]
 puts "place: $scan_enable drives $scan_fanout pins after repair"
