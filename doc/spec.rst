@@ -713,11 +713,13 @@ carry only the power straps.
 
 Synthesis maps to RVT and LVT for a 943 ps clock, which keeps the starting utilization within its window;
 mapped for 833 ps the netlist grew by 842 um2 (3.7%) past it. The layout's timing repairs may swap any cell to
-SLVT, which switches in 0.66 of the RVT delay and 0.84 of the LVT delay at SS. Without SLVT the clock tree
-stage ended 66 ps short of 833 ps over 1,259 endpoints in every datapath unit; with it the placed worst slack
-was +32.4 ps (run study_833_1). The swaps go only where slack is short. On the layout of run route_833_2, SLVT
-holds 14.5% of the logic cells against its cap of 35%, and leakage is 0.27 mW of the 2.55 mW idle load
-(8.6% of full load against 15%), from 0.06 mW with RVT and LVT alone.
+SLVT, which switches in 0.66 of the RVT delay and 0.84 of the LVT delay at SS. They size, swap and buffer,
+but rebuild no logic, so that the netlist keeps synthesis's registers and structure for the comparison with
+the RTL (run route_833_3). Without SLVT the clock tree stage ended 66 ps short of 833 ps over 1,259
+endpoints in every datapath unit; with it the placed worst slack was +32.4 ps (run study_833_1). The swaps go
+only where slack is short. SLVT holds 17.2% of the logic cells of route_833_3 against its cap of 35%. On the
+layout of run route_833_2 (14.5% SLVT), leakage was 0.27 mW of the 2.55 mW idle load (8.6% of full load
+against 15%), from 0.06 mW with RVT and LVT alone.
 
 8 Cycle budget
 ==============
