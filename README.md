@@ -3,77 +3,84 @@
 Feodosia-RQT is the HEVC intra residual-quadtree search engine of one encoder core. For each 16x16 luma CU it
 takes up to three candidate intra modes, evaluates every transform tree of depth 0 to 2 (16x16, 8x8 and 4x4
 TUs) for each, and returns the cheapest tree and mode with its quantized levels and its reconstruction,
-bit-exact to HEVC Main 8-bit decoding. It is one flat block, `rqt`, implemented on ASAP7 for 943 ps
-(1.06 GHz) at SS, 0.63 V, 100 C, with ten SRAM macros.
+bit-exact to HEVC Main 8-bit decoding. It is one flat block, `rqt`, implemented on ASAP7 with ten SRAM macros.
+The main branch builds the 1.20 GHz grade, `clk` at 833 ps at SS, 0.63 V, 100 C; release 1.1 is the 1.06 GHz
+grade (943 ps) of the same RTL.
 
-![Routed layout of route_full_8, the layout of release 1.1 (commit 675ec19)](doc/images/rqt_routed.jpg)
+![Routed layout of route_833_2, the layout of the 833 ps grade (closure run signoff_full_6, commit 7c43a60)](doc/images/rqt_routed.jpg)
+
+## Release 1.2, the 833 ps grade: not signed off
+
+The 833 ps grade is built by commit 7c43a60 and later. The figures below are those of the closure run of
+commit 7c43a60 and its layout route_833_2; from commit 69c796e on, the main branch builds the layout of run
+[route_833_3](runs/route_833_3.rst) instead, which has not had a whole sign-off run yet. The closure run,
+signoff_full_6 (`make signoff
+THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--record` in a clean clone of 7c43a60 with an empty build folder, 114
+minutes, [runs/signoff_full_6.rst](runs/signoff_full_6.rst)), ended:
+
+    SIGNOFF FAIL rqt (not signed off): 23 passed; failed: rtl; open: bench, coverage, mutants, gatesim
+
+Timing closed at 833 ps in both modes at every corner (slack 36 of 36, setup +14.9 ps at SS, hold +8.7 ps at
+FF), with every other layout, timing, deck and project check passing, and every project check of `make signoff`
+passing. Two things keep the grade from signing off, so no release commit was made and no release run was
+started:
+
+- The locked testbench's run `test=stalls,seed=1` fails at 833 ps. Its hold of all three output sinks starts
+  with every stream on a CU boundary, and the bench's loop after the release ends before the result of the CU
+  behind the held one, which comes 479 cycles after the release, within the bench's 512 (run
+  [bench_hold_1](runs/bench_hold_1.rst); design review R30). The RTL keeps its documented drain rule, and the
+  own check `make hold-release` measures that result. The run, its gate-level runs on both netlists, and the
+  coverage and mutants checks, which need every run to pass, stand in [signoff/pending](signoff/pending) as
+  listed misses of the locked bench. At 943 ps the same RTL and bench give coverage 99.61% and 98.74% and
+  mutants 30 of 30 and 18 of 20 (probe in signoff_full_6's record). The locked bench's check must sample the
+  result after its loop before this grade can pass.
+- The rtl check failed: it compared an optimised reading of the RTL that left half the registers without a
+  partner, where release 1.1's run compared the written reading and proved 23,457 of 25,789 registers. The
+  final netlist is proved equal to the synthesized netlist (equiv) and to the RTL (`make equiv-routed`,
+  EQUIVALENT). Run alone on the same layout the check failed in the same way, and so it did on release 1.1's
+  netlist laid out at 833 ps, so neither the machine's load nor the new synthesis was the cause. At 833 ps the
+  router's setup repair rebuilt 1,647 cones of logic, which it never did at 943 ps; the flow now skips that
+  move (commits d6f26c5 and 69c796e), and its layout, route_833_3, ends 9.4 ps better at SS. On route_833_3 the rtl check, run alone, passed
+  7 of 7 and proved 23,587 of 25,789 registers (2,202 compare points on random runs).
+
+The RTL is release 1.1's: run [study_833_1](runs/study_833_1.rst) found every failing path at 833 ps, 1,259
+endpoints behind the clock tree in every datapath unit, 383 of them in the leaf loop, closable by threshold
+voltage and sizing. Synthesis still maps for 943 ps, since an 833 ps mapping grew the netlist 3.7% past the
+floorplan's utilization window, and the layout's repairs may swap cells to SLVT (specification, section 7.7).
+The placed worst slack at 833 ps is +34.0 ps, above the +20 ps at which the RTL of this grade is frozen (run
+[route_833_2](runs/route_833_2.rst)).
+
+The table compares release 1.1 (signoff_full_5, layout route_full_8) with the 833 ps grade (signoff_full_6,
+layout route_833_2). Power is the standard cells' at the typical corner on the same bench activity, from `make
+power-report`; utilization is that of the floorplan check.
+
+| Figure | Release 1.1 | 833 ps grade |
+|---|---|---|
+| Period of `clk` | 943 ps (1.06 GHz) | 833 ps (1.20 GHz) |
+| Setup, func SS / FF | +17.7 / +308.3 ps | +14.9 / +211.3 ps |
+| Setup, shift SS / FF | +228.3 / +570.4 ps | +158.0 / +467.4 ps |
+| Hold, func and shift SS / FF | +26.9 / +8.6 ps | +20.7 / +8.7 ps |
+| Registers | 25,394 | 25,394 |
+| Placed cells | 141,738 | 141,797 |
+| Standard-cell area | 21,968.1 um2 | 21,866.7 um2 |
+| Utilization, start / placed | 53.3% / 59.2% | 53.0% / 59.1% |
+| RVT / LVT / SLVT of the logic cells | 66.8% / 33.2% / 0% | 60.6% / 24.9% / 14.5% |
+| Hold buffers | 1,675 | 2,524 |
+| Routed wire | 871.4 mm | 857.4 mm |
+| Power, full load | 25.79 mW | 29.59 mW |
+| Power, partial load | 10.76 mW (41.7%) | 12.50 mW (42.2%) |
+| Power, idle | 2.00 mW (7.7%) | 2.55 mW (8.6%) |
+| Static IR drop, VDD / VSS | 0.95% / 1.12% | 1.04% / 1.22% |
+| CU interval, sustained workload | 865 cycles, 314 Msamples/s | 865 cycles, 355 Msamples/s |
 
 ## Release 1.1
 
-Release 1.1 is commit 675ec19. `make signoff` with the sign-off command's release bars
-(`SIGNOFF_FLAGS=--release`, eight layout threads and ten sign-off threads) ran in a clean clone of that commit
-with an empty build folder, and the sign-off command ended:
-
-    SIGNOFF PASS rqt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-That run, signoff_release_2 (132 minutes, record in [runs/signoff_release_2.rst](runs/signoff_release_2.rst)),
-rebuilt the layout from the sources; its final DEF is identical to that of layout run route_full_8, and its
-record check compared every recorded figure with [runs/signoff.csv](runs/signoff.csv), written by the closure
-run signoff_full_5 at commit c8d3c8b ([runs/signoff_full_5.rst](runs/signoff_full_5.rst), SIGNOFF PASS with 28
-checks). Every project check of both runs passed, and [signoff/pending](signoff/pending) is empty.
-
-Release 1.1 recovers the area and power that release 1.0 spent on hold buffers, at the same RTL, outline,
-testbench and targets. Two changes of the layout flow after placement made it:
-
-- Once the clock tree is built, the scan chains are stitched again along it: each chain takes whole leaves of
-  the tree, nearest flop first, and steps only to a leaf whose clock arrives at most 10 ps later at the fast
-  corner, so no lock-up latch is needed (specification, section 6.4; `flow/scan_order.tcl`). The 16 chains
-  keep their lengths (15 of 1,679 or 1,680 flops on `clk`, 204 on `ring_clk`) and their ends at the west scan
-  pins.
-- Hold repair at the clock tree and global-route stages aims at 10 and 11 ps past the fast corner's check, in
-  place of the stock 15 ps, and pads only the endpoints under the margin. Each margin covers the hold slack
-  that 99% of the endpoints lose up to the extracted wires, plus what the sign-off command reads worse than
-  the flow (runs [hold_margins_1](runs/hold_margins_1.rst) and eco_stage_1).
-
-The table compares the two releases. Release 1.0's figures are those of its release run signoff_release_1 and
-of run [hold_buffers_1](runs/hold_buffers_1.rst) on its database; release 1.1's are those of signoff_full_5,
-whose layout the release run rebuilt identically, and of `make hold-buffers` and `make power-report` in that
-run. Power is the standard cells' at the typical corner on the same bench activity.
-
-| Figure | Release 1.0 | Release 1.1 |
-|---|---|---|
-| Hold buffers before scan inputs | 10,610 | 415 (-96%) |
-| Hold buffers before functional D pins | 1,255 | 384 |
-| Hold buffers before memory inputs | 722 | 507 |
-| Hold buffers before other logic | 516 | 369 |
-| Hold buffers, all | 13,103 | 1,675 (-87%) |
-| Placed cells | 153,275 | 141,738 |
-| Standard-cell area | 22,818.2 um2 | 21,968.1 um2 |
-| Scan wire, flop to flop (estimate) | 62.3 mm | 77.1 mm |
-| Routed wire | 845.2 mm | 871.4 mm |
-| Power, full load | 25.88 mW | 25.79 mW |
-| Power, partial load | 10.78 mW (41.6%) | 10.76 mW (41.7%) |
-| Power, idle | 1.99 mW (7.7%) | 2.00 mW (7.7%) |
-| Hold buffers' share of full-load power | 1.41% | 0.30% |
-| Setup, func SS / FF | +15.9 / +295.8 ps | +17.7 / +308.3 ps |
-| Setup, shift SS / FF | +226.1 / +570.8 ps | +228.3 / +570.4 ps |
-| Hold, func and shift SS | +29.8 ps | +26.9 ps |
-| Hold, func and shift FF | +10.1 ps | +8.6 ps |
-| Static IR drop, VDD / VSS | 0.95% / 1.12% | 0.95% / 1.12% |
-
-Every target of this release was met: hold buffers on scan paths down 96% (80% asked), and the hold buffer
-count, placed cells, cell area and full-load power all below release 1.0's. The full-load power fell by only
-0.09 mW although the hold buffers' share fell by 0.29 mW, because the longer scan order adds wire to the
-flops' outputs. The worst hold path at FF, +8.6 ps, ends at a memory's write data pin, on typical-only memory
-views (an estimate). The layout run that decided the changes is [route_full_8](runs/route_full_8.rst), which
-also gives the tree-stage attempts that were compared first.
-
-The hand-off views are built by `make views` into `build/flow/views` from the signed-off database (GDS, LEF,
-Liberty for the slow, typical and fast corners, the sign-off and LVS netlists, SPEF for each corner, the SDC
-of each mode and the power report at three loads), with a manifest that names the commit and the run folder,
-and `make views-check` checks them; both ran in the closure and release runs. The scan order changed, so
-test patterns must be generated again on the release 1.1 netlist. [doc/integration.rst](doc/integration.rst)
-gives what the chip team builds from. Nothing built is committed.
+Release 1.1 is commit 675ec19, the 943 ps grade, signed off by signoff_release_2 (SIGNOFF PASS under the
+release bars, 29 checks; [runs/signoff_release_2.rst](runs/signoff_release_2.rst)) on the layout of route_full_8,
+whose scan chains follow the clock tree and whose hold margins come from the flow-against-sign-off comparison.
+It is rebuilt from its commit in a clean clone with an empty build folder and the locked limits beside it, by
+`git checkout 675ec19` and `make signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release`. Its record file
+is that of commit 675ec19, so the record check compares against release 1.1's own figures.
 
 ## Release 1.0
 
@@ -85,39 +92,49 @@ record check compares against release 1.0's own figures.
 
 ## Status
 
-The design is signed off at the release commit of release 1.1. The RTL was frozen at commit 7b047e7. Three
-changes followed, each for a named reason (specification, section 10.4): the ring node's output register
-(design review R24, commit 3b65785), operand isolation of three multiplier inputs (the operand check, commit
-23f1868), and the recoding of the neighbour store's gathers and the predictor's tables so that the sign-off
-rtl check can read the RTL (commit cc445f7, proved equal to the frozen files by `make equiv-rtl`). Release 1.1
-changed no RTL. The outline is fixed: die 266.112 x 168.480 um, core 261.792 x 164.160 um.
+Release 1.1 (943 ps) is signed off at its release commit. The 833 ps grade on the main branch is not signed
+off (section above). The RTL was frozen at commit 7b047e7. Three changes followed, each for a named reason
+(specification, section 10.4): the ring node's output register (design review R24, commit 3b65785), operand
+isolation of three multiplier inputs (the operand check, commit 23f1868), and the recoding of the neighbour
+store's gathers and the predictor's tables so that the sign-off rtl check can read the RTL (commit cc445f7,
+proved equal to the frozen files by `make equiv-rtl`, which still stands, since no later RTL change was made).
+Releases 1.1 and the 833 ps grade changed no RTL. The outline is fixed: die 266.112 x 168.480 um, core
+261.792 x 164.160 um.
 
 Closed:
 
-- Specification, interface, integration notes and design review (R1 to R25, and the concurrent-request
-  cases of section 5), each case with its test or run.
-- Reference model, RTL and the self-checking testbench (11 runs), which passes in Verilator, in the
-  four-state simulator and on the synthesized and final netlists. Coverage 99.61% of lines and 98.74% of
-  branches; mutants 30 of 30 and 18 of 20.
-- Layout from synthesis to a merged GDS: scan in 16 chains stitched along the clock tree, a clock tree with
-  its trunk from the west pin, hold margins set from the flow-against-sign-off comparison, global routing
-  with no overflowed edge, detailed routing with no violation, a timing ECO stage on the extracted routed
-  database, fill, extraction and the hand-off views with a power report.
-- Sign-off in both modes at all corners, including the comparison of the final netlist with the RTL (rtl,
-  7 of 7).
+- Specification, interface, integration notes and design review (R1 to R30, and the concurrent-request
+  cases of section 5), each case with its test or run; the 833 ps study (run study_833_1) with the endpoints
+  by kind, unit and register pair.
+- Reference model, RTL and the self-checking testbench (11 runs). At 833 ps ten runs pass in Verilator, in
+  the four-state simulator and on the synthesized and final netlists; `test=stalls,seed=1` is a listed miss
+  (above).
+- Layout from synthesis to a merged GDS at 833 ps: SLVT swaps in the repairs, scan in 16 chains stitched
+  along the clock tree, hold margins from the flow-against-sign-off comparison, global routing with no
+  overflowed edge, detailed routing with no violation, a timing ECO stage on the extracted routed database,
+  fill, extraction and the hand-off views with a power report.
+- Sign-off at 833 ps of timing (both modes, all corners, port budgets and skew, exceptions), electrical
+  rules, placement, grid, IR drop, power, routing, DRC, LVS, crossings, structure and equiv (signoff_full_6).
 - The project's own checks: scan shift through all 16 chains, control outputs known after reset, gating and
   SLVT shares, floorplan, power at three loads and its report, the hold buffer table by class and the hold
-  slack comparison of the stages, multiplier operands still in unused units, the crossing's unit benches,
-  and a faulty copy for each check that the check fails.
+  slack comparison of the stages, the result delays after a hold of every sink, multiplier operands still in
+  unused units, the crossing's unit benches, and a faulty copy for each check that the check fails.
 
 Open and weaknesses:
 
-- Size: 141,738 placed cells against the planned 52,000 (specification, section 9). The locked `cells`
+- At 833 ps: the locked bench's run `test=stalls,seed=1` and, through it, gatesim, coverage and mutants are
+  listed misses; the rtl check failed on an optimised reading of the RTL (above). The main branch's layout,
+  route_833_3, without rebuilt logic, has had only the rtl check (PASS, 7 of 7) and the flow's own timing;
+  its whole sign-off run, and then the release run, are still to come.
+- The delay of the result behind a held CU after a hold of every sink is bounded by no rule of the interface
+  specification; it holds the sinks' own stalls. At 943 ps one extra seed of the stalls run, outside the
+  design description's runs, took 531 cycles against the bench's 512 (run bench_hold_1).
+- Size: 141,797 placed cells against the planned 52,000 (specification, section 9). The locked `cells`
   figure of 104,000 is the planned size of the size check, which lets synthesis hold 1.5 times it
-  (131,892 synthesized).
-- The rtl check of signoff_release_2, as of signoff_full_5, proved the next states of 23,457 of 25,789
-  registers. The other compare points (2,332) rest on 64 random runs of 20,000 cycles, not on a proof. The project's equivalence job of
-  the routed netlist proves the whole block (EQUIVALENT).
+  (130,368 synthesized).
+- In release 1.1 the rtl check proved the next states of 23,457 of 25,789 registers; the other 2,332 compare
+  points rest on 64 random runs of 20,000 cycles. The project's equivalence job of the routed netlist proves
+  the whole block (EQUIVALENT), at 833 ps too.
 - Two control mutants survive, neither proved equivalent (specification, section 10.3).
 - A RATE write while a CU is costed gives a tree that neither table alone picks, and CTRL and lambda are
   sampled at a CU's start, which no port shows (interface specification, section 6; design review,
@@ -125,43 +142,46 @@ Open and weaknesses:
 - The memories have typical-only views, so their paths, power and drop are estimates; one set of RC rules
   serves every corner; IR drop is judged at the typical corner only; shift mode is not searched for
   crossings.
-- The scan order of release 1.1 is 24% longer in flop-to-flop wire than release 1.0's; an order that joins
-  leaves across a chain's two halves was not tried. Fast-corner hold is 1.5 ps lower than in release 1.0.
-  The cause of the 415 hold buffers still before scan inputs was not found (neither step length nor arrival;
-  run route_full_8). On release 1.1's own layout the tree stage lost up to 6.0 ps of hold at the 99th
-  percentile, 1.1 ps over the figure its margin was set from; later stages repaired the rest.
-- With an ideal driver in place of the constraints' BUFx2, input `desc_data[13]` misses hold by 1.4 ps at
-  the fast corner (integration notes); with the specified driver it meets it by 13.0 ps.
+- The scan order is 24% longer in flop-to-flop wire than release 1.0's; an order that joins leaves across a
+  chain's two halves was not tried. At 833 ps two steps of the order reach a leaf 19.5 and 20.9 ps later,
+  where none of the window met the 10 ps limit. The 833 ps layout holds 2,524 hold buffers against release
+  1.1's 1,675, most of the rise before functional D pins and memory inputs; the cause was not traced.
+- The SLVT gain of the study is an estimate from cell delays alone; wire delay, which SLVT does not shorten,
+  is left out.
 
 ## Targets and measured results
 
-The table gives each target of the specification with the figure measured and the run that gave it. Every
-figure is of the release run signoff_release_2 at commit 675ec19, whose layout is that of route_full_8, and
-each equals that of the closure run signoff_full_5 at commit c8d3c8b. CI from a clean clone with an empty home folder passed at commit 5da7b71 in 1,808 s; the commits after it change records, documents, `tools/README.rst` and the layout picture only.
+The table gives each target of the specification at the 833 ps grade with the figure measured and the run
+that gave it. Every figure is of the closure run signoff_full_6 at commit 7c43a60, whose layout is that of
+route_833_2, or of the project checks that `make signoff` ran in it. Release 1.1's figures are in its table
+above and in [runs/signoff_full_5.rst](runs/signoff_full_5.rst). CI from a clean clone with an empty home
+folder passed at commit 7c43a60 in 1,642 s.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +17.7 ps in func, +228.3 ps in shift | signoff_release_2 |
-| Hold at SS, TT and FF | 8 ps uncertainty | +8.6 ps in both modes, at FF | signoff_release_2 |
-| Port budgets | 377 ps in, 425 ps out, ring 5,000 ps | met; sdc 23 of 23, constrained 19 of 19 | signoff_release_2 |
-| Port registers' clock arrival | within 5% or 30 ps of the mean | port skew 15.3 ps, clock skew 27.4 ps; clocks 16 of 16 | signoff_release_2 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | electrical 13 of 13 | signoff_release_2 |
-| CU interval, three candidates | 1,024 cycles at most | 865 cycles | signoff_release_2, `test=workload` |
-| Partial-load pace | the workload's CU rate | 867 cycles | signoff_release_2, `test=partial` |
-| Cells | about 52,000 placed | 131,892 synthesized, 141,738 placed and routed | signoff_release_2 |
-| Outline | about 1.6:1 from 53% | core 261.792 x 164.160 um, 1.595:1; 53.3% at the start, 59.2% placed, 60.5% routed | signoff_release_2, floorplan check |
-| Pin order and sides | interface specification | 218 pins south and 103 west in order; floorplan check passes | signoff_release_2 |
-| Scan | 16 chains, shift through each | all 16 shift with their length and inversion | signoff_release_2, `make scan-shift` |
-| Control outputs after reset | none unknown | all six known from the end of reset | signoff_release_2, `make xstate-check` |
-| Flops behind clock gates | 92% at least | 99.50% | signoff_release_2, gating check |
-| SLVT cells | 35% at most | 0% (RVT 66.8%) | signoff_release_2, `make vt-share` |
-| Signal layers | M1 to M7; M8 and M9 for power | 871 mm on M2 to M7, 0 router violations; global route without overflow | signoff_release_2 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond the stock rules; LVS 7 of 7 | signoff_release_2 |
-| Static IR drop | 3% per rail, memories at 1.5 and 3 mW | 0.95% on VDD, 1.12% on VSS | signoff_release_2 |
-| Standard-cell power | idle 15% and partial 45% of full load at most | 25.79 mW full, 10.76 mW partial (41.7%), 2.00 mW idle (7.7%) | signoff_release_2, `make power-report` |
-| Coverage | 90% of lines and branches | 99.61% and 98.74% | signoff_release_2 |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | signoff_release_2 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars | signoff_release_2 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 833 ps, 28 ps uncertainty | +14.9 ps in func, +158.0 ps in shift; period figure 0.833 | signoff_full_6 |
+| Hold at SS, TT and FF | 8 ps uncertainty | +8.7 ps in both modes, at FF | signoff_full_6 |
+| Port budgets | 377 ps in, 425 ps out, ring 5,000 ps | met; sdc 23 of 23, constrained 19 of 19 | signoff_full_6 |
+| Port registers' clock arrival | within 5% or 30 ps of the mean | port skew 17.1 ps, clock skew 32.3 ps; clocks 16 of 16 | signoff_full_6 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | electrical 13 of 13 | signoff_full_6 |
+| CU interval, three candidates | 1,024 cycles at most | 865 cycles (355 Msamples/s) | signoff_full_6, `test=workload` |
+| Partial-load pace | the workload's CU rate | 867 cycles | signoff_full_6, `test=partial` |
+| Cells | about 52,000 placed | 130,368 synthesized, 141,797 placed and routed | signoff_full_6 |
+| Outline | about 1.6:1 from 53% | core 261.792 x 164.160 um, 1.595:1; 53.0% at the start, 59.1% placed, 60.3% routed | signoff_full_6, floorplan check |
+| Pin order and sides | interface specification | 218 pins south and 103 west in order; floorplan check passes | signoff_full_6 |
+| Scan | 16 chains, shift through each | all 16 shift with their length and inversion | signoff_full_6, `make scan-shift` |
+| Control outputs after reset | none unknown | all six known from the end of reset | signoff_full_6, `make xstate-check` |
+| Flops behind clock gates | 92% at least | 99.50% | signoff_full_6, gating check |
+| SLVT cells | 35% at most | 14.48% (RVT 60.6%, LVT 24.9%) | signoff_full_6, `make vt-share` |
+| Signal layers | M1 to M7; M8 and M9 for power | 857 mm on M2 to M7, 0 router violations; global route without overflow | signoff_full_6 |
+| DRC, LVS | no error beyond a stock block's | 0 beyond the stock rules; LVS 7 of 7 | signoff_full_6 |
+| Static IR drop | 3% per rail, memories at 1.5 and 3 mW | 1.04% on VDD, 1.22% on VSS | signoff_full_6 |
+| Standard-cell power | idle 15% and partial 45% of full load at most | 29.59 mW full, 12.50 mW partial (42.2%), 2.55 mW idle (8.6%) | signoff_full_6, `make power-report` |
+| Testbench | every run passes | 10 of 11; `test=stalls,seed=1` a listed miss of the locked bench | signoff_full_6 |
+| Coverage | 90% of lines and branches | not measured at 833 ps (listed miss); 99.61% and 98.74% at 943 ps | signoff_full_6 probe |
+| Mutants | 26 of 30 and 14 of 20 | not judged at 833 ps (listed miss); 30 of 30 and 18 of 20 at 943 ps | signoff_full_6 probe |
+| Final netlist against the RTL | rtl check | failed on an optimised reading of the RTL; `make equiv-routed` EQUIVALENT | signoff_full_6 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (rtl), open: bench, coverage, mutants, gatesim | signoff_full_6 |
 
 ## Documents
 
@@ -192,6 +212,8 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME`). `build/` holds every result an
 | `make equiv-routed` | Equivalence of the routed netlist with the RTL |
 | `make scan-shift`, `make xstate-check` | Scan shift through every chain; control outputs known after reset from all-unknown |
 | `make power-loads`, `make power-report`, `make vt-share` | Standard-cell power at full, partial and idle load, and its report; SLVT share |
+| `make setup-paths` | Setup endpoints of a stage (`PATHS_STAGE`) under a bound, tabled by kind, unit and register pair with depth, delay, flavour mix, leaf-loop mark and an SLVT estimate |
+| `make hold-release` | Result delays after each hold of every output sink, from a monitor bound into the bench, 512 cycles at most |
 | `make hold-buffers`, `make hold-correlation` | Hold buffers of the final layout (or `HOLD_STAGE`) by the pin they pad, with their area and power share; hold slack of the tree and global-route stages against the extracted wires |
 | `make operand-toggles` | Multiplier operands that move while their unit is unused, from RTL runs of the three loads |
 | `make equiv-rtl` | Equivalence of the recoded RTL files with those of the frozen RTL |
