@@ -155,7 +155,9 @@ The table gives each target of the specification at the 833 ps grade with the fi
 that gave it. Every figure is of the closure run signoff_full_6 at commit 7c43a60, whose layout is that of
 route_833_2, or of the project checks that `make signoff` ran in it. Release 1.1's figures are in its table
 above and in [runs/signoff_full_5.rst](runs/signoff_full_5.rst). CI from a clean clone with an empty home
-folder passed at commit 7c43a60 in 1,642 s.
+folder passed at commit 7c43a60 in 1,642 s, and at commit dbfe9c9, which builds route_833_3's flow, in 2,037 s
+(placed worst slack +31.4 ps at 833 ps with four threads); the commits after it change records and the README
+only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
