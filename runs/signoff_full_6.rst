@@ -47,7 +47,9 @@ its mutants) and a probe of the coverage and mutants checks (five threads) ran b
 of four threads ran during its last 30 minutes, so the check ran on a loaded machine.
 
 The rtl check was run again alone on the same layout (``signoff run signoff/rqt.toml --only rtl -j 8 --out
-build/signoff-rtl``) to tell the load from the design; its result is given below.
+build/signoff-rtl``, 41 minutes) to tell the load from the design. It failed in the same way (2,373 of 12,930
+registers differing, 12,481 unpaired), so the load was not the cause. The cause was the logic that the
+router's setup repair rebuilt at 833 ps; without it the check passed 7 of 7 (run route_833_3).
 
 Figures against release 1.1
 ===========================
