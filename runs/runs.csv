@@ -43,3 +43,4 @@ route_833_2,645173a,detailed route and ECO at 833 ps (synthesis at 943 ps; SLVT 
 signoff_full_6,7c43a60,make signoff --record from a clean clone: SIGNOFF FAIL (rtl; open bench/coverage/mutants/gatesim from the locked bench; 114 min),14.9,0,8.7,0,0,21867
 route_833_3,2e14831 (working tree),detailed route and ECO at 833 ps without rebuilt logic in setup repair (SLVT 17.2%),17.5,0,10.3,0,0,
 ci_dbfe9c9,dbfe9c9,detailed placement (CI from a clean clone; setup repair without rebuilt logic; 2037 s),31.4,0,,0,,21372.3
+signoff_full_7,51f67dc,make signoff --record from a clean clone on route_833_3: SIGNOFF OPEN (24 passed; open bench/coverage/mutants/gatesim from the locked bench; rtl PASS; 136 min),22.4,0,8.4,0,0,21924.7
