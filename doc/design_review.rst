@@ -582,7 +582,8 @@ cycle against 10.6 at 943 ps, and one finding (R30) came from the bench at the n
      - ``make hold-release``: a monitor bound into the bench measures the second result after each hold of
        every sink, within 512 cycles.
 
-The results below are from the closure run signoff_full_6 at commit 7c43a60, with ``clk`` at 833 ps.
+The results below are from the closure run signoff_full_7 at commit 51f67dc, with ``clk`` at 833 ps. The
+closure run before it, signoff_full_6 at commit 7c43a60, gave the same results for every item.
 
 ====== =================================================================================================
 Item   Result

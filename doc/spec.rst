@@ -432,8 +432,8 @@ runs from leaf to leaf east along the lower half of its band and back west along
 ends stay at the west scan pins. A step to another leaf is taken where that leaf's clock arrives at most 10 ps
 later at the fast corner, so that the shift path's own clock-to-output covers its hold check without a
 lock-up latch. Where no leaf within the order's window of six leaves meets that, the step goes to the nearest
-one and is reported; on the 833 ps layout two steps arrive 19.5 and 20.9 ps later, and their hold is padded
-like any other (run route_833_2). No chain ends on a synchronizer's first stage. This cut the hold buffers before scan inputs
+one and is reported, and its hold is padded like any other. On the 833 ps layout every step meets the limit
+(worst 10.0 ps, run route_833_3; route_833_2 had two steps at 19.5 and 20.9 ps). No chain ends on a synchronizer's first stage. This cut the hold buffers before scan inputs
 from 10,610 to 415 (run route_full_8).
 
 6.5 Power loads and operand isolation
@@ -718,8 +718,8 @@ but rebuild no logic, so that the netlist keeps synthesis's registers and struct
 the RTL (run route_833_3). Without SLVT the clock tree stage ended 66 ps short of 833 ps over 1,259
 endpoints in every datapath unit; with it the placed worst slack was +32.4 ps (run study_833_1). The swaps go
 only where slack is short. SLVT holds 17.2% of the logic cells of route_833_3 against its cap of 35%. On the
-layout of run route_833_2 (14.5% SLVT), leakage was 0.27 mW of the 2.55 mW idle load (8.6% of full load
-against 15%), from 0.06 mW with RVT and LVT alone.
+layout of run route_833_3, leakage is 0.31 mW of the 2.73 mW idle load (9.0% of full load against 15%,
+closure run signoff_full_7), from 0.06 mW with RVT and LVT alone in release 1.1.
 
 8 Cycle budget
 ==============
@@ -742,7 +742,7 @@ Interval between results                      769            865
 
 The bound is 1,024 cycles, which is 300 Msamples/s at 833 ps (265 Msamples/s at 943 ps), so the RTL keeps
 15% in hand. Its 865 cycles give 355 Msamples/s at 833 ps and 314 Msamples/s at 943 ps; the interval in
-cycles is the same at both periods (sign-off bench check of run signoff_full_6), since no stage was added for
+cycles is the same at both periods (sign-off bench check of runs signoff_full_6 and signoff_full_7), since no stage was added for
 the faster grade. The difference from the model comes
 mostly from the original buffer's read port, which the model leaves out: the leaf front, the block feeder and
 the block front share it, and the block sides wait for the leaf. The partial load (one candidate, depth 2 off)

@@ -7,23 +7,21 @@ bit-exact to HEVC Main 8-bit decoding. It is one flat block, `rqt`, implemented 
 The main branch builds the 1.20 GHz grade, `clk` at 833 ps at SS, 0.63 V, 100 C; release 1.1 is the 1.06 GHz
 grade (943 ps) of the same RTL.
 
-![Routed layout of route_833_2, the layout of the 833 ps grade (closure run signoff_full_6, commit 7c43a60)](doc/images/rqt_routed.jpg)
+![Routed layout of route_833_3, the layout of the 833 ps grade (closure run signoff_full_7, commit 51f67dc)](doc/images/rqt_routed.jpg)
 
 ## Release 1.2, the 833 ps grade: not signed off
 
-The 833 ps grade is built by commit 7c43a60 and later. The figures below are those of the closure run of
-commit 7c43a60 and its layout route_833_2; from commit 69c796e on, the main branch builds the layout of run
-[route_833_3](runs/route_833_3.rst) instead, which has not had a whole sign-off run yet. The closure run,
-signoff_full_6 (`make signoff
-THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--record` in a clean clone of 7c43a60 with an empty build folder, 114
-minutes, [runs/signoff_full_6.rst](runs/signoff_full_6.rst)), ended:
+The 833 ps grade is built by commit 51f67dc and later, whose layout is that of run
+[route_833_3](runs/route_833_3.rst). Its closure run, signoff_full_7 (`make signoff THREADS=8
+SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--record` in a clean clone of 51f67dc with an empty build folder, 136 minutes,
+[runs/signoff_full_7.rst](runs/signoff_full_7.rst)), ended:
 
-    SIGNOFF FAIL rqt (not signed off): 23 passed; failed: rtl; open: bench, coverage, mutants, gatesim
+    SIGNOFF OPEN rqt (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
 
-Timing closed at 833 ps in both modes at every corner (slack 36 of 36, setup +14.9 ps at SS, hold +8.7 ps at
-FF), with every other layout, timing, deck and project check passing, and every project check of `make signoff`
-passing. Two things keep the grade from signing off, so no release commit was made and no release run was
-started:
+No check failed. Timing closed at 833 ps in both modes at every corner (slack 36 of 36, setup +22.4 ps at SS,
+hold +8.4 ps at FF), the rtl check passed 7 of 7 with 23,587 of 25,789 registers proved, and every other
+layout, timing, deck and project check passed. One thing keeps the grade from signing off, so no release
+commit was made and no release run was started:
 
 - The locked testbench's run `test=stalls,seed=1` fails at 833 ps. Its hold of all three output sinks starts
   with every stream on a CU boundary, and the bench's loop after the release ends before the result of the CU
@@ -32,46 +30,43 @@ started:
   own check `make hold-release` measures that result. The run, its gate-level runs on both netlists, and the
   coverage and mutants checks, which need every run to pass, stand in [signoff/pending](signoff/pending) as
   listed misses of the locked bench. At 943 ps the same RTL and bench give coverage 99.61% and 98.74% and
-  mutants 30 of 30 and 18 of 20 (probe in signoff_full_6's record). The locked bench's check must sample the
-  result after its loop before this grade can pass.
-- The rtl check failed: it compared an optimised reading of the RTL that left half the registers without a
-  partner, where release 1.1's run compared the written reading and proved 23,457 of 25,789 registers. The
-  final netlist is proved equal to the synthesized netlist (equiv) and to the RTL (`make equiv-routed`,
-  EQUIVALENT). Run alone on the same layout the check failed in the same way, and so it did on release 1.1's
-  netlist laid out at 833 ps, so neither the machine's load nor the new synthesis was the cause. At 833 ps the
-  router's setup repair rebuilt 1,647 cones of logic, which it never did at 943 ps; the flow now skips that
-  move (commits d6f26c5 and 69c796e), and its layout, route_833_3, ends 9.4 ps better at SS. On route_833_3 the rtl check, run alone, passed
-  7 of 7 and proved 23,587 of 25,789 registers (2,202 compare points on random runs).
+  mutants 30 of 30 and 18 of 20 (probe in [signoff_full_6](runs/signoff_full_6.rst)'s record). The locked
+  bench's check must sample the result after its loop before this grade can pass.
+
+The previous closure run, [signoff_full_6](runs/signoff_full_6.rst) on layout route_833_2, also failed the
+rtl check: the router's setup repair had rebuilt 1,647 cones of logic at 833 ps, and the check then compared
+an optimised reading of the RTL that left half the registers without a partner. The flow now skips that move
+(commits d6f26c5 and 69c796e), which gave route_833_3.
 
 The RTL is release 1.1's: run [study_833_1](runs/study_833_1.rst) found every failing path at 833 ps, 1,259
 endpoints behind the clock tree in every datapath unit, 383 of them in the leaf loop, closable by threshold
 voltage and sizing. Synthesis still maps for 943 ps, since an 833 ps mapping grew the netlist 3.7% past the
 floorplan's utilization window, and the layout's repairs may swap cells to SLVT (specification, section 7.7).
-The placed worst slack at 833 ps is +34.0 ps, above the +20 ps at which the RTL of this grade is frozen (run
-[route_833_2](runs/route_833_2.rst)).
+The placed worst slack at 833 ps is +31.4 ps, above the +20 ps at which the RTL of this grade is frozen (run
+route_833_3).
 
-The table compares release 1.1 (signoff_full_5, layout route_full_8) with the 833 ps grade (signoff_full_6,
-layout route_833_2). Power is the standard cells' at the typical corner on the same bench activity, from `make
+The table compares release 1.1 (signoff_full_5, layout route_full_8) with the 833 ps grade (signoff_full_7,
+layout route_833_3). Power is the standard cells' at the typical corner on the same bench activity, from `make
 power-report`; utilization is that of the floorplan check.
 
 | Figure | Release 1.1 | 833 ps grade |
 |---|---|---|
 | Period of `clk` | 943 ps (1.06 GHz) | 833 ps (1.20 GHz) |
-| Setup, func SS / FF | +17.7 / +308.3 ps | +14.9 / +211.3 ps |
-| Setup, shift SS / FF | +228.3 / +570.4 ps | +158.0 / +467.4 ps |
-| Hold, func and shift SS / FF | +26.9 / +8.6 ps | +20.7 / +8.7 ps |
+| Setup, func SS / FF | +17.7 / +308.3 ps | +22.4 / +224.2 ps |
+| Setup, shift SS / FF | +228.3 / +570.4 ps | +173.0 / +472.1 ps |
+| Hold, func and shift SS / FF | +26.9 / +8.6 ps | +14.9 / +8.4 ps |
 | Registers | 25,394 | 25,394 |
-| Placed cells | 141,738 | 141,797 |
-| Standard-cell area | 21,968.1 um2 | 21,866.7 um2 |
+| Placed cells | 141,738 | 141,378 |
+| Standard-cell area | 21,968.1 um2 | 21,924.7 um2 |
 | Utilization, start / placed | 53.3% / 59.2% | 53.0% / 59.1% |
-| RVT / LVT / SLVT of the logic cells | 66.8% / 33.2% / 0% | 60.6% / 24.9% / 14.5% |
-| Hold buffers | 1,675 | 2,524 |
-| Routed wire | 871.4 mm | 857.4 mm |
-| Power, full load | 25.79 mW | 29.59 mW |
-| Power, partial load | 10.76 mW (41.7%) | 12.50 mW (42.2%) |
-| Power, idle | 2.00 mW (7.7%) | 2.55 mW (8.6%) |
-| Static IR drop, VDD / VSS | 0.95% / 1.12% | 1.04% / 1.22% |
-| CU interval, sustained workload | 865 cycles, 314 Msamples/s | 865 cycles, 355 Msamples/s |
+| RVT / LVT / SLVT of the logic cells | 66.8% / 33.2% / 0% | 58.2% / 24.7% / 17.2% |
+| Hold buffers | 1,675 | 2,284 |
+| Routed wire | 871.4 mm | 853.7 mm |
+| Power, full load | 25.79 mW | 30.17 mW |
+| Power, partial load | 10.76 mW (41.7%) | 12.84 mW (42.5%) |
+| Power, idle | 2.00 mW (7.7%) | 2.73 mW (9.0%) |
+| Static IR drop | 3% per rail, memories at 1.5 and 3 mW | 1.43% on VDD, 1.22% on VSS | signoff_full_7 |
+| CU interval, three candidates | 1,024 cycles at most | 865 cycles (355 Msamples/s) | signoff_full_7, `test=workload` |
 
 ## Release 1.1
 
@@ -114,7 +109,8 @@ Closed:
   overflowed edge, detailed routing with no violation, a timing ECO stage on the extracted routed database,
   fill, extraction and the hand-off views with a power report.
 - Sign-off at 833 ps of timing (both modes, all corners, port budgets and skew, exceptions), electrical
-  rules, placement, grid, IR drop, power, routing, DRC, LVS, crossings, structure and equiv (signoff_full_6).
+  rules, placement, grid, IR drop, power, routing, DRC, LVS, crossings, structure, equiv and the rtl check of
+  the final netlist against the RTL (signoff_full_7, no check failed).
 - The project's own checks: scan shift through all 16 chains, control outputs known after reset, gating and
   SLVT shares, floorplan, power at three loads and its report, the hold buffer table by class and the hold
   slack comparison of the stages, the result delays after a hold of every sink, multiplier operands still in
@@ -123,18 +119,16 @@ Closed:
 Open and weaknesses:
 
 - At 833 ps: the locked bench's run `test=stalls,seed=1` and, through it, gatesim, coverage and mutants are
-  listed misses; the rtl check failed on an optimised reading of the RTL (above). The main branch's layout,
-  route_833_3, without rebuilt logic, has had only the rtl check (PASS, 7 of 7) and the flow's own timing;
-  its whole sign-off run, and then the release run, are still to come.
+  listed misses (above), so the grade has no SIGNOFF PASS, no release commit and no release run.
 - The delay of the result behind a held CU after a hold of every sink is bounded by no rule of the interface
   specification; it holds the sinks' own stalls. At 943 ps one extra seed of the stalls run, outside the
   design description's runs, took 531 cycles against the bench's 512 (run bench_hold_1).
-- Size: 141,797 placed cells against the planned 52,000 (specification, section 9). The locked `cells`
+- Size: 141,378 placed cells against the planned 52,000 (specification, section 9). The locked `cells`
   figure of 104,000 is the planned size of the size check, which lets synthesis hold 1.5 times it
   (130,368 synthesized).
-- In release 1.1 the rtl check proved the next states of 23,457 of 25,789 registers; the other 2,332 compare
-  points rest on 64 random runs of 20,000 cycles. The project's equivalence job of the routed netlist proves
-  the whole block (EQUIVALENT), at 833 ps too.
+- The rtl check proved the next states of 23,587 of 25,789 registers at 833 ps (23,457 in release 1.1); the
+  other 2,202 compare points rest on 64 random runs of 20,000 cycles. The project's equivalence job of the
+  routed netlist proves the whole block (EQUIVALENT) at both periods.
 - Two control mutants survive, neither proved equivalent (specification, section 10.3).
 - A RATE write while a CU is costed gives a tree that neither table alone picks, and CTRL and lambda are
   sampled at a CU's start, which no port shows (interface specification, section 6; design review,
@@ -143,47 +137,52 @@ Open and weaknesses:
   serves every corner; IR drop is judged at the typical corner only; shift mode is not searched for
   crossings.
 - The scan order is 24% longer in flop-to-flop wire than release 1.0's; an order that joins leaves across a
-  chain's two halves was not tried. At 833 ps two steps of the order reach a leaf 19.5 and 20.9 ps later,
-  where none of the window met the 10 ps limit. The 833 ps layout holds 2,524 hold buffers against release
-  1.1's 1,675, most of the rise before functional D pins and memory inputs; the cause was not traced.
+  chain's two halves was not tried. On route_833_3 every step of the order meets the 10 ps limit (worst
+  10.0 ps); on route_833_2 two steps had reached a leaf 19.5 and 20.9 ps later.
+- The 833 ps layout holds 2,284 hold buffers against release 1.1's 1,675 (run
+  [hold_buffers_2](runs/hold_buffers_2.rst)). Most of the rise comes in the global-route stage, before
+  functional D pins of short flop-to-flop paths in the leaf delay line and the transforms, which sit near the
+  stage's hold margin, and before scan inputs launched by the 2,369 flops that the setup repairs made SLVT.
+  What tips the D paths under the margin was not traced.
+- The VDD drop rose from 1.04% (route_833_2) to 1.43% (route_833_3), against 3%; the cause was not traced.
 - The SLVT gain of the study is an estimate from cell delays alone; wire delay, which SLVT does not shorten,
   is left out.
 
 ## Targets and measured results
 
 The table gives each target of the specification at the 833 ps grade with the figure measured and the run
-that gave it. Every figure is of the closure run signoff_full_6 at commit 7c43a60, whose layout is that of
-route_833_2, or of the project checks that `make signoff` ran in it. Release 1.1's figures are in its table
+that gave it. Every figure is of the closure run signoff_full_7 at commit 51f67dc, whose layout is that of
+route_833_3, or of the project checks that `make signoff` ran in it. Release 1.1's figures are in its table
 above and in [runs/signoff_full_5.rst](runs/signoff_full_5.rst). CI from a clean clone with an empty home
-folder passed at commit 7c43a60 in 1,642 s, and at commit dbfe9c9, which builds route_833_3's flow, in 2,037 s
-(placed worst slack +31.4 ps at 833 ps with four threads); the commits after it change records and the README
-only.
+folder passed at commit 51f67dc in 2,104 s (and at dbfe9c9, which first built route_833_3's flow, in 2,037 s,
+placed worst slack +31.4 ps at 833 ps with four threads); the commits after 51f67dc change records, documents
+and the README only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 833 ps, 28 ps uncertainty | +14.9 ps in func, +158.0 ps in shift; period figure 0.833 | signoff_full_6 |
-| Hold at SS, TT and FF | 8 ps uncertainty | +8.7 ps in both modes, at FF | signoff_full_6 |
-| Port budgets | 377 ps in, 425 ps out, ring 5,000 ps | met; sdc 23 of 23, constrained 19 of 19 | signoff_full_6 |
-| Port registers' clock arrival | within 5% or 30 ps of the mean | port skew 17.1 ps, clock skew 32.3 ps; clocks 16 of 16 | signoff_full_6 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | electrical 13 of 13 | signoff_full_6 |
-| CU interval, three candidates | 1,024 cycles at most | 865 cycles (355 Msamples/s) | signoff_full_6, `test=workload` |
-| Partial-load pace | the workload's CU rate | 867 cycles | signoff_full_6, `test=partial` |
-| Cells | about 52,000 placed | 130,368 synthesized, 141,797 placed and routed | signoff_full_6 |
-| Outline | about 1.6:1 from 53% | core 261.792 x 164.160 um, 1.595:1; 53.0% at the start, 59.1% placed, 60.3% routed | signoff_full_6, floorplan check |
-| Pin order and sides | interface specification | 218 pins south and 103 west in order; floorplan check passes | signoff_full_6 |
-| Scan | 16 chains, shift through each | all 16 shift with their length and inversion | signoff_full_6, `make scan-shift` |
-| Control outputs after reset | none unknown | all six known from the end of reset | signoff_full_6, `make xstate-check` |
-| Flops behind clock gates | 92% at least | 99.50% | signoff_full_6, gating check |
-| SLVT cells | 35% at most | 14.48% (RVT 60.6%, LVT 24.9%) | signoff_full_6, `make vt-share` |
-| Signal layers | M1 to M7; M8 and M9 for power | 857 mm on M2 to M7, 0 router violations; global route without overflow | signoff_full_6 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond the stock rules; LVS 7 of 7 | signoff_full_6 |
-| Static IR drop | 3% per rail, memories at 1.5 and 3 mW | 1.04% on VDD, 1.22% on VSS | signoff_full_6 |
-| Standard-cell power | idle 15% and partial 45% of full load at most | 29.59 mW full, 12.50 mW partial (42.2%), 2.55 mW idle (8.6%) | signoff_full_6, `make power-report` |
-| Testbench | every run passes | 10 of 11; `test=stalls,seed=1` a listed miss of the locked bench | signoff_full_6 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 833 ps, 28 ps uncertainty | +22.4 ps in func, +173.0 ps in shift; period figure 0.833 | signoff_full_7 |
+| Hold at SS, TT and FF | 8 ps uncertainty | +8.4 ps in both modes, at FF | signoff_full_7 |
+| Port budgets | 377 ps in, 425 ps out, ring 5,000 ps | met; sdc 23 of 23, constrained 19 of 19 | signoff_full_7 |
+| Port registers' clock arrival | within 5% or 30 ps of the mean | port skew 11.1 ps, clock skew 31.9 ps; clocks 16 of 16 | signoff_full_7 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | electrical 13 of 13 | signoff_full_7 |
+| CU interval, three candidates | 1,024 cycles at most | 865 cycles (355 Msamples/s) | signoff_full_7, `test=workload` |
+| Partial-load pace | the workload's CU rate | 867 cycles | signoff_full_7, `test=partial` |
+| Cells | about 52,000 placed | 130,368 synthesized, 141,378 placed and routed | signoff_full_7 |
+| Outline | about 1.6:1 from 53% | core 261.792 x 164.160 um, 1.595:1; 53.0% at the start, 59.1% placed, 60.4% routed | signoff_full_7, floorplan check |
+| Pin order and sides | interface specification | 218 pins south and 103 west in order; floorplan check passes | signoff_full_7 |
+| Scan | 16 chains, shift through each | all 16 shift with their length and inversion | signoff_full_7, `make scan-shift` |
+| Control outputs after reset | none unknown | all six known from the end of reset | signoff_full_7, `make xstate-check` |
+| Flops behind clock gates | 92% at least | 99.50% | signoff_full_7, gating check |
+| SLVT cells | 35% at most | 17.17% (RVT 58.2%, LVT 24.7%) | signoff_full_7, `make vt-share` |
+| Signal layers | M1 to M7; M8 and M9 for power | 854 mm on M2 to M7, 0 router violations; global route without overflow | signoff_full_7 |
+| DRC, LVS | no error beyond a stock block's | 0 beyond the stock rules; LVS 7 of 7 | signoff_full_7 |
+| Static IR drop | 3% per rail, memories at 1.5 and 3 mW | 1.43% on VDD, 1.22% on VSS | signoff_full_7 |
+| Standard-cell power | idle 15% and partial 45% of full load at most | 30.17 mW full, 12.84 mW partial (42.5%), 2.73 mW idle (9.0%) | signoff_full_7, `make power-report` |
+| Testbench | every run passes | 10 of 11; `test=stalls,seed=1` a listed miss of the locked bench | signoff_full_7 |
 | Coverage | 90% of lines and branches | not measured at 833 ps (listed miss); 99.61% and 98.74% at 943 ps | signoff_full_6 probe |
 | Mutants | 26 of 30 and 14 of 20 | not judged at 833 ps (listed miss); 30 of 30 and 18 of 20 at 943 ps | signoff_full_6 probe |
-| Final netlist against the RTL | rtl check | failed on an optimised reading of the RTL; `make equiv-routed` EQUIVALENT | signoff_full_6 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (rtl), open: bench, coverage, mutants, gatesim | signoff_full_6 |
+| Final netlist against the RTL | rtl check | 7 of 7; 23,587 of 25,789 registers proved, 2,202 compare points on random runs; `make equiv-routed` EQUIVALENT | signoff_full_7 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (24 passed, none failed), open: bench, coverage, mutants, gatesim | signoff_full_7 |
 
 ## Documents
 
