@@ -74,8 +74,10 @@ rtl check                         PASS, 23,457       FAIL               PASS, 23
 
 The standard-cell power of the three loads, from ``make power-report`` at the typical corner, is 30.17 mW at
 full load, 12.84 mW at partial load (42.5%, limit 45%) and 2.73 mW idle (9.0%, limit 15%). The VDD drop rose
-from 1.04% to 1.43%; its worst point is a standard cell at (218.6, 48.9) um, 10.0 mV, where signoff_full_6's
-was beside the inverse transpose memory. The cause was not traced; the limit is 3%.
+from 1.04% to 1.43%, against a limit of 3%. Its worst point, 10.0 mV at (218.6, 48.9) um, is a hot spot of
+2 um on one row around a clock leaf buffer (``clkbuf_leaf_78_clock_root13518``, BUFx12f): in the command's
+drop file 13 pins there read under 0.692 V, where release 1.1's worst pin read 0.6933 V beside the inverse
+transpose memory. Why the spot is weaker than its neighbours was not traced.
 
 Notes of the command
 ====================
