@@ -9,20 +9,22 @@ the south or the west edge, and the supply pins are straps on M9. The block has 
 and ``ring_clk`` at 10 ns, and two modes, ``func`` and ``shift``.
 
 Each figure below names the run that gave it. The final layout of release 1.2, the 1.20 GHz grade, is run
-route_833_2, and its sign-off run is signoff_full_6. Release 1.2 keeps the RTL of release 1.1 and runs its flow
+route_833_3, and its sign-off run is signoff_full_7. Release 1.2 keeps the RTL of release 1.1 and runs its flow
 again from synthesis with ``clk`` at 833 ps in every constraint, while synthesis still maps for 943 ps. The
-layout's timing repairs may also use SLVT cells, which make up 14.5% of the logic cells (20,536 of 141,797,
-route_833_2). The floorplan is that of route_full_7, the layout of release 1.0, and the final layouts of all three
-releases have the same die, signal pins and M9 straps. Figures of the die, the pin spans and the M9 straps
+layout's timing repairs size, buffer and swap cells but rebuild no logic, and they may also use SLVT cells,
+which make up 17.2% of the logic cells (24,275 of 141,378, route_833_3). The floorplan is that of route_full_7,
+the layout of release 1.0, and the final layouts of all three releases have the same die, signal pins and M9
+straps. Figures of the die, the pin spans and the M9 straps
 therefore still name route_full_7. Figures of release 1.1 (route_full_8, signoff_full_5) are given in a few places
 for comparison and are marked as such.
 
-Run signoff_full_6 did not sign off the block. Its RTL check found the next states of 2,373 of the 12,930
-registers that it compared, and 128 of 1,225 memory inputs, to differ from the RTL, and found no partner in the
-final netlist for 12,481 registers of the RTL. The cause was not traced. Its bench, coverage, mutants and
-gate-level simulation checks are open, because the locked bench's run ``test=stalls`` seed 1 fails its hold check
-at 833 ps (design review, finding R30). The sign-off figures below come from that run's checks that passed, among
-them the sdc, constrained, slack, clocks, IR drop and power checks.
+Run signoff_full_7 did not sign off the block. Its verdict is open, with 24 checks passed. The RTL check passed 7
+of 7 items and proved the next states of 23,587 of the 25,789 registers and all 1,225 memory inputs equal to the
+RTL. Its other compare points rest on 64 random runs of 20,000 cycles, which found no difference. The bench,
+coverage, mutants and gate-level simulation checks are open, because the locked bench's run ``test=stalls`` seed 1
+fails its hold check at 833 ps (design review, finding R30). These are the listed misses of ``signoff/pending``,
+and every other check passed or does not apply. The sign-off figures below come from that run's checks, among them
+the sdc, constrained, slack, clocks, IR drop and power checks.
 
 1 Hand-off
 ==========
@@ -82,7 +84,7 @@ parent that derates the model's delays again counts the derate twice, which is p
 out path exceptions that have ``-to`` or ``-through``, so the scan outputs carry clock-to-output arcs although
 the functional mode does not time them.
 
-The Liberty area is the die area, 44,834.6 um2 (signoff_full_6), as in the abstract, in place of the model's sum
+The Liberty area is the die area, 44,834.6 um2 (signoff_full_7), as in the abstract, in place of the model's sum
 of cell areas. The corners are those of the cell libraries, as given below.
 
 ======== ======= =========== ============================================
@@ -93,24 +95,24 @@ typical  0.70 V  25 C        TT, the corner of power and IR drop
 fast     0.77 V  0 C         FF, the sign-off corner for hold
 ======== ======= =========== ============================================
 
-The table below gives the main figures of ``clk`` in the views of route_833_2, as ``make views-check`` printed
-them in signoff_full_6, read at a clock transition of 20 ps and an output load of 5 fF. Latency is the clock tree
+The table below gives the main figures of ``clk`` in the views of route_833_3, as ``make views-check`` printed
+them in signoff_full_7, read at a clock transition of 20 ps and an output load of 5 fF. Latency is the clock tree
 delay from the pin to the registers, early and late. Setup and hold are the largest requirements at any input,
 measured from the clock pin. The largest clock to output at the slow corner is that of ``scan_out[3]``, which
-the functional mode does not time, and among the data outputs that of ``orig_ready`` (619.8 ps). The largest
+the functional mode does not time, and among the data outputs that of ``orig_ready`` (616.1 ps). The largest
 setup is that of ``scan_en``, which is static in the functional mode, and among the data inputs that of
-``orig_valid`` (49.7 ps at the slow corner).
+``orig_valid`` (15.1 ps at the slow corner).
 
 ======== ============== ================= ========== ========= =============
 Corner   Latency (ps)   Clock to output   Setup (ps) Hold (ps) Least period
                         (ps)                                   (ps)
 ======== ============== ================= ========== ========= =============
-slow     307.5 to 377.3 454.9 to 763.9    487.9      270.4     824.9
-typical  230.7 to 284.7 330.9 to 551.0    330.1      197.3     629.1
-fast     183.2 to 233.8 259.2 to 429.5    244.6      156.9     557.4
+slow     305.8 to 376.7 457.1 to 739.0    345.4      264.1     815.5
+typical  229.0 to 284.4 331.6 to 529.7    242.1      194.7     633.6
+fast     183.3 to 236.1 259.3 to 412.6    186.7      159.8     563.8
 ======== ============== ================= ========== ========= =============
 
-The latency is 6 to 12 ps shorter than in the views of release 1.1, which gave 317.7 to 388.8 ps at the slow
+The latency is 4 to 12 ps shorter than in the views of release 1.1, which gave 317.7 to 388.8 ps at the slow
 corner, 236.4 to 291.3 ps at the typical corner and 189.1 to 240.4 ps at the fast corner (route_full_8,
 signoff_full_5). A parent clock tree that was balanced for release 1.1 must therefore be balanced again.
 
@@ -118,13 +120,13 @@ The hold requirements follow from the clock latency inside the block, so the par
 ``clk`` about that much earlier than its own registers (section 3). The model's hold arcs carry this
 requirement to the parent. The block's own port hold at the fast corner depends on the input driver, and the
 table below gives the worst hold slack of each group of inputs with the driver of the functional constraints
-(``BUFx2_ASAP7_75t_R``) and with an ideal driver (route_833_2, timing query on the fast parasitics).
+(``BUFx2_ASAP7_75t_R``) and with an ideal driver (route_833_3, timing query on the fast parasitics).
 
 =========== ============================== ==============================
 Inputs      ``BUFx2_ASAP7_75t_R`` driver   Ideal driver
 =========== ============================== ==============================
-Data        17.6 ps, ``orig_data[57]``     16.0 ps, ``desc_data[23]``
-Ring        14.9 ps, ``ring_in_data[26]``  10.5 ps, ``ring_in_data[24]``
+Data        12.7 ps, ``orig_data[34]``     12.2 ps, ``orig_data[34]``
+Ring        16.1 ps, ``ring_in_data[30]``  11.7 ps, ``ring_in_data[24]``
 =========== ============================== ==============================
 
 No input misses hold with an ideal driver, so the block's input hold does not rely on the parent's driver. On
@@ -210,7 +212,7 @@ Clock           Pin          Func         Shift         Uncertainty   Domain
 
 The insertion delay of a register is the delay of the clock from the block's clock pin to the register's clock
 pin, midway between its early and late arrival. The table below gives it for the port registers, the registers
-that the data or ring ports reach or that reach them, on the extracted wires of route_833_2. The slow and fast
+that the data or ring ports reach or that reach them, on the extracted wires of route_833_3. The slow and fast
 figures are the flow's clock report, which finds one set of port registers and reads it at both corners. That
 report covers no other corner, so the typical figures come from a timing query on the typical libraries and
 parasitics, for the same set of registers. The last column, from a query at each corner, is the mean insertion
@@ -221,44 +223,45 @@ of section 4 count from.
 Clock        Corner   Port       Insertion delay, mean         Mean of all registers,
                       registers  (min to max), ps              ps
 ============ ======== ========== ============================= ==========================
-``clk``      slow     206        338.8 (331.6 to 344.9)        338.2
-``clk``      typical  206        249.3 (244.6 to 254.7)        251.2
-``clk``      fast     206        198.5 (192.6 to 205.1)        202.0
-``ring_clk`` slow     39         150.6 (148.1 to 157.1)        153.6
-``ring_clk`` typical  39         109.3 (107.1 to 113.9)        111.7
-``ring_clk`` fast     39         85.7 (83.6 to 89.5)           87.9
+``clk``      slow     198        339.9 (326.2 to 348.1)        337.4
+``clk``      typical  198        251.3 (243.8 to 256.6)        251.8
+``clk``      fast     198        201.0 (195.5 to 205.1)        203.2
+``ring_clk`` slow     39         188.6 (187.7 to 191.0)        188.2
+``ring_clk`` typical  39         135.0 (133.2 to 137.0)        135.1
+``ring_clk`` fast     39         104.0 (101.9 to 106.1)        104.5
 ============ ======== ========== ============================= ==========================
 
 The port registers are found from the worst path of each port, so a query that finds them again at each corner
-gets a different set. At the slow corner it finds the same 206 registers as the clock report. At the typical
-and fast corners it finds 187 and 183 registers, whose means of 248.9 and 197.7 ps lie within 0.8 ps of the
-table's. The means of all registers are 7.6 to 12.0 ps earlier for ``clk``, and 17.6 to 28.8 ps earlier for
-``ring_clk``, than on release 1.1, which gave 350.2, 260.6 and 209.6 ps for ``clk`` and 182.4, 133.6 and
-105.5 ps for ``ring_clk`` from the slow to the fast corner (route_full_8).
+gets a different set. At the slow corner it finds 199 registers, the 198 of the clock report and one more, with
+the same mean within 0.1 ps. At the typical and fast corners it finds 185 and 183 registers, whose means of 251.5
+and 201.0 ps lie within 0.2 ps of the table's. Release 1.1 gave means of all registers of 350.2, 260.6 and 209.6
+ps for ``clk`` and 182.4, 133.6 and 105.5 ps for ``ring_clk`` from the slow to the fast corner (route_full_8).
+Those of ``clk`` are now 6.4 to 12.8 ps earlier. Those of ``ring_clk`` are 5.8 ps and 1.5 ps later at the slow and
+typical corners and 1.0 ps earlier at the fast corner.
 
 The clock tree starts at a strong buffer beside the ``clk`` pin, which drives a trunk to the root at the mean
 position of the registers (Feodosia-RQT specification, section 7.5). The port registers of ``clk`` lie within
-7.2 ps of their own mean at the slow corner and 6.6 ps at the fast corner, and those of ``ring_clk`` within
-6.5 ps and 3.8 ps (route_833_2). The memories' clock pins arrive 337.6 to 356.8 ps after the ``clk`` pin at the
-slow corner and 197.9 to 210.8 ps at the fast corner (route_833_2).
+13.7 ps of their own mean at the slow corner and 5.5 ps at the fast corner, and those of ``ring_clk`` within
+2.3 ps and 2.1 ps (route_833_3). The memories' clock pins arrive 331.0 to 359.1 ps after the ``clk`` pin at the
+slow corner and 196.3 to 208.6 ps at the fast corner (route_833_3).
 
 The sign-off command holds every port register within 5% of the period or 30 ps of the mean arrival, which
 allows 41.7 ps for ``clk`` and 500 ps for ``ring_clk`` in the functional mode. It counts its own set of port
 registers, 478 of ``clk`` and 39 of ``ring_clk`` in this mode, on its own extraction of the layout. The table
-below gives the largest distance from the mean that it read at each corner (signoff_full_6).
+below gives the largest distance from the mean that it read at each corner (signoff_full_7).
 
 ======== =============== =================
 Corner   ``clk`` (ps)    ``ring_clk`` (ps)
 ======== =============== =================
-slow     6.9             5.5
-typical  6.5             4.6
-fast     9.9             4.3
+slow     10.0            2.4
+typical  7.0             2.0
+fast     8.6             2.7
 ======== =============== =================
 
-In the shift mode, with both clocks at 10 ns, the largest is 17.1 ps, on ``clk`` at the slow corner, where the
-command counts 508 port registers of ``clk``. The mean that the command measures from is 345.6, 257.6 and
-207.8 ps for ``clk`` and 155.2, 112.9 and 89.1 ps for ``ring_clk`` at the slow, typical and fast corners
-(signoff_full_6). These are 1.2 to 7.4 ps later than the timing query's mean of all registers on the same
+In the shift mode, with both clocks at 10 ns, the largest is 11.1 ps, on ``clk`` at the fast corner, where the
+command counts 509 port registers of ``clk``. The mean that the command measures from is 341.6, 255.5 and
+206.7 ps for ``clk`` and 189.5, 136.2 and 105.7 ps for ``ring_clk`` at the slow, typical and fast corners
+(signoff_full_7). These are 1.1 to 4.2 ps later than the timing query's mean of all registers on the same
 layout, the last column of the insertion delay table, and the difference was not traced.
 
 The parent must treat the ``clk`` pin as a sink of its own clock tree, with the block's registers the mean
@@ -307,20 +310,20 @@ last register of each chain to ``scan_out`` likewise, with clock latency ignored
 times nothing on these pins in this mode.
 
 The sign-off command checks the delays above against the limits of the specification and times every port
-path in both modes at all three corners. In signoff_full_6 the sdc check passed 23 of 23 items, the constrained
+path in both modes at all three corners. In signoff_full_7 the sdc check passed 23 of 23 items, the constrained
 check 19 of 19 and the slack check 36 of 36. The worst slacks of the functional mode in that run are given
-below. The worst setup path starts at the input ``orig_valid`` at the typical corner and at ``desc_valid`` at
-the fast corner. The worst output setup path ends at ``orig_ready`` at the slow corner and at ``lvl_data[11]``
-at the typical and fast corners, and the worst output hold path at ``res_data[13]``. The worst hold path at
-the fast corner ends at the write data of the memory ``u_rec_mem2.u_ram``, whose timing is an estimate
-(section 9).
+below. The worst setup path starts at the input ``orig_valid`` at the typical and fast corners. The worst
+output setup path ends at ``orig_ready`` at the slow corner and at ``lvl_data[5]`` at the typical and fast
+corners, and the worst output hold path at ``res_data[7]``. The worst hold path at the fast corner ends at the
+scan input of the register ``u_inv_xform.g_buffer[0].data[43]``, and it is also the worst hold path of the
+shift mode.
 
 ======== ============ =========== =================== ==================
 Corner   Setup (ps)   Hold (ps)   Output setup (ps)   Output hold (ps)
 ======== ============ =========== =================== ==================
-slow     14.9         20.7        92.2                124.0
-typical  150.8        16.3        181.4               82.2
-fast     211.3        8.7         224.5               56.9
+slow     22.4         14.9        98.6                127.1
+typical  165.3        13.3        181.9               79.7
+fast     224.2        8.4         224.5               54.1
 ======== ============ =========== =================== ==================
 
 5 Resets and power-up
@@ -380,11 +383,10 @@ are stitched again along it (Feodosia-RQT specification, section 6.4). Each chai
 apart from those at its two ends, and runs east along the lower half of its band and back west along the upper
 half, taking the flops of each leaf nearest first. It steps to another leaf only where that leaf's clock arrives
 at most 10 ps later at the fast corner, unless no leaf near enough allows it, so that the clock-to-output of the
-shift path itself covers the hold check and no lock-up latch is needed. The block holds none. In route_833_2 two
-steps exceed the 10 ps, by going to a leaf whose clock arrives 20.9 ps later in chain 4 and 19.5 ps later in
-chain 5. Their hold is met without a latch, as is every hold path of the shift mode (worst 8.7 ps at the fast
-corner, signoff_full_6). The netlist and the order of the flops differ from those of release 1.1, so test
-patterns must be generated again on the netlist of release 1.2.
+shift path itself covers the hold check and no lock-up latch is needed. The block holds none. In route_833_3 no
+step goes to a leaf whose clock arrives more than 10 ps later, and every hold path of the shift mode is met
+without a latch (worst 8.4 ps at the fast corner, signoff_full_7). The netlist and the order of the flops
+differ from those of release 1.1, so test patterns must be generated again on the netlist of release 1.2.
 
 The layout flow writes the chains' lengths and end flops to ``build/flow/scan_chains.rpt``. The chains are given
 below, with the inversion that the scan shift check (``make scan-shift``) found when it shifted through every
@@ -392,32 +394,32 @@ chain of the routed netlist.
 
 ================================== ============ ======= ================= ==================================
 Chain numbers                      Clock        Count   Flops, each       Output against input,
-                                                        route_833_2       route_833_2
+                                                        route_833_3       route_833_3
 ================================== ============ ======= ================= ==================================
 0, 1, 3, 4, 6, 7, 9, 10, 12, 13    ``clk``      10      1,679             Inverted
 2, 5, 8, 11, 14                    ``clk``      5       1,680             Not inverted
 15                                 ``ring_clk`` 1       204               Not inverted
 ================================== ============ ======= ================= ==================================
 
-The chains hold all 25,394 flops of the block (route_833_2). The scan flops have only an inverted output, so a
+The chains hold all 25,394 flops of the block (route_833_3). The scan flops have only an inverted output, so a
 chain inverts its data once for every flop, and a chain of odd length delivers the complement of what was
 shifted in.
 
 The clock tree stage writes the figures of the order to ``build/flow/reports/10_cts_scan_order.rpt``. A leaf step
 joins consecutive flops on different leaves of the tree, and a gate step joins flops under different clock gates.
 The scan wire is an estimate, the sum of the Manhattan distances from each flop of a chain to the next, with the
-scan pins at both ends. The figures of all 16 chains are given below (route_833_2).
+scan pins at both ends. The figures of all 16 chains are given below (route_833_3).
 
 ===================================================== ============
 Figure                                                Value
 ===================================================== ============
-Leaf steps                                            1,136
-Gate steps among them                                 1,018
-Steps to a leaf whose clock arrives over 10 ps later  2
-Largest arrival step to the next leaf, fast corner    20.9 ps
+Leaf steps                                            1,231
+Gate steps among them                                 1,099
+Steps to a leaf whose clock arrives over 10 ps later  0
+Largest arrival step to the next leaf, fast corner    10.0 ps
 Lock-up latches                                       0
 Scan wire, order by location                          65.9 mm
-Scan wire, order along the tree                       78.5 mm
+Scan wire, order along the tree                       78.0 mm
 ===================================================== ============
 
 In the shift mode both clocks run at 10 ns and ``scan_en`` is 1, and every clock gate passes its clock because
@@ -454,26 +456,28 @@ The limit of static IR drop, 3% per rail, holds for the whole path from the chip
 block's own drop and that of the chip's grid above its pins must add up to no more than 3%. The block's own
 drop is measured by the sign-off command at the typical corner (0.70 V) with ideal supplies on every M9 pin
 shape, on the workload's power, with each memory counted at 1.5 mW and the line buffer at 3 mW besides what its
-Liberty view gives. The table gives the block's drop on the final layout, route_833_2, as sign-off run
-signoff_full_6 read it, and the share of the limit that is left to the chip's grid.
+Liberty view gives. The table gives the block's drop on the final layout, route_833_3, as sign-off run
+signoff_full_7 read it, and the share of the limit that is left to the chip's grid.
 
 =========== ============================= ============================= ==================================
-Rail        Block's drop, ir_straps_1     Block's drop, route_833_2     Left to the chip's grid,
-                                                                        route_833_2
+Rail        Block's drop, ir_straps_1     Block's drop, route_833_3     Left to the chip's grid,
+                                                                        route_833_3
 =========== ============================= ============================= ==================================
-``VDD``     1.03% (7.2 mV)                1.04% (7.3 mV)                1.96% (13.7 mV)
+``VDD``     1.03% (7.2 mV)                1.43% (10.0 mV)               1.57% (11.0 mV)
 ``VSS``     1.05% (7.3 mV)                1.22% (8.5 mV)                1.78% (12.5 mV)
 =========== ============================= ============================= ==================================
 
-On both rails the worst point of route_833_2 is the supply of the inverse transpose memory
-(``u_inv_xform.u_inv_tp.u_ram``) at x = 137.236 um, y = 152.208 um, as it was on route_full_7 and route_full_8.
-Run ir_straps_1 measured the same grid on a layout of the frozen RTL, with 53.78 mW drawn at the typical corner
-on the workload, memory figures included, and signoff_full_6 read 58.06 mW on route_833_2. The drop is larger
-than on release 1.1 (0.95% and 1.12% at 53.21 mW, route_full_8, signoff_full_5) because the block draws more at
-the shorter period. The chip's grid must feed every M9 pin, because the drop above was measured with all of them
-ideal.
+On ``VSS`` the worst point of route_833_3 is the supply of the inverse transpose memory
+(``u_inv_xform.u_inv_tp.u_ram``) at x = 137.236 um, y = 152.208 um, as it was on route_full_7 and route_full_8. On
+``VDD`` it is a cell beside the west edge of the level memory ``u_lvl_mem1.u_ram``, at x = 218.565 um, y = 48.870
+um, and the supply of the inverse transpose memory drops 1.04% (7.3 mV) on that rail. Run ir_straps_1 measured the
+same grid on a layout of the frozen RTL, with 53.78 mW drawn at the typical corner on the workload, memory figures
+included, and signoff_full_7 read 58.61 mW on route_833_3. The drop is larger than on release 1.1 (0.95% and 1.12%
+at 53.21 mW, route_full_8, signoff_full_5), since the block draws more at the shorter period. Why the ``VDD`` drop
+peaks beside ``u_lvl_mem1.u_ram`` was not traced. The chip's grid must feed every M9 pin, because the drop above
+was measured with all of them ideal.
 
-The power report that signoff_full_6 wrote for route_833_2 gives the block's own draw at the typical corner, on
+The power report that signoff_full_7 wrote for route_833_3 gives the block's own draw at the typical corner, on
 the activity of the final netlist's testbench runs, as below. The memories' figures come from their typical-only
 views and leave out the memory figures of the limits, which the drop adds. The last column is the sign-off
 command's power, which it reads on the workload run alone, so the partial and idle loads have no sign-off
@@ -482,20 +486,20 @@ figure.
 ======== ==================== ================ ================================================
 Load     Standard cells (mW)  Memories (mW)    Sign-off power with the memory figures (mW)
 ======== ==================== ================ ================================================
-Full     29.592               14.347           58.06, of which 30.10 memories (signoff_full_6)
-Partial  12.501               5.567            Not measured
-Idle     2.545                1.289            Not measured
+Full     30.167               14.347           58.61, of which 30.10 memories (signoff_full_7)
+Partial  12.836               5.567            Not measured
+Idle     2.730                1.289            Not measured
 ======== ==================== ================ ================================================
 
-The standard cells draw 14.8% more at full load than on release 1.1 (25.787 mW, route_full_8), close to the
-13.2% by which the clock rate rose, and 0.55 mW more when idle. The partial and idle loads are 42.2% and 8.6%
-of full load, within their limits of 45% and 15%.
+The standard cells draw 17.0% more at full load than on release 1.1 (25.787 mW, route_full_8), while the clock
+rate rose by 13.2%, and 0.73 mW more when idle. The partial and idle loads are 42.5% and 9.0% of full load,
+within their limits of 45% and 15%.
 
 8 Abutment and keep-outs
 ========================
 
 The abstract blocks every layer that the block uses over the whole outline, apart from the pins. These are M1
-to M9 and the implant layers of the three threshold flavours, RVT, LVT and SLVT (route_833_2). The parent can
+to M9 and the implant layers of the three threshold flavours, RVT, LVT and SLVT (route_833_3). The parent can
 therefore route no signal across the block on any layer up to M9, and must reach the signal pins from outside
 the south and west edges. The layer above M9 (``Pad``) is left free. A parent grid joins the block on its M9
 pins, either with its own M9 straps laid on the pins or from the layer above, and it must not cross the block
