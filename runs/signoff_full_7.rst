@@ -78,7 +78,7 @@ from 1.04% to 1.43%, against a limit of 3%. Its worst point, 10.0 mV at (218.6, 
 2 um on one row around a clock leaf buffer (``clkbuf_leaf_78_clock_root13518``, BUFx12f): in the command's
 drop file 13 pins there read under 0.692 V, where release 1.1's worst pin read 0.6933 V beside the inverse
 transpose memory. The grid there is the same as release 1.1's: a query of the final databases listed the
-same 210 VDD vias and the same straps and rails within 13 um of the spot in both. The spot therefore comes
+same 210 VDD vias and the same straps and rails in a window of 27 x 10 um around the spot in both. The spot therefore comes
 from the current that the cells placed there draw; those currents were not read.
 
 Notes of the command

@@ -147,7 +147,7 @@ Open and weaknesses:
 - The VDD drop rose from 1.04% (route_833_2) to 1.43% (route_833_3), against 3%. The worst point is a hot
   spot of 2 um on one row around a clock leaf buffer (BUFx12f) at (218.6, 48.9) um: 13 pins there read under
   0.692 V, and none did in release 1.1 (drop files of signoff_full_7 and signoff_full_5). The grid there is
-  the same as release 1.1's (every VDD wire and via within 13 um of the spot), so the spot comes from the
+  the same as release 1.1's (every VDD wire and via in a window of 27 x 10 um around the spot), so the spot comes from the
   current drawn by the cells placed there; those currents were not read.
 - The SLVT gain of the study is an estimate from cell delays alone; wire delay, which SLVT does not shorten,
   is left out.
