@@ -33,7 +33,7 @@ commit was made and no release run was started:
   mutants 30 of 30 and 18 of 20 (probe in [signoff_full_6](runs/signoff_full_6.rst)'s record). The locked
   bench's check must sample the result after its loop before this grade can pass.
 
-The previous closure run, [signoff_full_6](runs/signoff_full_6.rst) on layout route_833_2, also failed the
+The previous closure run, [signoff_full_6](runs/signoff_full_6.rst) on layout route_833_2, failed the
 rtl check: the router's setup repair had rebuilt 1,647 cones of logic at 833 ps, and the check then compared
 an optimised reading of the RTL that left half the registers without a partner. The flow now skips that move
 (commits d6f26c5 and 69c796e), which gave route_833_3.
