@@ -158,7 +158,7 @@ The table gives each target of the specification at the 833 ps grade with the fi
 that gave it. Every figure is of the closure run signoff_full_7 at commit 51f67dc, whose layout is that of
 route_833_3, or of the project checks that `make signoff` ran in it. Release 1.1's figures are in its table
 above and in [runs/signoff_full_5.rst](runs/signoff_full_5.rst). CI from a clean clone with an empty home
-folder passed at commit 51f67dc in 2,104 s (and at dbfe9c9, which first built route_833_3's flow, in 2,037 s,
+folder passed at commit 51f67dc in 2,104 s and at 8300f0b in 2,065 s (and at dbfe9c9, which first built route_833_3's flow, in 2,037 s,
 placed worst slack +31.4 ps at 833 ps with four threads); the commits after 51f67dc change records, documents
 and the README only.
 
