@@ -597,5 +597,7 @@ R29    ``make unit-ring`` (4 seeds) and ``make unit-ring-jitter`` (16 seeds) pas
        four that may wait); the crossings check passes 9 of 9 and the slack check 36 of 36
 R30    The bench check fails run ``test=stalls,seed=1``, and its gate-level runs fail from all four starts.
        ``make hold-release`` passes: the second result comes 479 cycles after the release (limit 512), and
-       both faulty variants fail it
+       both faulty variants fail it. Probed at eleven periods from 833 to 943 ps, the bench's check passes
+       only at 840 and 943 ps, and the second result comes within 481 cycles at every period (run
+       bench_hold_2)
 ====== =================================================================================================

@@ -30,8 +30,12 @@ commit was made and no release run was started:
   own check `make hold-release` measures that result. The run, its gate-level runs on both netlists, and the
   coverage and mutants checks, which need every run to pass, stand in [signoff/pending](signoff/pending) as
   listed misses of the locked bench. At 943 ps the same RTL and bench give coverage 99.61% and 98.74% and
-  mutants 30 of 30 and 18 of 20 (probe in [signoff_full_6](runs/signoff_full_6.rst)'s record). The locked
-  bench's check must sample the result after its loop before this grade can pass.
+  mutants 30 of 30 and 18 of 20 (probe in [signoff_full_6](runs/signoff_full_6.rst)'s record). Probed at
+  eleven periods from 833 to 943 ps, the bench's check passes only at 840 and 943 ps and fails at the other
+  nine, in no order of the period, while the result always comes within 481 cycles (run
+  [bench_hold_2](runs/bench_hold_2.rst)), so release 1.1 passed it by chance. The grade is not moved to a
+  period at which the run happens to pass. The locked bench's check must sample the result after its loop
+  before this grade can pass.
 
 The previous closure run, [signoff_full_6](runs/signoff_full_6.rst) on layout route_833_2, failed the
 rtl check: the router's setup repair had rebuilt 1,647 cones of logic at 833 ps, and the check then compared
