@@ -45,3 +45,4 @@ route_833_3,2e14831 (working tree),detailed route and ECO at 833 ps without rebu
 ci_dbfe9c9,dbfe9c9,detailed placement (CI from a clean clone; setup repair without rebuilt logic; 2037 s),31.4,0,,0,,21372.3
 signoff_full_7,51f67dc,make signoff --record from a clean clone on route_833_3: SIGNOFF OPEN (24 passed; open bench/coverage/mutants/gatesim from the locked bench; rtl PASS; 136 min),22.4,0,8.4,0,0,21924.7
 ci_8300f0b,8300f0b,detailed placement (CI trial from a clean clone with an empty home folder; 2065 s),31.4,0,,0,,21372.3
+hold_buffers_2,51f67dc,hold buffer classes of route_833_3 against route_full_8 at the tree, global-route and final stages (fast corner),,,10.3,,,21924.7
