@@ -9,7 +9,10 @@
 //                             write of one register in consecutive slots; the request FIFO filled and
 //                             a ring reset with requests in it, both with clk stopped
 // stalls +seed=N   stalls     random stalls on all five ports; seed 1 also holds each sink alone,
-//                             then res, lvl, rec and all three for 2,500 cycles in traffic
+//                             then res, lvl, rec and all three for 2,500 cycles in traffic; after the
+//                             hold of all three the result behind the held CU is offered within 4
+//                             cycles of the point at which the interface specification, section 2.6,
+//                             allows its decision
 // edges            edges      R1 candidate 1 root wins; R3 first root wins; R6 QP 51, 21-bit lambda;
 //                             4x4 TUs whose squared error passes 2^18 before their last row; no
 //                             candidate left under each of the eight candidate enable patterns
@@ -40,8 +43,12 @@ module rqt_tb;
   localparam int LONG_HOLD_CYCLES = 2500;
   localparam int CATCH_UP_CYCLES  = 12000;
 
-  // Half the bound of 1,024 cycles between results
-  localparam int NEXT_RESULT_CYCLES = 512;
+  // The CU behind a held one may be decided once the held CU's result, 61st
+  // level and 61st reconstruction transfers are taken (Feodosia-RQT interface
+  // specification, section 2.6), and the drain then offers that CU's result
+  // within 4 cycles: refill read, queue write, slot release, decision
+  // (Feodosia-RQT specification, section 3.7).
+  localparam int DRAIN_OFFER_CYCLES = 4;
 
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_PHASE_NS  = 3.217;
@@ -319,6 +326,39 @@ module rqt_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+  end
+
+  // Stamps from the one cycle counter, all read at the falling edge after a
+  // rising one: the edge at which each res, lvl and rec transfer was taken, and
+  // the first edge after which each result was offered. Result n is the n-th
+  // result transfer of the run, counted from 0.
+  int unsigned res_taken_cycle [int];
+  int unsigned lvl_taken_cycle [int];
+  int unsigned rec_taken_cycle [int];
+  int unsigned res_offer_cycle [int];
+  int unsigned res_stamped = 0;
+  int unsigned lvl_stamped = 0;
+  int unsigned rec_stamped = 0;
+
+  // Result whose offer a hold of every sink waits for, -1 when none
+  int          offer_awaited = -1;
+
+  always @(negedge clk) begin
+    while (res_stamped < u_res.transfers) begin
+      res_taken_cycle[res_stamped] = cycle;
+      res_stamped++;
+    end
+    while (lvl_stamped < u_lvl.transfers) begin
+      lvl_taken_cycle[lvl_stamped] = cycle;
+      lvl_stamped++;
+    end
+    while (rec_stamped < u_rec.transfers) begin
+      rec_taken_cycle[rec_stamped] = cycle;
+      rec_stamped++;
+    end
+    if (res_valid === 1'b1 && !res_offer_cycle.exists(u_res.transfers)) begin
+      res_offer_cycle[u_res.transfers] = cycle;
+    end
   end
 
   // The engine holds at most two CUs that are not decided, and decides a CU
@@ -1074,6 +1114,8 @@ module rqt_tb;
   // it, so the CU after that must wait for slots rather than overfill the
   // pool. Each held stream must have a transfer waiting when it is released,
   // and every stream must then catch up with the CUs that any stream began.
+  // After a hold of every sink the result behind the held CU is watched for
+  // until it is offered, and the offer is judged against interface section 2.6.
   task automatic long_hold(input bit [2:0] held, input string label);
     int unsigned release_cycle;
     int unsigned descs_before;
@@ -1086,6 +1128,14 @@ module rqt_tb;
     int unsigned target;
     int          result_delay [2];
     string       delay_text [2];
+    bit          on_boundary;
+    bit          result_due;
+    int unsigned behind;
+    int unsigned point;
+    int unsigned offer;
+    string       behind_name;
+    string       point_text;
+    string       boundary_text;
     if (u_desc.pending() < 2 || u_orig.pending() < 64) begin
       fail($sformatf("hold of %s: traffic ends before the hold (%0d descriptors and %0d original transfers unsent)",
                      label, u_desc.pending(), u_orig.pending()));
@@ -1098,9 +1148,19 @@ module rqt_tb;
     u_res.hold_off = held[0];
     u_lvl.hold_off = held[1];
     u_rec.hold_off = held[2];
+    on_boundary    = levels_before == 64 * results_before && recons_before == 64 * results_before;
+    boundary_text  = on_boundary ? "on" : "off";
     repeat (LONG_HOLD_CYCLES) @(posedge clk);
     @(negedge clk);
-    if ((held[0] && !res_valid) || (held[1] && !lvl_valid) || (held[2] && !rec_valid)) begin
+
+    // With every sink held a result waits unless the held CU's result was taken
+    // before the hold: then more than three of that CU's level or
+    // reconstruction words are still to go, and by the interface specification,
+    // section 2.6, no CU is decided until they are in the output queues
+    result_due = held[0] &&
+                 (held != 3'b111 || (u_lvl.transfers + 3 >= 64 * u_res.transfers &&
+                                     u_rec.transfers + 3 >= 64 * u_res.transfers));
+    if ((result_due && !res_valid) || (held[1] && !lvl_valid) || (held[2] && !rec_valid)) begin
       fail($sformatf("hold of %s: after %0d cycles a held stream has no transfer waiting (res %0d, lvl %0d, rec %0d valid)",
                      label, LONG_HOLD_CYCLES, res_valid, lvl_valid, rec_valid));
     end
@@ -1113,6 +1173,10 @@ module rqt_tb;
     results_at_release = u_res.transfers;
     levels_at_release  = u_lvl.transfers;
     recons_at_release  = u_rec.transfers;
+    behind             = u_res.transfers + ((res_valid === 1'b1) ? 1 : 0);
+    if (held == 3'b111) begin
+      offer_awaited = behind;
+    end
     target             = cus_begun() + 1;
     if (target > launches) begin
       target = launches;
@@ -1142,10 +1206,49 @@ module rqt_tb;
              target - 1, cycle - release_cycle);
 
     // With every sink held, the CU behind the held one must have gone on to
-    // its decision, so its result follows well within a CU time
-    if (held == 3'b111 && (result_delay[1] < 0 || result_delay[1] > NEXT_RESULT_CYCLES)) begin
-      fail($sformatf("hold of %s: the result of the CU behind the held one came %s cycles after the release, not within %0d, so that CU did not go on to its decision during the hold",
-                     label, delay_text[1], NEXT_RESULT_CYCLES));
+    // its search during the hold, so that its result is offered within the
+    // drain's latency of the point at which section 2.6 allows its decision:
+    // the latest of the held CU's result, 61st level and 61st reconstruction
+    // transfers taken. The result sink's readiness after that does not count.
+    if (held == 3'b111) begin
+      behind_name = (behind < launch_cu.size()) ? $sformatf("result %0d (CU %0d)", behind, launch_cu[behind])
+                                                : $sformatf("result %0d", behind);
+      while (!res_offer_cycle.exists(behind)) begin
+        @(negedge clk);
+        if (cycle - release_cycle > STUCK_CYCLES) begin
+          fail($sformatf("hold of %s: %s, behind the held CU, not offered %0d cycles after the release at cycle %0d",
+                         label, behind_name, STUCK_CYCLES, release_cycle));
+          offer_awaited = -1;
+          port_state();
+          return;
+        end
+      end
+      offer_awaited = -1;
+      offer         = res_offer_cycle[behind];
+      if (behind == 0 || !res_taken_cycle.exists(behind - 1) ||
+          !lvl_taken_cycle.exists(64 * behind - 4) || !rec_taken_cycle.exists(64 * behind - 4)) begin
+        fail($sformatf("hold of %s: %s offered at cycle %0d, before the held CU's result, 61st level and 61st reconstruction transfers were all taken (res %0d, lvl %0d, rec %0d transfers)",
+                       label, behind_name, offer, u_res.transfers, u_lvl.transfers, u_rec.transfers));
+      end
+      else begin
+        point = res_taken_cycle[behind - 1];
+        if (lvl_taken_cycle[64 * behind - 4] > point) point = lvl_taken_cycle[64 * behind - 4];
+        if (rec_taken_cycle[64 * behind - 4] > point) point = rec_taken_cycle[64 * behind - 4];
+        point_text = $sformatf("point %0d (result taken %0d, level 61 %0d, reconstruction 61 %0d)", point,
+                               res_taken_cycle[behind - 1], lvl_taken_cycle[64 * behind - 4],
+                               rec_taken_cycle[64 * behind - 4]);
+        $display("[%.3f ns] hold of %s: release at cycle %0d, began %s a CU boundary; %s: %s, offered at cycle %0d, %0d cycles after the point, bound %0d",
+                 $realtime, label, release_cycle, boundary_text, behind_name, point_text, offer,
+                 $signed(offer - point), DRAIN_OFFER_CYCLES);
+        if (offer <= point) begin
+          fail($sformatf("hold of %s: %s offered at cycle %0d, not after the %s, before which section 2.6 forbids its decision",
+                         label, behind_name, offer, point_text));
+        end
+        else if (offer - point > DRAIN_OFFER_CYCLES) begin
+          fail($sformatf("hold of %s: %s offered at cycle %0d, %0d cycles after the %s, more than the drain's latency of %0d cycles",
+                         label, behind_name, offer, offer - point, point_text, DRAIN_OFFER_CYCLES));
+        end
+      end
     end
     long_holds++;
   endtask
@@ -1937,6 +2040,11 @@ module rqt_tb;
 
   task automatic finish_run();
     int unsigned total_errors;
+
+    if (offer_awaited >= 0) begin
+      fail($sformatf("hold of every sink: the run ended before result %0d, behind the held CU, was offered",
+                     offer_awaited));
+    end
 
     // results of every launched CU agree on one value set across streams
     for (int launch = 0; launch < launch_cu.size(); launch++) begin
