@@ -154,6 +154,18 @@ The levels and the reconstruction of the winning tree leave as the interface spe
 2.5, states. After the decision the bottom row of the winner's reconstruction becomes the line-buffer word of
 the CU's column, and its right column becomes the CTU column buffer entry of its row (section 5.3).
 
+The output drain takes a CU's decision only when the previous result has been taken and every level and
+reconstruction word of the previous winner has been read into its queues, which hold three transfers of each
+stream (interface specification, section 2.6). Its latency, as the RTL of ``out_drain`` has it: a queue entry
+freed by a transfer at a clock edge is refilled by a read issued at the next edge and written at the edge
+after; at the following edge, with the last words written, the drain releases the winner's slots; a decision
+that is waiting is taken at the edge after that, and its result is offered from that edge. A decision that is
+waiting when the previous result is taken, with the previous words already in the queues, is taken at the next
+edge. The result of a CU whose search has finished is therefore offered at most 4 cycles after the latest of
+the previous CU's result, 61st level transfer and 61st reconstruction transfer taken. No other read of the
+level and reconstruction memories delays the drain then, since the next CU starts only after that decision
+(section 5.2). The testbench checks this bound after its hold of every sink (section 10.2).
+
 4 Micro-architecture
 ====================
 
