@@ -114,3 +114,19 @@ reason = "response words are written on clk and read on ring_clk at the read poi
 # block pins, and the corner is the command's typical one.
 [power]
 mode = "func"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# The sequencer starts a CU's search only once the drain is empty, so after the
+# hold of every sink the result behind the held CU comes a whole search late
+[[fault]]
+patch = "tests/faults/search_after_drain.patch"
+fails = "bench:run/test=stalls,seed=1"
+
+# The drain takes a decision five cycles late, so after the hold of every sink
+# the result behind the held CU is offered past the drain's latency
+[[fault]]
+patch = "tests/faults/late_offer.patch"
+fails = "bench:run/test=stalls,seed=1"
