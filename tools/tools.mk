@@ -267,37 +267,33 @@ define BENCH_4STATE_MISSES
 endef
 
 # ------------------------------------------------------------------------------
-# Result delays after a hold of every sink
+# Holds of every sink across seeds and periods
 # ------------------------------------------------------------------------------
 
-# The stalls runs of design.json in poppy with the monitor of tests/hold bound
-# into the bench, one thread each and $(THREADS) runs at a time, at the period
-# and bench timescale of design.json as in RUN_BENCH_4STATE, which gives the
-# reason for --timescale. checks/hold_release.py fills in {files}, {top},
-# {timescale} and {plusargs}, and the monitor's $error ends a failing run with
-# exit status 1.
-HOLD_RELEASE_DIR      = $(BUILD)/hold-release
-HOLD_RELEASE_SIMULATE = $(SIMULATOR) sim -f {files} --top {top} --timescale {timescale} \
-                        --threads 1 --build-threads 1 {plusargs}
-HOLD_RELEASE_TIMEOUT ?= 600
-HOLD_RELEASE_CHECK    = python3 checks/hold_release.py --simulate '$(HOLD_RELEASE_SIMULATE)' \
-                        --cells $(BENCH_4STATE_CELLS) --jobs $(THREADS) --timeout $(HOLD_RELEASE_TIMEOUT)
+# The stalls run at each seed of $(HOLD_SEEDS) and clk period of
+# $(HOLD_PERIODS) in poppy, with the files, top and timescale of design.json as
+# in RUN_BENCH_4STATE, which gives the reason for --timescale; one thread each
+# and $(THREADS) runs at a time. A time-out ends a run without its last line,
+# and checks/hold_table.py then fails it.
+HOLD_SEEDS_DIR = $(BUILD)/hold-seeds
 
-# RUN_HOLD_RELEASE: the check with $(HOLD_RELEASE_OPTIONS), then each variant
-# NAME|OPTIONS|MESSAGE of $(HOLD_RELEASE_FAULTS), which must end with exit
-# status 1 and a FAIL line that holds MESSAGE; reports in $(HOLD_RELEASE_DIR)
-define RUN_HOLD_RELEASE
-	@mkdir -p $(HOLD_RELEASE_DIR)
-	@$(HOLD_RELEASE_CHECK) --out $(HOLD_RELEASE_DIR)/check $(HOLD_RELEASE_OPTIONS) > $(HOLD_RELEASE_DIR)/check.txt 2>&1; \
-	  status=$$?; cat $(HOLD_RELEASE_DIR)/check.txt; exit $$status
-	@for entry in $(HOLD_RELEASE_FAULTS); do \
-	  name=$${entry%%|*}; rest=$${entry#*|}; options=$${rest%%|*}; expect=$${rest#*|}; \
-	  $(HOLD_RELEASE_CHECK) --out $(HOLD_RELEASE_DIR)/$$name $$options > $(HOLD_RELEASE_DIR)/$$name.txt 2>&1; \
-	  status=$$?; \
-	  grep -E '^hold release: (FAIL|PASS)|FAIL  \(' $(HOLD_RELEASE_DIR)/$$name.txt | sed "s/^/$$name: /"; \
-	  if [ $$status -ne 1 ] || ! grep 'FAIL  (' $(HOLD_RELEASE_DIR)/$$name.txt | grep -qF "$$expect"; then \
-	    echo "hold-release: the $$name variant ended with $$status, 1 and '$$expect' expected"; exit 1; \
-	  fi; \
-	done; \
-	echo "hold-release: every faulty variant fails the check"
+# RUN_HOLD_SEEDS: logs seed=N,period=P.log, exit statuses seed=N,period=P.status
+# and the table in $(HOLD_SEEDS_DIR)
+define RUN_HOLD_SEEDS
+	@rm -rf $(HOLD_SEEDS_DIR) && mkdir -p $(HOLD_SEEDS_DIR)
+	@python3 -c 'import glob, json; \
+	  d = json.load(open("design.json")); b = d["bench"]; \
+	  files = [f for p in d["files"] + b["files"] for f in sorted(glob.glob(p))]; \
+	  dirs = ["+incdir+" + i for i in d["inc"] + b["inc"]]; \
+	  defs = ["+define+" + m for m in d.get("defines", []) + b.get("defines", [])]; \
+	  open("$(HOLD_SEEDS_DIR)/files.f", "w").write("\n".join(dirs + defs + files + ["-v $(BENCH_4STATE_CELLS)"]) + "\n"); \
+	  open("$(HOLD_SEEDS_DIR)/settings.sh", "w").write("TOP=%s\nTIMESCALE=%s\n" % \
+	    (b["top"], b.get("timescale") or "1ns/1ps"))'
+	@. $(HOLD_SEEDS_DIR)/settings.sh; export TOP TIMESCALE DIR=$(HOLD_SEEDS_DIR) LIMIT=$(BENCH_4STATE_TIMEOUT); \
+	for seed in $(HOLD_SEEDS); do for period in $(HOLD_PERIODS); do echo "$$seed $$period"; done; done | \
+	  xargs -P $(THREADS) -n 2 sh -c ' \
+	    timeout $$LIMIT $(SIMULATOR) sim -f $$DIR/files.f --top $$TOP --timescale $$TIMESCALE \
+	      --threads 1 --build-threads 1 +test=stalls +seed=$$0 +period_ns=$$1 > "$$DIR/seed=$$0,period=$$1.log" 2>&1; \
+	    status=$$?; echo $$status > "$$DIR/seed=$$0,period=$$1.status"; echo "seed $$0 at $$1 ns: exit $$status"'
+	python3 checks/hold_table.py --out $(HOLD_SEEDS_DIR)/table.rst $(HOLD_SEEDS_DIR)/seed=*.log
 endef
