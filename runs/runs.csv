@@ -17,7 +17,7 @@ ci_b91acd4,b91acd4,detailed placement,34.1,0.0,19.9,2,,21316
 route_full_5,d7b76de,detailed route and sign-off timing,17.6,0.0,4.8,13,0,22813
 signoff_full_1,51670f1 (layout of route_full_5),whole sign-off,17.6,0.0,4.8,,0,22813
 signoff_full_2,9a16c99 (layout of route_full_5),make signoff,17.6,0.0,4.8,,0,22813
-ci_87e7627,87e7627,detailed placement (CI from a clean clone, 1206 s),37.2,0.0,18.7,3,,21460
+ci_87e7627,87e7627,detailed placement (CI from a clean clone; 1206 s),37.2,0.0,18.7,3,,21460
 route_congestion_1,f097747,global and detailed route (frozen RTL; flow-stage figures),10.2,0.0,15.0,0,0,22875
 ir_straps_1,3d8ad0e,power and IR checks only (frozen RTL),,,,0,,22875
 eco_stage_1,46f0dfe (layout of 5f90bd6),timing ECO and sign-off timing and electrical,17.6,0.0,8.1,,0,22813
@@ -45,6 +45,6 @@ route_833_3,2e14831 (working tree),detailed route and ECO at 833 ps without rebu
 ci_dbfe9c9,dbfe9c9,detailed placement (CI from a clean clone; setup repair without rebuilt logic; 2037 s),31.4,0,,0,,21372.3
 signoff_full_7,51f67dc,make signoff --record from a clean clone on route_833_3: SIGNOFF OPEN (24 passed; open bench/coverage/mutants/gatesim from the locked bench; rtl PASS; 136 min),22.4,0,8.4,0,0,21924.7
 ci_8300f0b,8300f0b,detailed placement (CI trial from a clean clone with an empty home folder; 2065 s),31.4,0,,0,,21372.3
-hold_buffers_2,51f67dc,hold buffer classes of route_833_3 against route_full_8 at the tree, global-route and final stages (fast corner),,,10.3,,,21924.7
+hold_buffers_2,51f67dc,hold buffer classes of route_833_3 against route_full_8 at the tree; global-route and final stages (fast corner),,,10.3,,,21924.7
 bench_hold_3,b37b123,fixed bench check of the result behind a CU held by every sink: 44 runs in both simulators at 833 and 943 ps and the hold at seeds 1 to 31 (make hold-seeds); two sign-off faults,,,,,,
 ci_b37b123,b37b123,detailed placement (CI trial from a clean clone with an empty home folder; coverage and mutants passing; 2259 s),31.4,0,,0,,21372.3
