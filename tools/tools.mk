@@ -277,13 +277,21 @@ endef
 # and checks/hold_table.py then fails it.
 HOLD_SEEDS_DIR = $(BUILD)/hold-seeds
 
+# With $(HOLD_PATCHES) set, the runs take a copy of rtl, models and tb in
+# $(HOLD_SEEDS_DIR)/src with each patch applied (patch -p1), for a probe or a
+# deliberate fault; a patch that does not apply stops the recipe.
 # RUN_HOLD_SEEDS: logs seed=N,period=P.log, exit statuses seed=N,period=P.status
 # and the table in $(HOLD_SEEDS_DIR)
 define RUN_HOLD_SEEDS
 	@rm -rf $(HOLD_SEEDS_DIR) && mkdir -p $(HOLD_SEEDS_DIR)
-	@python3 -c 'import glob, json; \
+	@if [ -n "$(strip $(HOLD_PATCHES))" ]; then \
+	  mkdir -p $(HOLD_SEEDS_DIR)/src && cp -r rtl models tb $(HOLD_SEEDS_DIR)/src/ && \
+	  for p in $(HOLD_PATCHES); do echo "patch $$p"; patch -s -p1 -d $(HOLD_SEEDS_DIR)/src < $$p || exit 1; done; \
+	fi
+	@python3 -c 'import glob, json, os; \
 	  d = json.load(open("design.json")); b = d["bench"]; \
-	  files = [f for p in d["files"] + b["files"] for f in sorted(glob.glob(p))]; \
+	  src = "$(HOLD_SEEDS_DIR)/src/" if "$(strip $(HOLD_PATCHES))" else ""; \
+	  files = [src + f for p in d["files"] + b["files"] for f in sorted(glob.glob(p))]; \
 	  dirs = ["+incdir+" + i for i in d["inc"] + b["inc"]]; \
 	  defs = ["+define+" + m for m in d.get("defines", []) + b.get("defines", [])]; \
 	  open("$(HOLD_SEEDS_DIR)/files.f", "w").write("\n".join(dirs + defs + files + ["-v $(BENCH_4STATE_CELLS)"]) + "\n"); \
