@@ -473,10 +473,13 @@ bench-faults:
 # HOLD_PERIODS, in the four-state simulator: checks/hold_table.py tables the
 # bench's line for each hold and fails on a run without BENCH PASS or without
 # that line. The table is in $(HOLD_SEEDS_DIR)/table.rst.
+# HOLD_PATCHES names patches (patch -p1) that the runs take on a copy of the
+# sources: a probe such as tests/probes/off_boundary_hold.patch, or a fault.
 HOLD_SEEDS   ?= 1 4 7 10 13 16 19 22 25 28 31
 HOLD_PERIODS ?= 0.833 0.943
+HOLD_PATCHES ?=
 
-hold-seeds: checks/hold_table.py
+hold-seeds: checks/hold_table.py $(HOLD_PATCHES)
 	$(RUN_HOLD_SEEDS)
 
 # Design and bench by the sign-off command
