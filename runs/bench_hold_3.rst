@@ -328,8 +328,8 @@ the last of the three, and 1 cycle after it when the held CU's result is taken l
 833 ps), as section 3.7 of the specification gives. Every one of these holds began on a CU boundary, because
 the bench starts the hold of every sink right after the catch-up loop of its hold of ``rec`` alone, which ends
 with every stream through the same CU. The branch of the fixed check in which the held CU's result was taken
-before the hold, so that no result is due at its end, is therefore not reached by any run; this is listed as a
-weakness of the bench.
+before the hold, so that no result is due at its end, is therefore not reached by any run of the bench; this is
+listed as a weakness of the bench, and the probe below reaches it.
 
 Deliberate faults
 -----------------
@@ -361,6 +361,72 @@ it comes 9 cycles after, 5 past the bound. ``checks/hold_table.py`` was seen to 
 Verilator logs of the two faults (exit 1), on a passing log given a non-zero exit status (exit 1), on a log
 with its hold line taken out (exit 1) and on a log cut before its last lines (exit 2).
 
+Probe: a hold of every sink that begins off a CU boundary
+---------------------------------------------------------
+
+The bench's runs stay as they are, so the branch of the check in which the held CU's result was taken before
+the hold was probed with a patched copy of the bench, ``tests/probes/off_boundary_hold.patch``, which is not
+part of the bench. Before the hold of every sink it holds the level and reconstruction sinks alone until a
+CU's result has been taken while more than three of that CU's level and reconstruction words are still to go,
+and then starts the hold of every sink as the bench does. ``make hold-seeds
+HOLD_PATCHES=tests/probes/off_boundary_hold.patch`` ran it in the four-state simulator at the same 11 seeds and
+both periods (commit 3e356b3; the RTL is that of the 833 ps grade):
+
+.. code-block:: text
+
+   ==== ========= ======= ======== ============= ======================================= ===== =========== ====== =======
+   Seed Period ns Release Boundary Result behind Point (taken at)                        Offer After point Margin Verdict
+   ==== ========= ======= ======== ============= ======================================= ===== =========== ====== =======
+   1    0.833     15504   off      10 (CU 10)    15860 (res 13004, lvl 15860, rec 15582) 15864 4           0      pass
+   1    0.943     15502   off      10 (CU 10)    15591 (res 13002, lvl 15591, rec 15584) 15595 4           0      pass
+   4    0.833     15494   off      10 (CU 10)    15743 (res 12994, lvl 15743, rec 15631) 15747 4           0      pass
+   4    0.943     15478   off      10 (CU 10)    15758 (res 12978, lvl 15758, rec 15615) 15762 4           0      pass
+   7    0.833     15758   off      10 (CU 10)    15848 (res 13258, lvl 15848, rec 15847) 15852 4           0      pass
+   7    0.943     15504   off      10 (CU 10)    15768 (res 13004, lvl 15768, rec 15600) 15772 4           0      pass
+   10   0.833     15221   off      10 (CU 10)    15460 (res 12721, lvl 15303, rec 15460) 15464 4           0      pass
+   10   0.943     15086   off      10 (CU 10)    15610 (res 12586, lvl 15167, rec 15610) 15614 4           0      pass
+   13   0.833     15719   off      10 (CU 10)    15883 (res 13219, lvl 15883, rec 15811) 15887 4           0      pass
+   13   0.943     15751   off      10 (CU 10)    15916 (res 13251, lvl 15916, rec 15839) 15920 4           0      pass
+   16   0.833     16109   off      10 (CU 10)    16513 (res 13609, lvl 16197, rec 16513) 16517 4           0      pass
+   16   0.943     15516   off      10 (CU 10)    15749 (res 13016, lvl 15749, rec 15602) 15753 4           0      pass
+   19   0.833     15804   off      10 (CU 10)    15917 (res 13304, lvl 15917, rec 15886) 15921 4           0      pass
+   19   0.943     15748   off      10 (CU 10)    15842 (res 13248, lvl 15842, rec 15833) 15846 4           0      pass
+   22   0.833     15867   off      10 (CU 10)    16092 (res 13367, lvl 16092, rec 15960) 16096 4           0      pass
+   22   0.943     16188   off      10 (CU 10)    16387 (res 13688, lvl 16276, rec 16387) 16391 4           0      pass
+   25   0.833     15896   off      10 (CU 10)    15981 (res 13396, lvl 15973, rec 15981) 15985 4           0      pass
+   25   0.943     15334   off      10 (CU 10)    15420 (res 12834, lvl 15418, rec 15420) 15424 4           0      pass
+   28   0.833     15753   off      10 (CU 10)    16073 (res 13253, lvl 15843, rec 16073) 16077 4           0      pass
+   28   0.943     15656   off      10 (CU 10)    15747 (res 13156, lvl 15745, rec 15747) 15751 4           0      pass
+   31   0.833     15859   off      10 (CU 10)    16139 (res 13359, lvl 16041, rec 16139) 16143 4           0      pass
+   31   0.943     15882   off      10 (CU 10)    15970 (res 13382, lvl 15970, rec 15964) 15974 4           0      pass
+   ==== ========= ======= ======== ============= ======================================= ===== =========== ====== =======
+   hold table: PASS, 22 runs, 22 holds of every sink
+
+Every hold began off a CU boundary, with 10 results and 576 level and reconstruction words taken: the held CU
+is CU 9, whose result was taken before the hold and whose 64 level and reconstruction words were all still to
+go, so no result was due at the end of the hold and the demand of a waiting result did not fail. The result
+behind it (CU 10) was offered 4 cycles after the point in every run, and the point is the 61st level or
+reconstruction transfer, long after the held CU's result was taken. With both deliberate faults applied on top
+of the probe (``HOLD_PATCHES`` naming the probe and the fault, seed 1, both periods) the check fails as on the
+boundary:
+
+.. code-block:: text
+
+   search_after_drain, 833 ps:
+   ERROR hold of res, lvl and rec: result 10 (CU 10) offered at cycle 19259, 865 cycles after the point 18394
+   (result taken 15718, level 61 18316, reconstruction 61 18394), more than the drain's latency of 4 cycles
+   search_after_drain, 943 ps:
+   ERROR hold of res, lvl and rec: result 10 (CU 10) offered at cycle 19141, 865 cycles after the point 18276
+   (result taken 15496, level 61 18276, reconstruction 61 18089), more than the drain's latency of 4 cycles
+   late_offer, 833 ps:
+   ERROR hold of res, lvl and rec: result 10 (CU 10) offered at cycle 15869, 9 cycles after the point 15860
+   (result taken 13004, level 61 15860, reconstruction 61 15586), more than the drain's latency of 4 cycles
+   late_offer, 943 ps:
+   ERROR hold of res, lvl and rec: result 10 (CU 10) offered at cycle 15610, 9 cycles after the point 15601
+   (result taken 13012, level 61 15601, reconstruction 61 15594), more than the drain's latency of 4 cycles
+
+The probe ran in the four-state simulator only, not in Verilator, and is not part of any sign-off run.
+
 The own check make hold-release
 -------------------------------
 
@@ -373,8 +439,9 @@ with its script and monitor; ``make hold-seeds`` takes over its running of extra
 Open
 ====
 
-- The hold of every sink begins on a CU boundary in every run listed above, so the check's branch for a hold
-  that begins after the held CU's result was taken is not exercised.
+- The hold of every sink begins on a CU boundary in every run of the bench, so the bench itself does not
+  exercise the check's branch for a hold that begins after the held CU's result was taken. Only the probe
+  above reaches it (22 runs pass, both faults fail), in the four-state simulator.
 - The interface specification still sets no bound on the result's delay from the release itself, which
   follows the sinks' stalls; the bench bounds the offer from the point of section 2.6 with the drain latency
   of the specification, section 3.7.

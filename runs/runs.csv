@@ -46,5 +46,5 @@ ci_dbfe9c9,dbfe9c9,detailed placement (CI from a clean clone; setup repair witho
 signoff_full_7,51f67dc,make signoff --record from a clean clone on route_833_3: SIGNOFF OPEN (24 passed; open bench/coverage/mutants/gatesim from the locked bench; rtl PASS; 136 min),22.4,0,8.4,0,0,21924.7
 ci_8300f0b,8300f0b,detailed placement (CI trial from a clean clone with an empty home folder; 2065 s),31.4,0,,0,,21372.3
 hold_buffers_2,51f67dc,hold buffer classes of route_833_3 against route_full_8 at the tree; global-route and final stages (fast corner),,,10.3,,,21924.7
-bench_hold_3,b37b123,fixed bench check of the result behind a CU held by every sink: 44 runs in both simulators at 833 and 943 ps and the hold at seeds 1 to 31 (make hold-seeds); two sign-off faults,,,,,,
+bench_hold_3,b37b123,fixed bench check of the result behind a CU held by every sink: 44 runs in both simulators at 833 and 943 ps and the hold at seeds 1 to 31 (make hold-seeds); two sign-off faults; probe of holds off a CU boundary at 3e356b3,,,,,,
 ci_b37b123,b37b123,detailed placement (CI trial from a clean clone with an empty home folder; coverage and mutants passing; 2259 s),31.4,0,,0,,21372.3
