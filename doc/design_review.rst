@@ -576,28 +576,35 @@ cycle against 10.6 at 943 ps, and one finding (R30) came from the bench at the n
        every stream, and the result of the CU behind it, which can leave only after the held CU's last
        words, is never sampled, so the run fails although that result comes 479 cycles after the release.
      - Low
-     - None in the RTL, which keeps the drain rule of the interface specification, section 2.6. The run,
-       its gate-level runs and the mutants check stay listed misses until the locked bench samples the
-       result after its loop (run bench_hold_1).
-     - ``make hold-release``: a monitor bound into the bench measures the second result after each hold of
-       every sink, within 512 cycles.
+     - None in the RTL, which keeps the drain rule of the interface specification, section 2.6. The bench's
+       check is fixed: after the hold of every sink it waits for the offer of the result behind the held CU
+       however long the sinks take, and judges it from the point at which section 2.6 first allows that
+       CU's decision, within the drain's latency of 4 cycles (specification, sections 3.7 and 10.2). The
+       result stream must have a transfer waiting at the end of that hold only when the held CU's result
+       was not taken before it (run bench_hold_3).
+     - Run ``test=stalls,seed=1`` in both simulators at 833 and 943 ps; ``make hold-seeds`` at seeds 1 to
+       31 at both periods; the sign-off faults ``tests/faults/search_after_drain.patch`` and
+       ``tests/faults/late_offer.patch``, which that run must fail; the probe
+       ``tests/probes/off_boundary_hold.patch``, which begins that hold off a CU boundary.
 
-The results below are from the closure run signoff_full_7 at commit 51f67dc, with ``clk`` at 833 ps. The
-closure run before it, signoff_full_6 at commit 7c43a60, gave the same results for every item.
+The results below are from the closure run signoff_full_8 at commit 28466ba, with ``clk`` at 833 ps and the
+fixed bench of R30, on the same layout as signoff_full_7 (the final DEF has the same sha256). Items R26 to R29
+gave the same results in signoff_full_7 and signoff_full_6, with the run of R30 then failing.
 
 ====== =================================================================================================
 Item   Result
 ====== =================================================================================================
-R26    Every bench run but the listed miss of R30 passes with the loop assertion, and
-       ``test=workload`` gives 865 cycles a CU, as at 943 ps
-R27    ``test=stalls`` seeds 2 and 3 pass; seed 1 passes every check but the one of R30
+R26    Every bench run passes with the loop assertion, in the bench check and on the synthesized and
+       final netlists, and ``test=workload`` gives 865 cycles a CU, as at 943 ps
+R27    ``test=stalls`` seeds 1, 2 and 3 pass
 R28    ``test=ring_traffic``, ``test=core_reset`` and ``test=idle`` pass bit for bit
 R29    ``make unit-ring`` (4 seeds) and ``make unit-ring-jitter`` (16 seeds) pass; the ring runs of the
        bench pass with no error response but those the tests provoke (reads in a reset, reads beyond the
        four that may wait); the crossings check passes 9 of 9 and the slack check 36 of 36
-R30    The bench check fails run ``test=stalls,seed=1``, and its gate-level runs fail from all four starts.
-       ``make hold-release`` passes: the second result comes 479 cycles after the release (limit 512), and
-       both faulty variants fail it. Probed at eleven periods from 833 to 943 ps, the bench's check passes
-       only at 840 and 943 ps, and the second result comes within 481 cycles at every period (run
-       bench_hold_2)
+R30    Run ``test=stalls,seed=1`` passes in the bench check and from all four starts of the gate-level runs
+       on both netlists: the hold of every sink, released at cycle 15026 on a CU boundary, has its point at
+       cycle 15382 and the result behind the held CU (CU 10) offered at 15386, 4 cycles after it, bound 4.
+       Both sign-off faults fail the run (faults check). ``make hold-seeds`` passes at seeds 1 to 31 at 833
+       and 943 ps, and the probe of a hold begun off a CU boundary passes at the same seeds and fails with
+       both faults (run bench_hold_3). The earlier check failed the run at 833 ps in signoff_full_7
 ====== =================================================================================================

@@ -825,19 +825,28 @@ ring_window      Ring accesses around core resets of several lengths
 ring_traffic     Ring accesses in traffic and lambda rewritten across CU starts
 ================ =====================================================================================
 
-At 833 ps ten runs pass. Run ``stalls`` with seed 1 fails the bench's check of the result behind a CU held by
-every sink, because the bench's loop ends before that result is sampled; the result comes 479 cycles after
-the release, within the bench's 512 (design review R30, run bench_hold_1). The run stays in as a listed miss,
-and ``make hold-release`` measures the delay with a monitor bound into the bench.
+Run ``stalls`` with seed 1 holds every sink for 2,500 cycles once, as does every seed that is 1 modulo 3.
+After the release the bench waits for the offer of the result behind the held CU, however long the sinks
+take, and judges it from the point at which the interface specification, section 2.6, first allows that CU's
+decision (the latest of the held CU's result, 61st level and 61st reconstruction transfers taken): the offer
+must come after the point and within the drain's latency of 4 cycles (section 3.7). An earlier form of this
+check ended with the bench's catch-up loop and so missed the result when the hold began on a CU boundary, which
+failed the run at 833 ps (design review R30, runs bench_hold_1 and bench_hold_2). With the fixed check all
+eleven runs pass in Verilator and in the four-state simulator at 833 ps and at 943 ps, and on the synthesized
+and final netlists at 833 ps (closure run signoff_full_8); ``make hold-seeds``
+tables the hold of every sink at seeds 1 to 31 at both periods, every offer within the bound (run
+bench_hold_3). Every hold in these runs begins on a CU boundary, so the bench does not reach the check's case of
+a hold that begins after the held CU's result was taken; a probe outside the bench
+(``tests/probes/off_boundary_hold.patch`` with ``make hold-seeds``) reaches it at the same seeds and periods,
+every offer again within the bound, and both deliberate faults fail it (run bench_hold_3).
 
 10.3 Mutants
 ------------
 
-The sign-off mutants check catches 30 of 30 drawn mutants and 18 of 20 in control logic. These are the
-figures of the bench at 943 ps (release 1.1's run signoff_release_2, and a probe of the same RTL and bench in
-run signoff_full_6). At 833 ps the check judges no mutant, since it needs every bench run to pass unmutated
-and run ``stalls`` with seed 1 fails (section 10.2). Neither of the two
-survivors is proved equivalent, so both stay survivors. Each was put into a scratch copy of the RTL of commit
+The sign-off mutants check catches 30 of 30 drawn mutants and 18 of 20 in control logic, at 833 ps with the
+fixed bench (closure run signoff_full_8 and the CI trial of commit b37b123) as at 943 ps with release 1.1's
+bench (run signoff_release_2). The two survivors are the same mutants. Neither is proved equivalent, so both
+stay survivors. Each was put into a scratch copy of the RTL of commit
 189961d and proved against that RTL by the equivalence tool (``make equiv-rtl`` with the copy as
 ``EQUIV_RTL_SOURCE``, the mutated file as ``EQUIV_RTL_FILES``, ``RTL_FREEZE=HEAD``, two threads and a 16 GB
 address-space limit). In both runs the second job, the copy against its own netlist, passed. The results of the
@@ -892,7 +901,9 @@ memory 2 at the drain's read address, but only in a simulation that keeps assert
 
 The bench runs together reach 99.6% of the RTL's lines and 98.9% of its branches (sign-off coverage check at
 commit fc72400), with no exclusion; at 943 ps on the RTL of release 1.1 the figures are 99.61% and 98.74%
-(signoff_release_2). At 833 ps the check measures nothing while run ``stalls`` with seed 1 fails. What is not reached is the clamping of the dequantizer and of the inverse
+(signoff_release_2), and at 833 ps with the fixed bench of section 10.2 they are the same, 99.61% and 98.74%
+(closure run signoff_full_8 and the CI trial of commit b37b123). What is not reached is the clamping of the
+dequantizer and of the inverse
 4x4 DST at the 16-bit limits, which the bench's levels never drive, one clip of the predictor, the neighbour
 store's wait for a CU start in its ready state, and the idle arms of the memory models.
 
