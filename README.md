@@ -7,40 +7,47 @@ bit-exact to HEVC Main 8-bit decoding. It is one flat block, `rqt`, implemented 
 The main branch builds the 1.20 GHz grade, `clk` at 833 ps at SS, 0.63 V, 100 C; release 1.1 is the 1.06 GHz
 grade (943 ps) of the same RTL.
 
-![Routed layout of route_833_3, the layout of the 833 ps grade (closure run signoff_full_7, commit 51f67dc)](doc/images/rqt_routed.jpg)
+![Routed layout of route_833_3, the layout of the 833 ps grade (drawn in signoff_full_7; signoff_full_8 rebuilt the same final DEF)](doc/images/rqt_routed.jpg)
 
-## Release 1.2, the 833 ps grade: not signed off
+## Release 1.2, the 833 ps grade: closed, release run open
 
 The 833 ps grade is built by commit 51f67dc and later, whose layout is that of run
-[route_833_3](runs/route_833_3.rst). Its closure run, signoff_full_7 (`make signoff THREADS=8
-SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--record` in a clean clone of 51f67dc with an empty build folder, 136 minutes,
-[runs/signoff_full_7.rst](runs/signoff_full_7.rst)), ended:
+[route_833_3](runs/route_833_3.rst). Its closure run with the fixed bench, signoff_full_8 (`make signoff
+THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--record` in a clean clone of commit 28466ba with an empty build
+folder, 64 minutes, [runs/signoff_full_8.rst](runs/signoff_full_8.rst)), ended:
 
-    SIGNOFF OPEN rqt (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF PASS rqt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-No check failed. Timing closed at 833 ps in both modes at every corner (slack 36 of 36, setup +22.4 ps at SS,
-hold +8.4 ps at FF), the rtl check passed 7 of 7 with 23,587 of 25,789 registers proved, and every other
-layout, timing, deck and project check passed. One thing keeps the grade from signing off, so no release
-commit was made and no release run was started:
+Every check passed: timing at 833 ps in both modes at every corner (slack 36 of 36, setup +22.4 ps at SS,
+hold +8.4 ps at FF), the bench 15 of 15 and its gate-level runs on both netlists 22 of 22, coverage 99.61% of
+lines and 98.74% of branches, mutants 30 of 30 and 18 of 20, the two sign-off faults, the rtl check 7 of 7, and
+every other layout, deck and project check. The final DEF is that of route_833_3 and of signoff_full_7 (same
+sha256), so every layout figure is unchanged; the record file's figures are too.
 
-- The locked testbench's run `test=stalls,seed=1` fails at 833 ps. Its hold of all three output sinks starts
-  with every stream on a CU boundary, and the bench's loop after the release ends before the result of the CU
-  behind the held one, which comes 479 cycles after the release, within the bench's 512 (run
-  [bench_hold_1](runs/bench_hold_1.rst); design review R30). The RTL keeps its documented drain rule, and the
-  own check `make hold-release` measures that result. The run, its gate-level runs on both netlists, and the
-  coverage and mutants checks, which need every run to pass, stand in [signoff/pending](signoff/pending) as
-  listed misses of the locked bench. At 943 ps the same RTL and bench give coverage 99.61% and 98.74% and
-  mutants 30 of 30 and 18 of 20 (probe in [signoff_full_6](runs/signoff_full_6.rst)'s record). Probed at
-  eleven periods from 833 to 943 ps, the bench's check passes only at 840 and 943 ps and fails at the other
-  nine, in no order of the period, while the result always comes within 481 cycles (run
-  [bench_hold_2](runs/bench_hold_2.rst)), so release 1.1 passed it by chance. The grade is not moved to a
-  period at which the run happens to pass. The locked bench's check must sample the result after its loop
-  before this grade can pass.
+The bench changed; the RTL, constraints, flow and layout did not. The previous closure run, signoff_full_7 at
+commit 51f67dc, passed every check but four listed misses, all from one check of the testbench: in run
+`test=stalls,seed=1` the check after the hold of all three output sinks ended with the bench's catch-up loop,
+so when the hold began with every stream on a CU boundary the result of the CU behind the held one, which the
+interface specification, section 2.6, lets leave only after the held CU's last words, was never sampled; and
+its bound of 512 cycles from the release counted the sinks' own stalls (design review R30, runs
+[bench_hold_1](runs/bench_hold_1.rst) and [bench_hold_2](runs/bench_hold_2.rst); release 1.1 passed it by
+chance). The fixed check ([bench_hold_3](runs/bench_hold_3.rst)) waits for the offer of that result however
+long the sinks take and judges it from the point at which section 2.6 first allows its decision (the latest of
+the held CU's result, 61st level and 61st reconstruction transfers taken): the offer must come after that point
+and within the drain's latency of 4 cycles, which the specification, section 3.7, now states from the RTL. Every
+run passes in Verilator and in the four-state simulator at 833 and 943 ps; `make hold-seeds` tables the hold of
+every sink at seeds 1 to 31 at both periods, every offer within the bound; two deliberate faults, a sequencer
+that starts a CU only once the drain is empty and a drain that decides five cycles late, fail the run at both
+periods and are sign-off faults. `make hold-release` was retired, since the bench's check now covers what it
+measured.
 
-The previous closure run, [signoff_full_6](runs/signoff_full_6.rst) on layout route_833_2, failed the
-rtl check: the router's setup repair had rebuilt 1,647 cones of logic at 833 ps, and the check then compared
-an optimised reading of the RTL that left half the registers without a partner. The flow now skips that move
-(commits d6f26c5 and 69c796e), which gave route_833_3.
+Still open: the release commit and the release run (`--release`) of the grade, which wait until the fixed bench
+is locked again.
+
+The previous closure run before that, [signoff_full_6](runs/signoff_full_6.rst) on layout route_833_2, failed
+the rtl check: the router's setup repair had rebuilt 1,647 cones of logic at 833 ps, and the check then
+compared an optimised reading of the RTL that left half the registers without a partner. The flow now skips
+that move (commits d6f26c5 and 69c796e), which gave route_833_3.
 
 The RTL is release 1.1's: run [study_833_1](runs/study_833_1.rst) found every failing path at 833 ps, 1,259
 endpoints behind the clock tree in every datapath unit, 383 of them in the leaf loop, closable by threshold
@@ -49,9 +56,10 @@ floorplan's utilization window, and the layout's repairs may swap cells to SLVT 
 The placed worst slack at 833 ps is +31.4 ps, above the +20 ps at which the RTL of this grade is frozen (run
 route_833_3).
 
-The table compares release 1.1 (signoff_full_5, layout route_full_8) with the 833 ps grade (signoff_full_7,
-layout route_833_3). Power is the standard cells' at the typical corner on the same bench activity, from `make
-power-report`; utilization is that of the floorplan check.
+The table compares release 1.1 (closure run signoff_full_5 and release run signoff_release_2, layout
+route_full_8, which gave the same figures) with the 833 ps grade (signoff_full_8, layout route_833_3). Power is
+the standard cells' at the typical corner on the same bench activity, from `make power-report`; utilization is
+that of the floorplan check. A CU is 256 samples.
 
 | Figure | Release 1.1 | 833 ps grade |
 |---|---|---|
@@ -69,8 +77,8 @@ power-report`; utilization is that of the floorplan check.
 | Power, full load | 25.79 mW | 30.17 mW |
 | Power, partial load | 10.76 mW (41.7%) | 12.84 mW (42.5%) |
 | Power, idle | 2.00 mW (7.7%) | 2.73 mW (9.0%) |
-| Static IR drop | 3% per rail, memories at 1.5 and 3 mW | 1.43% on VDD, 1.22% on VSS | signoff_full_7 |
-| CU interval, three candidates | 1,024 cycles at most | 865 cycles (355 Msamples/s) | signoff_full_7, `test=workload` |
+| Static IR drop, VDD / VSS | 0.95% / 1.12% | 1.43% / 1.22% |
+| CU interval, three candidates (`test=workload`) | 865 cycles (314 Msamples/s) | 865 cycles (355 Msamples/s) |
 
 ## Release 1.1
 
@@ -80,6 +88,12 @@ whose scan chains follow the clock tree and whose hold margins come from the flo
 It is rebuilt from its commit in a clean clone with an empty build folder and the locked limits beside it, by
 `git checkout 675ec19` and `make signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release`. Its record file
 is that of commit 675ec19, so the record check compares against release 1.1's own figures.
+
+Releases 1.0 and 1.1 keep the bench with which they were signed off: their commits hold it, and they hold the
+same bench files. The locked limits that a rebuild is now checked against differ from those of their release
+runs in `tb/rqt_tb.sv` alone, which the lock no longer holds since the bench's fix of the hold check; the other
+bench files and the limits are the same. A rebuild of either commit therefore runs the release's own
+`tb/rqt_tb.sv`, not the fixed one, and its run `test=stalls,seed=1` carries the old check of design review R30.
 
 ## Release 1.0
 
@@ -91,8 +105,9 @@ record check compares against release 1.0's own figures.
 
 ## Status
 
-Release 1.1 (943 ps) is signed off at its release commit. The 833 ps grade on the main branch is not signed
-off (section above). The RTL was frozen at commit 7b047e7. Three changes followed, each for a named reason
+Release 1.1 (943 ps) is signed off at its release commit. The 833 ps grade on the main branch passes its
+closure run with the fixed bench, signoff_full_8, and awaits its release commit and release run (section
+above). The RTL was frozen at commit 7b047e7. Three changes followed, each for a named reason
 (specification, section 10.4): the ring node's output register (design review R24, commit 3b65785), operand
 isolation of three multiplier inputs (the operand check, commit 23f1868), and the recoding of the neighbour
 store's gathers and the predictor's tables so that the sign-off rtl check can read the RTL (commit cc445f7,
@@ -105,28 +120,34 @@ Closed:
 - Specification, interface, integration notes and design review (R1 to R30, and the concurrent-request
   cases of section 5), each case with its test or run; the 833 ps study (run study_833_1) with the endpoints
   by kind, unit and register pair.
-- Reference model, RTL and the self-checking testbench (11 runs). At 833 ps ten runs pass in Verilator, in
-  the four-state simulator and on the synthesized and final netlists; `test=stalls,seed=1` is a listed miss
-  (above).
+- Reference model, RTL and the self-checking testbench (11 runs). At 833 ps every run passes in Verilator,
+  in the four-state simulator and on the synthesized and final netlists (signoff_full_8), with the fixed
+  check of the result behind a CU held by every sink (design review R30, run bench_hold_3); `make hold-seeds`
+  tables that hold at seeds 1 to 31 at 833 and 943 ps, and two deliberate faults fail it.
 - Layout from synthesis to a merged GDS at 833 ps: SLVT swaps in the repairs, scan in 16 chains stitched
   along the clock tree, hold margins from the flow-against-sign-off comparison, global routing with no
   overflowed edge, detailed routing with no violation, a timing ECO stage on the extracted routed database,
   fill, extraction and the hand-off views with a power report.
 - Sign-off at 833 ps of timing (both modes, all corners, port budgets and skew, exceptions), electrical
-  rules, placement, grid, IR drop, power, routing, DRC, LVS, crossings, structure, equiv and the rtl check of
-  the final netlist against the RTL (signoff_full_7, no check failed).
+  rules, placement, grid, IR drop, power, routing, DRC, LVS, crossings, structure, equiv, the rtl check of
+  the final netlist against the RTL, the bench, its gate-level runs, coverage, mutants and faults
+  (signoff_full_8).
 - The project's own checks: scan shift through all 16 chains, control outputs known after reset, gating and
   SLVT shares, floorplan, power at three loads and its report, the hold buffer table by class and the hold
-  slack comparison of the stages, the result delays after a hold of every sink, multiplier operands still in
-  unused units, the crossing's unit benches, and a faulty copy for each check that the check fails.
+  slack comparison of the stages, multiplier operands still in unused units, the crossing's unit benches,
+  and a faulty copy for each check that the check fails.
 
 Open and weaknesses:
 
-- At 833 ps: the locked bench's run `test=stalls,seed=1` and, through it, gatesim, coverage and mutants are
-  listed misses (above), so the grade has no SIGNOFF PASS, no release commit and no release run.
-- The delay of the result behind a held CU after a hold of every sink is bounded by no rule of the interface
-  specification; it holds the sinks' own stalls. At 943 ps one extra seed of the stalls run, outside the
-  design description's runs, took 531 cycles against the bench's 512 (run bench_hold_1).
+- At 833 ps: the release commit and the release run (`--release`), which wait until the fixed bench is
+  locked again.
+- Every hold of every sink in the bench's runs begins on a CU boundary, so no bench run reaches the branch
+  of the fixed check for a hold that begins after the held CU's result was taken. A probe outside the bench,
+  `tests/probes/off_boundary_hold.patch`, reaches it at seeds 1 to 31 and both periods in the four-state
+  simulator only (run bench_hold_3).
+- The interface specification bounds no delay of the result behind a held CU from the release itself,
+  which follows the sinks' stalls; the bench bounds its offer from the point of section 2.6 by the drain's
+  latency (specification, section 3.7).
 - Size: 141,378 placed cells against the planned 52,000 (specification, section 9). The locked `cells`
   figure of 104,000 is the planned size of the size check, which lets synthesis hold 1.5 times it
   (130,368 synthesized).
@@ -159,38 +180,39 @@ Open and weaknesses:
 ## Targets and measured results
 
 The table gives each target of the specification at the 833 ps grade with the figure measured and the run
-that gave it. Every figure is of the closure run signoff_full_7 at commit 51f67dc, whose layout is that of
-route_833_3, or of the project checks that `make signoff` ran in it. Release 1.1's figures are in its table
-above and in [runs/signoff_full_5.rst](runs/signoff_full_5.rst). CI from a clean clone with an empty home
-folder passed at commit 51f67dc in 2,104 s and at 8300f0b in 2,065 s (and at dbfe9c9, which first built route_833_3's flow, in 2,037 s,
-placed worst slack +31.4 ps at 833 ps with four threads); the commits after 51f67dc change records, documents
-and the README only.
+that gave it. Every figure is of the closure run signoff_full_8 at commit 28466ba, whose layout is that of
+route_833_3, or of the project checks that `make signoff` ran in it; its final DEF and every layout figure
+equal those of signoff_full_7 at commit 51f67dc. Release 1.1's figures are in its table above and in
+[runs/signoff_full_5.rst](runs/signoff_full_5.rst). CI from a clean clone with an empty home folder passed at
+commit b37b123, which holds the fixed bench, in 2,259 s with coverage and mutants passing (and at 51f67dc in
+2,104 s, placed worst slack +31.4 ps at 833 ps with four threads); the commits after b37b123 change records,
+documents, the README and the probe option of `make hold-seeds` only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 833 ps, 28 ps uncertainty | +22.4 ps in func, +173.0 ps in shift; period figure 0.833 | signoff_full_7 |
-| Hold at SS, TT and FF | 8 ps uncertainty | +8.4 ps in both modes, at FF | signoff_full_7 |
-| Port budgets | 377 ps in, 425 ps out, ring 5,000 ps | met; sdc 23 of 23, constrained 19 of 19 | signoff_full_7 |
-| Port registers' clock arrival | within 5% or 30 ps of the mean | port skew 11.1 ps, clock skew 31.9 ps; clocks 16 of 16 | signoff_full_7 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | electrical 13 of 13 | signoff_full_7 |
-| CU interval, three candidates | 1,024 cycles at most | 865 cycles (355 Msamples/s) | signoff_full_7, `test=workload` |
-| Partial-load pace | the workload's CU rate | 867 cycles | signoff_full_7, `test=partial` |
-| Cells | about 52,000 placed | 130,368 synthesized, 141,378 placed and routed | signoff_full_7 |
-| Outline | about 1.6:1 from 53% | core 261.792 x 164.160 um, 1.595:1; 53.0% at the start, 59.1% placed, 60.4% routed | signoff_full_7, floorplan check |
-| Pin order and sides | interface specification | 218 pins south and 103 west in order; floorplan check passes | signoff_full_7 |
-| Scan | 16 chains, shift through each | all 16 shift with their length and inversion | signoff_full_7, `make scan-shift` |
-| Control outputs after reset | none unknown | all six known from the end of reset | signoff_full_7, `make xstate-check` |
-| Flops behind clock gates | 92% at least | 99.50% | signoff_full_7, gating check |
-| SLVT cells | 35% at most | 17.17% (RVT 58.2%, LVT 24.7%) | signoff_full_7, `make vt-share` |
-| Signal layers | M1 to M7; M8 and M9 for power | 854 mm on M2 to M7, 0 router violations; global route without overflow | signoff_full_7 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond the stock rules; LVS 7 of 7 | signoff_full_7 |
-| Static IR drop | 3% per rail, memories at 1.5 and 3 mW | 1.43% on VDD, 1.22% on VSS | signoff_full_7 |
-| Standard-cell power | idle 15% and partial 45% of full load at most | 30.17 mW full, 12.84 mW partial (42.5%), 2.73 mW idle (9.0%) | signoff_full_7, `make power-report` |
-| Testbench | every run passes | 10 of 11; `test=stalls,seed=1` a listed miss of the locked bench | signoff_full_7 |
-| Coverage | 90% of lines and branches | not measured at 833 ps (listed miss); 99.61% and 98.74% at 943 ps | signoff_full_6 probe |
-| Mutants | 26 of 30 and 14 of 20 | not judged at 833 ps (listed miss); 30 of 30 and 18 of 20 at 943 ps | signoff_full_6 probe |
-| Final netlist against the RTL | rtl check | 7 of 7; 23,587 of 25,789 registers proved, 2,202 compare points on random runs; `make equiv-routed` EQUIVALENT | signoff_full_7 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (24 passed, none failed), open: bench, coverage, mutants, gatesim | signoff_full_7 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 833 ps, 28 ps uncertainty | +22.4 ps in func, +173.0 ps in shift; period figure 0.833 | signoff_full_8 |
+| Hold at SS, TT and FF | 8 ps uncertainty | +8.4 ps in both modes, at FF | signoff_full_8 |
+| Port budgets | 377 ps in, 425 ps out, ring 5,000 ps | met; sdc 23 of 23, constrained 19 of 19 | signoff_full_8 |
+| Port registers' clock arrival | within 5% or 30 ps of the mean | port skew 11.1 ps, clock skew 31.9 ps; clocks 16 of 16 | signoff_full_8 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | electrical 13 of 13 | signoff_full_8 |
+| CU interval, three candidates | 1,024 cycles at most | 865 cycles (355 Msamples/s) | signoff_full_8, `test=workload` |
+| Partial-load pace | the workload's CU rate | 867 cycles | signoff_full_8, `test=partial` |
+| Cells | about 52,000 placed | 130,368 synthesized, 141,378 placed and routed | signoff_full_8 |
+| Outline | about 1.6:1 from 53% | core 261.792 x 164.160 um, 1.595:1; 53.0% at the start, 59.1% placed, 60.4% routed | signoff_full_8, floorplan check |
+| Pin order and sides | interface specification | 218 pins south and 103 west in order; floorplan check passes | signoff_full_8 |
+| Scan | 16 chains, shift through each | all 16 shift with their length and inversion | signoff_full_8, `make scan-shift` |
+| Control outputs after reset | none unknown | all six known from the end of reset | signoff_full_8, `make xstate-check` |
+| Flops behind clock gates | 92% at least | 99.50% | signoff_full_8, gating check |
+| SLVT cells | 35% at most | 17.17% (RVT 58.2%, LVT 24.7%) | signoff_full_8, `make vt-share` |
+| Signal layers | M1 to M7; M8 and M9 for power | 854 mm on M2 to M7, 0 router violations; global route without overflow | signoff_full_8 |
+| DRC, LVS | no error beyond a stock block's | 0 beyond the stock rules; LVS 7 of 7 | signoff_full_8 |
+| Static IR drop | 3% per rail, memories at 1.5 and 3 mW | 1.43% on VDD, 1.22% on VSS | signoff_full_8 |
+| Standard-cell power | idle 15% and partial 45% of full load at most | 30.17 mW full, 12.84 mW partial (42.5%), 2.73 mW idle (9.0%) | signoff_full_8, `make power-report` |
+| Testbench | every run passes | 11 of 11 in Verilator, the four-state simulator and on both netlists (bench 15 of 15, gatesim 22 of 22) | signoff_full_8 |
+| Coverage | 90% of lines and branches | 99.61% of lines, 98.74% of branches | signoff_full_8 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | signoff_full_8 |
+| Final netlist against the RTL | rtl check | 7 of 7; 23,587 of 25,789 registers proved, 2,202 compare points on random runs; `make equiv-routed` EQUIVALENT | signoff_full_8 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | signoff_full_8 |
 
 ## Documents
 
@@ -222,7 +244,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME`). `build/` holds every result an
 | `make scan-shift`, `make xstate-check` | Scan shift through every chain; control outputs known after reset from all-unknown |
 | `make power-loads`, `make power-report`, `make vt-share` | Standard-cell power at full, partial and idle load, and its report; SLVT share |
 | `make setup-paths` | Setup endpoints of a stage (`PATHS_STAGE`) under a bound, tabled by kind, unit and register pair with depth, delay, flavour mix, leaf-loop mark and an SLVT estimate |
-| `make hold-release` | Result delays after each hold of every output sink, from a monitor bound into the bench, 512 cycles at most |
+| `make hold-seeds` | The stalls run at the seeds that hold every sink (1 to 31, `HOLD_SEEDS`) at 833 and 943 ps (`HOLD_PERIODS`), in the four-state simulator, with a table of each hold: release, CU boundary, point of the interface specification, section 2.6, offer of the result behind the held CU and its margin; `HOLD_PATCHES` runs it on patched copies of the sources, for a probe or a fault |
 | `make hold-buffers`, `make hold-correlation` | Hold buffers of the final layout (or `HOLD_STAGE`) by the pin they pad, with their area and power share; hold slack of the tree and global-route stages against the extracted wires |
 | `make operand-toggles` | Multiplier operands that move while their unit is unused, from RTL runs of the three loads |
 | `make equiv-rtl` | Equivalence of the recoded RTL files with those of the frozen RTL |
