@@ -49,3 +49,4 @@ hold_buffers_2,51f67dc,hold buffer classes of route_833_3 against route_full_8 a
 bench_hold_3,b37b123,fixed bench check of the result behind a CU held by every sink: 44 runs in both simulators at 833 and 943 ps and the hold at seeds 1 to 31 (make hold-seeds); two sign-off faults; probe of holds off a CU boundary at 3e356b3,,,,,,
 ci_b37b123,b37b123,detailed placement (CI trial from a clean clone with an empty home folder; coverage and mutants passing; 2259 s),31.4,0,,0,,21372.3
 signoff_full_8,28466ba,make signoff --record from a clean clone on route_833_3 with the fixed bench: SIGNOFF PASS (29 passed; bench 15/15 gatesim 22/22 coverage mutants and faults 2/2; 64 min),22.4,0,8.4,0,0,21924.7
+ci_c0ad0a3,c0ad0a3,detailed placement (CI trial from a clean clone with an empty home folder; bench coverage and mutants passing; 709 s),31.4,0,19.1,0,0,21372.3

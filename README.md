@@ -184,9 +184,9 @@ that gave it. Every figure is of the closure run signoff_full_8 at commit 28466b
 route_833_3, or of the project checks that `make signoff` ran in it; its final DEF and every layout figure
 equal those of signoff_full_7 at commit 51f67dc. Release 1.1's figures are in its table above and in
 [runs/signoff_full_5.rst](runs/signoff_full_5.rst). CI from a clean clone with an empty home folder passed at
-commit b37b123, which holds the fixed bench, in 2,259 s with coverage and mutants passing (and at 51f67dc in
-2,104 s, placed worst slack +31.4 ps at 833 ps with four threads); the commits after b37b123 change records,
-documents, the README and the probe option of `make hold-seeds` only.
+commit c0ad0a3 in 709 s (run ci_c0ad0a3) and at b37b123, which first held the fixed bench, in 2,259 s, each with
+coverage and mutants passing and placed worst slack +31.4 ps at 833 ps with four threads; the two trials ran on
+different machines of the same kind, and the commits after c0ad0a3 change the README and the runs table only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
