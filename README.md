@@ -7,7 +7,7 @@ bit-exact to HEVC Main 8-bit decoding. It is one flat block, `rqt`, implemented 
 The main branch builds the 1.20 GHz grade, `clk` at 833 ps at SS, 0.63 V, 100 C; release 1.1 is the 1.06 GHz
 grade (943 ps) of the same RTL.
 
-![Routed layout of route_833_3, the layout of the 833 ps grade (drawn in signoff_full_7; signoff_full_8 rebuilt the same final DEF)](doc/images/rqt_routed.jpg)
+![Routed layout of route_833_3, the layout of the 833 ps grade (`make picture-routed` in closure run signoff_full_8 at commit 28466ba, the same file as signoff_full_7 drew)](doc/images/rqt_routed.jpg)
 
 ## Release 1.2, the 833 ps grade: closed, release run open
 
@@ -208,7 +208,7 @@ different machines of the same kind, and the commits after c0ad0a3 change the RE
 | DRC, LVS | no error beyond a stock block's | 0 beyond the stock rules; LVS 7 of 7 | signoff_full_8 |
 | Static IR drop | 3% per rail, memories at 1.5 and 3 mW | 1.43% on VDD, 1.22% on VSS | signoff_full_8 |
 | Standard-cell power | idle 15% and partial 45% of full load at most | 30.17 mW full, 12.84 mW partial (42.5%), 2.73 mW idle (9.0%) | signoff_full_8, `make power-report` |
-| Testbench | every run passes | 11 of 11 in Verilator, the four-state simulator and on both netlists (bench 15 of 15, gatesim 22 of 22) | signoff_full_8 |
+| Testbench | every run passes | 11 of 11 in Verilator and on both netlists (bench 15 of 15, gatesim 22 of 22); 11 of 11 in the four-state simulator at 833 and 943 ps | signoff_full_8; four-state: bench_hold_3 and ci_c0ad0a3 |
 | Coverage | 90% of lines and branches | 99.61% of lines, 98.74% of branches | signoff_full_8 |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | signoff_full_8 |
 | Final netlist against the RTL | rtl check | 7 of 7; 23,587 of 25,789 registers proved, 2,202 compare points on random runs; `make equiv-routed` EQUIVALENT | signoff_full_8 |
