@@ -157,7 +157,7 @@ module stream_sink #(
   // ============================================================================
 
   // The port reset is synchronized by two flops, so outputs must be quiet from
-  // the fourth edge after rst_n falls through the second edge after it rises.
+  // the third edge after rst_n falls through the second edge after it rises.
   int unsigned low_edges      = 0;
   int unsigned high_edges     = 0;
   int unsigned last_low_run   = 0;
@@ -168,7 +168,7 @@ module stream_sink #(
     if (!rst_n) begin
       low_edges  = low_edges + 1;
       high_edges = 0;
-      if (low_edges >= 4) begin
+      if (low_edges >= 3) begin
         reset_seen = 1'b1;
       end
     end
@@ -179,8 +179,8 @@ module stream_sink #(
       low_edges  = 0;
       high_edges = high_edges + 1;
     end
-    quiet_required = (low_edges >= 4) ||
-                     (reset_seen && high_edges != 0 && high_edges <= 2 && last_low_run >= 4);
+    quiet_required = (low_edges >= 3) ||
+                     (reset_seen && high_edges != 0 && high_edges <= 2 && last_low_run >= 3);
   endfunction
 
   // ============================================================================

@@ -97,7 +97,7 @@ module stream_source #(
     if (!rst_n) begin
       low_edges  = low_edges + 1;
       high_edges = 0;
-      if (low_edges >= 4) begin
+      if (low_edges >= 3) begin
         reset_seen = 1'b1;
       end
     end
@@ -108,8 +108,8 @@ module stream_source #(
       low_edges  = 0;
       high_edges = high_edges + 1;
     end
-    quiet_required = (low_edges >= 4) ||
-                     (reset_seen && high_edges != 0 && high_edges <= 2 && last_low_run >= 4);
+    quiet_required = (low_edges >= 3) ||
+                     (reset_seen && high_edges != 0 && high_edges <= 2 && last_low_run >= 3);
   endfunction
 
   // ============================================================================
