@@ -88,7 +88,7 @@ RTL_FAULTS = {
     # a CU decided while the result before it still waits
     "decision_before_result": (
         "out_drain.sv",
-        "assign decision_ready = active & ~reading & ~res_valid;",
+        "assign decision_ready = active & ~reading & ~res_offer;",
         "assign decision_ready = active & ~reading;"),
 }
 

@@ -53,13 +53,14 @@ module out_drain (
   logic reading;
   logic [1:0] lvl_count;
   logic [1:0] rec_count;
+  logic       res_offer;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       active <= 1'b0;
     end
     else begin
-      active <= decision_valid | reading | res_valid | (lvl_count != 2'd0) | (rec_count != 2'd0);
+      active <= decision_valid | reading | res_offer | (lvl_count != 2'd0) | (rec_count != 2'd0);
     end
   end
 
@@ -81,7 +82,7 @@ module out_drain (
   logic [3:0]      quad_split;
   logic [3:0][4:0] slots;
 
-  assign decision_ready = active & ~reading & ~res_valid;
+  assign decision_ready = active & ~reading & ~res_offer;
   assign decision_take  = decision_valid & decision_ready;
 
   always_ff @(posedge drain_clk) begin
@@ -167,7 +168,7 @@ module out_drain (
       rec_beat      <= 7'd0;
       lvl_inflight  <= 1'b0;
       rec_inflight  <= 1'b0;
-      res_valid     <= 1'b0;
+      res_offer     <= 1'b0;
       drain_release <= 1'b0;
     end
     else begin
@@ -176,13 +177,13 @@ module out_drain (
       drain_release <= 1'b0;
       if (decision_take) begin
         reading   <= 1'b1;
-        res_valid <= 1'b1;
+        res_offer <= 1'b1;
         lvl_beat  <= 7'd0;
         rec_beat  <= 7'd0;
       end
       else begin
-        if (res_valid && res_ready) begin
-          res_valid <= 1'b0;
+        if (res_offer && res_ready) begin
+          res_offer <= 1'b0;
         end
         if (lvl_issue) begin
           lvl_beat <= lvl_beat + 7'd1;
@@ -264,9 +265,19 @@ module out_drain (
     end
   end
 
-  assign lvl_valid = lvl_count != 2'd0;
-  assign lvl_data  = lvl_queue[lvl_read_pointer];
-  assign rec_valid = rec_count != 2'd0;
-  assign rec_data  = rec_queue[rec_read_pointer];
+  assign lvl_data = lvl_queue[lvl_read_pointer];
+  assign rec_data = rec_queue[rec_read_pointer];
+
+  // ============================================================================
+  // Output valids
+  // ============================================================================
+
+  // The synchronized reset clears the offer and the queue counts only at the
+  // edge after it asserts, so the valids are closed by it directly: no output
+  // is valid from the first edge at which the reset is asserted (interface
+  // specification, section 5.1).
+  assign res_valid = res_offer & ~core_rst;
+  assign lvl_valid = (lvl_count != 2'd0) & ~core_rst;
+  assign rec_valid = (rec_count != 2'd0) & ~core_rst;
 
 endmodule
