@@ -344,16 +344,19 @@ Reset           Clock        Least assertion     While asserted                 
                                                  keep their values, the other   served from ring edge 7 after
                                                  registers are reset.           the rise.
 ``ring_rst_n``  ``ring_clk`` 3 ``ring_clk``      ``ring_out_valid`` and         Ring requests are served from
-                             periods             ``ring_out_data`` are 0 and    ring edge 6 after the rise.
-                                                 ring input is ignored. Core
-                                                 registers keep their values.
+                             periods             ``ring_out_data`` are 0 from   ring edge 6 after the rise.
+                                                 ring edge 2 after the fall
+                                                 through edge 1 after the rise,
+                                                 and ring input at those edges
+                                                 is ignored. Core registers
+                                                 keep their values.
 =============== ============ =================== ============================== ===============================
 
 The crossing FIFOs between the domains are cleared by a reset of either domain. Each side stays cleared until
 the other side has seen the reset through a four-phase handshake, and the core side stays cleared for three
 more ``clk`` cycles after it. A reset pulse of any length that its own synchronizer captures therefore clears
 both sides together. Ring edges are counted as in the interface specification, section 5.3, from the first
-rising edge of ``ring_clk`` after the reset pin changes, and the bounds hold with ``clk`` at its rated period.
+rising edge of ``ring_clk`` after the reset pin changes, and the bounds hold with ``clk`` at 833 ps or at 943 ps.
 
 The power-up sequence is the following:
 
@@ -369,7 +372,8 @@ The power-up sequence is the following:
    because ``desc_ready`` and ``orig_ready`` stay 0 until then. The first descriptor must be a picture start.
 
 A reset of one domain alone while the other runs is allowed. Its effect on requests and responses in flight is
-given by the interface specification, sections 5.1 to 5.3.
+given by the interface specification, sections 5.1 to 5.3. Both resets held low together as in step 2 act at
+any time as at power-up, except that lambda and ``RATE`` keep their values.
 
 6 Scan
 ======

@@ -14,7 +14,9 @@ from it. The functions that produce the results are specified in the Feodosia-RQ
 -------------
 
 The block has the ports below. Every data interface is valid/ready on ``clk``. A transfer happens on a
-rising edge of ``clk`` at which both ``_valid`` and ``_ready`` are 1.
+rising edge of ``clk`` at which both ``_valid`` and ``_ready`` are 1. A source may withdraw ``_valid`` or change
+its data before a transfer. The block holds each output's ``_valid`` and data until the transfer or a core reset
+(section 5.1).
 
 =================== ===== ====== ============== ==================================================
 Port                Dir   Width  Clock          Use
@@ -162,8 +164,8 @@ The engine holds the descriptors and samples of at most two CUs that are not yet
 after the result of the CU before it has been taken and that CU's level and reconstruction words have all moved
 into the output queues, which hold three transfers of each stream. Counted from the core reset, the descriptor
 transfers therefore never exceed the result transfers by more than three, and the original transfers never
-exceed 32 times that sum. Once these limits are reached ``desc_ready`` and ``orig_ready`` stay 0 until the
-next CU is decided.
+exceed 32 times that sum. ``desc_ready`` stays 0 once the descriptor limit is reached, and ``orig_ready`` once
+the original limit is reached, each until the next CU is decided.
 
 With sources and sinks never stalling, sustained CUs with three candidates and all depths enabled leave at
 most 1,024 cycles apart.
@@ -214,8 +216,8 @@ sampled in the start cycle, so a write that the core executes in that cycle is s
 that must bind a register change to a CU can rely on the two rules below. Between them a CU takes the old or
 the new value, never a mixture of the two halves of lambda.
 
-* A write applies to CU ``n`` and every later CU if a read that follows it is answered before the later of CU
-  ``n``'s descriptor transfer and its last original transfer.
+* A write applies to CU ``n`` and every later CU if a read that follows it is answered (section 4.1) before the
+  later of CU ``n``'s descriptor transfer and its last original transfer.
 * A write does not apply to CU ``n`` or any earlier CU if it enters the node after any output transfer of CU
   ``n``.
 
@@ -225,8 +227,9 @@ reports. A change made before the CU starts or after it is decided follows the r
 
 ``STATUS`` bit 1 and ``CU_COUNT`` follow the engine, and a read returns their value in the cycle in which the
 core executes it. A read that overlaps a result transfer returns the count before or after it, and one that
-overlaps the start or the end of activity returns either value of bit 1. A write to ``STATUS`` bit 0 with 1 in
-the same cycle as the event that sets it leaves the bit set.
+overlaps the start or the end of activity returns either value of bit 1. ``STATUS`` bit 0 is set at the ``clk``
+edge after the transfer of the descriptor that sets it, and a write of 1 to the bit that takes effect at the
+transfer's edge or at that edge leaves it set.
 
 3.3 Clock gate overrides
 ------------------------
@@ -253,8 +256,13 @@ Bits    Field        Meaning
 30      ``response`` 1 for a response packet
 29:24   ``node``     Request: hops to the target node. Response: 0
 23:16   ``address``  Register address
-15:0    ``data``     Write data, or read data in a response (0 with an error)
+15:0    ``data``     Write data, or read data in a response (0 with an error). Ignored in a read
+                     request
 ======= ============ ==============================================================================
+
+A packet enters the node at the ``ring_clk`` edge at which the node samples it on ``ring_in_valid`` and
+``ring_in_data``, and leaves at the edge at which the node loads it onto ``ring_out_valid`` and
+``ring_out_data``. The next node takes it one ring cycle later. A read is answered when its response leaves.
 
 A request with ``node`` 0 is consumed by this node, and its slot leaves the node empty, except for a read
 refused at once (section 4.2). A request with ``node`` above 0 is passed on with ``node`` one less. Responses
@@ -268,12 +276,14 @@ consumed request. Writes get no response.
 Requests for this node cross into ``clk`` through a four-entry asynchronous FIFO, and responses return through
 a second one. Each FIFO holds four packets. The node tracks at most four reads that wait for a response, as
 many as the response FIFO holds, so the core never holds a response back and reads its request FIFO at one
-entry a ``clk`` cycle. A request FIFO therefore never fills while ``clk`` runs at its rated period. A request
+entry a ``clk`` cycle. A request FIFO therefore never fills while ``clk`` runs at 833 ps or at 943 ps. A request
 that finds its FIFO full is answered as if the core were in reset (section 5.3). A read that arrives while four
-reads wait is answered at once with an error response, in the slot that carried it. Other responses leave in
-the order of their reads. A read response leaves the ring node 4 or 5 ring cycles after its request entered
-the node, depending on the phase of the two clocks, if the slot is empty then, and otherwise in the first empty
-slot after that. A synchronizer that resolves late can add one ring cycle.
+reads wait is answered at once with an error response, in the slot that carried it. Every other read waits from
+the edge at which it enters until the edge at which its response leaves, also when it is answered with an error
+in its turn, unless a ring reset drops it (section 5.2). Other responses leave in the order of their reads. A
+read response leaves the ring node 4 or 5 ring cycles after its request entered the node, depending on the
+phase of the two clocks, if the slot is empty then, and otherwise in the first empty slot after that. A
+synchronizer that resolves late can add one ring cycle.
 
 A response's word is taken from its FIFO only in the ring cycle in which the response leaves, and a request's
 word is used by the core only while the core side sees its entry full (Feodosia-RQT specification, section 6.2).
@@ -301,16 +311,16 @@ values after a core reset, which a picture start never reads.
 --------------
 
 ``ring_rst_n`` is synchronized to ``ring_clk`` and must be held low for at least three ``ring_clk`` periods.
-While the synchronized ring reset is asserted, ``ring_out_valid`` and ``ring_out_data`` are 0 and ring input is
-ignored. Requests still in either FIFO are dropped, and reads among them get no response. The core registers
-keep their values.
+With ring edges counted as in section 5.3, ``ring_out_valid`` and ``ring_out_data`` are 0 from edge 2 after
+``ring_rst_n`` falls through edge 1 after it rises, and ring input at those edges is ignored. A synchronizer that
+resolves late can move either edge one ring cycle later. Requests still in either FIFO are dropped, and reads
+among them get no response. The core registers keep their values.
 
-With ring cycles counted as in section 5.3, a write that enters the node at edge 0 after ``ring_rst_n`` falls
-or earlier is applied. One that enters at edge 1 is dropped, or applied if the synchronizer resolves late, and
-from edge 2 on every request is ignored. A read response leaves the node at edge 1 or earlier (edge 2 with a
-late synchronizer), or not at all. With ``clk`` at its rated period the core takes a request out of the FIFO a
-few ``clk`` cycles after it enters, so a request is still in the FIFO at a ring reset only while ``clk`` is
-slower or stopped.
+A write that enters the node at edge 0 after ``ring_rst_n`` falls or earlier is applied. One that enters at
+edge 1 is dropped, or applied if the synchronizer resolves late, and from edge 2 on every request is ignored. A
+read response leaves the node at edge 1 or earlier (edge 2 with a late synchronizer), or not at all. With
+``clk`` at 833 ps or at 943 ps the core takes a request out of the FIFO a few ``clk`` cycles after it enters, so
+a request is still in the FIFO at a ring reset only while ``clk`` is slower or stopped.
 
 5.3 Crossing window
 -------------------
@@ -324,7 +334,7 @@ previous handshake is still completing starts a handshake of its own after it.
 
 The ring cycles below are counted by the rising edge of ``ring_clk`` at which the ring node takes a request.
 Edge 0 is the first rising edge after the reset port changes, and edge -1 the last one before. The bounds hold
-with ``clk`` at its rated period and were measured in simulation. A synchronizer that resolves late can move
+with ``clk`` at 833 ps or at 943 ps and were measured in simulation. A synchronizer that resolves late can move
 each bound one ring cycle later.
 
 The core stops taking requests two or three ``clk`` cycles after ``rst_n`` falls, and the ring node sees the
@@ -383,7 +393,7 @@ and the section that gives it. Edges are ring edges counted as in section 5.3.
    * - A read of ``STATUS`` bit 1 or ``CU_COUNT`` in the cycle of the event that changes it
      - Either value
      - 3.2
-   * - A write of 1 to ``STATUS`` bit 0 in the cycle of the event that sets it
+   * - A write of 1 to ``STATUS`` bit 0 at the edge that sets it or at the descriptor transfer before it
      - The bit stays set
      - 3.2
    * - A write to ``CU_COUNT``, to ``STATUS`` bit 1 or to an unmapped address
@@ -395,7 +405,7 @@ and the section that gives it. Edges are ring edges counted as in section 5.3.
    * - A read that arrives while four reads wait
      - Answered at once with an error response in its own slot
      - 4.2
-   * - A request that finds the request FIFO full (``clk`` slower than rated or stopped)
+   * - A request that finds the request FIFO full (``clk`` slower than 943 ps or stopped)
      - A write is dropped, and a read gets an error response in its turn
      - 4.2
    * - Ring requests from edge 0 after ``rst_n`` falls to edge 1 after it rises
