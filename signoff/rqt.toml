@@ -130,3 +130,10 @@ fails = "bench:run/test=stalls,seed=1"
 [[fault]]
 patch = "tests/faults/late_offer.patch"
 fails = "bench:run/test=stalls,seed=1"
+
+# The result, level and reconstruction valids come from the offer register and
+# the queue counts alone, so a ready sink takes a word at the first edge of
+# the synchronized core reset
+[[fault]]
+patch = "tests/faults/valid_in_reset.patch"
+fails = "bench:run/test=core_reset"

@@ -20,14 +20,16 @@
 //                             bit 1 with a descriptor in either queue entry waiting for its samples;
 //                             CUs after a core reset run under CTRL's reset value, not the old one;
 //                             a CU offered during a core reset; CTRL and lambda changed between a
-//                             descriptor and its samples
+//                             descriptor and its samples; a result waiting at the second core reset
+//                             with the result sink ready from its edge 3
 // ring_reset       stalls     ring reset alone in traffic, ring accesses in its first cycles after
 // ring_window      none       R5 reads before rst_n falls, writes after it rises, short and double
 //                             pulses, core reset with the ring held in reset; writes and reads around
 //                             the fall of ring_rst_n, writes just after its rise
 // ring_traffic     ring_traffic R6 lambda races across CU starts; ring accesses in traffic; RATE writes
 //                             while a CU is costed, checked against every tree of the CU
-// every run        -          descriptors and original transfers within three CUs of the results
+// every run        -          descriptors and original transfers within three CUs of the results;
+//                             data ports 0, not unknown, while the synchronized core reset is asserted
 
 module rqt_tb;
 
@@ -386,6 +388,46 @@ module rqt_tb;
     $display("[%.3f ns] ERROR %s", $realtime, message);
   endfunction
 
+  // ============================================================================
+  // Data ports in core reset
+  // ============================================================================
+
+  // From the third clk edge after rst_n falls, when the synchronized reset
+  // is first asserted, through the second edge after it rises, the readies
+  // and valids of the data ports must be 0. An unknown value fails too, so
+  // that the power-on state of the four-state simulator shows at power-up.
+  int unsigned reset_low_edges  = 0;
+  int unsigned reset_high_edges = 0;
+  int unsigned reset_last_low   = 0;
+  int unsigned quiet_misses     = 0;
+
+  always @(posedge clk) begin
+    logic [4:0] handshake;
+    bit         quiet;
+    if (!rst_n) begin
+      reset_low_edges++;
+      reset_high_edges = 0;
+    end
+    else begin
+      if (reset_low_edges != 0) begin
+        reset_last_low = reset_low_edges;
+      end
+      reset_low_edges = 0;
+      reset_high_edges++;
+    end
+    quiet = (reset_low_edges >= 3) ||
+            (reset_high_edges != 0 && reset_high_edges <= 2 && reset_last_low >= 3);
+    handshake = {desc_ready, orig_ready, res_valid, lvl_valid, rec_valid};
+    if (quiet && handshake !== 5'b00000) begin
+      quiet_misses++;
+      if (quiet_misses <= 8) begin
+        fail($sformatf("core reset: desc_ready orig_ready res_valid lvl_valid rec_valid = %b at edge %0d %s rst_n %s, not 0",
+                       handshake, rst_n ? reset_high_edges : reset_low_edges, rst_n ? "after" : "since",
+                       rst_n ? "rose" : "fell"));
+      end
+    end
+  end
+
   function automatic int unsigned results_since_reset();
     return u_res.transfers - results_at_reset;
   endfunction
@@ -533,13 +575,43 @@ module rqt_tb;
   // ============================================================================
 
   // rst_n falls and rises a fraction of a period after a clk edge, as an
-  // asynchronous source would drive it
-  task automatic core_reset_pulse(input int low_cycles, input int early_cu = -1);
+  // asynchronous source would drive it. With hold_result, the result sink is
+  // held until a result is offered, and is ready again from edge 3 of the
+  // reset, the first edge of the synchronized reset, at which the result must
+  // not be taken.
+  task automatic core_reset_pulse(input int low_cycles, input int early_cu = -1, input bit hold_result = 1'b0);
+    int unsigned waited;
+    if (hold_result) begin
+      u_res.hold_off = 1'b1;
+      waited         = 0;
+      while (res_valid !== 1'b1 && waited < STUCK_CYCLES) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (res_valid !== 1'b1) begin
+        fail($sformatf("core reset %0d: no result offered in %0d cycles with the result sink held", core_resets + 1,
+                       waited));
+      end
+    end
     @(posedge clk);
     #(0.31 * period_ns);
     rst_n = 1'b0;
     core_resets++;
-    repeat (5) @(posedge clk);
+    if (hold_result) begin
+      @(posedge clk);
+      #(0.5 * period_ns);
+      u_res.hold_off = 1'b0;
+      repeat (2) @(posedge clk);
+      if (u_res.ready !== 1'b1) begin
+        fail($sformatf("core reset %0d: the result sink was not ready at edge 3 of the reset", core_resets));
+      end
+      $display("[%.3f ns] core reset %0d: a result waited at the fall of rst_n and the result sink was ready at edge 3",
+               $realtime, core_resets);
+      repeat (2) @(posedge clk);
+    end
+    else begin
+      repeat (5) @(posedge clk);
+    end
 
     // sources and sinks drop the partial CUs once the reset has acted
     $display("[%.3f ns] core reset after %0d results; results of CUs%s and levels of CUs%s dropped", $realtime,
@@ -764,7 +836,7 @@ module rqt_tb;
             end
             early = op_words[n + 1][15:0];
           end
-          core_reset_pulse(op[23:16], early);
+          core_reset_pulse(op[23:16], early, core_resets == 1);
           if (early >= 0) begin
             n++;
           end
