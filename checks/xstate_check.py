@@ -15,8 +15,9 @@ line an output and a verdict line. Exits 0 on PASS, 1 on a failure, 2 when the
 check cannot run or the simulation does not complete.
 
 --break-output PORT writes a copy of the netlist in which the flop that drives
-PORT takes its own output as data, so that reset never reaches it, and checks
-that copy instead, which must fail."""
+PORT, through buffers, inverters and a gate with a reset, takes its own output
+as data, so that reset never reaches that flop, and checks that copy instead,
+which must fail."""
 
 import argparse
 import sys
@@ -55,8 +56,25 @@ RESET_RING_CYCLES = 3
 # Broken copy
 # ------------------------------------------------------------------------------
 
+def reset_gate(netlist, net):
+    """Whether net comes from a reset synchronizer through buffers and inverters."""
+    while True:
+        driver = netlist.driver(net)
+        if driver is None:
+            return False
+        cell = netlist.cell(driver[0])
+        if cell.startswith(FLOP_PREFIXES):
+            return "_rst_sync" in driver[0]
+        if not cell.startswith(BUFFER_PREFIXES + INVERTER_PREFIXES):
+            return False
+        net = netlist.pins(driver[0])["A"]
+
+
 def break_output(netlist, port, path):
-    """Copy of the netlist whose flop behind port holds its own value."""
+    """Copy of the netlist whose flop behind port holds its own value.
+
+    The path back from the port passes buffers, inverters and a gate whose
+    other inputs come from a reset synchronizer."""
     net = port
     while True:
         driver = netlist.driver(net)
@@ -66,9 +84,15 @@ def break_output(netlist, port, path):
         pins = netlist.pins(driver[0])
         if cell.startswith(FLOP_PREFIXES):
             break
-        if not cell.startswith(BUFFER_PREFIXES + INVERTER_PREFIXES):
-            raise CheckError(f"{port} is driven by {cell} {driver[0]}, not by a flop through buffers")
-        net = pins["A"]
+        if cell.startswith(BUFFER_PREFIXES + INVERTER_PREFIXES):
+            net = pins["A"]
+            continue
+        inputs = [pin_net for pin, pin_net in pins.items() if pin != driver[1]]
+        data = [pin_net for pin_net in inputs if not reset_gate(netlist, pin_net)]
+        if len(data) != 1 or len(inputs) < 2:
+            raise CheckError(f"{port} is driven by {cell} {driver[0]}, not by a flop through buffers "
+                             f"or a gate with a reset")
+        net = data[0]
     flop = driver[0]
     text = netlist.rewrite_pin(flop, "D", pins[driver[1]])
     note = f"flop {flop} behind {port} takes its own {driver[1]} as D"
