@@ -338,11 +338,14 @@ each reset's rules from the interface specification, section 5.
 Reset           Clock        Least assertion     While asserted                 After release
 =============== ============ =================== ============================== ===============================
 ``rst_n``       ``clk``      3 ``clk`` periods   ``desc_ready``, ``orig_ready`` The data ports work once the
-                                                 and every ``_valid`` output    synchronized reset is
-                                                 are 0. Work in progress is     released, without waiting for
-                                                 dropped. Lambda and ``RATE``   the ring. Ring requests are
-                                                 keep their values, the other   served from ring edge 7 after
-                                                 registers are reset.           the rise.
+                                                 and the valids of the data     synchronized reset is
+                                                 ports are 0 from ``clk`` edge  released, without waiting for
+                                                 3 after the fall through edge  the ring. Ring requests are
+                                                 2 after the rise. Work in      served from ring edge 7 after
+                                                 progress is dropped. Lambda    the rise.
+                                                 and ``RATE`` keep their
+                                                 values, the other registers
+                                                 are reset.
 ``ring_rst_n``  ``ring_clk`` 3 ``ring_clk``      ``ring_out_valid`` and         Ring requests are served from
                              periods             ``ring_out_data`` are 0 from   ring edge 6 after the rise.
                                                  ring edge 2 after the fall

@@ -297,9 +297,10 @@ crossing's handshake flops of each domain take their reset values from the other
 5.1 Core reset
 --------------
 
-``rst_n`` is synchronized to ``clk`` and must be held low for at least three ``clk`` periods. While the
-synchronized core reset is asserted ``desc_ready`` and ``orig_ready`` are 0 and ``res_valid``, ``lvl_valid``
-and ``rec_valid`` are 0. The data ports do not wait for the crossing handshake of section 5.3, so they work
+``rst_n`` is synchronized to ``clk`` and must be held low for at least three ``clk`` periods. The synchronized
+core reset is asserted from the second ``clk`` edge after ``rst_n`` falls to the second edge after it rises.
+While it is asserted ``desc_ready``, ``orig_ready``, ``res_valid``, ``lvl_valid`` and ``rec_valid`` are 0, so
+no data port transfers from the third edge after the fall through the second edge after the rise. The data ports do not wait for the crossing handshake of section 5.3, so they work
 while the ring is held in reset. Work in progress, buffered descriptors and samples, and partly sent CUs are
 dropped. The sinks discard any partial CU. The CTU column count restarts at 0, so the source must resume at a
 picture start. If the first descriptor after a core reset is not a picture start, ``STATUS`` bit 0 is set, and

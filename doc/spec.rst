@@ -362,9 +362,11 @@ Clock           Port           Period, func   Period, shift   Domain
 6.2 Resets and crossing
 -----------------------
 
-Each reset is synchronized in its own domain by two flops and used synchronously. The crossing FIFOs are
-cleared by a reset of either domain through the four-phase handshake of the interface specification, section
-5.3.
+Each reset is synchronized in its own domain by two flops and used synchronously. The drain's result offer
+and queue counts are cleared only at the edge after the synchronized core reset asserts, so the result, level
+and reconstruction valids are gated by that reset directly and are 0 in every cycle in which it is asserted.
+The crossing FIFOs are cleared by a reset of either domain through the four-phase handshake of the interface
+specification, section 5.3.
 
 A side's pointers return to zero on the same edge that ends its part of the handshake, and the pointer bits
 and the handshake flag cross through separate synchronizers. Seen from ``clk``, the two can differ by one cycle
@@ -818,8 +820,8 @@ stalls           Random stalls on every port, three seeds; seed 1 also holds eac
                  sink and all three for 2,500 cycles with CUs waiting
 edges            Picture edges, all 35 modes, QP 0 and 51, tie cases, TUs with large distortion, and CUs
                  whose candidate enables and modes leave no candidate
-core_reset       Core resets in mid-traffic, resuming at a picture start and mid-row, and CUs after a
-                 reset that depend on ``CTRL`` returning to its reset value
+core_reset       Core resets in mid-traffic, resuming at a picture start and mid-row, CUs after a reset
+                 that depend on ``CTRL`` returning to its reset value, and a result waiting at a reset
 ring_reset       Ring reset alone in traffic, accesses in its first cycles after
 ring_window      Ring accesses around core resets of several lengths
 ring_traffic     Ring accesses in traffic and lambda rewritten across CU starts
