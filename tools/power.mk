@@ -36,7 +36,7 @@ POWER_FLAVOURS     = R L SL
 define RUN_EXTRACT
 	@mkdir -p $(FLOW)/logs
 	@start=$$(date +%s); log=$(FLOW)/logs/14_extract_$(1).log; \
-	FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(FLOW_SDC) EXTRACT_STAGE=$(1) EXTRACT_SPEF=$(2) \
+	FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(FLOW_SDC) EXTRACT_STAGE=$(1) EXTRACT_SPEF=$(2) \
 	$(ROUTER) -exit -no_splash -threads $(THREADS) flow/14_extract.tcl > $$log 2>&1 \
 	  || { grep -E 'Error|ERROR' $$log | tail -5; exit 1; }; \
 	echo "14_extract $(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/logs/times.txt
@@ -109,7 +109,7 @@ endef
 # RUN_POWER_REPORT: $(POWER)/$*/power.rpt from $(POWER)/$*/pins.saif
 define RUN_POWER_REPORT
 	@start=$$(date +%s); \
-	FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(POWER_SDC) \
+	FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(POWER_SDC) \
 	POWER_ACTIVITY=$(POWER)/$*/pins.saif POWER_SCOPE=$(POWER_SCOPE) POWER_REPORT=$(POWER)/$*/power.run \
 	$(ROUTER) -exit -no_splash -threads $(POWER_THREADS) flow/power.tcl > $(POWER)/$*/power.log 2>&1 \
 	  || { grep -E 'Error|ERROR' $(POWER)/$*/power.log | tail -5; exit 1; }; \

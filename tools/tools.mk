@@ -29,10 +29,13 @@ MEMORY_LIBS  = $(foreach m,fakeram_256x128 fakeregfile_64x64 fakeram7_128x64,$(P
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# RUN_SYNTHESIS: $(SYNTH_DIR)/$(TOP).v from $(RTL), stages and hints beside it
+# RUN_SYNTHESIS: $(SYNTH_DIR)/$(TOP).v from $(SYNTH_RTL), stages and hints
+# beside it
+SYNTH_RTL ?= $(RTL)
+
 define RUN_SYNTHESIS
 	@mkdir -p $(SYNTH_DIR)
-	@SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=$(FLOW_SDC) \
+	@SYNTH_TOP=$(TOP) SYNTH_FILES="$(SYNTH_RTL)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=$(FLOW_SDC) \
 	SYNTH_PERIOD=$(SYNTH_PERIOD) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
 	$(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -44,11 +47,14 @@ endef
 # ------------------------------------------------------------------------------
 
 # RUN_STAGE: one stage script of flow/, named by $*, log in $(FLOW)/logs, with
-# the router's own repair options in tools/router_options.tcl
+# the router's own repair options in tools/router_options.tcl. The floorplan
+# stage reads the netlist $(LAYOUT_NETLIST).
+LAYOUT_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+
 define RUN_STAGE
 	@mkdir -p $(FLOW)/logs
 	@start=$$(date +%s); \
-	FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(FLOW_SDC) FLOW_ROUTER_OPTIONS=tools/router_options.tcl \
+	FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_ROUTER_OPTIONS=tools/router_options.tcl \
 	$(ROUTER) -exit -no_splash -threads $(THREADS) flow/$*.tcl > $(FLOW)/logs/$*.log 2>&1 \
 	  || { grep -E 'Error|ERROR' $(FLOW)/logs/$*.log | tail -5; exit 1; }; \
 	echo "$* $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/logs/times.txt
@@ -57,7 +63,7 @@ endef
 # RUN_REPORT: timing and area of the stage $*
 define RUN_REPORT
 	@mkdir -p $(FLOW)/logs
-	@FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(FLOW_SDC) FLOW_REPORT_STAGE=$* \
+	@FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_REPORT_STAGE=$* \
 	$(ROUTER) -exit -no_splash -threads $(THREADS) flow/report.tcl > $(FLOW)/logs/report_$*.log 2>&1 \
 	  || { tail -20 $(FLOW)/logs/report_$*.log; exit 1; }
 	@grep '^summary:' $(FLOW)/logs/report_$*.log
@@ -66,7 +72,7 @@ endef
 # RUN_CLOCK_REPORT: clock latency and skew at the port registers of the stage $*
 define RUN_CLOCK_REPORT
 	@mkdir -p $(FLOW)/logs
-	@FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(FLOW_SDC) FLOW_REPORT_STAGE=$* \
+	@FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_REPORT_STAGE=$* \
 	$(ROUTER) -exit -no_splash -threads $(THREADS) flow/clock_report.tcl > $(FLOW)/logs/clock_report_$*.log 2>&1 \
 	  || { tail -20 $(FLOW)/logs/clock_report_$*.log; exit 1; }
 	@grep -E '^(port registers|memory clock):' $(FLOW)/logs/clock_report_$*.log
@@ -78,7 +84,7 @@ endef
 define RUN_HOLD_BUFFERS
 	@mkdir -p $(FLOW)/logs $(dir $@)
 	@start=$$(date +%s); log=$(FLOW)/logs/$(basename $(notdir $@)).log; \
-	FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(HOLD_SDC) POWER_SCOPE=$(POWER_SCOPE) \
+	FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(HOLD_SDC) POWER_SCOPE=$(POWER_SCOPE) \
 	HOLD_STAGE=$(1) HOLD_DATABASE=$(2) HOLD_SPEF="$(3)" HOLD_ACTIVITY="$(4)" HOLD_OUTPUT=$@ \
 	$(ROUTER) -exit -no_splash -threads $(THREADS) flow/hold_buffers.tcl > $$log 2>&1 \
 	  || { grep -E 'Error|ERROR' $$log | tail -5; rm -f $@; exit 1; }; \
@@ -91,7 +97,7 @@ endef
 define RUN_HOLD_SLACKS
 	@mkdir -p $(FLOW)/logs $(dir $@)
 	@log=$(FLOW)/logs/hold_slacks_$(1).log; \
-	FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(FLOW_SDC) \
+	FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(FLOW_SDC) \
 	SLACK_STAGE=$(1) SLACK_WIRES=$(2) SLACK_OUT=$@ \
 	$(ROUTER) -exit -no_splash -threads $(THREADS) flow/hold_slacks.tcl > $$log 2>&1 \
 	  || { grep -E 'Error|ERROR' $$log | tail -5; rm -f $@; exit 1; }; \
@@ -103,7 +109,7 @@ endef
 define RUN_SETUP_PATHS
 	@mkdir -p $(FLOW)/logs $(dir $@)
 	@log=$(FLOW)/logs/setup_paths_$(1).log; \
-	FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(FLOW_SDC) \
+	FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(FLOW_SDC) \
 	PATHS_STAGE=$(1) PATHS_SLACK_BELOW=$(2) PATHS_OUT=$@ \
 	$(ROUTER) -exit -no_splash -threads $(THREADS) flow/setup_paths.tcl > $$log 2>&1 \
 	  || { grep -E 'Error|ERROR' $$log | tail -5; rm -f $@; exit 1; }; \
@@ -119,14 +125,18 @@ endef
 # both sides. The job runs in the real folder with its inputs one folder below.
 EQUIV_WALL ?= 1200
 
-# RUN_EQUIVALENCE: $(EQUIV_NETLIST) against $(RTL), in $(EQUIV_DIR)
+# RUN_EQUIVALENCE: $(EQUIV_NETLIST) against $(EQUIV_RTL), in $(EQUIV_DIR), with
+# the synthesis stages in $(EQUIV_STAGES) as hints
+EQUIV_RTL    ?= $(RTL)
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+
 define RUN_EQUIVALENCE
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@$(SYNTHESIS) ref --top $(TOP) $(foreach l,$(CELL_LIBS) $(MEMORY_LIBS),--lib $(l)) \
-	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	@python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
-	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
