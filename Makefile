@@ -24,18 +24,36 @@ all: place
 # Synthesis
 # ------------------------------------------------------------------------------
 
-FLOW_SDC  = constraints/rqt_flow.sdc
-SYNTH_DIR = $(BUILD)/flow/synth
+FLOW_SDC   = constraints/rqt_flow.sdc
+SYNTH_DIR  = $(BUILD)/flow/synth
+SYNTH_BASE = $(BUILD)/flow/synth-base
 
 # Synthesis maps for the 943 ps clock of release 1.1, in ps. Mapped for 833 ps
 # the netlist grew by 842 um2 (3.7%), past the floorplan's utilization window;
 # threshold swaps in the layout close the 833 ps clock instead.
 SYNTH_PERIOD = 943
 
+# Functional ECO. The layout is that of release 1.1's RTL (run route_833_3),
+# and the ECO stage gates the drain's valids with the synchronized core reset
+# on the routed database (design review R31, run route_833_5). Synthesis maps
+# the ECO base: the RTL with release 1.1's drain, flow/eco_base/out_drain.sv.
+# flow/functional_eco.py makes the same change in that netlist, which gives the
+# synthesized netlist of the RTL as it stands. The sign-off command's rtl check
+# had failed on a layout of that RTL synthesized anew (run signoff_full_9).
+BASE_RTL      := $(patsubst rtl/out_drain.sv,flow/eco_base/out_drain.sv,$(RTL))
+LAYOUT_NETLIST = $(SYNTH_BASE)/$(TOP).v
+
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: $(RTL) $(FLOW_SDC) tools/synth.tcl
+$(SYNTH_BASE)/$(TOP).v: SYNTH_DIR = $(SYNTH_BASE)
+$(SYNTH_BASE)/$(TOP).v: SYNTH_RTL = $(BASE_RTL)
+$(SYNTH_BASE)/$(TOP).v: $(BASE_RTL) $(FLOW_SDC) tools/synth.tcl
 	$(RUN_SYNTHESIS)
+
+$(SYNTH_DIR)/$(TOP).v: $(LAYOUT_NETLIST) flow/functional_eco.py
+	@mkdir -p $(SYNTH_DIR)
+	python3 flow/functional_eco.py $< $@
+	@rm -rf $(SYNTH_DIR)/stages && cp -r $(SYNTH_BASE)/stages $(SYNTH_DIR)/stages
 
 # ------------------------------------------------------------------------------
 # Layout, through the GDS
@@ -55,7 +73,7 @@ route: $(FLOW)/12_route_detail.odb
 eco: $(FLOW)/12_route_eco.odb
 gds: $(FLOW)/final/$(TOP).gds
 
-$(FLOW)/1_floorplan.odb: $(SYNTH_DIR)/$(TOP).v
+$(FLOW)/1_floorplan.odb: $(LAYOUT_NETLIST)
 $(FLOW)/2_scan_swap.odb: $(FLOW)/1_floorplan.odb
 $(FLOW)/3_pins.odb: $(FLOW)/2_scan_swap.odb
 $(FLOW)/4_taps.odb: $(FLOW)/3_pins.odb
@@ -68,15 +86,16 @@ $(FLOW)/10_cts.odb: $(FLOW)/9_place_detail.odb flow/scan_order.tcl tools/router_
 $(FLOW)/11_route_global.odb: $(FLOW)/10_cts.odb tools/router_options.tcl
 $(FLOW)/12_route_detail.odb: $(FLOW)/11_route_global.odb
 
-# The ECO times both modes on the extracted wires of the detailed route and
-# writes the final database and DEF.
+# The ECO stage makes the functional change, times both modes on the extracted
+# wires of the detailed route and writes the final database and DEF.
 ROUTED_SPEF_FILES = $(foreach corner,slow typical fast,$(FLOW)/12_route_detail_$(corner).spef)
 MODE_SDCS         = constraints/rqt_func.sdc constraints/rqt_shift.sdc
 
 $(ROUTED_SPEF_FILES) &: $(FLOW)/12_route_detail.odb flow/14_extract.tcl $(FLOW_SCRIPTS)
 	$(call RUN_EXTRACT,12_route_detail,$(FLOW)/12_route_detail)
 
-$(FLOW)/12_route_eco.odb: $(FLOW)/12_route_detail.odb $(ROUTED_SPEF_FILES) $(MODE_SDCS) tools/router_options.tcl
+$(FLOW)/12_route_eco.odb: $(FLOW)/12_route_detail.odb $(ROUTED_SPEF_FILES) $(MODE_SDCS) tools/router_options.tcl \
+                           flow/functional_eco.tcl $(SYNTH_DIR)/$(TOP).v
 
 $(FLOW)/%.odb: flow/%.tcl $(FLOW_SCRIPTS) $(FLOW_SDC)
 	$(RUN_STAGE)
@@ -240,17 +259,20 @@ views-check: views
 # Checks
 # ------------------------------------------------------------------------------
 
-# Equivalence of the last netlist of the layout with the RTL
+# Equivalence of the placed netlist with the ECO base's RTL, since the
+# functional ECO comes in the last stage
 EQUIV_NETLIST = $(FLOW)/9_place_detail.v
 EQUIV_DIR     = $(FLOW)/equivalence
 
+equiv: EQUIV_RTL    = $(BASE_RTL)
+equiv: EQUIV_STAGES = $(SYNTH_BASE)/stages
 equiv: $(FLOW)/9_place_detail.odb
 	$(RUN_EQUIVALENCE)
 
-# The same proof for the routed netlist, which stands in for the sign-off
-# command's comparison with the RTL (README, open items)
+# The same proof for the routed netlist against the RTL as it stands
 equiv-routed: $(FLOW)/12_route_eco.odb
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW)/12_route_eco.v EQUIV_DIR=$(FLOW)/equivalence-routed
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW)/12_route_eco.v EQUIV_DIR=$(FLOW)/equivalence-routed \
+	  EQUIV_RTL="$(RTL)"
 
 # Floorplan, pins, macros, layers and scan chains of the placed layout
 floorplan-check: $(FLOW)/9_place_detail.odb

@@ -1,5 +1,5 @@
 # ==============================================================================
-# 12_route_eco.tcl : timing ECO on the routed database, both modes
+# 12_route_eco.tcl : functional and timing ECO on the routed database
 # ==============================================================================
 
 source [file join [file dirname [info script]] procs.tcl]
@@ -138,6 +138,9 @@ foreach adjustment $route_adjustment {
     set_global_routing_layer_adjustment {*}$adjustment
 }
 global_route -start_incremental
+
+# The functional ECO goes in ahead of the repairs, which then time its cells.
+source [file join [file dirname [info script]] functional_eco.tcl]
 
 # Only sizing and buffering: cells stay where they are, the clock tree is left
 # alone, no logic is rebuilt, and hold repair pads only the endpoints under the
