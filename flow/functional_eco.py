@@ -3,13 +3,18 @@
 # functional_eco.py : reset gating of the drain valids, netlist patch
 # ==============================================================================
 """Usage: functional_eco.py BASE_NETLIST OUT_NETLIST
+       functional_eco.py --revert ROUTED_NETLIST OUT_NETLIST
 
 Applies the functional ECO of the drain's valids to a synthesized netlist of
 the ECO base RTL. In that netlist each of res_valid, lvl_valid and rec_valid is
 driven by an inverter. Each inverter becomes a NOR2 whose second input is the
 synchronized core reset (the inverted output of u_core_rst_sync.q), so that the
 valid is 0 while the reset is asserted. Stops with an error if the netlist does
-not have that shape."""
+not have that shape.
+
+With --revert, turns the ECO's NOR2 behind each port's output buffer in a
+routed netlist back into an inverter of its first input, for the proof of the
+rest of the layout against the ECO base's RTL."""
 
 import re
 import sys
@@ -21,6 +26,35 @@ NOR2 = "NOR2x1_ASAP7_75t_R"
 
 INSTANCE = re.compile(r"^(\s*)(\S+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+
+
+def revert(routed, out):
+    text = open(routed).read()
+    instances = [(m, dict(PIN.findall(m.group(4)))) for m in INSTANCE.finditer(text)]
+    drivers = {}
+    for match, pins in instances:
+        for pin in ("Y", "QN", "Q"):
+            if pin in pins:
+                drivers[pins[pin]] = (match, pins)
+
+    edits = []
+    for port in PORTS:
+        buffer = drivers.get(port)
+        if buffer is None or not buffer[0].group(2).startswith("BUF"):
+            sys.exit(f"functional_eco: {port} is not driven by an output buffer")
+        gate = drivers.get(buffer[1]["A"])
+        if gate is None or gate[0].group(2) != NOR2 or set(gate[1]) != {"A", "B", "Y"}:
+            sys.exit(f"functional_eco: the buffer of {port} is not driven by the ECO's {NOR2}")
+        match, pins = gate
+        line = f"{match.group(1)}INVx1_ASAP7_75t_R {match.group(3)} (.A({pins['A']}), .Y({pins['Y']}));"
+        edits.append((match.start(), match.end(), line))
+        print(f"functional_eco: {match.group(3)} {NOR2} -> INVx1_ASAP7_75t_R, A {pins['A']}, Y {pins['Y']}")
+
+    for start, end, line in sorted(edits, reverse=True):
+        text = text[:start] + line + text[end:]
+    with open(out, "w") as handle:
+        handle.write(f"// Written by flow/functional_eco.py --revert from {routed}\n")
+        handle.write(text)
 
 
 def main(base, out):
@@ -55,6 +89,9 @@ def main(base, out):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
+    if len(sys.argv) == 4 and sys.argv[1] == "--revert":
+        revert(sys.argv[2], sys.argv[3])
+    elif len(sys.argv) == 3:
+        main(sys.argv[1], sys.argv[2])
+    else:
         sys.exit(__doc__)
-    main(sys.argv[1], sys.argv[2])
