@@ -50,3 +50,8 @@ bench_hold_3,b37b123,fixed bench check of the result behind a CU held by every s
 ci_b37b123,b37b123,detailed placement (CI trial from a clean clone with an empty home folder; coverage and mutants passing; 2259 s),31.4,0,,0,,21372.3
 signoff_full_8,28466ba,make signoff --record from a clean clone on route_833_3 with the fixed bench: SIGNOFF PASS (29 passed; bench 15/15 gatesim 22/22 coverage mutants and faults 2/2; 64 min),22.4,0,8.4,0,0,21924.7
 ci_c0ad0a3,c0ad0a3,detailed placement (CI trial from a clean clone with an empty home folder; bench coverage and mutants passing; 709 s),31.4,0,19.1,0,0,21372.3
+core_reset_1,8c6bac0,bench of quiet data ports from the first edge of a core reset (design review R31): locked sinks; own check of five handshake signals; fault valid_in_reset; both simulators at 833 and 943 ps,,,,,,
+route_833_4,65ed71e,layout synthesized anew after R31 (make gds THREADS=8 from a clean clone; ECO stage on extracted wires),5.2,0,10.1,0,0,21925.8
+signoff_full_9,a421c74,make signoff --record from a clean clone on route_833_4: SIGNOFF FAIL (28 passed; rtl failed on an optimised reading of the RTL; 53 min),10.4,0,7.6,0,0,21925.8
+route_833_5,7a32638,functional ECO of the drain valids on route_833_3 (ECO stage on extracted wires),17.5,0,10.3,0,0,21924.8
+signoff_full_10,7a32638,make signoff --record from a clean clone on route_833_5: SIGNOFF PASS (29 passed; own check equiv-routed inconclusive; 69 min),22.4,0,8.4,0,0,21924.8
