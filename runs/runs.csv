@@ -55,3 +55,5 @@ route_833_4,65ed71e,layout synthesized anew after R31 (make gds THREADS=8 from a
 signoff_full_9,a421c74,make signoff --record from a clean clone on route_833_4: SIGNOFF FAIL (28 passed; rtl failed on an optimised reading of the RTL; 53 min),10.4,0,7.6,0,0,21925.8
 route_833_5,7a32638,functional ECO of the drain valids on route_833_3 (ECO stage on extracted wires),17.5,0,10.3,0,0,21924.8
 signoff_full_10,7a32638,make signoff --record from a clean clone on route_833_5: SIGNOFF PASS (29 passed; own check equiv-routed inconclusive; 69 min),22.4,0,8.4,0,0,21924.8
+ci_babd91b,babd91b,detailed placement of the ECO base (CI trial from a clean clone with an empty home folder; bench coverage and mutants passing; 778 s),31.4,0,19.1,0,0,21372.3
+signoff_full_11,babd91b,make signoff --record from a clean clone on route_833_5: SIGNOFF PASS (29 passed; every project check passed; 58 min),22.4,0,8.4,0,0,21924.8
