@@ -526,10 +526,12 @@ is caught by the ring model's check first, as in the first row.
 6 Findings for the 1.20 GHz speed grade
 =======================================
 
-The 833 ps grade keeps the RTL of release 1.1: every path that failed at 833 ps closes by threshold voltage
-and sizing (run study_833_1), so no register stage was added, no logic moved between stages and no loop got a
-cycle. The cases below were worked through the plan at the new clock ratio, 12.0 ``clk`` cycles to a ring
-cycle against 10.6 at 943 ps, and one finding (R30) came from the bench at the new period.
+The 833 ps grade keeps the RTL of release 1.1 but for the gating of the drain's valids in reset (R31). Every
+path that failed at 833 ps closes by threshold voltage and sizing (run study_833_1), so no register stage was
+added, no logic moved between stages and no loop got a cycle. The cases below were worked through the plan at
+the new clock ratio, 12.0 ``clk`` cycles to a ring cycle against 10.6 at 943 ps. One finding (R30) came from
+the bench at the new period, and one (R31) from the bench's stream sinks once they checked the first cycle of
+the synchronized core reset.
 
 .. list-table::
    :header-rows: 1
@@ -586,10 +588,24 @@ cycle against 10.6 at 943 ps, and one finding (R30) came from the bench at the n
        31 at both periods; the sign-off faults ``tests/faults/search_after_drain.patch`` and
        ``tests/faults/late_offer.patch``, which that run must fail; the probe
        ``tests/probes/off_boundary_hold.patch``, which begins that hold off a CU boundary.
+   * - R31
+     - Found by the bench once its stream sinks checked quiet ports from the third ``clk`` edge after
+       ``rst_n`` falls, the first edge of the synchronized reset. The result, level and reconstruction valids
+       came from the drain's offer register and queue counts, which the reset clears only at the next edge,
+       so in the first cycle of the reset a ready sink took a word or a waiting result of a CU that the
+       drain dropped at the same edge. At power-up the same came from the power-on state.
+     - Medium
+     - The three valids are gated by the synchronized core reset (specification, section 6.2), on a path
+       with about 400 ps to spare, and the data ports make no transfer from the third edge after the fall
+       (interface specification, section 5.1).
+     - Run ``test=core_reset`` with the sinks' quiet ports from the third edge and a result waiting at its
+       second core reset; the bench's check of all five handshake signals, unknown values failing, in every
+       run, which shows power-up in the four-state simulator; the sign-off fault
+       ``tests/faults/valid_in_reset.patch``, which that run must fail (run core_reset_1).
 
-The results below are from the closure run signoff_full_8 at commit 28466ba, with ``clk`` at 833 ps and the
-fixed bench of R30, on the same layout as signoff_full_7 (the final DEF has the same sha256). Items R26 to R29
-gave the same results in signoff_full_7 and signoff_full_6, with the run of R30 then failing.
+The results below are from the closure run signoff_full_11 at commit babd91b, with ``clk`` at 833 ps, on
+the layout of route_833_5, which is that of route_833_3 with the functional ECO of R31. Items R26 to R29 gave
+the same results in signoff_full_8, signoff_full_7 and signoff_full_6.
 
 ====== =================================================================================================
 Item   Result
@@ -607,4 +623,10 @@ R30    Run ``test=stalls,seed=1`` passes in the bench check and from all four st
        Both sign-off faults fail the run (faults check). ``make hold-seeds`` passes at seeds 1 to 31 at 833
        and 943 ps, and the probe of a hold begun off a CU boundary passes at the same seeds and fails with
        both faults (run bench_hold_3). The earlier check failed the run at 833 ps in signoff_full_7
+R31    Run ``test=core_reset`` passes in the bench check and from all four starts of the gate-level runs on
+       both netlists, with a result waiting at its second core reset and the result sink ready at edge 3;
+       the sign-off fault fails it at every core reset (faults check). Every run passes the check of quiet
+       data ports in the four-state simulator at 833 and 943 ps, and with the old valids it fails at
+       power-up and at every core reset (run core_reset_1). With the old valids the run failed the sign-off
+       command's bench check at commit 89095cb (run core_reset_1)
 ====== =================================================================================================

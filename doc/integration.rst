@@ -9,23 +9,26 @@ the south or the west edge, and the supply pins are straps on M9. The block has 
 and ``ring_clk`` at 10 ns, and two modes, ``func`` and ``shift``.
 
 Each figure below names the run that gave it. The final layout of release 1.2, the 1.20 GHz grade, is run
-route_833_3, and its sign-off run is signoff_full_8, which rebuilt the same final DEF as the earlier closure
-run signoff_full_7. Release 1.2 keeps the RTL of release 1.1 and runs its flow
-again from synthesis with ``clk`` at 833 ps in every constraint, while synthesis still maps for 943 ps. The
-layout's timing repairs size, buffer and swap cells but rebuild no logic, and they may also use SLVT cells,
-which make up 17.2% of the logic cells (24,275 of 141,378, route_833_3). The floorplan is that of route_full_7,
-the layout of release 1.0, and the final layouts of all three releases have the same die, signal pins and M9
-straps. Figures of the die, the pin spans and the M9 straps
-therefore still name route_full_7. Figures of release 1.1 (route_full_8, signoff_full_5) are given in a few places
-for comparison and are marked as such.
+route_833_5, and its sign-off run is signoff_full_11, which rebuilt the same final DEF as the earlier closure
+run signoff_full_10. Release 1.2 takes the RTL of release 1.1 with the drain's
+three valids gated by the synchronized core reset (design review, finding R31). Its flow runs again from synthesis
+with ``clk`` at 833 ps in every constraint, while synthesis maps for 943 ps. Synthesis, placement, clock tree and
+routing take the RTL of release 1.1 and give the layout of run route_833_3. The last layout stage adds the gating
+as a functional ECO, which turns the inverter behind each of ``res_valid``, ``lvl_valid`` and ``rec_valid`` into a
+NOR2 with the synchronized core reset, before its timing repair. The layout's timing repairs size, buffer and swap
+cells but rebuild no logic, and they may also use SLVT cells, which make up 17.2% of the logic cells (24,277 of
+141,378, route_833_5). The floorplan is that of route_full_7, the layout of release 1.0, and the final layouts of
+all three releases have the same die, signal pins and M9 straps. Figures of the die, the pin spans and the M9
+straps therefore name route_full_7. Figures of release 1.1 (route_full_8, signoff_full_5) are given in a few
+places for comparison and are marked as such.
 
-Run signoff_full_8 signed off the block at 833 ps (SIGNOFF PASS, 29 checks passed). Its layout, and so every
-layout, timing, power and drop figure, is that of signoff_full_7, which was open on one check of the testbench
-that has since been fixed (design review, finding R30). The RTL check passed 7 of 7 items and proved the next
-states of 23,587 of the 25,789 registers and all 1,225 memory inputs equal to the RTL. Its other compare points
-rest on 64 random runs of 20,000 cycles, which found no difference. The figures below that name signoff_full_7
-come from its sdc, constrained, slack, clocks, IR drop and power checks, which signoff_full_8 repeated with the
-same results. The release run of the grade has not been made.
+Run signoff_full_11 signed off the block at 833 ps (SIGNOFF PASS, 29 checks passed). The RTL check passed 7 of
+7 items and proved the next states of 23,440 of the 25,721 registers and all 1,225 memory inputs equal to the
+RTL. Its other compare points rest on 64 random runs of 20,000 cycles, which found no difference. The project's
+equivalence job proves the routed netlist, with the ECO's three gates turned back into inverters, equal to the
+RTL of release 1.1. The figures below that name signoff_full_10 come from its sdc, constrained, slack, clocks,
+IR drop and power checks and from the project's own checks that ``make signoff`` ran, which signoff_full_11
+repeated on the same layout. The release run of the grade has not been made.
 
 1 Hand-off
 ==========
@@ -85,7 +88,7 @@ parent that derates the model's delays again counts the derate twice, which is p
 out path exceptions that have ``-to`` or ``-through``, so the scan outputs carry clock-to-output arcs although
 the functional mode does not time them.
 
-The Liberty area is the die area, 44,834.6 um2 (signoff_full_7), as in the abstract, in place of the model's sum
+The Liberty area is the die area, 44,834.6 um2 (signoff_full_10), as in the abstract, in place of the model's sum
 of cell areas. The corners are those of the cell libraries, as given below.
 
 ======== ======= =========== ============================================
@@ -96,11 +99,11 @@ typical  0.70 V  25 C        TT, the corner of power and IR drop
 fast     0.77 V  0 C         FF, the sign-off corner for hold
 ======== ======= =========== ============================================
 
-The table below gives the main figures of ``clk`` in the views of route_833_3, as ``make views-check`` printed
-them in signoff_full_7, read at a clock transition of 20 ps and an output load of 5 fF. Latency is the clock tree
+The table below gives the main figures of ``clk`` in the views of route_833_5, as ``make views-check`` printed
+them in signoff_full_10, read at a clock transition of 20 ps and an output load of 5 fF. Latency is the clock tree
 delay from the pin to the registers, early and late. Setup and hold are the largest requirements at any input,
 measured from the clock pin. The largest clock to output at the slow corner is that of ``scan_out[3]``, which
-the functional mode does not time, and among the data outputs that of ``orig_ready`` (616.1 ps). The largest
+the functional mode does not time, and among the data outputs that of ``rec_valid`` (624.0 ps). The largest
 setup is that of ``scan_en``, which is static in the functional mode, and among the data inputs that of
 ``orig_valid`` (15.1 ps at the slow corner).
 
@@ -121,7 +124,8 @@ The hold requirements follow from the clock latency inside the block, so the par
 ``clk`` about that much earlier than its own registers (section 3). The model's hold arcs carry this
 requirement to the parent. The block's own port hold at the fast corner depends on the input driver, and the
 table below gives the worst hold slack of each group of inputs with the driver of the functional constraints
-(``BUFx2_ASAP7_75t_R``) and with an ideal driver (route_833_3, timing query on the fast parasitics).
+(``BUFx2_ASAP7_75t_R``) and with an ideal driver (route_833_3, timing query on the fast parasitics; the ECO of
+route_833_5 leaves these paths as they are).
 
 =========== ============================== ==============================
 Inputs      ``BUFx2_ASAP7_75t_R`` driver   Ideal driver
@@ -213,7 +217,7 @@ Clock           Pin          Func         Shift         Uncertainty   Domain
 
 The insertion delay of a register is the delay of the clock from the block's clock pin to the register's clock
 pin, midway between its early and late arrival. The table below gives it for the port registers, the registers
-that the data or ring ports reach or that reach them, on the extracted wires of route_833_3. The slow and fast
+that the data or ring ports reach or that reach them, on the extracted wires of route_833_5. The slow and fast
 figures are the flow's clock report, which finds one set of port registers and reads it at both corners. That
 report covers no other corner, so the typical figures come from a timing query on the typical libraries and
 parasitics, for the same set of registers. The last column, from a query at each corner, is the mean insertion
@@ -224,32 +228,32 @@ of section 4 count from.
 Clock        Corner   Port       Insertion delay, mean         Mean of all registers,
                       registers  (min to max), ps              ps
 ============ ======== ========== ============================= ==========================
-``clk``      slow     198        339.9 (326.2 to 348.1)        337.4
-``clk``      typical  198        251.3 (243.8 to 256.6)        251.8
-``clk``      fast     198        201.0 (195.5 to 205.1)        203.2
+``clk``      slow     199        339.8 (326.2 to 348.1)        337.4
+``clk``      typical  199        251.3 (243.8 to 256.6)        251.8
+``clk``      fast     199        201.0 (195.5 to 205.1)        203.2
 ``ring_clk`` slow     39         188.6 (187.7 to 191.0)        188.2
 ``ring_clk`` typical  39         135.0 (133.2 to 137.0)        135.1
 ``ring_clk`` fast     39         104.0 (101.9 to 106.1)        104.5
 ============ ======== ========== ============================= ==========================
 
 The port registers are found from the worst path of each port, so a query that finds them again at each corner
-gets a different set. At the slow corner it finds 199 registers, the 198 of the clock report and one more, with
-the same mean within 0.1 ps. At the typical and fast corners it finds 185 and 183 registers, whose means of 251.5
-and 201.0 ps lie within 0.2 ps of the table's. Release 1.1 gave means of all registers of 350.2, 260.6 and 209.6
-ps for ``clk`` and 182.4, 133.6 and 105.5 ps for ``ring_clk`` from the slow to the fast corner (route_full_8).
-Those of ``clk`` are now 6.4 to 12.8 ps earlier. Those of ``ring_clk`` are 5.8 ps and 1.5 ps later at the slow and
-typical corners and 1.0 ps earlier at the fast corner.
+gets a different set. At the slow corner it finds the same 199 registers as the clock report. At the typical and
+fast corners it finds 185 and 183 registers, whose means of 251.5 and 201.0 ps lie within 0.2 ps of the table's.
+Release 1.1 gave means of all registers of 350.2, 260.6 and 209.6 ps for ``clk`` and 182.4, 133.6 and 105.5 ps
+for ``ring_clk`` from the slow to the fast corner (route_full_8). Those of ``clk`` are 6.4 to 12.8 ps earlier.
+Those of ``ring_clk`` are 5.8 ps and 1.5 ps later at the slow and typical corners and 1.0 ps earlier at the fast
+corner.
 
 The clock tree starts at a strong buffer beside the ``clk`` pin, which drives a trunk to the root at the mean
 position of the registers (Feodosia-RQT specification, section 7.5). The port registers of ``clk`` lie within
-13.7 ps of their own mean at the slow corner and 5.5 ps at the fast corner, and those of ``ring_clk`` within
-2.3 ps and 2.1 ps (route_833_3). The memories' clock pins arrive 331.0 to 359.1 ps after the ``clk`` pin at the
-slow corner and 196.3 to 208.6 ps at the fast corner (route_833_3).
+13.6 ps of their own mean at the slow corner and 5.5 ps at the fast corner, and those of ``ring_clk`` within
+2.3 ps and 2.1 ps (route_833_5). The memories' clock pins arrive 331.0 to 359.1 ps after the ``clk`` pin at the
+slow corner and 196.3 to 208.6 ps at the fast corner (route_833_5).
 
 The sign-off command holds every port register within 5% of the period or 30 ps of the mean arrival, which
 allows 41.7 ps for ``clk`` and 500 ps for ``ring_clk`` in the functional mode. It counts its own set of port
 registers, 478 of ``clk`` and 39 of ``ring_clk`` in this mode, on its own extraction of the layout. The table
-below gives the largest distance from the mean that it read at each corner (signoff_full_7).
+below gives the largest distance from the mean that it read at each corner (signoff_full_10).
 
 ======== =============== =================
 Corner   ``clk`` (ps)    ``ring_clk`` (ps)
@@ -262,7 +266,7 @@ fast     8.6             2.7
 In the shift mode, with both clocks at 10 ns, the largest is 11.1 ps, on ``clk`` at the fast corner, where the
 command counts 509 port registers of ``clk``. The mean that the command measures from is 341.6, 255.5 and
 206.7 ps for ``clk`` and 189.5, 136.2 and 105.7 ps for ``ring_clk`` at the slow, typical and fast corners
-(signoff_full_7). These are 1.1 to 4.2 ps later than the timing query's mean of all registers on the same
+(signoff_full_10). These are 1.1 to 4.2 ps later than the timing query's mean of all registers on the same
 layout, the last column of the insertion delay table, and the difference was not traced.
 
 The parent must treat the ``clk`` pin as a sink of its own clock tree, with the block's registers the mean
@@ -311,20 +315,20 @@ last register of each chain to ``scan_out`` likewise, with clock latency ignored
 times nothing on these pins in this mode.
 
 The sign-off command checks the delays above against the limits of the specification and times every port
-path in both modes at all three corners. In signoff_full_7 the sdc check passed 23 of 23 items, the constrained
+path in both modes at all three corners. In signoff_full_10 the sdc check passed 23 of 23 items, the constrained
 check 19 of 19 and the slack check 36 of 36. The worst slacks of the functional mode in that run are given
-below. The worst setup path starts at the input ``orig_valid`` at the typical and fast corners. The worst
-output setup path ends at ``orig_ready`` at the slow corner and at ``lvl_data[5]`` at the typical and fast
-corners, and the worst output hold path at ``res_data[7]``. The worst hold path at the fast corner ends at the
-scan input of the register ``u_inv_xform.g_buffer[0].data[43]``, and it is also the worst hold path of the
-shift mode.
+below. The worst setup path starts at the input ``orig_valid`` at the typical and fast corners. At every corner
+the worst output setup path runs from the synchronized core reset (``u_core_rst_sync.q``) to ``rec_valid``, and
+the worst output hold path ends at ``res_data[7]``. The worst hold path at the fast corner ends at the scan
+input of the register ``u_inv_xform.g_buffer[0].data[43]``, and it is also the worst hold path of the shift
+mode.
 
 ======== ============ =========== =================== ==================
 Corner   Setup (ps)   Hold (ps)   Output setup (ps)   Output hold (ps)
 ======== ============ =========== =================== ==================
-slow     22.4         14.9        98.6                127.1
-typical  165.3        13.3        181.9               79.7
-fast     224.2        8.4         224.5               54.1
+slow     22.4         14.9        79.4                123.9
+typical  164.9        13.3        170.1               80.1
+fast     223.8        8.4         223.2               54.5
 ======== ============ =========== =================== ==================
 
 5 Resets and power-up
@@ -391,9 +395,9 @@ are stitched again along it (Feodosia-RQT specification, section 6.4). Each chai
 apart from those at its two ends, and runs east along the lower half of its band and back west along the upper
 half, taking the flops of each leaf nearest first. It steps to another leaf only where that leaf's clock arrives
 at most 10 ps later at the fast corner, unless no leaf near enough allows it, so that the clock-to-output of the
-shift path itself covers the hold check and no lock-up latch is needed. The block holds none. In route_833_3 no
+shift path itself covers the hold check and no lock-up latch is needed. The block holds none. In route_833_5 no
 step goes to a leaf whose clock arrives more than 10 ps later, and every hold path of the shift mode is met
-without a latch (worst 8.4 ps at the fast corner, signoff_full_7). The netlist and the order of the flops
+without a latch (worst 8.4 ps at the fast corner, signoff_full_10). The netlist and the order of the flops
 differ from those of release 1.1, so test patterns must be generated again on the netlist of release 1.2.
 
 The layout flow writes the chains' lengths and end flops to ``build/flow/scan_chains.rpt``. The chains are given
@@ -402,21 +406,21 @@ chain of the routed netlist.
 
 ================================== ============ ======= ================= ==================================
 Chain numbers                      Clock        Count   Flops, each       Output against input,
-                                                        route_833_3       route_833_3
+                                                        route_833_5       route_833_5
 ================================== ============ ======= ================= ==================================
 0, 1, 3, 4, 6, 7, 9, 10, 12, 13    ``clk``      10      1,679             Inverted
 2, 5, 8, 11, 14                    ``clk``      5       1,680             Not inverted
 15                                 ``ring_clk`` 1       204               Not inverted
 ================================== ============ ======= ================= ==================================
 
-The chains hold all 25,394 flops of the block (route_833_3). The scan flops have only an inverted output, so a
+The chains hold all 25,394 flops of the block (route_833_5). The scan flops have only an inverted output, so a
 chain inverts its data once for every flop, and a chain of odd length delivers the complement of what was
 shifted in.
 
 The clock tree stage writes the figures of the order to ``build/flow/reports/10_cts_scan_order.rpt``. A leaf step
 joins consecutive flops on different leaves of the tree, and a gate step joins flops under different clock gates.
 The scan wire is an estimate, the sum of the Manhattan distances from each flop of a chain to the next, with the
-scan pins at both ends. The figures of all 16 chains are given below (route_833_3).
+scan pins at both ends. The figures of all 16 chains are given below (route_833_5).
 
 ===================================================== ============
 Figure                                                Value
@@ -464,28 +468,28 @@ The limit of static IR drop, 3% per rail, holds for the whole path from the chip
 block's own drop and that of the chip's grid above its pins must add up to no more than 3%. The block's own
 drop is measured by the sign-off command at the typical corner (0.70 V) with ideal supplies on every M9 pin
 shape, on the workload's power, with each memory counted at 1.5 mW and the line buffer at 3 mW besides what its
-Liberty view gives. The table gives the block's drop on the final layout, route_833_3, as sign-off run
-signoff_full_7 read it, and the share of the limit that is left to the chip's grid.
+Liberty view gives. The table gives the block's drop on the final layout, route_833_5, as sign-off run
+signoff_full_10 read it, and the share of the limit that is left to the chip's grid.
 
 =========== ============================= ============================= ==================================
-Rail        Block's drop, ir_straps_1     Block's drop, route_833_3     Left to the chip's grid,
-                                                                        route_833_3
+Rail        Block's drop, ir_straps_1     Block's drop, route_833_5     Left to the chip's grid,
+                                                                        route_833_5
 =========== ============================= ============================= ==================================
 ``VDD``     1.03% (7.2 mV)                1.43% (10.0 mV)               1.57% (11.0 mV)
 ``VSS``     1.05% (7.3 mV)                1.22% (8.5 mV)                1.78% (12.5 mV)
 =========== ============================= ============================= ==================================
 
-On ``VSS`` the worst point of route_833_3 is the supply of the inverse transpose memory
-(``u_inv_xform.u_inv_tp.u_ram``) at x = 137.236 um, y = 152.208 um, as it was on route_full_7 and route_full_8. On
+On ``VSS`` the worst point of route_833_5 is the supply of the inverse transpose memory
+(``u_inv_xform.u_inv_tp.u_ram``) at x = 137.236 um, y = 152.208 um, as on route_full_7 and route_full_8. On
 ``VDD`` it is a cell beside the west edge of the level memory ``u_lvl_mem1.u_ram``, at x = 218.565 um, y = 48.870
 um, and the supply of the inverse transpose memory drops 1.04% (7.3 mV) on that rail. Run ir_straps_1 measured the
 same grid on a layout of the frozen RTL, with 53.78 mW drawn at the typical corner on the workload, memory figures
-included, and signoff_full_7 read 58.61 mW on route_833_3. The drop is larger than on release 1.1 (0.95% and 1.12%
+included, and signoff_full_10 read 58.61 mW on route_833_5. The drop is larger than on release 1.1 (0.95% and 1.12%
 at 53.21 mW, route_full_8, signoff_full_5), since the block draws more at the shorter period. Why the ``VDD`` drop
 peaks beside ``u_lvl_mem1.u_ram`` was not traced. The chip's grid must feed every M9 pin, because the drop above
 was measured with all of them ideal.
 
-The power report that signoff_full_7 wrote for route_833_3 gives the block's own draw at the typical corner, on
+The power report that signoff_full_10 wrote for route_833_5 gives the block's own draw at the typical corner, on
 the activity of the final netlist's testbench runs, as below. The memories' figures come from their typical-only
 views and leave out the memory figures of the limits, which the drop adds. The last column is the sign-off
 command's power, which it reads on the workload run alone, so the partial and idle loads have no sign-off
@@ -494,20 +498,20 @@ figure.
 ======== ==================== ================ ================================================
 Load     Standard cells (mW)  Memories (mW)    Sign-off power with the memory figures (mW)
 ======== ==================== ================ ================================================
-Full     30.167               14.347           58.61, of which 30.10 memories (signoff_full_7)
+Full     30.168               14.347           58.61, of which 30.10 memories (signoff_full_10)
 Partial  12.836               5.567            Not measured
 Idle     2.730                1.289            Not measured
 ======== ==================== ================ ================================================
 
 The standard cells draw 17.0% more at full load than on release 1.1 (25.787 mW, route_full_8), while the clock
-rate rose by 13.2%, and 0.73 mW more when idle. The partial and idle loads are 42.5% and 9.0% of full load,
+rate rose by 13.2%, and 0.73 mW more when idle. The partial and idle loads are 42.6% and 9.0% of full load,
 within their limits of 45% and 15%.
 
 8 Abutment and keep-outs
 ========================
 
 The abstract blocks every layer that the block uses over the whole outline, apart from the pins. These are M1
-to M9 and the implant layers of the three threshold flavours, RVT, LVT and SLVT (route_833_3). The parent can
+to M9 and the implant layers of the three threshold flavours, RVT, LVT and SLVT (route_833_5). The parent can
 therefore route no signal across the block on any layer up to M9, and must reach the signal pins from outside
 the south and west edges. The layer above M9 (``Pad``) is left free. A parent grid joins the block on its M9
 pins, either with its own M9 straps laid on the pins or from the layer above, and it must not cross the block

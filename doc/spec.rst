@@ -12,9 +12,9 @@ quantized levels and its reconstruction. Prediction, inverse transform and recon
 HEVC Main 8-bit decoding.
 
 The block is one flat level, ``rqt``, closed on ASAP7 at 1.20 GHz (833 ps) at SS, 0.63 V, 100 C with 5% OCV,
-with hold also closed at FF. Release 1.1 is the 1.06 GHz grade (943 ps) of the same RTL. The block holds
-about 52,000 placed cells and ten SRAM macros. Its ports, registers and ring protocol are specified in the
-Feodosia-RQT interface specification.
+with hold also closed at FF. Release 1.1 is the 1.06 GHz grade (943 ps) of the same RTL, but for the gating of
+the drain's valids by the core reset (design review R31). The block holds about 52,000 placed cells and ten
+SRAM macros. Its ports, registers and ring protocol are specified in the Feodosia-RQT interface specification.
 
 2 Targets
 =========
@@ -731,9 +731,24 @@ SLVT, which switches in 0.66 of the RVT delay and 0.84 of the LVT delay at SS. T
 but rebuild no logic, so that the netlist keeps synthesis's registers and structure for the comparison with
 the RTL (run route_833_3). Without SLVT the clock tree stage ended 66 ps short of 833 ps over 1,259
 endpoints in every datapath unit; with it the placed worst slack was +32.4 ps (run study_833_1). The swaps go
-only where slack is short. SLVT holds 17.2% of the logic cells of route_833_3 against its cap of 35%. On the
-layout of run route_833_3, leakage is 0.31 mW of the 2.73 mW idle load (9.0% of full load against 15%,
-closure run signoff_full_7), from 0.06 mW with RVT and LVT alone in release 1.1.
+only where slack is short. SLVT holds 17.2% of the logic cells of route_833_3 and of route_833_5 against its
+cap of 35%. On both layouts leakage is 0.31 mW of the 2.73 mW idle load (9.0% of full load against 15%,
+closure runs signoff_full_7 and signoff_full_11), from 0.06 mW with RVT and LVT alone in release 1.1.
+
+7.8 Functional ECO
+------------------
+
+The gating of the drain's valids by the synchronized core reset (design review R31) is made in the layout by a
+functional ECO. Synthesis maps the ECO base, which is the RTL with release 1.1's drain, and the layout stages
+build the layout of run route_833_3 from it. The ECO stage turns the inverter behind each of ``res_valid``,
+``lvl_valid`` and ``rec_valid`` into a NOR2 of its old input and the synchronized reset, at its place and under
+its name, before its timing repair. The reset comes from the first two levels of its buffer tree, from the net
+whose driver lies nearest, because a net deeper in the tree arrives too late for the 425 ps output budget. The
+synthesized netlist gets the same change, so that the sign-off command compares the final netlist with it.
+The equivalence tool proves the placed netlist, and the routed netlist with the three gates turned back into
+inverters, equal to the ECO base's RTL. Against the RTL as it stands its proof ends inconclusive, since its
+hints follow one synthesis, and the sign-off command's rtl check compares the final netlist with the RTL. A layout synthesized anew from the changed RTL (run route_833_4) met timing, but the sign-off
+command's rtl check could not pair its registers with the RTL (run signoff_full_9).
 
 8 Cycle budget
 ==============
@@ -835,18 +850,23 @@ must come after the point and within the drain's latency of 4 cycles (section 3.
 check ended with the bench's catch-up loop and so missed the result when the hold began on a CU boundary, which
 failed the run at 833 ps (design review R30, runs bench_hold_1 and bench_hold_2). With the fixed check all
 eleven runs pass in Verilator and in the four-state simulator at 833 ps and at 943 ps, and on the synthesized
-and final netlists at 833 ps (closure run signoff_full_8); ``make hold-seeds``
-tables the hold of every sink at seeds 1 to 31 at both periods, every offer within the bound (run
-bench_hold_3). Every hold in these runs begins on a CU boundary, so the bench does not reach the check's case of
-a hold that begins after the held CU's result was taken; a probe outside the bench
+and final netlists at 833 ps (closure run signoff_full_11); ``make hold-seeds`` tables the hold of every sink
+at seeds 1 to 31 at both periods, every offer within the bound (runs bench_hold_3 and core_reset_1). Every hold
+in these runs begins on a CU boundary, so the bench does not reach the check's case of a hold that begins after
+the held CU's result was taken; a probe outside the bench
 (``tests/probes/off_boundary_hold.patch`` with ``make hold-seeds``) reaches it at the same seeds and periods,
 every offer again within the bound, and both deliberate faults fail it (run bench_hold_3).
+
+Every run also checks that ``desc_ready``, ``orig_ready`` and the three output valids are 0, an unknown
+value failing, from the third ``clk`` edge after ``rst_n`` falls through the second edge after it rises, so the
+four-state simulator shows the power-on state at power-up. Run ``core_reset`` holds a result at its second
+core reset with the result sink ready from that edge (design review R31, run core_reset_1).
 
 10.3 Mutants
 ------------
 
 The sign-off mutants check catches 30 of 30 drawn mutants and 18 of 20 in control logic, at 833 ps with the
-fixed bench (closure run signoff_full_8 and the CI trial of commit b37b123) as at 943 ps with release 1.1's
+fixed bench (closure runs signoff_full_8 and signoff_full_11) as at 943 ps with release 1.1's
 bench (run signoff_release_2). The two survivors are the same mutants. Neither is proved equivalent, so both
 stay survivors. Each was put into a scratch copy of the RTL of commit
 189961d and proved against that RTL by the equivalence tool (``make equiv-rtl`` with the copy as
@@ -903,15 +923,14 @@ memory 2 at the drain's read address, but only in a simulation that keeps assert
 
 The bench runs together reach 99.6% of the RTL's lines and 98.9% of its branches (sign-off coverage check at
 commit fc72400), with no exclusion; at 943 ps on the RTL of release 1.1 the figures are 99.61% and 98.74%
-(signoff_release_2), and at 833 ps with the fixed bench of section 10.2 they are the same, 99.61% and 98.74%
-(closure run signoff_full_8 and the CI trial of commit b37b123). What is not reached is the clamping of the
-dequantizer and of the inverse
-4x4 DST at the 16-bit limits, which the bench's levels never drive, one clip of the predictor, the neighbour
-store's wait for a CU start in its ready state, and the idle arms of the memory models.
+(signoff_release_2), and at 833 ps with the bench of section 10.2 they are the same, 99.61% and 98.74%
+(closure runs signoff_full_8 and signoff_full_11). What is not reached is the clamping of the dequantizer and
+of the inverse 4x4 DST at the 16-bit limits, which the bench's levels never drive, one clip of the predictor,
+the neighbour store's wait for a CU start in its ready state, and the idle arms of the memory models.
 
 The RTL is frozen at commit 7b047e7. From freeze on, CI also runs the coverage check and the crossing's unit
 benches, and every later change of the RTL names its reason: a report, a review finding or a failing test.
-Three changes followed, listed below. The outline stayed as fixed at freeze.
+Four changes followed, listed below. The outline stayed as fixed at freeze.
 
 =========== ================================================ ==============================================
 Commit      Change                                           Reason
@@ -924,6 +943,10 @@ Commit      Change                                           Reason
 cc445f7     The neighbour store's gathers and the            The sign-off rtl check, whose reading of the
             predictor's tables coded as bit fields and       RTL ran out of memory (run rtl_read_memory)
             constant arrays, with the same function
+65ed71e     The drain's result, level and reconstruction     The bench's stream sinks, which check the
+            valids gated by the synchronized core reset      interface specification, section 5.1, from the
+                                                             first edge of that reset (design review R31,
+                                                             run core_reset_1)
 =========== ================================================ ==============================================
 
 The third change was proved equal to the frozen RTL's files by the equivalence tool (``make equiv-rtl``). Layout
