@@ -46,11 +46,15 @@ Netlist                         Time       Result
 Final, alone, ``-j 6``          1,477 s    FAIL, the same items and counts
 Final, ``patience = 8``         2,224 s    FAIL, the same items and counts
 ``1_floorplan`` (synthesized)   1,521 s    PASS, 7 of 7; 2,309 of 78,346 compare points on random runs
+``8_place_global``              1,636 s    FAIL, the same items and counts
 ``9_place_detail``              -          Left the written reading for the optimised one after 21
                                            minutes; stopped before its verdict
 ``11_route_global``             -          Left the written reading for the optimised one after 20
                                            minutes; stopped before its verdict
 =============================== ========== ============================================================
+
+The same check on the placed netlist of route_833_3 (``9_place_detail`` rebuilt from commit 28466ba, with its
+own RTL) passed 7 of 7 in 1,626 s. A check of ``7_scan_stitch`` was stopped before its verdict.
 
 So the load of the run and the time-outs were not the cause, and the synthesized netlist of the new RTL
 passes. The fallback shows from the placed netlist on. The layout's repairs rebuilt no logic and cloned no
