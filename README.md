@@ -58,7 +58,7 @@ The datapath RTL is release 1.1's: run [study_833_1](runs/study_833_1.rst) found
 threshold voltage and sizing. Synthesis still maps for 943 ps, since an 833 ps mapping grew the netlist 3.7%
 past the floorplan's utilization window, and the layout's repairs may swap cells to SLVT (specification,
 section 7.7). The placed worst slack at 833 ps is +31.4 ps, above the +20 ps at which the RTL of this grade is
-frozen (the ECO base's placement, CI).
+frozen (run ci_babd91b, on the placement of the ECO base, which route_833_5 keeps).
 
 The table compares release 1.1 (closure run signoff_full_5 and release run signoff_release_2, layout
 route_full_8, which gave the same figures) with the 833 ps grade (signoff_full_11, layout route_833_5). Power
@@ -89,9 +89,9 @@ is that of the floorplan check. A CU is 256 samples.
 Release 1.1 is commit 675ec19, the 943 ps grade, signed off by signoff_release_2 (SIGNOFF PASS under the
 release bars, 29 checks; [runs/signoff_release_2.rst](runs/signoff_release_2.rst)) on the layout of route_full_8,
 whose scan chains follow the clock tree and whose hold margins come from the flow-against-sign-off comparison.
-It is rebuilt from its commit in a clean clone with an empty build folder and the locked limits beside it, by
-`git checkout 675ec19` and `make signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release`. Its record file
-is that of commit 675ec19, so the record check compares against release 1.1's own figures.
+It was signed off from its commit in a clean clone with an empty build folder and the lock of its time beside
+it, by `git checkout 675ec19` and `make signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release`. Its
+record file is that of commit 675ec19, so the record check compares against release 1.1's own figures.
 
 Releases 1.0 and 1.1 keep the bench with which they were signed off: their commits hold it, and they hold the
 same bench files. The lock that a rebuild is now checked against differs from that of their release runs: it
@@ -104,10 +104,11 @@ their time beside the clone.
 ## Release 1.0
 
 Release 1.0 is commit 15a1c46, signed off by signoff_release_1 (SIGNOFF PASS under the release bars, 29
-checks; [runs/signoff_release_1.rst](runs/signoff_release_1.rst)). It is rebuilt from its commit in a clean
-clone with an empty build folder and the locked limits beside it, by `git checkout 15a1c46` and `make signoff
-THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release`. Its record file is that of commit 15a1c46, so the
-record check compares against release 1.0's own figures.
+checks; [runs/signoff_release_1.rst](runs/signoff_release_1.rst)). It was signed off from its commit in a
+clean clone with an empty build folder and the lock of its time beside it, by `git checkout 15a1c46` and `make
+signoff THREADS=8 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release`. Its record file is that of commit 15a1c46, so
+the record check compares against release 1.0's own figures. Against today's lock a rebuild fails, as for
+release 1.1 (section above).
 
 ## Status
 
@@ -181,8 +182,8 @@ Open and weaknesses:
   chain's two halves was not tried. On route_833_3, whose placement and chains route_833_5 keeps, every
   step of the order meets the 10 ps limit (worst 10.0 ps); on route_833_2 two steps had reached a leaf 19.5
   and 20.9 ps later.
-- The 833 ps layout holds 2,284 hold buffers against release 1.1's 1,675 (run
-  [hold_buffers_2](runs/hold_buffers_2.rst)). Most of the rise comes in the global-route stage, before
+- The 833 ps layout holds 2,284 hold buffers against release 1.1's 1,675 (route_833_3, run
+  [hold_buffers_2](runs/hold_buffers_2.rst); route_833_5 holds as many, signoff_full_11). Most of the rise comes in the global-route stage, before
   functional D pins of short flop-to-flop paths in the leaf delay line and the transforms, which sit near the
   stage's hold margin, and before scan inputs launched by the 2,369 flops that the setup repairs made SLVT.
   What tips the D paths under the margin was not traced.
